@@ -1,0 +1,368 @@
+Interface
+=========
+
+The encoder has one ingress stream from the NPU on ``core_clk``, one AXI4-Stream egress to the NoC on ``fabric_clk``, a 512-bit pass-through bus on ``fabric_clk``, and the clock, reset and scan pins. Everything a testbench needs to check the block from its ports is given here. The internal pipeline and its cycle counts are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 10 48
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - north
+     - core clock, 800 MHz
+   * - ``fabric_clk``
+     - in
+     -
+     - north
+     - fabric clock, 600 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - async
+     - north
+     - core domain reset, active low
+   * - ``fabric_rst_n``
+     - in
+     - async
+     - north
+     - fabric domain reset, active low
+   * - ``scan_en``
+     - in
+     - both
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[111:0]``
+     - in
+     - both
+     - north
+     - scan chain inputs
+   * - ``scan_out[111:0]``
+     - out
+     - both
+     - north
+     - scan chain outputs
+   * - ``npu_valid``
+     - in
+     - core
+     - west
+     - ingress beat valid
+   * - ``npu_ready``
+     - out
+     - core
+     - west
+     - ingress ready
+   * - ``npu_data[127:0]``
+     - in
+     - core
+     - west
+     - ingress beat
+   * - ``npu_last``
+     - in
+     - core
+     - west
+     - last beat of a packet
+   * - ``egress_tvalid``
+     - out
+     - fabric
+     - east
+     - AXI4-Stream TVALID
+   * - ``egress_tready``
+     - in
+     - fabric
+     - east
+     - AXI4-Stream TREADY
+   * - ``egress_tdata[127:0]``
+     - out
+     - fabric
+     - east
+     - TDATA
+   * - ``egress_tkeep[15:0]``
+     - out
+     - fabric
+     - east
+     - TKEEP, bytes from bit 0 upward
+   * - ``egress_tlast``
+     - out
+     - fabric
+     - east
+     - TLAST, last word of an egress packet
+   * - ``egress_tid[3:0]``
+     - out
+     - fabric
+     - east
+     - TID, substream tag 0 to 11, or 15 for an acknowledgement
+   * - ``egress_tuser[7:0]``
+     - out
+     - fabric
+     - east
+     - TUSER, tile flags and tile number
+   * - ``bus_in[511:0]``
+     - in
+     - fabric
+     - west
+     - pass-through bus input
+   * - ``bus_out[511:0]``
+     - out
+     - fabric
+     - east
+     - pass-through bus output, ``bus_in`` delayed by two ``fabric_clk`` cycles
+
+A transfer happens on a rising edge of the port's clock at which both valid and ready are high. ``npu_ready`` is low whenever ``core_rst_n`` is low, and ``egress_tvalid`` is low whenever ``fabric_rst_n`` is low, in the same cycle, so no transfer completes while the logic behind the port is in reset. Scan chains ``scan_in[16N+15:16N]`` to ``scan_out[16N+15:16N]`` run through lane ``u_laneN`` (N = 0 to 5), chains 96 to 107 are the top's ``core_clk`` chains and chains 108 to 111 its ``fabric_clk`` chains. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no function.
+
+Packets
+-------
+
+A packet is a header beat followed by its payload beats. ``npu_last`` marks the final beat of a packet. Beats are 128 bits. Fields not listed are ignored.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - bits
+     - field
+     - meaning
+   * - ``[3:0]``
+     - opcode
+     - 1 parameters, 2 CDF load, 3 geometry; any other value is an opcode fault
+   * - ``[9:4]``
+     - lane mask
+     - bit N selects lane N. A CDF load needs a nonzero mask. Parameter and geometry packets need ``6'h3F``
+   * - ``[23:16]``
+     - sequence
+     - echoed in the acknowledgement
+   * - ``[47:32]``
+     - length
+     - payload beats after the header
+   * - ``[52:48]``
+     - first scale
+     - CDF load only: the scale index of the first row written
+   * - ``[79:64]``
+     - height
+     - geometry only: tile height in rows
+
+.. list-table:: Header checks, in the order applied
+   :header-rows: 1
+   :widths: 25 75
+
+   * - fault
+     - condition
+   * - opcode
+     - opcode is not 1, 2 or 3
+   * - mask
+     - CDF load with mask 0, or a parameter or geometry packet with a mask other than ``6'h3F``
+   * - length
+     - parameters: length 0 or not a multiple of 24. CDF load: length 0, not a multiple of 8, or first scale + length/8 above 32. Geometry: length not 0
+   * - height
+     - geometry: height odd, below 2 or above 254
+
+Parameter packets
+^^^^^^^^^^^^^^^^^
+
+Each payload beat holds eight 16-bit entries, entry e in bits ``[16e+15:16e]``. An entry is a 10-bit two's complement residual in bits 9:0 and a 6-bit scale index in bits 15:10. Beats are in raster order of the tile: position (row y, column x) for x = 0 to 31, then row y+1. A position is 24 beats, beat b carrying channels 8b to 8b+7, and beats 4N to 4N+3 of a position go to lane N. A tile has 32 columns, 192 channels and the height last set by a geometry packet (2 after a core reset). A parameter packet may start and end anywhere on a position boundary and may span tiles. Parameter packets are acknowledged only when they fail.
+
+CDF load packets
+^^^^^^^^^^^^^^^^
+
+A CDF load writes ``length/8`` whole rows of the CDF table, from the first scale upward, in every lane of the mask. A row is the 32 bins of one scale in eight beats. Beat w of a row holds bins 4w to 4w+3, bin 4w+p in bits ``[32p+31:32p]`` with its low cumulative frequency in ``[32p+14:32p]`` and its high one in ``[32p+30:32p+16]``. Bits ``32p+15`` and ``32p+31`` are ignored.
+
+A row passes its check when the low of bin 0 is 0, the low of each later bin equals the high of the bin before, every high is above its own low, and the high of bin 31 is 32767. Each lane keeps a valid bit for each of its 32 rows. A core reset clears all of them, the first beat written to a row clears that row's bit, and the row's eighth beat sets it if the row passed. A lane's table is valid when all 32 bits are set.
+
+Geometry packets
+^^^^^^^^^^^^^^^^
+
+A geometry packet is a header alone. It sets the tile height for the next tile in every lane.
+
+Acceptance and ordering
+-----------------------
+
+The encoder counts the raster position of parameter data it has accepted. At a tile boundary the count is 0. The encoder is either in normal state or in resynchronizing state. A core reset leaves it in normal state.
+
+.. list-table:: Outcome of each packet
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - packet
+     - state and position
+     - outcome
+   * - any, header fault
+     - any
+     - discarded through its ``npu_last``, acknowledged with the fault. A parameter packet also enters resynchronizing state
+   * - parameters
+     - normal, every lane's table valid
+     - coded
+   * - parameters
+     - normal, some lane's table invalid
+     - discarded through ``npu_last``, status 9, enters resynchronizing state
+   * - parameters
+     - resynchronizing
+     - discarded through ``npu_last``, status 10
+   * - CDF load
+     - at a tile boundary
+     - applied once every lane has finished the tile, then acknowledged with status 0 or 8
+   * - CDF load
+     - inside a tile
+     - discarded through ``npu_last``, status 5
+   * - geometry
+     - normal, at a tile boundary
+     - applied once every lane has finished the tile, status 0
+   * - geometry
+     - normal, inside a tile
+     - discarded, status 5
+   * - geometry
+     - resynchronizing
+     - the open tile, if any, is completed with pad entries, then the packet is applied as at a boundary, status 0, and the state returns to normal
+
+The pad entry is ``16'h0000``. A completed tile is coded and sent like any other.
+
+A packet whose header passed and whose ``npu_last`` comes before its declared length is completed with pad beats (parameters, pad entries) or zero beats (CDF load, so the unfinished rows fail their check), and is acknowledged with status 6. A packet without ``npu_last`` on its declared last beat has its further beats discarded through ``npu_last`` and is acknowledged with status 7. The raster count follows the declared length in both cases. A CDF load whose rows fail in any lane of the mask reports status 8 in place of 0, and a length fault takes precedence over it.
+
+A CDF load or geometry packet stops ingress until every lane has finished the open tile, so the NPU must send them between tiles. Packets are processed in arrival order. Acknowledgements leave in the order of their packets.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ok
+     - configuration applied
+   * - 1
+     - opcode
+     - opcode fault, packet discarded
+   * - 2
+     - mask
+     - mask fault, packet discarded
+   * - 3
+     - length
+     - length fault in the header, packet discarded
+   * - 4
+     - height
+     - height fault, packet discarded
+   * - 5
+     - inside tile
+     - configuration packet inside a tile, discarded
+   * - 6
+     - short
+     - ``npu_last`` before the declared length, packet completed
+   * - 7
+     - long
+     - beats after the declared length, discarded
+   * - 8
+     - table
+     - a written CDF row failed its check
+   * - 9
+     - no table
+     - parameter packet while a lane's table is invalid, discarded
+   * - 10
+     - resync
+     - parameter packet discarded until a geometry packet
+
+Egress
+------
+
+Egress carries substream packets and acknowledgements. A packet is one to four words with ``egress_tlast`` on the last, and all its words have the same ``egress_tid``. Packets of different tags interleave in any order. Acknowledgements keep their order among themselves.
+
+Substreams
+^^^^^^^^^^
+
+Lane N codes two substreams, 2N (coder state 0) and 2N+1 (coder state 1). Each tile of a substream is a byte string, packed into words from ``egress_tdata[7:0]`` upward. Every word of a tile holds 16 bytes except the tile's last, which holds 1 to 16. A packet never holds words of two tiles.
+
+.. list-table:: Substream word
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - value
+   * - ``egress_tdata``
+     - bytes of the substream, byte 0 of the word in bits 7:0
+   * - ``egress_tkeep``
+     - ``16'hFFFF`` for a full word, else the low ``count`` bits set
+   * - ``egress_tid``
+     - substream, 0 to 11
+   * - ``egress_tuser[0]``
+     - the word is the last of its tile
+   * - ``egress_tuser[1]``
+     - the word is the first of its tile
+   * - ``egress_tuser[7:2]``
+     - tile number modulo 64, counted from 0 after a core reset
+
+Acknowledgements
+^^^^^^^^^^^^^^^^
+
+An acknowledgement is a one-word packet with ``egress_tid`` = 15, ``egress_tkeep`` = ``16'hFFFF`` and ``egress_tuser`` = 0.
+
+.. list-table:: Acknowledgement word
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - value
+   * - ``[7:0]``
+     - sequence number of the packet
+   * - ``[15:8]``
+     - status code
+   * - ``[19:16]``
+     - opcode field of the packet as received
+   * - ``[127:20]``
+     - 0
+
+Decoding a substream
+^^^^^^^^^^^^^^^^^^^^
+
+A receiver collects each tag's words, cuts them into tiles at the tile-end flag and matches the 12 substreams of a tile by tile number. A tile of which a substream lacks its first word was cut by a reset and is dropped. The coding of the bytes is in the specification.
+
+Resets
+------
+
+Each reset pin is asynchronous to both clocks and is synchronized inside. Both pins must be low together at power-up, each for at least its minimum length.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - three-flop synchronizer, two-stage lane distribution, one cycle to clear every flop
+   * - ``fabric_rst_n``
+     - 6 ``fabric_clk`` cycles
+     - three-flop synchronizer, one cycle to clear every flop, and the egress slice
+
+A reset of one domain alone runs an exchange between the two halves of the egress FIFO, so that no word is lost in part and no stale word is sent.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - core side
+     - fabric side
+   * - ``core_rst_n`` alone
+     - all ingress, lane, CDF table state and unsent words are lost. ``npu_ready`` stays low until the exchange ends, a few cycles of each clock after the fabric side has finished its packet
+     - the egress packet in flight is sent to its end, then packets not yet started are dropped
+   * - ``fabric_rst_n`` alone
+     - the merger finishes the packet it is writing and stops, packets not yet started on egress are dropped, lanes keep coding
+     - the word on egress and the rest of its packet are lost
+   * - both
+     - as for the core reset
+     - as for the fabric reset
+
+After a core reset, each substream starts with the first word of tile 0. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
+
+Pass-through bus
+----------------
+
+``bus_out`` equals ``bus_in`` two ``fabric_clk`` edges earlier. The bus has no reset and no handshake.

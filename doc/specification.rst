@@ -1,0 +1,391 @@
+Puffin-EC latent entropy encoder
+================================
+
+The encoder takes the context parameters that the NPU computes for a latent tile, reorders them into the order in which a parallel decoder consumes them, and range-codes them in six identical lanes of 32 channels each. Each lane runs two interleaved coder states, and each state fills one substream. The merger interleaves the 12 substreams into tagged packets and sends them through an asynchronous FIFO to a 128-bit AXI4-Stream egress on the fabric clock. A 512-bit NPU-to-NoC bus crosses the block west to east through two flop stages on the fabric clock.
+
+The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``. The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - configuration
+   * - top
+     - ``entropy_encoder``
+     - one
+     - ``signoff/entropy_encoder.toml``
+   * - partition
+     - ``encoder_lane``
+     - ``u_lane0`` to ``u_lane5``
+     - ``signoff/encoder_lane.toml``
+
+Lane ``u_laneN`` codes channels 32N to 32N+31 and fills substreams 2N and 2N+1. The lane's RTL has no parameter that differs between copies, and a lane does not know its index. The merger adds the tag.
+
+.. list-table:: Lane units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_ingress``
+     - four-beat landing buffer, beat decode, credit return
+   * - ``reorder_buffer``
+     - raster writes, wavefront reads, two banks by row parity
+   * - ``reorder_bank`` (two)
+     - SRAM wrapper, two ``fakeram7_256x32`` in lockstep, split by width
+   * - ``symbol_mapper``
+     - entry select, scale clamp, residual to bin, escape tail
+   * - ``cdf_table``
+     - SRAM wrapper on one ``fakeram_256x128``, CDF writes, row checks and row valid bits
+   * - ``range_coder``
+     - two interleaved states, renormalization, carry resolution, bypass bits, tile-end flush
+   * - ``substream_packer`` (two)
+     - bytes into 128-bit words with byte count and tile flags
+   * - ``substream_fifo`` (two)
+     - ``SUBSTREAM_DEPTH`` words
+   * - ``lane_output``
+     - pull interface to the merger
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - function
+     - place
+   * - ``ingress_parser``
+     - port registers, header decode, raster count, configuration ordering, acknowledgements
+     - west strip
+   * - ``lane_dispatch``
+     - registered 128-bit broadcast with a valid per lane, credit counters
+     - west strip and spine
+   * - ``merger``
+     - round-robin over 12 substreams and the acknowledgement queue, merge return path
+     - east third of the spine
+   * - ``egress_fifo``
+     - asynchronous packet FIFO, reset exchange
+     - east strip
+   * - ``egress_slice``
+     - AXI4-Stream register slice
+     - east strip
+   * - ``bus_pipe``
+     - two 512-bit stages on ``fabric_clk``
+     - spine
+   * - ``reset_sync`` (two)
+     - reset synchronizers
+     - north
+
+Clock gates, synchronizers and SRAMs are instantiated only through the wrappers ``clock_gate``, ``sync_cell``, ``reset_sync``, ``reorder_bank`` and ``cdf_table``.
+
+Data flow
+---------
+
+Ingress
+^^^^^^^
+
+``npu_valid``, ``npu_data`` and ``npu_last`` are registered at the pins. The input register writes a four-entry ingress FIFO. ``npu_ready`` comes from a register, so the parser cannot stop a beat already on the pins, and the FIFO keeps room for it. The parser takes at most one beat from the FIFO head each cycle.
+
+The parser decodes a header in the cycle in which it takes it. The outcome of each packet is given in the interface document. A parameter packet's payload beats go to the lanes in raster order. Beat b of a position (0 to 23) goes to lane b/4 and needs a credit of that lane. Configuration packets wait until every lane is idle (the drain), then pass to the lanes named by the mask and are acknowledged. Acknowledgements enter an eight-entry queue to the merger, and the parser waits when the queue is full.
+
+Dispatch
+^^^^^^^^
+
+The dispatch path is two register stages: the parser's output register in the west strip, and one register per lane column in the spine. A beat issued by the parser in cycle t is at the lane input in cycle t+2. Each lane has a four-entry landing buffer and the parser keeps a credit counter of four for each lane. The lane returns one credit for every landing entry it frees, through one register in the spine.
+
+.. list-table:: Beat kinds on the dispatch path
+   :header-rows: 1
+
+   * - ``in_kind``
+     - beat
+     - lane action
+   * - 0
+     - parameter beat
+     - two 64-bit writes into the reorder bank of its row
+   * - 1
+     - CDF word
+     - one write into the CDF table at the load pointer, row check, pointer + 1
+   * - 2
+     - configuration header
+     - CDF load: load pointer = first scale x 8 and the load fault flag is cleared. Geometry: tile height
+   * - 3
+     - unused
+     - the entry is dropped and its credit returned
+
+Partition ports
+^^^^^^^^^^^^^^^
+
+Every lane port is on ``core_clk``. Outputs are driven from registers, except ``scan_out`` in functional mode. The word outputs are 0 whenever ``word_valid`` is 0, so the top can OR the six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - port
+     - dir
+     - function
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan chains
+   * - ``in_valid``
+     - in
+     - a dispatch beat is present
+   * - ``in_kind[1:0]``
+     - in
+     - beat kind
+   * - ``in_data[127:0]``
+     - in
+     - beat
+   * - ``in_credit``
+     - out
+     - one landing entry was freed in the previous cycle
+   * - ``busy``
+     - out
+     - the lane holds data not yet coded (see Cycle model)
+   * - ``table_valid``
+     - out
+     - all 32 CDF rows are valid
+   * - ``load_fault``
+     - out
+     - a row written since the last CDF load header failed its check
+   * - ``avail0[2:0]``, ``avail1[2:0]``
+     - out
+     - words of substream 0 or 1 that the merger may take as one packet (0 to 4)
+   * - ``pull_valid``, ``pull_stream``
+     - in
+     - pop the head word of substream ``pull_stream``
+   * - ``word_valid``
+     - out
+     - a popped word, one cycle after its pull
+   * - ``word_data[127:0]``
+     - out
+     - its bytes
+   * - ``word_count[3:0]``
+     - out
+     - its byte count minus 1
+   * - ``word_start``, ``word_end``
+     - out
+     - its tile-start and tile-end flags
+   * - ``word_tile[5:0]``
+     - out
+     - its tile number modulo 64
+   * - ``word_stream``
+     - out
+     - its substream, 0 or 1
+
+``avail`` in cycle t counts every pull made up to cycle t-2, so a merger that grants a substream again no earlier than two cycles after its last pull of it never pulls an empty FIFO.
+
+Reorder buffer
+^^^^^^^^^^^^^^
+
+The buffer holds two rows of the tile for the lane's 32 channels. Bank b holds rows of parity b. Address 8x+k of a bank holds channels 4k to 4k+3 of column x as four 16-bit entries, channel 4k in bits 15:0. A lane beat m of a position (0 to 3) is two words, addresses 8x+2m and 8x+2m+1. Each bank is two ``fakeram7_256x32`` macros with shared address, chip enable and write enable, one holding bits 31:0 and the other bits 63:32 of each word. Every write is a whole word.
+
+The reader covers a row pair (y, y+1) in 35 steps. Step j reads column j of row y and then column j-3 of row y+1, leaving out a column outside 0 to 31. Each position is read as its eight words in address order, and each word as its four entries in channel order. Symbol n of a tile in a lane (counted from 0 in read order) goes to coder state n mod 2. A decoder of the two rows in parallel then has every neighbour of the 5x5 masked context, because (y+1, x) needs (y, x+2), which is read one step earlier.
+
+Positions are tracked by a global row number g that runs across tiles, with bank g mod 2. Tile heights are even, so bank parity follows the row within the tile.
+
+- A read of position (g, x) may issue only after the last of its eight words was written, in an earlier cycle.
+- A write to position (g, x) with g of 2 or more may happen only after the last read of position (g-2, x) was issued, in an earlier cycle.
+- A bank does one access per cycle. A read takes the port, and a write to that bank waits.
+
+Both conditions are monotonic, the reader of a pair needs only rows of that pair, and a write of row g needs only reads of row g-2. The buffer therefore cannot deadlock while ingress carries parameter data. Configuration packets are accepted only at tile boundaries because a configuration packet inside a tile would wait on data queued behind it.
+
+Symbol pipeline
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - the reader drives address and chip enable of a bank, which samples them at the end of the cycle
+   * - 1
+     - the bank output holds the word. Entry select, scale clamp, bin mapping and the CDF address are combinational, and the CDF macro samples the address at the end of the cycle
+   * - 2
+     - bin select works on the CDF macro output, and the coder input register loads at the end of the cycle
+   * - 3 to 6
+     - the word's four entries are in the coder input register on consecutive cycles
+
+Entry k of a word reaches the coder 3 + k cycles after its read, so the fourth entry arrives at cycle 6, the specification's limit. Reads of consecutive words issue four cycles apart, and the lane codes one symbol per cycle. The path in cycle 2 is the CDF macro's clock-to-output, a 4:1 select of 30 bits and the wire, with nothing between the macro and the coder input register.
+
+Stage 1 holds a word for four cycles. Because a macro output is defined only in the cycle after its read, stage 1 copies the word into a holding register in its first cycle and selects entries 1 to 3 from there. Stage 2 likewise repeats the CDF read while it is stalled.
+
+All three stages advance together. The coder input register holds one entry, which the coder takes as a sequence of items: the bin, then the escape tail bits one per item, then, for the last entry of a tile, a flush item for state 0 and one for state 1. An item of state s is accepted in the first cycle in which state s accepted nothing in the previous cycle. An entry whose last item is accepted leaves the register in that cycle, and the stages behind it advance. In every other cycle in which the register holds an entry, the pipeline stalls, and no read issues. A read issues in a cycle in which the pipeline advances, stage 1 is empty or holds its word's last entry, and the next word may be read.
+
+Stall cycles are the only difference from the six-cycle path: an escape with a tail of T bits costs 2T cycles, and a tile end costs 2. The latency rule is asserted in the lane as at most six cycles from a read to the entry of its fourth entry into the coder, counting only cycles in which the pipeline advances.
+
+Symbol mapper
+^^^^^^^^^^^^^
+
+An entry's residual r (-512 to 511) maps to z = 2r for r of 0 or more and z = -2r - 1 otherwise. The bin is z for z below 31, and 31 (escape) otherwise. An escape codes n = z - 31 (0 to 992) as an order-0 Exp-Golomb tail: with k = floor(log2(n+1)), k zero bits, then n+1 in k+1 bits, most significant first, so T = 2k + 1 bits, at most 19. The scale index is clamped to min(scale, 31). The CDF address is scale x 8 + bin/4, and bin mod 4 selects one of the four pairs of the word.
+
+Range coder
+^^^^^^^^^^^
+
+Each state holds a range R of 16 bits, a code value C and a bit count n. A tile starts with C = 0, R = 32768 and n = 0. The arithmetic is exact integer arithmetic, and C is unbounded in this description. For a symbol with bin s (0 to 31) and the bin's low and high cumulative frequencies cl and ch:
+
+::
+
+   fl = 32767 - cl
+   fh = 32767 - ch
+   A(f) = ((R >> 8) * (f >> 6)) >> 1
+   v = A(fh) + 2 * (31 - s)
+   u = R                          if s = 0
+   u = A(fl) + 2 * (32 - s)       otherwise
+   C = C + R - u
+   R = u - v
+
+The product is of the range's top 8 bits and the CDF's top 9 bits. The minimum share is 2 for each bin above s: with 32 bins the added terms are at most 62, below the 64 that truncation leaves under R, so u never exceeds R and every bin of a checked table gets at least 2. A bypass bit b uses h = R >> 1: for b = 0, R = R - h, and for b = 1, C = C + R - h and R = h.
+
+After every item the state renormalizes: d = 15 - floor(log2 R), then R, C and n are shifted left by d (n grows by d). R therefore lies in 32768 to 65535 between items, and d is at most 14.
+
+A flush item ends the state's tile. With p = (8 - ((n + 16) mod 8)) mod 8 and B = (n + 16 + p) / 8, the tile's substream is the B bytes of C x 2^p, most significant byte first. The state then starts the next tile.
+
+The hardware keeps C as a 16-bit window, a count of bits waiting to form a byte, one cached byte and a count of pending 0xFF bytes, so that a carry out of the window reaches bytes that have not been sent. It emits the same bytes as the description. A substream of one tile holds fewer than 2^20 bytes, which sizes the pending count.
+
+Update of a state takes two cycles. The first forms the product, u, v and the new interval. The second renormalizes, updates the window and hands bytes to the packer. The two states alternate, so the coder accepts one item per cycle.
+
+Packer and substream FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, so the coder never waits on it while the FIFO has room. The coder waits only when the substream FIFO is full. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
+
+Merger and egress
+^^^^^^^^^^^^^^^^^
+
+Each lane shows the merger, for each substream, how many words (0 to 4) it may take as one packet: up to four, and ending at a tile-end word. The merger grants the 12 substreams and the acknowledgement queue in round-robin order. It grants only when the egress FIFO has room for the whole packet, then pulls the words one per cycle over the merge return path, a registered AND-OR multiplexer along the spine, and writes them with their tag and flags.
+
+The egress FIFO holds 16 words in ``core_clk`` flops. The core side commits whole packets: a Gray-coded count of committed packets crosses to the fabric side, stepping by one. The fabric side starts a packet only when the count shows it committed, then reads its words up to the stored last flag. Its word read pointer crosses back in Gray code, also stepping by one, and gives the core side its free space. Words go through the egress slice, a two-entry register slice, so ``egress_tready`` reaches only flops.
+
+Pass-through bus
+^^^^^^^^^^^^^^^^
+
+``bus_pipe`` holds two 512-bit register stages on ``fabric_clk``, the first in the west third of the spine and the second in the east third. The bus ports are not registered at the pins.
+
+Cycle model
+-----------
+
+The Python reference model reproduces, cycle for cycle, every event from the ingress pins to the coder's acceptance of each item for the planned design with two 256x64 reorder banks. The rebanked design has the same address map and port schedule, so its counts are the same. The rules above fix the schedule, and the following fix the remaining register timing.
+
+- The input register takes a beat at every edge at which ``npu_valid`` and ``npu_ready`` are high, and writes the ingress FIFO at the next edge. ``npu_ready`` in cycle t+1 is 1 when, at the start of cycle t+1, the FIFO count plus the input register's beat is at most 2.
+- The parser takes the FIFO head in the cycle it is popped. A parameter header costs one cycle. A payload beat for lane N issues in a cycle in which lane N's credit count is above 0, and the count falls at the end of that cycle.
+- The lane writes the beat into its landing buffer at the end of cycle t+2. The buffer head can start a write in cycle t+3. Word 0 and word 1 of a beat are written in two different cycles, each in the first cycle that the rules allow. The entry is freed at the end of the cycle of the second write.
+- A freed entry raises the lane's credit output in the next cycle. The spine register holds it one cycle later, and the parser's count rises at the end of that cycle.
+- The lane's ``busy`` output is a register. It is 1 in cycle t+1 when, at the start of cycle t, the landing buffer holds a beat, the reorder buffer holds a written word not yet read, or a pipeline stage holds a word or an entry. The top registers it once more. The drain ends in the first cycle in which every credit count is four and every registered ``busy`` is 0. A geometry packet then issues its header to the lanes and its acknowledgement in that cycle, and the parser takes the next FIFO head in the next cycle.
+
+The workload's ``FIGURE cycles`` counts core cycles from the first cycle in which a parameter beat is accepted at ingress to the cycle in which the last beat of the stimulus is accepted, both included. The stimulus ends with eight geometry packets that keep the tile height. Each waits for the drain, and the ingress FIFO fills behind the first, so the last acceptance follows the last symbol's entry into a coder by a fixed number of cycles that the model reproduces. Every run whose cycles are compared fails if a substream FIFO or the egress FIFO becomes full, because a stall that crosses the asynchronous FIFO depends on the phase between the clocks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func period
+     - shift period
+     - contents
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - ingress, dispatch, lanes, merger, write side and storage of the egress FIFO
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 1.6667 ns (600 MHz)
+     - 10 ns
+     - read side of the egress FIFO, egress slice, pass-through bus
+
+The two clocks are asynchronous. In mode ``func``, ``scan_en`` is 0 by case analysis. In mode ``shift``, the tester drives both clocks at 100 MHz and ``scan_en`` is 1. Every chain stays in one clock domain, so no chain needs a lockup latch. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of 1.25 ns with ``set_false_path -hold``, not by clock groups.
+
+Setup uncertainty is 40 ps on ``core_clk`` and 50 ps on ``fabric_clk``, hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+Port budgets, counted from the mean clock arrival at the registers, are 500 ps for ``npu_*`` on ``core_clk``, 900 ps for ``egress_*`` and 750 ps for ``bus_*`` on ``fabric_clk``. Every ``npu_*`` and ``egress_*`` port is registered next to its pin. A bus bit runs about 220 um from its west pin to stage 1, about 310 um between the stages and about 220 um to its east pin. The first and last segments have 1,667 - 750 - 50 = 867 ps, and repeater rows are kept free in the spine, channels and strips because repeaters cannot sit over a lane.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Each is synchronized by a three-flop ``reset_sync``. Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The synchronized core reset reaches the lanes through two register stages, and the lane's ``rst_n`` is synchronous to ``core_clk``. A reset therefore acts three to five cycles after the pin. To keep the ports closed during that time, ``npu_ready`` is ANDed with ``core_rst_n`` and ``egress_tvalid`` with ``fabric_rst_n`` after their port registers. Each of these pin-to-port paths has its own ``set_max_delay``.
+
+The minimum low times in the interface document follow from this: three synchronizer cycles and the two lane stages plus one cycle to act give 6 core cycles, rounded up to 8; three synchronizer cycles, the slice and one cycle to act give 5 fabric cycles, rounded up to 6.
+
+Reset exchange
+^^^^^^^^^^^^^^
+
+The egress FIFO's pointers are cleared only by an exchange between its two sides, never by a domain reset directly, because a pointer cleared on one side alone would cross as a jump of several Gray bits. Each side has a state machine whose reset state is the state it takes in the exchange. The signals cross through ``sync_cell`` wrappers (two flops).
+
+1. A core reset puts the core side in its request state at once. A fabric reset puts the fabric side in its acknowledge state at once, which the core side takes as a request. Otherwise the core side, seeing the fabric's acknowledge, finishes the packet the merger is writing, grants nothing more and enters its request state.
+2. In its request state the core side raises its request. The fabric side, seeing it, finishes the egress packet in flight, clears its read pointers and raises its acknowledge.
+3. The core side, seeing the acknowledge and a zero read pointer, clears its write pointers. When it is no longer in reset it drops its request.
+4. The fabric side, seeing the request low and a zero committed count, and no longer in reset, drops its acknowledge and resumes.
+5. The core side, seeing the acknowledge low, resumes. After a core reset, ``npu_ready`` rises only now.
+
+The storage is never cleared, so the packet in flight on egress is read to its end during a core reset. Committed packets that have not started on egress are dropped by either reset. A reset of both domains runs the same exchange, which then completes when both are released.
+
+Floorplan
+---------
+
+The first outline, which trial synthesis corrects, is a die of about 330 x 226 um. The lanes form two rows of three, each lane about 98 x 104 um. The spine between the rows is 10 um high and the channels between lane columns are 8 um wide. A 10 um strip on the west holds the ingress and the head of the dispatch path, and a 10 um strip on the east holds the egress FIFO and slice. The merger's arbitration sits in the east third of the spine. No top channel or strip is wider than 10 um. The north row of lanes is mirrored about the x axis, so every lane's pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane row
+     - west column
+     - middle column
+     - east column
+   * - north (MX)
+     - ``u_lane3``
+     - ``u_lane4``
+     - ``u_lane5``
+   * - south (R0)
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+
+All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizontal routing layer above M4, M4 is blocked over the macros, and M6 belongs to the top, so no macro's pin edge faces another macro and no lane signal crosses a macro from west to east. Bank 0 (two 256x32 stacked, 84 um tall) stands at the lane's west edge with its pins facing east, and bank 1 at the east edge with its pins facing west. The CDF macro (16.72 x 84 um) lies along the far edge with its pins toward the spine, once a global-route trial reaches them cleanly, or else stands between the logic with its pin edge facing the mapper. The mapper and coder sit in the middle, and the FIFOs and output registers along the spine edge. The pass-through bus runs over the partitions on M6 and takes about a sixth of its tracks there. The dispatch and merge buses run along the spine and over the lanes on M6 and M7.
+
+Power, scan and cells
+---------------------
+
+Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total, shared as 1.0% inside a lane and 1.5% in the top. Each ``fakeram7_256x32`` counts 2 mW and the ``fakeram_256x128`` 4 mW.
+
+Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement. A lane has 16 chains, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
+
+Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views. Flat timing across the hierarchy is a project script.
+
+Sizing
+------
+
+.. list-table:: Planned sizes (cells)
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - main contents
+   * - lane
+     - 22,000
+     - FIFOs 11,000, coder 3,500, reorder and landing 3,000, mapper and CDF path 1,500, packers 1,500, other 1,500
+   * - top
+     - 15,000
+     - egress FIFO 4,500, merger and return path 3,500, ingress and dispatch 3,000, bus stages 1,300, other 2,700
+
+``SUBSTREAM_DEPTH`` moves the lane's size most. It is 16 as planned, and the accepted range is 8 to 24. The value chosen after trial synthesis and the cell counts are recorded with the runs.
+
+Throughput
+----------
+
+A lane codes one symbol per cycle once its first row pair can start. Six lanes then code six symbols per cycle, and the specification's floor is 5.5, which leaves 8.3% for the start of the stream, the tile-end flushes and escape tails. Ingress carries eight entries per beat, so it needs 75% of its beats to feed six lanes. Egress carries 96 bits per core cycle, far above the coded rate, so the measured workload holds ``egress_tready`` high and back-pressure has no share of the budget.
