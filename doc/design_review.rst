@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. A cover marked open has not been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - tile height 4, a CDF load after row 0: the load waits for row 0 to code, row 0 needs row 1, which is queued behind the load, and ingress stops for good
+     - high
+     - configuration packets are accepted only at a tile boundary of the raster count, and are discarded with status 5 elsewhere
+     - testbench run ``config``: loads after one row and after an odd number of rows (status 5, no hang, data intact) and at a boundary (applied)
+   * - DR-2
+     - a core reset while a packet of substream 5 is half sent on egress loses its last words, so the next packet of that tag joins it. A write pointer cleared one cycle early is read as ten stored words
+     - high
+     - packet commit in the egress FIFO, a fabric side that starts only committed packets, and pointers cleared only by the request and acknowledge exchange of the Reset exchange section
+     - testbench run ``resets``: each reset alone in mid-traffic and in each cycle of a packet crossing the FIFO, with ``egress_tready`` low and high
+   * - DR-3
+     - a parameter packet that ends on beat 47 of 48 shifts every later position by one beat. A height of 0 passes an evenness check
+     - high
+     - header faults discard the packet whole. A length fault at ``npu_last`` completes the packet with pad entries or discards extra beats, keeps the raster count, and is reported
+     - testbench run ``malformed``: every header fault and short and long packets of each kind, each followed by a good packet
+   * - DR-4
+     - both reorder stacks at the west edge: the west stack's 139 nets must climb to M5 in front of the east stack's back, which holds 41 M5 tracks
+     - high
+     - bank 0 at the west edge facing east, bank 1 at the east edge facing west, the CDF macro along the far edge facing the spine if a global-route trial reaches its pins
+     - open: the lane's global-route congestion, the pin-access trial record and the routed lane's DRC
+   * - DR-5
+     - with a three-flop synchronizer, up to four beats transfer on each port after its reset pin falls
+     - high
+     - ``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after the port registers, each path under its own ``set_max_delay``
+     - testbench assertion in every run: no handshake completes while the port's reset pin is low
+   * - DR-6
+     - egress back-pressure fills the substream FIFOs and stalls the coders, so the cycle count depends on the clocks' phase
+     - medium
+     - the model is cycle-accurate to the coder's acceptance of each item, the workload holds ``egress_tready`` high, and back-pressure runs compare data and order only
+     - testbench runs ``workload`` (cycles against the model) and ``backpressure``
+   * - DR-7
+     - a load with a reversed pair wraps the range, and parameters before any load read an unwritten CDF macro
+     - medium
+     - every row is checked as it is written, and parameter packets are refused while any row is invalid
+     - testbench run ``config``: reversed pair, overlapping bins, wrong end value, parameters before any load
+   * - DR-8
+     - 16 um edge strips exceed the 10 um channel limit
+     - medium
+     - both strips are 10 um and the merger's arbitration moves into the east third of the spine
+     - the floorplan check measures every channel and strip
+   * - DR-9
+     - a register after the CDF macro puts the fourth entry in the coder at cycle 7
+     - low
+     - bin select works on the CDF macro output and the coder input register loads at the end of cycle 2
+     - lane assertion of at most six advancing cycles from a read to each entry's coder entry, and the slow-corner timing of that path
+   * - DR-10
+     - both bus stages in the spine leave up to 230 um from each bus pin to its stage, so the pins cannot be registered
+     - low
+     - the bus ports are exempt from pin registers, the segments are budgeted at 867 ps and repeater rows are kept free
+     - open: the bus paths in the top's slow-corner timing and in flat timing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-11
+     - with AV1's minimum share of 4, R = 32768 and a tail bin of frequency 1, the bound beside it is 32704 + 124 = 32828, above R, and the bin's share is negative
+     - high
+     - a minimum share of 2, so at most 62 is added, below the 64 that truncation leaves
+     - model test of that table and range, and the lane assertion that u never exceeds R
+   * - DR-12
+     - the egress FIFO has one free slot, the merger has written one word of four, and a fabric reset stops reads, so the exchange never reaches a packet boundary
+     - high
+     - the merger grants a packet, acknowledgements included, only when the FIFO has room for all of it
+     - testbench run ``resets`` with ``egress_tready`` low until the FIFO is full
+   * - DR-13
+     - a single table-valid flag is set by one good row, so a later packet reads unwritten or failed rows
+     - high
+     - a valid bit per row, cleared by reset and by the row's first write, set when the row passes. The table is valid when all 32 are
+     - testbench run ``config``: scale 0 alone after reset, then parameters (status 9)
+   * - DR-14
+     - a write pointer that advances by a whole packet of up to four words changes several Gray bits at once, and the fabric side can sample a false count
+     - high
+     - the crossing carries a Gray count of committed packets, which steps by one, and the fabric side finds each packet's end by a stored last flag
+     - RTL assertion that every crossing Gray count changes by at most one bit per cycle
+   * - DR-15
+     - after a fabric reset alone, substream 0 resumes at tile k+1 and substream 11 inside tile k, and a receiver that matches tile ends pairs different tiles
+     - medium
+     - ``egress_tuser`` is 8 bits and carries tile-start and tile-end flags and the tile number modulo 64, and the receiver drops a tile without its first word
+     - testbench run ``resets``: the receiver rule of the interface document recovers whole tiles after each reset
+   * - DR-16
+     - the first parameter packet of a tile has a bad mask and is discarded at position 0, so the rest of the tile and every later tile are built from halves of two tiles
+     - medium
+     - a discarded parameter packet puts the parser in resynchronizing state, which discards parameter data until a geometry packet completes the open tile with pad entries and restarts the raster
+     - testbench run ``malformed``: the resynchronizing case and the output after the geometry packet
