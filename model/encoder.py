@@ -1,0 +1,547 @@
+"""Reference model of the encoder: packet handling, lanes, coded substreams and the cycle model."""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import coder, mapper, packets
+
+OK = 0
+OPCODE_FAULT = 1
+MASK_FAULT = 2
+LENGTH_FAULT = 3
+HEIGHT_FAULT = 4
+INSIDE_TILE = 5
+SHORT = 6
+LONG = 7
+TABLE_FAULT = 8
+NO_TABLE = 9
+RESYNC = 10
+
+PARAMETER_BEAT = 0
+CDF_WORD = 1
+CONFIG_HEADER = 2
+
+LANES = packets.LANES
+COLUMNS = packets.COLUMNS
+BEATS_PER_POSITION = packets.BEATS_PER_POSITION
+RESET_HEIGHT = 2
+MAX_HEIGHT = 254
+WORD_BYTES = 16
+
+FIFO_DEPTH = 4
+CREDITS = 4
+LANDING_DEPTH = 4
+DISPATCH_LATENCY = 2
+ACK_DEPTH = 8
+ACK_SERVICE = 4
+
+NEVER = 1 << 62
+
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass(frozen=True)
+class Word:
+    data: int
+    count: int
+    start: bool
+    end: bool
+    tile: int
+
+
+@dataclass(frozen=True)
+class Ack:
+    seq: int
+    status: int
+    opcode: int
+
+
+@dataclass
+class Result:
+    words: dict
+    acks: list
+    symbols: int
+    escapes: int = 0
+    tiles: int = 0
+    cycles: int = None
+    accept: list = None
+    first_parameter: int = None
+    last_symbol: int = None
+    throughput: int = None
+    ack_cycles: list = None
+    ack_queue_peak: int = None
+    trace: list = None
+
+
+@dataclass
+class Header:
+    data: int
+    last: bool
+    opcode: int
+    mask: int
+    seq: int
+    length: int
+    first_scale: int
+    height: int
+
+
+def decode_header(beat):
+    data = beat.data
+    return Header(
+        data=data,
+        last=beat.last,
+        opcode=data & 0xF,
+        mask=data >> 4 & 0x3F,
+        seq=data >> 16 & 0xFF,
+        length=data >> 32 & 0xFFFF,
+        first_scale=data >> 48 & 0x1F,
+        height=data >> 64 & 0xFFFF,
+    )
+
+
+def header_fault(header):
+    opcode = header.opcode
+    if opcode not in (packets.PARAMETERS, packets.CDF_LOAD, packets.GEOMETRY):
+        return OPCODE_FAULT
+
+    if opcode == packets.CDF_LOAD:
+        if header.mask == 0:
+            return MASK_FAULT
+    elif header.mask != packets.ALL_LANES:
+        return MASK_FAULT
+
+    length = header.length
+    if opcode == packets.PARAMETERS:
+        if length == 0 or length % BEATS_PER_POSITION:
+            return LENGTH_FAULT
+    elif opcode == packets.CDF_LOAD:
+        if length == 0 or length % 8 or header.first_scale + length // 8 > 32:
+            return LENGTH_FAULT
+    elif length:
+        return LENGTH_FAULT
+
+    if opcode == packets.GEOMETRY:
+        height = header.height
+        if height % 2 or height < 2 or height > MAX_HEIGHT:
+            return HEIGHT_FAULT
+    return OK
+
+
+def read_order(height):
+    """Positions (row, column) of a tile in the order the reorder buffer reads them."""
+    order = []
+    for row in range(0, height, 2):
+        for step in range(COLUMNS + 3):
+            if step < COLUMNS:
+                order.append((row, step))
+            if 0 <= step - 3 < COLUMNS:
+                order.append((row + 1, step - 3))
+    return order
+
+
+def pack_words(data, tile):
+    words = []
+    for first in range(0, len(data), WORD_BYTES):
+        chunk = data[first:first + WORD_BYTES]
+        words.append(Word(
+            data=int.from_bytes(chunk, "little"),
+            count=len(chunk),
+            start=first == 0,
+            end=first + WORD_BYTES >= len(data),
+            tile=tile % 64,
+        ))
+    return words
+
+
+def tile_bytes(words):
+    """Cut one tag's words at tile ends into (tile number, bytes) pairs."""
+    tiles = []
+    data = bytearray()
+    for word in words:
+        if word.start:
+            data = bytearray()
+        data += word.data.to_bytes(WORD_BYTES, "little")[:word.count]
+        if word.end:
+            tiles.append((word.tile, bytes(data)))
+    return tiles
+
+
+def decode_tile(streams, scales, table):
+    """Decode one lane's tile from its two substreams.
+
+    scales holds the scale index of every symbol in read order. Returns the
+    residuals in the same order.
+    """
+    decoders = [coder.Decoder(data) for data in streams]
+    residuals = []
+    for number, scale in enumerate(scales):
+        decoder = decoders[number % 2]
+        s = decoder.symbol(table[min(scale, mapper.SCALES - 1)])
+        z = s if s < mapper.ESCAPE else mapper.ESCAPE + mapper.read_tail(decoder.bit)
+        residuals.append(mapper.unzigzag(z))
+    for decoder in decoders:
+        decoder.flush()
+        if not decoder.at_end():
+            raise coder.CoderError("substream longer than its tile")
+    return residuals
+
+
+class LaneFunction:
+    """What a lane computes: CDF table, row checks, tiles and their substreams."""
+
+    def __init__(self):
+        self.table = [[(0, 0)] * 32 for _ in range(32)]
+        self.row_valid = [False] * 32
+        self.load_fault = False
+        self.load_pointer = 0
+        self.height = RESET_HEIGHT
+        self.tile = 0
+        self.positions = []
+        self.partial = []
+        self.substreams = ([], [])
+        self.symbols = 0
+        self.escapes = 0
+
+    @property
+    def table_valid(self):
+        return all(self.row_valid)
+
+    def receive(self, kind, data):
+        if kind == PARAMETER_BEAT:
+            self.partial += packets.unpack_entries(data)
+            if len(self.partial) == 32:
+                self.positions.append(self.partial)
+                self.partial = []
+                if len(self.positions) == COLUMNS * self.height:
+                    self.code_tile()
+        elif kind == CDF_WORD:
+            self.write_cdf(data)
+        elif kind == CONFIG_HEADER:
+            header = decode_header(packets.Beat(data, True))
+            if header.opcode == packets.CDF_LOAD:
+                self.load_pointer = header.first_scale * 8
+                self.load_fault = False
+            elif header.opcode == packets.GEOMETRY:
+                self.height = header.height
+
+    def write_cdf(self, data):
+        row, word = divmod(self.load_pointer & 0xFF, 8)
+        if word == 0:
+            self.row_valid[row] = False
+        self.table[row][4 * word:4 * word + 4] = packets.unpack_bins(data)
+        if word == 7:
+            self.row_valid[row] = packets.row_ok(self.table[row])
+            if not self.row_valid[row]:
+                self.load_fault = True
+        self.load_pointer += 1
+
+    def symbol_entries(self, count=None):
+        order = read_order(self.height)
+        if count is not None:
+            order = order[:count]
+        for row, column in order:
+            yield from self.positions[row * COLUMNS + column]
+
+    def code_tile(self):
+        encoders = (coder.Encoder(), coder.Encoder())
+        for number, value in enumerate(self.symbol_entries()):
+            scale, s, bits = mapper.map_entry(value)
+            encoder = encoders[number % 2]
+            encoder.symbol(s, *self.table[scale][s])
+            for bit in bits:
+                encoder.bit(bit)
+            self.symbols += 1
+            self.escapes += s == mapper.ESCAPE
+        for state, encoder in enumerate(encoders):
+            self.substreams[state].extend(pack_words(encoder.flush(), self.tile))
+        self.tile += 1
+        self.positions = []
+
+    def readable(self):
+        """Symbols and escapes of the open tile that the reader can reach with the data held."""
+        present = len(self.positions)
+        count = 0
+        for row, column in read_order(self.height):
+            if row * COLUMNS + column >= present:
+                break
+            count += 1
+        entries = list(self.symbol_entries(count))
+        escapes = sum(mapper.map_entry(value)[1] == mapper.ESCAPE for value in entries)
+        return len(entries), escapes
+
+
+class Parser:
+    """Ingress parser. step() does the work of one cycle and says whether it did any."""
+
+    def __init__(self, port):
+        self.port = port
+        self.state = "header"
+        self.after = "header"
+        self.height = RESET_HEIGHT
+        self.raster = 0
+        self.beat = 0
+        self.resync = False
+        self.packet = None
+        self.remaining = 0
+        self.status = OK
+        self.first_parameter = None
+
+    def step(self):
+        return getattr(self, "on_" + self.state)()
+
+    def inside_tile(self):
+        return self.raster != 0 or self.beat != 0
+
+    def acknowledge(self, status):
+        self.port.ack(Ack(self.packet.seq, status, self.packet.opcode))
+
+    def discard_then(self, after, last):
+        if last:
+            self.state = after
+        else:
+            self.state = "discard"
+            self.after = after
+
+    def reject(self, status):
+        self.acknowledge(status)
+        self.discard_then("header", self.packet.last)
+
+    def count_beat(self):
+        self.beat += 1
+        if self.beat == BEATS_PER_POSITION:
+            self.beat = 0
+            self.raster += 1
+            if self.raster == COLUMNS * self.height:
+                self.raster = 0
+
+    # headers
+
+    def on_header(self):
+        beat = self.port.head()
+        if beat is None:
+            return False
+        self.port.pop()
+        self.packet = decode_header(beat)
+        fault = header_fault(self.packet)
+        if fault:
+            if self.packet.opcode == packets.PARAMETERS:
+                self.resync = True
+            self.reject(fault)
+        elif self.packet.opcode == packets.PARAMETERS:
+            self.start_parameters()
+        elif self.packet.opcode == packets.CDF_LOAD:
+            self.start_load()
+        else:
+            self.start_geometry()
+        return True
+
+    # parameter packets
+
+    def start_parameters(self):
+        if self.resync:
+            self.reject(RESYNC)
+        elif not self.port.tables_valid():
+            self.resync = True
+            self.reject(NO_TABLE)
+        else:
+            self.remaining = self.packet.length
+            if self.packet.last:
+                self.acknowledge(SHORT)
+                self.state = "pad"
+                self.after = "header"
+            else:
+                self.state = "payload"
+
+    def on_payload(self):
+        beat = self.port.head()
+        if beat is None:
+            return False
+        lane = 1 << self.beat // 4
+        if not self.port.credit(lane):
+            return False
+        index = self.port.pop()
+        if self.first_parameter is None:
+            self.first_parameter = index
+        self.port.issue(lane, PARAMETER_BEAT, beat.data)
+        self.count_beat()
+        self.remaining -= 1
+        if self.remaining == 0:
+            if not beat.last:
+                self.acknowledge(LONG)
+            self.discard_then("header", beat.last)
+        elif beat.last:
+            self.acknowledge(SHORT)
+            self.state = "pad"
+            self.after = "header"
+        return True
+
+    def on_pad(self):
+        lane = 1 << self.beat // 4
+        if not self.port.credit(lane):
+            return False
+        self.port.issue(lane, PARAMETER_BEAT, 0)
+        self.count_beat()
+        self.remaining -= 1
+        if self.remaining == 0:
+            self.state = self.after
+        return True
+
+    def on_discard(self):
+        beat = self.port.head()
+        if beat is None:
+            return False
+        self.port.pop()
+        if beat.last:
+            self.state = self.after
+        return True
+
+    # CDF loads
+
+    def start_load(self):
+        if self.inside_tile():
+            self.reject(INSIDE_TILE)
+            return
+        self.status = OK
+        self.remaining = self.packet.length
+        self.state = "load_drain"
+        self.on_load_drain()
+
+    def on_load_drain(self):
+        if not self.port.drained():
+            return False
+        self.port.issue(self.packet.mask, CONFIG_HEADER, self.packet.data)
+        if self.packet.last:
+            self.status = SHORT
+            self.state = "load_zero"
+        else:
+            self.state = "load_words"
+        return True
+
+    def on_load_words(self):
+        beat = self.port.head()
+        if beat is None:
+            return False
+        if not self.port.credit(self.packet.mask):
+            return False
+        self.port.pop()
+        self.port.issue(self.packet.mask, CDF_WORD, beat.data)
+        self.remaining -= 1
+        if self.remaining == 0:
+            if not beat.last:
+                self.status = LONG
+            self.discard_then("load_end", beat.last)
+        elif beat.last:
+            self.status = SHORT
+            self.state = "load_zero"
+        return True
+
+    def on_load_zero(self):
+        if not self.port.credit(self.packet.mask):
+            return False
+        self.port.issue(self.packet.mask, CDF_WORD, 0)
+        self.remaining -= 1
+        if self.remaining == 0:
+            self.state = "load_end"
+        return True
+
+    def on_load_end(self):
+        if not self.port.drained():
+            return False
+        status = self.status
+        if status == OK and self.port.load_fault(self.packet.mask):
+            status = TABLE_FAULT
+        self.acknowledge(status)
+        self.state = "header"
+        return True
+
+    # geometry
+
+    def start_geometry(self):
+        if self.resync and self.inside_tile():
+            self.remaining = (COLUMNS * self.height - self.raster) * BEATS_PER_POSITION - self.beat
+            self.state = "pad"
+            self.after = "geometry_drain"
+        elif self.inside_tile():
+            self.reject(INSIDE_TILE)
+        else:
+            self.state = "geometry_drain"
+            self.on_geometry_drain()
+
+    def on_geometry_drain(self):
+        if not self.port.drained():
+            return False
+        self.port.issue(packets.ALL_LANES, CONFIG_HEADER, self.packet.data)
+        self.acknowledge(OK if self.packet.last else LONG)
+        self.height = self.packet.height
+        self.resync = False
+        self.discard_then("header", self.packet.last)
+        return True
+
+
+def lanes_of(mask):
+    return [lane for lane in range(LANES) if mask >> lane & 1]
+
+
+class FunctionalPort:
+    """Parser surroundings without timing: every credit is there and every drain is over."""
+
+    def __init__(self, beats):
+        self.beats = beats
+        self.next = 0
+        self.lanes = [LaneFunction() for _ in range(LANES)]
+        self.acks = []
+
+    def head(self):
+        return self.beats[self.next] if self.next < len(self.beats) else None
+
+    def pop(self):
+        self.next += 1
+        return self.next - 1
+
+    def credit(self, mask):
+        return True
+
+    def drained(self):
+        return True
+
+    def issue(self, mask, kind, data):
+        for lane in lanes_of(mask):
+            self.lanes[lane].receive(kind, data)
+
+    def tables_valid(self):
+        return all(lane.table_valid for lane in self.lanes)
+
+    def load_fault(self, mask):
+        return any(self.lanes[lane].load_fault for lane in lanes_of(mask))
+
+    def ack(self, ack):
+        self.acks.append(ack)
+
+
+def functional_result(port):
+    words = {}
+    symbols = escapes = 0
+    for index, lane in enumerate(port.lanes):
+        for state in (0, 1):
+            words[2 * index + state] = lane.substreams[state]
+        readable, readable_escapes = lane.readable()
+        symbols += lane.symbols + readable
+        escapes += lane.escapes + readable_escapes
+    return Result(
+        words=words,
+        acks=port.acks,
+        symbols=symbols,
+        escapes=escapes,
+        tiles=port.lanes[0].tile,
+    )
+
+
+def simulate(beats, cycle_accurate=True, trace=False):
+    """Run a stimulus, a list of packets.Beat, through the encoder."""
+    port = FunctionalPort(beats)
+    parser = Parser(port)
+    while parser.step():
+        pass
+    return functional_result(port)
