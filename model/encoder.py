@@ -1,7 +1,7 @@
 """Reference model of the encoder: packet handling, lanes, coded substreams and the cycle model."""
 
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from . import coder, mapper, packets
 
@@ -60,19 +60,31 @@ class Ack:
 
 @dataclass
 class Result:
+    """Outcome of a stimulus.
+
+    words maps each tag (0 to 11) to its words in order, and acks lists the
+    acknowledgements in order. symbols and escapes count the bins that reach a
+    coder, and tiles counts the tiles coded in each lane. The cycle model adds
+    the cycle of each beat's acceptance (cycle 0 is the first with npu_ready
+    high) and of each acknowledgement, the acceptance cycle of the first coded
+    parameter payload beat, the cycle in which the last bin was accepted by its
+    coder, the FIGURE counts and, when asked, a per-lane trace of reorder writes
+    and reads and of bin acceptances.
+    """
+
     words: dict
     acks: list
     symbols: int
     escapes: int = 0
     tiles: int = 0
-    cycles: int = None
-    accept: list = None
-    first_parameter: int = None
-    last_symbol: int = None
-    throughput: int = None
-    ack_cycles: list = None
-    ack_queue_peak: int = None
-    trace: list = None
+    cycles: int | None = None
+    accept: list | None = None
+    first_parameter: int | None = None
+    last_symbol: int | None = None
+    throughput: int | None = None
+    ack_cycles: list | None = None
+    ack_queue_peak: int | None = None
+    trace: list | None = None
 
 
 @dataclass
@@ -406,6 +418,7 @@ class Parser:
         self.status = OK
         self.remaining = self.packet.length
         self.state = "load_drain"
+        # the drain can end in the cycle in which the header is taken
         self.on_load_drain()
 
     def on_load_drain(self):
@@ -447,6 +460,7 @@ class Parser:
         return True
 
     def on_load_end(self):
+        # a second drain lets every lane finish its row checks before the status is read
         if not self.port.drained():
             return False
         status = self.status
@@ -538,8 +552,360 @@ def functional_result(port):
     )
 
 
+class LandingEntry:
+    __slots__ = ("kind", "data", "key", "row", "bank", "last_beat", "written")
+
+    def __init__(self, kind, data):
+        self.kind = kind
+        self.data = data
+        self.written = 0
+
+
+def coder_items(entry):
+    if entry is None:
+        return None
+    state, tail, tile_end = entry
+    items = deque([(state, True)])
+    items.extend([(state, False)] * tail)
+    if tile_end:
+        items.extend([(0, False), (1, False)])
+    return items
+
+
+class LaneTiming:
+    """Registers of one lane that fix its schedule, from the landing buffer to the coder input."""
+
+    def __init__(self, trace=False):
+        self.inbox = deque()
+        self.landing = deque()
+        self.height = RESET_HEIGHT
+
+        # writer
+        self.write_row = 0
+        self.write_column = 0
+        self.write_beat = 0
+        self.tails = {}
+        self.written = {}
+        self.read_done = {}
+        self.words_written = 0
+        self.words_read = 0
+
+        # reader
+        self.tile_row = 0
+        self.order = None
+        self.order_index = 0
+        self.read_word = 0
+
+        # stage 1 holds a word as four (state, tail, tile end) entries, stage 2 one entry
+        self.stage1 = None
+        self.stage1_entry = 0
+        self.stage2 = None
+        self.coder_input = None
+        self.accepted = (False, False)
+
+        self.symbols = 0
+        self.last_symbol = None
+        self.trace = {"writes": [], "reads": [], "symbols": []} if trace else None
+
+    def admit(self, cycle):
+        while self.inbox and self.inbox[0][0] <= cycle:
+            _, kind, data = self.inbox.popleft()
+            entry = LandingEntry(kind, data)
+            if kind == PARAMETER_BEAT:
+                entry.key = self.write_row * COLUMNS + self.write_column
+                entry.row = self.write_row
+                entry.bank = self.write_row & 1
+                entry.last_beat = self.write_beat == 3
+                tails = self.tails.setdefault(entry.key, [])
+                for value in packets.unpack_entries(data):
+                    tails.append(mapper.tail_length(mapper.zigzag(mapper.residual(value))))
+                self.write_beat += 1
+                if self.write_beat == 4:
+                    self.write_beat = 0
+                    self.write_column += 1
+                    if self.write_column == COLUMNS:
+                        self.write_column = 0
+                        self.write_row += 1
+            self.landing.append(entry)
+            if len(self.landing) > LANDING_DEPTH:
+                raise ModelError("landing buffer overflow")
+
+    def busy(self):
+        return bool(
+            self.landing
+            or self.words_written != self.words_read
+            or self.stage1 is not None
+            or self.stage2 is not None
+            or self.coder_input
+        )
+
+    def quiet(self):
+        return not (self.inbox or self.landing or self.stage1 or self.stage2 or self.coder_input)
+
+    def step(self, cycle):
+        """One cycle of the lane. Returns (entry freed, anything happened)."""
+        advance = True
+        accepted = [False, False]
+        if self.coder_input:
+            state, is_bin = self.coder_input[0]
+            if self.accepted[state]:
+                advance = False
+            else:
+                self.coder_input.popleft()
+                accepted[state] = True
+                if is_bin:
+                    self.symbols += 1
+                    self.last_symbol = cycle
+                    if self.trace is not None:
+                        self.trace["symbols"].append(cycle)
+                advance = not self.coder_input
+        self.accepted = accepted
+
+        word = None
+        read_bank = None
+        if advance and (self.stage1 is None or self.stage1_entry == 3):
+            word, read_bank = self.read(cycle)
+
+        freed, wrote = self.write(cycle, read_bank)
+
+        # pipeline advance
+        if advance:
+            self.coder_input = coder_items(self.stage2)
+            self.stage2 = None if self.stage1 is None else self.stage1[self.stage1_entry]
+            if self.stage1 is None or self.stage1_entry == 3:
+                self.stage1 = word
+                self.stage1_entry = 0
+            else:
+                self.stage1_entry += 1
+
+        return freed, any(accepted) or word is not None or wrote
+
+    def read(self, cycle):
+        if self.order is None:
+            if self.written.get(self.tile_row * COLUMNS, NEVER) >= cycle:
+                return None, None
+            self.order = [(self.tile_row + row) * COLUMNS + column for row, column in read_order(self.height)]
+            self.order_index = 0
+        key = self.order[self.order_index]
+        if self.written.get(key, NEVER) >= cycle:
+            return None, None
+
+        number = self.read_word
+        tails = self.tails[key][4 * number:4 * number + 4]
+        tile_end = number == 7 and self.order_index == len(self.order) - 1
+        word = [(index & 1, tails[index], tile_end and index == 3) for index in range(4)]
+        self.words_read += 1
+        if self.trace is not None:
+            self.trace["reads"].append((cycle, key // COLUMNS, key % COLUMNS, number))
+
+        if number < 7:
+            self.read_word += 1
+        else:
+            self.read_done[key] = cycle
+            del self.tails[key]
+            self.read_word = 0
+            self.order_index += 1
+            if self.order_index == len(self.order):
+                self.tile_row += self.height
+                self.order = None
+        return word, key // COLUMNS & 1
+
+    def write(self, cycle, read_bank):
+        """Serve the landing buffer head. Returns (entry freed, word written)."""
+        if not self.landing:
+            return False, False
+        entry = self.landing[0]
+        if entry.kind == PARAMETER_BEAT:
+            if entry.bank == read_bank:
+                return False, False
+            if entry.row >= 2 and self.read_done.get(entry.key - 2 * COLUMNS, NEVER) >= cycle:
+                return False, False
+            entry.written += 1
+            self.words_written += 1
+            if self.trace is not None:
+                self.trace["writes"].append((cycle, entry.row, entry.key % COLUMNS))
+            if entry.written == 1:
+                return False, True
+            if entry.last_beat:
+                self.written[entry.key] = cycle
+        elif entry.kind == CONFIG_HEADER:
+            header = decode_header(packets.Beat(entry.data, True))
+            if header.opcode == packets.GEOMETRY:
+                self.height = header.height
+        self.landing.popleft()
+        return True, True
+
+
+def ack_queue_peak(cycles):
+    """Largest acknowledgement queue if the merger takes the head entry ACK_SERVICE cycles after it is at the head."""
+    queue = deque()
+    departure = 0
+    peak = 0
+    for arrival in cycles:
+        while queue and queue[0] <= arrival:
+            queue.popleft()
+        departure = max(arrival, departure) + ACK_SERVICE
+        queue.append(departure)
+        peak = max(peak, len(queue))
+    return peak
+
+
+class CycleModel:
+    """Per-cycle model from the ingress pins to the coder's acceptance of each item."""
+
+    def __init__(self, beats, trace=False):
+        self.beats = beats
+        self.lanes = [LaneFunction() for _ in range(LANES)]
+        self.timing = [LaneTiming(trace) for _ in range(LANES)]
+        self.parser = Parser(self)
+        self.cycle = 0
+
+        # ingress
+        self.npu_ready = True
+        self.input_register = None
+        self.fifo = deque()
+        self.accept = []
+
+        # dispatch and drain
+        self.credits = [CREDITS] * LANES
+        self.credit_returns = deque()
+        idle = (False,) * LANES
+        self.busy_states = deque([idle, idle], maxlen=3)
+
+        self.acks = []
+        self.ack_cycles = []
+        self.trace = trace
+
+    # parser surroundings
+
+    def head(self):
+        return self.fifo[0][1] if self.fifo else None
+
+    def pop(self):
+        return self.fifo.popleft()[0]
+
+    def credit(self, mask):
+        return all(self.credits[lane] for lane in lanes_of(mask))
+
+    def issue(self, mask, kind, data):
+        for lane in lanes_of(mask):
+            self.credits[lane] -= 1
+            self.timing[lane].inbox.append((self.cycle + DISPATCH_LATENCY + 1, kind, data))
+            self.lanes[lane].receive(kind, data)
+
+    def drained(self):
+        return all(count == CREDITS for count in self.credits) and not any(self.busy_states[0])
+
+    def tables_valid(self):
+        return all(lane.table_valid for lane in self.lanes)
+
+    def load_fault(self, mask):
+        return any(self.lanes[lane].load_fault for lane in lanes_of(mask))
+
+    def ack(self, ack):
+        self.acks.append(ack)
+        self.ack_cycles.append(self.cycle)
+
+    # cycles
+
+    def present(self, index):
+        previous = self.accept[-1] + 1 if self.accept else 0
+        return previous + self.beats[index].gap
+
+    def finished(self, active):
+        return (
+            not active
+            and len(self.accept) == len(self.beats)
+            and self.input_register is None
+            and not self.fifo
+            and self.parser.state in ("header", "payload", "discard", "load_words")
+            and not self.credit_returns
+            and all(lane.quiet() for lane in self.timing)
+        )
+
+    def step(self):
+        cycle = self.cycle
+
+        # registered inputs of this cycle
+        while self.credit_returns and self.credit_returns[0][0] == cycle:
+            self.credits[self.credit_returns.popleft()[1]] += 1
+        for lane in self.timing:
+            lane.admit(cycle)
+        self.busy_states.append(tuple(lane.busy() for lane in self.timing))
+
+        # the ready register is loaded from the next state of the FIFO count and the input register
+        self.npu_ready = len(self.fifo) + (self.input_register is not None) <= 2
+
+        active = self.parser.step()
+
+        # ingress handshake and input register
+        index = len(self.accept)
+        accepted = index < len(self.beats) and self.npu_ready and cycle >= self.present(index)
+        if self.input_register is not None:
+            self.fifo.append(self.input_register)
+            if len(self.fifo) > FIFO_DEPTH:
+                raise ModelError(f"ingress FIFO overflow in cycle {cycle}")
+        self.input_register = None
+        if accepted:
+            self.input_register = (index, self.beats[index])
+            self.accept.append(cycle)
+
+        for number, lane in enumerate(self.timing):
+            freed, lane_active = lane.step(cycle)
+            if freed:
+                self.credit_returns.append((cycle + 3, number))
+            active = active or lane_active
+
+        self.cycle += 1
+        return active or accepted
+
+    def run(self):
+        stall_limit = 1000 + max((beat.gap for beat in self.beats), default=0)
+        idle = 0
+        while True:
+            active = self.step()
+            if self.finished(active):
+                break
+            idle = 0 if active else idle + 1
+            if idle > stall_limit:
+                raise ModelError(f"no progress since cycle {self.cycle - idle} in parser state {self.parser.state}")
+        return self.result()
+
+    def result(self):
+        result = functional_result(self)
+        timed = sum(lane.symbols for lane in self.timing)
+        if timed != result.symbols:
+            raise ModelError(f"cycle model accepted {timed} symbols, the lanes coded {result.symbols}")
+
+        result.accept = self.accept
+        result.ack_cycles = self.ack_cycles
+        result.ack_queue_peak = ack_queue_peak(self.ack_cycles)
+        if result.ack_queue_peak > ACK_DEPTH:
+            raise ModelError(f"acknowledgement queue would hold {result.ack_queue_peak} entries")
+
+        if self.parser.first_parameter is not None:
+            first = self.accept[self.parser.first_parameter]
+            result.first_parameter = first
+            result.cycles = self.accept[-1] - first + 1
+            ends = [lane.last_symbol for lane in self.timing if lane.last_symbol is not None]
+            if ends:
+                result.last_symbol = max(ends)
+                result.throughput = result.symbols * 1000 // (result.last_symbol - first + 1)
+        if self.trace:
+            result.trace = [lane.trace for lane in self.timing]
+        return result
+
+
 def simulate(beats, cycle_accurate=True, trace=False):
-    """Run a stimulus, a list of packets.Beat, through the encoder."""
+    """Run a stimulus, a list of packets.Beat, through the encoder.
+
+    With cycle_accurate=False only words, acks, symbols, escapes and tiles are
+    filled in. The cycle model assumes that the merger takes an acknowledgement
+    within ACK_SERVICE cycles and raises ModelError for a stimulus that would then
+    fill the acknowledgement queue.
+    """
+    if cycle_accurate:
+        return CycleModel(beats, trace).run()
     port = FunctionalPort(beats)
     parser = Parser(port)
     while parser.step():

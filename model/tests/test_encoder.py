@@ -14,7 +14,12 @@ from model.tests.stimulus import (
 
 
 def run(beats):
-    return encoder.simulate(beats, cycle_accurate=False)
+    fast = encoder.simulate(beats, cycle_accurate=False)
+    timed = encoder.simulate(beats)
+    assert timed.words == fast.words
+    assert timed.acks == fast.acks
+    assert timed.symbols == fast.symbols
+    return timed
 
 
 def bare(opcode, mask, seq, length, first_scale=0, height=0, payload=0):
