@@ -32,17 +32,17 @@ FLUSH = "flush"
 BIT = "bit"
 
 
-def share(rng, frequency):
-    return ((rng >> 8) * (frequency >> 6)) >> 1
+def share(span, frequency):
+    return ((span >> 8) * (frequency >> 6)) >> 1
 
 
-def interval(rng, s, low, high):
-    """Return (u, v) of bin s for range rng."""
-    v = share(rng, TOTAL - high) + 2 * (BINS - 1 - s)
+def interval(span, s, low, high):
+    """Return (u, v) of bin s for the range span."""
+    v = share(span, TOTAL - high) + 2 * (BINS - 1 - s)
     if s == 0:
-        u = rng
+        u = span
     else:
-        u = share(rng, TOTAL - low) + 2 * (BINS - s)
+        u = share(span, TOTAL - low) + 2 * (BINS - s)
     return u, v
 
 

@@ -89,6 +89,7 @@ def test_round_trip(name):
     items = []
     for _ in range(4):
         items += random_items(rng, row, rng.randint(1, 3000)) + [coder.FLUSH]
+    # the encoder raises CoderError on any step with u above R or u - v below 2
     data = coder.encode_items(items)
     assert coder.decode(data, kinds_of(items, row)) == values_of(items)
     assert coder.encode_items(items, coder.WindowEncoder()) == data
@@ -119,30 +120,30 @@ def range_corners():
 @pytest.mark.parametrize("name", sorted(TABLES))
 def test_interval_bounds(name):
     row = row_from(TABLES[name])
-    for rng in range_corners():
+    for span in range_corners():
         previous_v = None
         for s in range(32):
-            u, v = coder.interval(rng, s, *row[s])
-            assert u <= rng and u - v >= 2
+            u, v = coder.interval(span, s, *row[s])
+            assert u <= span and u - v >= 2
             assert previous_v is None or u == previous_v
             previous_v = v
         assert previous_v == 0
 
 
-def av1_interval(rng, s, low, high):
-    v = coder.share(rng, coder.TOTAL - high) + 4 * (31 - s)
-    u = rng if s == 0 else coder.share(rng, coder.TOTAL - low) + 4 * (32 - s)
+def av1_interval(span, s, low, high):
+    v = coder.share(span, coder.TOTAL - high) + 4 * (31 - s)
+    u = span if s == 0 else coder.share(span, coder.TOTAL - low) + 4 * (32 - s)
     return u, v
 
 
 def test_minimum_share_at_lowest_range():
-    rng = coder.START_RANGE
+    span = coder.START_RANGE
     for frequencies in (dominant(31), dominant(0), [1] * 31 + [coder.TOTAL - 31]):
         row = row_from(frequencies)
         for s in (0, 1, 30, 31):
-            u, v = coder.interval(rng, s, *row[s])
-            assert u <= rng and u - v >= 2
-    u, v = av1_interval(rng, 0, *row_from(dominant(31))[0])
+            u, v = coder.interval(span, s, *row[s])
+            assert u <= span and u - v >= 2
+    u, v = av1_interval(span, 0, *row_from(dominant(31))[0])
     assert u - v < 2
     encoder = coder.Encoder()
     encoder.symbol(0, *row_from(dominant(31))[0])
