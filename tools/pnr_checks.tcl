@@ -1,0 +1,1 @@
+check_run {placement power_grid clocked timed}
