@@ -1,0 +1,155 @@
+source $::env(FLOW_DIR)/load.tcl
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc instances_of {master_name pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set row_height [microns [[[ord::get_db] findMaster $tap_cell] getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
+set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# memories
+set bank0 [instances_of fakeram7_256x32 $bank0_pattern]
+set bank1 [instances_of fakeram7_256x32 $bank1_pattern]
+set cdf [instances_of fakeram_256x128 $cdf_pattern]
+if {[llength $bank0] != 2 || [llength $bank1] != 2 || [llength $cdf] != 1} {
+    error "floorplan: expected two macros per reorder bank and one CDF macro"
+}
+set bank_master [[lindex $bank0 0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set cdf_master [[lindex $cdf 0] getMaster]
+set cdf_long [microns [$cdf_master getHeight]]
+set cdf_short [microns [$cdf_master getWidth]]
+set tech [ord::get_db_tech]
+set m4_pitch [microns [[$tech findLayer M4] getPitch]]
+set stack_bottom [expr {floor(($height - 2 * $bank_height) / $m4_pitch) * $m4_pitch}]
+
+# the banks stand flush with the spine edge, bank 0 west with its pins turned east, bank 1 east
+# facing west, and the placer moves them onto the pin tracks
+foreach inst $bank0 y [list $stack_bottom [expr {$stack_bottom + $bank_height}]] {
+    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
+}
+foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $bank_height}]] {
+    place_macro -macro_name [$inst getName] -location [list [expr {$width - $bank_width}] $y] -orientation R0
+}
+
+# the CDF macro lies on its side along the far edge with its pins toward the spine, or stands
+# between the logic with its pins facing the mapper
+set cdf_name [[lindex $cdf 0] getName]
+if {$cdf_placement eq "far_edge"} {
+    if {$stack_bottom < $cdf_short + $macro_halo} {
+        error "floorplan: the core is too low for the CDF macro under the bank stacks"
+    }
+    # its supply stripes run across the straps' direction once turned, so the macro is moved onto the strap pitch
+    set steps [expr {round((($width - $cdf_long) / 2 - $strap_offset) / $strap_pitch)}]
+    set stripe [lindex [[lindex [[$cdf_master findMTerm VSS] getMPins] 0] getGeometry] 0]
+    set stripe_width [microns [expr {[$stripe yMax] - [$stripe yMin]}]]
+    set cdf_x [expr {$strap_offset + $steps * $strap_pitch + ($strap_width - $stripe_width) / 2}]
+    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation R270 -exact
+
+    # a turned macro is not moved onto the tracks by the placer, so its pins are lifted onto M4 here
+    set pin_box [[[lindex $cdf 0] findITerm [[lindex [$cdf_master getMTerms] 0] getName]] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+    set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+    set below [lsearch -integer -sorted -bisect $m4_tracks $pin_y]
+    set lift [expr {[lindex $m4_tracks $below] == $pin_y ? 0 : [lindex $m4_tracks $below+1] - $pin_y}]
+    if {[lsearch -integer -sorted $m5_tracks $pin_x] < 0} {
+        error "floorplan: the strap offset leaves the CDF macro's pins off the M5 tracks"
+    }
+    [lindex $cdf 0] setPlacementStatus PLACED
+    place_macro -macro_name $cdf_name -location [list $cdf_x [microns $lift]] -orientation R270 -exact
+} else {
+    set cdf_x [expr {round(($width / 2 - $cdf_short - $macro_halo) / 0.048) * 0.048}]
+    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation MY -exact
+}
+
+# pins along the spine edge between the bank stacks, in data-flow order
+set ports {}
+foreach pattern $pin_order {
+    set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+    if {![llength $matched]} {
+        error "floorplan: pin pattern $pattern matches no port"
+    }
+    lappend ports {*}$matched
+}
+set all_ports [lmap port [all_inputs] {get_name $port}]
+lappend all_ports {*}[lmap port [all_outputs] {get_name $port}]
+foreach port $all_ports {
+    if {$port ni $ports} {
+        error "floorplan: port $port has no place in the pin order"
+    }
+}
+set pin_x0 [expr {$bank_width + $macro_halo + $pin_margin}]
+set pin_x1 [expr {$width - $bank_width - $macro_halo - $pin_margin}]
+set step [expr {($pin_x1 - $pin_x0) / ([llength $ports] - 1)}]
+set index 0
+foreach port $ports {
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    set x [expr {$pin_x0 + $index * $step}]
+    set x [microns [expr {round($x * $dbu / $pitch) * $pitch}]]
+    place_pin -pin_name $port -layer $layer -location [list $x $height] -force_to_die_boundary
+    incr index
+}
+
+# rows, taps and keep-outs
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+add_pdn_connect -grid memories -layers [list M4 $strap_layer]
+pdngen
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+write_db $::env(OUT)/1_floorplan.odb
+write_def $::env(OUT)/1_floorplan.def

@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 4
+include tools/pnr.mk
+
+# memories from the macro set
+MACRO_DIR ?= build/macros
+MEMORY_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(MACRO_DIR)/lef/fakeram_256x128.lef
+MEMORY_LIBS = $(MACRO_DIR)/lib/fakeram7_256x32.lib $(MACRO_DIR)/lib/fakeram_256x128.lib
+
+# lane
+LANE_NETLIST ?= build/synth/encoder_lane/synth.v
+LANE_SDC ?= constraints/encoder_lane.sdc
+LANE_DIR = build/lane
+LANE_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=encoder_lane \
+	OUT=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) TIMING_MODE=func \
+	MACRO_LEFS="$(MEMORY_LEFS)" MACRO_LIBS="$(MEMORY_LIBS)"
+LANE_COMMON = flow/load.tcl flow/encoder_lane.tcl
+LANE_PLACED_NETLIST = $(LANE_DIR)/6_place_detail.v
+LANE_PLACED_DEF = $(LANE_DIR)/6_place_detail.def
+
+# top, with the lanes as blocks from the placed lane's abstract
+TOP_NETLIST ?= build/synth/entropy_encoder/synth.v
+TOP_SDC ?= constraints/entropy_encoder.sdc
+TOP_DIR = build/top
+LANE_VIEWS = $(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib
+TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=entropy_encoder \
+	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODE=func \
+	MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
+	MACRO_LIBS="$(MEMORY_LIBS) $(LANE_DIR)/encoder_lane_slow.lib"
+TOP_COMMON = flow/load.tcl flow/entropy_encoder.tcl
+
+# one stage: its script, its log beside its database, and the log's tail on failure
+define stage
+	@mkdir -p $(dir $@)
+	@echo "$(2) -> $@"
+	@$(1) $(PNR) flow/$(2).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+endef
+
+.PHONY: lane-floorplan lane-place lane-abstract lane-route-trial lane-picture
+.PHONY: top-floorplan top-place top-picture check-floorplan
+
+lane-floorplan: $(LANE_DIR)/1_floorplan.odb
+lane-place: $(LANE_DIR)/reports/placed_timing.rpt
+lane-abstract: $(LANE_VIEWS)
+lane-route-trial: $(LANE_DIR)/route_trial.odb
+lane-picture: $(LANE_DIR)/encoder_lane.png
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-place: $(TOP_DIR)/reports/placed_timing.rpt
+top-picture: $(TOP_DIR)/entropy_encoder.png
+
+$(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
+	$(call stage,$(LANE_ENV),floorplan_lane)
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/floorplan_top.tcl $(TOP_COMMON)
+	$(call stage,$(TOP_ENV),floorplan_top)
+
+# the placement stages are the same at both levels, each from the database before it
+define place_rules
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(3).odb flow/$(4).tcl $$($(1)_COMMON)
+	$$(call stage,$$($(1)_ENV),$(4))
+endef
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),2_scan_swap,1_floorplan,scan_swap)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),3_place_initial,2_scan_swap,place_initial)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),4_scan_stitch,3_place_initial,scan_stitch)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),5_place,4_scan_stitch,place)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),6_place_detail,5_place,place_detail)))
+
+$(LANE_DIR)/reports/placed_timing.rpt: $(LANE_DIR)/6_place_detail.odb flow/report_placed.tcl $(LANE_COMMON)
+	$(call stage,$(LANE_ENV),report_placed)
+
+$(TOP_DIR)/reports/placed_timing.rpt: $(TOP_DIR)/6_place_detail.odb flow/report_placed.tcl $(TOP_COMMON)
+	$(call stage,$(TOP_ENV),report_placed)
+
+$(LANE_VIEWS) &: $(LANE_DIR)/6_place_detail.odb flow/abstract.tcl $(LANE_COMMON)
+	$(call stage,$(LANE_ENV) TIMING_VIEWS=1,abstract)
+
+$(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl $(LANE_COMMON)
+	$(call stage,$(LANE_ENV),route_trial)
+
+# pictures come from the placed DEF in OpenROAD's viewer, which needs no display
+$(LANE_DIR)/encoder_lane.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/6_place_detail.def \
+		PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
+
+$(TOP_DIR)/entropy_encoder.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
+		PICTURE_DEF=$(TOP_DIR)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+# floorplan and scan targets of the placed levels
+check-floorplan: $(LANE_DIR)/reports/placed_timing.rpt $(TOP_DIR)/reports/placed_timing.rpt
+	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl \
+		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/6_place_detail.def
+	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
+		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/6_place_detail.def

@@ -1,0 +1,14 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(OUT)/5_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db $::env(OUT)/6_place_detail.odb
+write_def $::env(OUT)/6_place_detail.def
+write_verilog $::env(OUT)/6_place_detail.v
