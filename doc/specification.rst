@@ -279,7 +279,7 @@ Cycle model
 
 The Python reference model reproduces, cycle for cycle, every event from the ingress pins to the coder's acceptance of each item for the planned design with two 256x64 reorder banks. The rebanked design has the same address map and port schedule, so its counts are the same. The rules above fix the schedule, and the following fix the remaining register timing.
 
-- The input register takes a beat at every edge at which ``npu_valid`` and ``npu_ready`` are high, and writes the ingress FIFO at the next edge. ``npu_ready`` in cycle t+1 is 1 when, at the start of cycle t+1, the FIFO count plus the input register's beat is at most 2.
+- The input register takes a beat at every edge at which ``npu_valid`` and ``npu_ready`` are high, and writes the ingress FIFO at the next edge. ``npu_ready`` in cycle t+1 is 1 when, at the start of cycle t+1, the FIFO count plus the input register's beat is at most 3, so the FIFO can fill all four entries.
 - The parser takes the FIFO head in the cycle it is popped. A parameter header costs one cycle. A payload beat for lane N issues in a cycle in which lane N's credit count is above 0, and the count falls at the end of that cycle.
 - The lane writes the beat into its landing buffer at the end of cycle t+2. The buffer head can start a write in cycle t+3. Word 0 and word 1 of a beat are written in two different cycles, each in the first cycle that the rules allow. The entry is freed at the end of the cycle of the second write.
 - A freed entry raises the lane's credit output in the next cycle. The spine register holds it one cycle later, and the parser's count rises at the end of that cycle.

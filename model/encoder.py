@@ -834,7 +834,7 @@ class CycleModel:
         self.busy_states.append(tuple(lane.busy() for lane in self.timing))
 
         # the ready register is loaded from the next state of the FIFO count and the input register
-        self.npu_ready = len(self.fifo) + (self.input_register is not None) <= 2
+        self.npu_ready = len(self.fifo) + (self.input_register is not None) <= 3
 
         active = self.parser.step()
 

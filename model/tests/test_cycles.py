@@ -14,7 +14,7 @@ def gaps(cycles):
 def test_ingress_ready_rule():
     result = encoder.simulate(setup(2))
     # the CDF load gets four credits per six cycles, so the FIFO fills and npu_ready falls
-    assert result.accept[:12] == [0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12, 15]
+    assert result.accept[:13] == [0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12, 15]
 
 
 def test_gaps_are_kept():
