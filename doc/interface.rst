@@ -221,9 +221,9 @@ The encoder counts the raster position of parameter data it has accepted. At a t
      - resynchronizing
      - the open tile, if any, is completed with pad entries, then the packet is applied as at a boundary, status 0, and the state returns to normal
 
-The pad entry is ``16'h0000``. A completed tile is coded and sent like any other.
+A CDF load in resynchronizing state is handled as in normal state, and the state does not change. The pad entry is ``16'h0000``. A completed tile is coded and sent like any other.
 
-A packet whose header passed and whose ``npu_last`` comes before its declared length is completed with pad beats (parameters, pad entries) or zero beats (CDF load, so the unfinished rows fail their check), and is acknowledged with status 6. A packet without ``npu_last`` on its declared last beat has its further beats discarded through ``npu_last`` and is acknowledged with status 7. The raster count follows the declared length in both cases. A CDF load whose rows fail in any lane of the mask reports status 8 in place of 0, and a length fault takes precedence over it.
+A packet whose header passed and whose ``npu_last`` comes before its declared length is completed with pad beats (parameters, pad entries) or zero beats (CDF load, so the unfinished rows fail their check), and is acknowledged with status 6. A packet without ``npu_last`` on its declared last beat has its further beats discarded through ``npu_last`` and is acknowledged with status 7, which for a geometry or CDF load packet replaces status 0 (the packet is still applied). The raster count follows the declared length in both cases. A CDF load whose rows fail in any lane of the mask reports status 8 in place of 0, and a length fault takes precedence over it.
 
 A CDF load or geometry packet stops ingress until every lane has finished the open tile, so the NPU must send them between tiles. Packets are processed in arrival order. Acknowledgements leave in the order of their packets.
 

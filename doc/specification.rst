@@ -260,7 +260,7 @@ Update of a state takes two cycles. The first forms the product, u, v and the ne
 Packer and substream FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, so the coder never waits on it while the FIFO has room. The coder waits only when the substream FIFO is full. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
+Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. Bytes of the last word beyond its count are 0. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, so the coder never waits on it while the FIFO has room. The coder waits only when the substream FIFO is full. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
 
 Merger and egress
 ^^^^^^^^^^^^^^^^^
@@ -283,9 +283,11 @@ The Python reference model reproduces, cycle for cycle, every event from the ing
 - The parser takes the FIFO head in the cycle it is popped. A parameter header costs one cycle. A payload beat for lane N issues in a cycle in which lane N's credit count is above 0, and the count falls at the end of that cycle.
 - The lane writes the beat into its landing buffer at the end of cycle t+2. The buffer head can start a write in cycle t+3. Word 0 and word 1 of a beat are written in two different cycles, each in the first cycle that the rules allow. The entry is freed at the end of the cycle of the second write.
 - A freed entry raises the lane's credit output in the next cycle. The spine register holds it one cycle later, and the parser's count rises at the end of that cycle.
+- A CDF word or configuration header spends one cycle at the landing buffer head, from cycle t+3 at the earliest, and its entry is freed at the end of that cycle.
+- The drain is tested from the cycle in which the parser takes the configuration header. A CDF load issues its header to the lanes of the mask in the cycle its first drain ends, then its payload words one per cycle from the next cycle, each when every lane of the mask has a credit. A second drain follows the last word, and the acknowledgement enters the queue in the cycle that drain ends.
 - The lane's ``busy`` output is a register. It is 1 in cycle t+1 when, at the start of cycle t, the landing buffer holds a beat, the reorder buffer holds a written word not yet read, or a pipeline stage holds a word or an entry. The top registers it once more. The drain ends in the first cycle in which every credit count is four and every registered ``busy`` is 0. A geometry packet then issues its header to the lanes and its acknowledgement in that cycle, and the parser takes the next FIFO head in the next cycle.
 
-The workload's ``FIGURE cycles`` counts core cycles from the first cycle in which a parameter beat is accepted at ingress to the cycle in which the last beat of the stimulus is accepted, both included. The stimulus ends with eight geometry packets that keep the tile height. Each waits for the drain, and the ingress FIFO fills behind the first, so the last acceptance follows the last symbol's entry into a coder by a fixed number of cycles that the model reproduces. Every run whose cycles are compared fails if a substream FIFO or the egress FIFO becomes full, because a stall that crosses the asynchronous FIFO depends on the phase between the clocks.
+The workload's ``FIGURE cycles`` counts core cycles from the cycle in which the first payload beat of a coded parameter packet is accepted at ingress to the cycle in which the last beat of the stimulus is accepted, both included. The stimulus ends with eight geometry packets that keep the tile height. Each waits for the drain, and the ingress FIFO fills behind the first, so the last acceptance follows the last symbol's entry into a coder by a fixed number of cycles that the model reproduces. Every run whose cycles are compared fails if a substream FIFO or the egress FIFO becomes full, because a stall that crosses the asynchronous FIFO depends on the phase between the clocks.
 
 Clocks and modes
 ----------------
