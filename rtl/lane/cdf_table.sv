@@ -4,6 +4,7 @@ module cdf_table (
 
   input  logic         read_enable,
   input  logic [7:0]   read_address,
+  input  logic         pipeline_busy,
   output logic [127:0] read_data,
 
   input  logic         load_start,
@@ -23,10 +24,10 @@ module cdf_table (
   logic [14:0] previous_high;
   logic        row_passing;
 
-  // a read takes the port, and the write waits
+  // a write waits until no pipeline stage can read, which keeps the read enable off the write path
   logic write;
 
-  assign write     = word_valid && !read_enable;
+  assign write     = word_valid && !pipeline_busy;
   assign word_done = write;
 
   fakeram_256x128 u_ram (
@@ -113,6 +114,7 @@ module cdf_table (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && read_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) !(write && read_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && pipeline_busy));
 
 endmodule

@@ -121,18 +121,19 @@ module encoder_lane #(
   logic [127:0] cdf_row;
 
   cdf_table u_cdf (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .read_enable  (cdf_enable),
-    .read_address (cdf_address),
-    .read_data    (cdf_row),
-    .load_start   (load_start),
-    .first_scale  (first_scale),
-    .word_valid   (cdf_word_valid),
-    .word_data    (head_data),
-    .word_done    (cdf_word_done),
-    .table_valid  (table_valid),
-    .load_fault   (load_fault)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .read_enable   (cdf_enable),
+    .read_address  (cdf_address),
+    .pipeline_busy (holds_entries),
+    .read_data     (cdf_row),
+    .load_start    (load_start),
+    .first_scale   (first_scale),
+    .word_valid    (cdf_word_valid),
+    .word_data     (head_data),
+    .word_done     (cdf_word_done),
+    .table_valid   (table_valid),
+    .load_fault    (load_fault)
   );
 
   // coder

@@ -30,6 +30,7 @@ module symbol_mapper (
 
   // stage 2: one entry while the CDF macro reads its row
   logic [7:0]  entry_address;
+  logic [9:0]  entry_zigzag;
   logic [3:0]  entry_age;
   logic        parity;
 
@@ -51,26 +52,6 @@ module symbol_mapper (
   assign escape = (zigzag >= 10'd31);
   assign bin    = escape ? 5'd31 : zigzag[4:0];
   assign scale  = value[15] ? 5'd31 : value[14:10];
-
-  // escape tail: n = zigzag - 31 as k zero bits and n + 1 in k + 1 bits
-  logic [9:0]  tail_value;
-  logic [3:0]  exponent;
-  logic [4:0]  tail_length;
-  logic [18:0] tail;
-
-  assign tail_value = zigzag - 10'd30;
-
-  always_comb begin
-    exponent = 4'd0;
-    for (int i = 1; i < 10; i++) begin
-      if (tail_value[i]) begin
-        exponent = 4'(i);
-      end
-    end
-  end
-
-  assign tail_length = escape ? {exponent, 1'b1} : 5'd0;
-  assign tail        = escape ? (19'(tail_value) << (5'd18 - {exponent, 1'b0})) : 19'd0;
 
   // a stalled stage 2 reads its row again
   assign cdf_enable  = advance ? word_valid : entry_valid;
@@ -121,8 +102,7 @@ module symbol_mapper (
   always_ff @(posedge clk) begin
     if (advance) begin
       entry_bin         <= bin;
-      entry_tail        <= tail;
-      entry_tail_length <= tail_length;
+      entry_zigzag      <= zigzag;
       entry_state       <= parity;
       entry_tile_last   <= word_tile_last && (word_entry == 2'd3);
       entry_address     <= {scale, bin[4:2]};
@@ -130,6 +110,24 @@ module symbol_mapper (
   end
 
   assign holds_entries = word_valid || entry_valid;
+
+  // escape tail, formed in stage 2: n = zigzag - 31 as k zero bits, then n + 1 in k + 1 bits
+  logic [9:0] tail_value;
+  logic [3:0] exponent;
+
+  assign tail_value = entry_zigzag - 10'd30;
+
+  always_comb begin
+    exponent = 4'd0;
+    for (int i = 1; i < 10; i++) begin
+      if (tail_value[i]) begin
+        exponent = 4'(i);
+      end
+    end
+  end
+
+  assign entry_tail_length = (entry_bin == 5'd31) ? {exponent, 1'b1} : 5'd0;
+  assign entry_tail        = (entry_bin == 5'd31) ? (19'(tail_value) << (5'd18 - {exponent, 1'b0})) : 19'd0;
 
   // advancing cycles from the read of a word to the entry of each of its entries into the coder
   always_ff @(posedge clk) begin
