@@ -260,7 +260,7 @@ Update of a state takes two cycles. The first forms the product, u, v and the ne
 Packer and substream FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. Bytes of the last word beyond its count are 0. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, so the coder never waits on it while the FIFO has room. The coder waits only when the substream FIFO is full. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
+Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. Bytes of the last word beyond its count are 0. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, except that a released run of pending 0xFF bytes is taken at 16 bytes per cycle. The coder waits when the substream FIFO is full, and it can also wait behind a run of more than 28 bytes inside a tile, which needs a table that gives one bin nearly all of the range. A stimulus whose cycles are compared must not produce such a run. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
 
 Merger and egress
 ^^^^^^^^^^^^^^^^^
