@@ -1,0 +1,80 @@
+{
+  "top": "encoder_lane",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/lane/reorder_bank.sv",
+    "rtl/lane/reorder_buffer.sv",
+    "rtl/lane/lane_ingress.sv",
+    "rtl/lane/symbol_mapper.sv",
+    "rtl/lane/cdf_table.sv",
+    "rtl/lane/range_coder.sv",
+    "rtl/lane/substream_packer.sv",
+    "rtl/lane/substream_fifo.sv",
+    "rtl/lane/lane_output.sv",
+    "rtl/lane/encoder_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "entropy_encoder_tb",
+    "files": [
+      "rtl/top/bus_pipe.sv",
+      "rtl/top/egress_slice.sv",
+      "rtl/top/egress_fifo.sv",
+      "rtl/top/merger.sv",
+      "rtl/top/lane_dispatch.sv",
+      "rtl/top/ingress_parser.sv",
+      "rtl/top/entropy_encoder.sv",
+      "tb/entropy_encoder_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=malformed",
+      "+test=resets",
+      "+test=backpressure"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/encoder.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/encoder_lane.tcl",
+    "sdc": [
+      "constraints/encoder_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,48 @@
+include = "signoff/encoder_lane.limits.toml"
+design = "designs/encoder_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/encoder_lane.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/encoder_lane.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# port budgets of the lane, derived from the top's floorplan in the constraints document
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[files]
+synth = "build/synth/encoder_lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
