@@ -152,7 +152,7 @@ module range_coder (
     end
   end
 
-  // first cycle: product, u, v and the new interval
+  // first cycle of the update
   logic [15:0] range_now;
   logic [15:0] share_low;
   logic [15:0] share_high;
@@ -165,6 +165,24 @@ module range_coder (
   assign share_high   = 16'(({9'd0, range_now[15:8]} * {8'd0, input_high_share}) >> 1);
   assign half         = {1'b0, range_now[15:1]};
 
+  // u - v and R - u with the minimum shares folded in, which leaves one adder after each product
+  logic [15:0] interval_next;
+  logic [15:0] increment;
+
+  always_comb begin
+    if (item_bypass) begin
+      interval_next = item_bit ? half : range_now - half;
+      increment     = item_bit ? range_now - half : 16'd0;
+    end else if (input_bin_zero) begin
+      interval_next = range_now - share_high - 16'd62;
+      increment     = 16'd0;
+    end else begin
+      interval_next = share_low - share_high + 16'd2;
+      increment     = range_now - share_low - {10'd0, input_bin_inverse, 1'b0} - 16'd2;
+    end
+  end
+
+  // u and v themselves, for the interval checks
   always_comb begin
     if (item_bypass) begin
       upper = item_bit ? {1'b0, half} : {1'b0, range_now};
@@ -197,12 +215,12 @@ module range_coder (
     if (accept) begin
       step_state     <= item_state;
       step_flush     <= item_flush;
-      step_range     <= 16'(upper - lower);
-      step_increment <= 16'({1'b0, range_now} - upper);
+      step_range     <= interval_next;
+      step_increment <= increment;
     end
   end
 
-  // second cycle: renormalization, window update and byte formation
+  // second cycle of the update
   logic [3:0]  shift;
   logic [22:0] window_now;
   logic [2:0]  waiting_now;
