@@ -39,7 +39,7 @@ module cdf_table (
     .rd_out  (read_data)
   );
 
-  // row check: low of bin 0 is 0, each low is the previous high, each high is above its low, last high is the total
+  // row checks
   logic [14:0] low  [4];
   logic [14:0] high [4];
   logic        word_passes;

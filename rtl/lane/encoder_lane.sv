@@ -251,7 +251,7 @@ module encoder_lane #(
     .word_stream  (word_stream)
   );
 
-  // busy: data held anywhere before the coder's first stage
+  // busy from every stage up to the coder input register
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;

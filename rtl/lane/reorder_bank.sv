@@ -7,7 +7,7 @@ module reorder_bank (
   output logic [63:0] read_data
 );
 
-  // split by width: both halves share address, enable and write
+  // halves split by width share address, enable and write
   fakeram7_256x32 u_low (
     .clk     (clk),
     .ce_in   (enable),

@@ -17,7 +17,7 @@ module reorder_buffer (
   output logic         holds_words
 );
 
-  // one bit per position: all eight words written and not yet all read
+  // one bit per position, set by its eighth write and cleared by its eighth read
   logic [31:0] written [2];
 
   // writer in raster order
@@ -26,7 +26,7 @@ module reorder_buffer (
   logic [2:0] write_word;
   logic       write;
 
-  // reader in wavefront order: step j reads column j of the pair's first row, then column j-3 of its second
+  // reader in wavefront order, column j of the pair's first row and then column j-3 of its second in step j
   logic [5:0] read_step;
   logic       read_second;
   logic [2:0] read_number;

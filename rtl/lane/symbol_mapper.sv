@@ -20,7 +20,7 @@ module symbol_mapper (
   output logic        holds_entries
 );
 
-  // stage 1: a word, one entry per cycle
+  // stage 1 holds a word for its four entries
   logic        word_valid;
   logic        word_first;
   logic [1:0]  word_entry;
@@ -28,7 +28,7 @@ module symbol_mapper (
   logic        word_tile_last;
   logic [3:0]  word_age;
 
-  // stage 2: one entry while the CDF macro reads its row
+  // stage 2 holds one entry while the CDF macro reads its row
   logic [7:0]  entry_address;
   logic [9:0]  entry_zigzag;
   logic [3:0]  entry_age;
@@ -111,7 +111,7 @@ module symbol_mapper (
 
   assign holds_entries = word_valid || entry_valid;
 
-  // escape tail, formed in stage 2: n = zigzag - 31 as k zero bits, then n + 1 in k + 1 bits
+  // escape tail in stage 2, k zero bits and then n + 1 in k + 1 bits for n = zigzag - 31
   logic [9:0] tail_value;
   logic [3:0] exponent;
 
