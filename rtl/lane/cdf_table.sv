@@ -114,7 +114,7 @@ module cdf_table (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && read_enable));
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && pipeline_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && read_enable));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && pipeline_busy));
 
 endmodule

@@ -102,6 +102,6 @@ module lane_ingress (
   assign holds_beats = head_valid;
 
   // the top sends a beat only against a credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && (count == 3'd4)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && (count == 3'd4)));
 
 endmodule

@@ -421,11 +421,11 @@ module range_coder (
     assign segment_tile_end[s]     = head_flush;
 
     // a carry only reaches a state that holds a cached byte
-    assert property (@(posedge clk) disable iff (!rst_n) pop && !head_flush && head_carry |-> cached);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop && !head_flush && head_carry |-> cached);
   end
 
   // interval checks
-  assert property (@(posedge clk) disable iff (!rst_n) accept && !item_flush |-> (upper <= {1'b0, range_now}));
-  assert property (@(posedge clk) disable iff (!rst_n) accept && !item_flush |-> (upper >= lower + 17'd2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept && !item_flush |-> (upper <= {1'b0, range_now}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept && !item_flush |-> (upper >= lower + 17'd2));
 
 endmodule

@@ -122,7 +122,7 @@ module substream_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (count == '0)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && (count == '0)));
 
 endmodule

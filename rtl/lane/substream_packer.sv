@@ -192,6 +192,6 @@ module substream_packer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) segment_valid |-> segment_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) segment_valid |-> segment_ready);
 
 endmodule

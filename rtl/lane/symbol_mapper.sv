@@ -140,6 +140,6 @@ module symbol_mapper (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) advance && entry_valid |-> entry_age < 4'd6);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance && entry_valid |-> entry_age < 4'd6);
 
 endmodule
