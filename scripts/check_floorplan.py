@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets of the specification."""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+# targets from the specification's Floorplan and Power, scan and cells sections
+TARGETS = {
+    "encoder_lane": {
+        "utilization": 0.54,
+        "utilization_tolerance": 0.01,
+        "pin_sides": [("*", "top")],
+        "pin_layers": {"M3", "M5"},
+        "chains": {"core_clk": 16},
+    },
+    "entropy_encoder": {
+        "max_channel": 10.0,
+        "pin_sides": [
+            ("npu_*", "left"), ("bus_in*", "left"),
+            ("egress_*", "right"), ("bus_out*", "right"),
+            ("core_clk", "top"), ("fabric_clk", "top"), ("core_rst_n", "top"),
+            ("fabric_rst_n", "top"), ("scan_*", "top"),
+        ],
+        "lane_rows": {"top": ["u_lane3", "u_lane4", "u_lane5"], "bottom": ["u_lane0", "u_lane1", "u_lane2"]},
+        "chains": {"core_clk": 12, "fabric_clk": 4},
+    },
+}
+CHAIN_LIMIT = 500
+WITHDRAWN = "fakeram_256x64"
+MEMORY = "fakeram*"
+PARTITION = "encoder_lane"
+# a memory's pin edge needs this much free room in front of it for its nets to turn up onto M5
+PIN_CLEARANCE = 20.0
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+
+
+def tcl_list(text):
+    """Split a Tcl list of words and braced groups."""
+    items, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += char
+    if depth:
+        raise ValueError(f"unbalanced braces in {text!r}")
+    if word:
+        items.append(word)
+    return items
+
+
+def read_settings(path):
+    script = (
+        f"source {{{path}}}\n"
+        "foreach name [info vars] {\n"
+        "    if {![array exists $name] && $name ni {argv argv0 argc env tcl_interactive tcl_version "
+        "tcl_patchLevel tcl_library tcl_pkgPath tcl_platform auto_path errorCode errorInfo}} {\n"
+        "        puts \"$name\\t[string map {\\n { }} [set $name]]\"\n"
+        "    }\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"check_floorplan: cannot read {path}: {result.stderr.strip()}")
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+
+
+class Lef:
+    def __init__(self):
+        self.macros = {}
+        self.sites = {}
+
+    def read(self, path):
+        name = None
+        pin = None
+        use = None
+        site = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if name is None and words[0] == "SITE":
+                site = words[1]
+            elif site and words[0] == "SIZE":
+                self.sites[site] = (float(words[1]), float(words[3]))
+            elif site and words[0] == "END":
+                site = None
+            if words[0] == "MACRO":
+                name = words[1]
+                self.macros[name] = {"size": None, "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "SIZE" and pin is None:
+                self.macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                self.macros[name]["class"] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin, use = words[1], "SIGNAL"
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "RECT" and pin and use == "SIGNAL":
+                box = tuple(float(word) for word in words[1:5])
+                self.macros[name]["pins"].setdefault(pin, []).append(box)
+            elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+                pin = None
+
+    def pin_edge(self, cell):
+        """The one edge that holds every signal pin of a block, or None."""
+        macro = self.macros[cell]
+        width, height = macro["size"]
+        edges = set()
+        for boxes in macro["pins"].values():
+            for x0, y0, x1, y1 in boxes:
+                if x0 <= 0.001:
+                    edges.add("left")
+                elif x1 >= width - 0.001:
+                    edges.add("right")
+                elif y0 <= 0.001:
+                    edges.add("bottom")
+                elif y1 >= height - 0.001:
+                    edges.add("top")
+                else:
+                    edges.add("inside")
+        return edges.pop() if len(edges) == 1 else None
+
+
+TURN = {
+    "N": {}, "FN": {"left": "right", "right": "left"},
+    "S": {"left": "right", "right": "left", "top": "bottom", "bottom": "top"},
+    "FS": {"top": "bottom", "bottom": "top"},
+    "W": {"left": "bottom", "bottom": "right", "right": "top", "top": "left"},
+    "E": {"left": "top", "top": "right", "right": "bottom", "bottom": "left"},
+}
+
+
+class Def:
+    def __init__(self, path):
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.rows = []
+        self.special_layers = {}
+        self.signal_layers = set()
+        self.path = path
+        text = Path(path).read_text(errors="replace")
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not units or not die:
+            sys.exit(f"check_floorplan: {path} has no units or die area")
+        self.scale = float(units.group(1))
+        self.die = tuple(int(value) / self.scale for value in die.groups())
+        for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            site, x, y, _, count_x, count_y, step_x, step_y = row.groups()
+            x, y = int(x) / self.scale, int(y) / self.scale
+            self.rows.append((site, x, y, x + int(count_x) * int(step_x) / self.scale))
+        self.components = self.section(text, "COMPONENTS", self.component)
+        self.pins = self.section(text, "PINS", self.pin)
+        self.nets = self.section(text, "NETS", self.net)
+        self.section(text, "SPECIALNETS", self.special_net)
+
+    def section(self, text, name, parse):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        found = {}
+        if not match:
+            return found
+        for statement in match.group(1).split(";"):
+            statement = statement.strip()
+            if statement.startswith("- "):
+                key, value = parse(statement[2:])
+                found[key] = value
+        return found
+
+    def component(self, statement):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        location = None
+        if place:
+            location = (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale, place.group(4))
+        return words[0].replace("\\", ""), {"cell": words[1], "place": location}
+
+    def pin(self, statement):
+        name = statement.split()[0].replace("\\", "")
+        layer = re.search(r"\+ LAYER (\w+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        use = re.search(r"\+ USE (\w+)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        location = (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None
+        return name, {
+            "layer": layer.group(1) if layer else None,
+            "place": location,
+            "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "",
+        }
+
+    def net(self, statement):
+        name = statement.split()[0].replace("\\", "")
+        terminals = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
+            self.signal_layers.add(layer)
+        return name, terminals
+
+    def special_net(self, statement):
+        name = statement.split()[0]
+        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (\w+)", statement):
+            self.special_layers.setdefault(layer, set()).add(name)
+        return name, None
+
+
+def box_of(component, lef):
+    x, y, orient = component["place"]
+    width, height = lef.macros[component["cell"]]["size"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3
+
+
+def layer_index(name):
+    return LAYERS.index(name) if name in LAYERS else -1
+
+
+def check_utilization(design, target, floorplan, lef):
+    area = 0.0
+    for name, component in floorplan.components.items():
+        macro = lef.macros.get(component["cell"])
+        if macro is None:
+            miss(f"utilization: no LEF for {component['cell']} of {name}")
+            return
+        if "WELLTAP" in macro["class"] or "ENDCAP" in macro["class"]:
+            continue
+        area += macro["size"][0] * macro["size"][1]
+    x0, y0, x1, y1 = floorplan.die
+    share = area / ((x1 - x0) * (y1 - y0))
+    print(f"utilization at the floorplan: {100 * share:.1f}% of {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    if abs(share - target["utilization"]) > target["utilization_tolerance"]:
+        miss(f"utilization {100 * share:.1f}% at the floorplan, the target is {100 * target['utilization']:.0f}%")
+
+
+def check_pins(design, target, placed, limits):
+    x0, y0, x1, y1 = placed.die
+    top_layer = layer_index(limits["top_layer"])
+    supply_layer = limits["top_supply_layer"]
+    for name, pin in placed.pins.items():
+        if pin["place"] is None or pin["layer"] is None:
+            miss(f"pin {name} is not placed")
+            continue
+        x, y = pin["place"]
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] != supply_layer:
+                miss(f"supply pin {name} is on {pin['layer']}, not {supply_layer}")
+            continue
+        if layer_index(pin["layer"]) > top_layer:
+            miss(f"pin {name} is on {pin['layer']}, above {limits['top_layer']}")
+        if "pin_layers" in target and pin["layer"] not in target["pin_layers"]:
+            miss(f"pin {name} is on {pin['layer']}, not on {' or '.join(sorted(target['pin_layers']))}")
+        distances = {"left": x - x0, "right": x1 - x, "bottom": y - y0, "top": y1 - y}
+        edge = min(distances, key=distances.get)
+        wanted = next((side for pattern, side in target["pin_sides"] if fnmatch.fnmatchcase(name, pattern)), None)
+        if wanted is None:
+            miss(f"pin {name} has no side in the pin plan")
+        elif edge != wanted or distances[edge] > 0.5:
+            miss(f"pin {name} is on the {edge} edge, the plan puts it on the {wanted} edge")
+
+
+def check_macros(design, target, placed, lef, settings):
+    macros = {}
+    for name, component in placed.components.items():
+        cell = component["cell"]
+        if cell == WITHDRAWN:
+            miss(f"{name} is a {WITHDRAWN}, which the memory release withdrew")
+        macro = lef.macros.get(cell)
+        if macro is None:
+            miss(f"no LEF for {cell} of {name}")
+            continue
+        if macro["class"].startswith("BLOCK"):
+            if component["place"] is None:
+                miss(f"macro {name} is not placed")
+                continue
+            macros[name] = component
+    x0, y0, x1, y1 = placed.die
+    boxes = {name: box_of(component, lef) for name, component in macros.items()}
+    for name, box in boxes.items():
+        if box[0] < x0 - 1e-3 or box[1] < y0 - 1e-3 or box[2] > x1 + 1e-3 or box[3] > y1 + 1e-3:
+            miss(f"macro {name} lies outside the die")
+        for other, other_box in boxes.items():
+            if other > name and overlap(box, other_box):
+                miss(f"macros {name} and {other} overlap")
+
+    # no memory's pin edge faces another macro
+    for name, component in macros.items():
+        if not fnmatch.fnmatchcase(component["cell"], MEMORY):
+            continue
+        edge = lef.pin_edge(component["cell"])
+        orient = component["place"][2]
+        if edge is None or orient not in TURN:
+            miss(f"macro {name}: cannot tell its pin edge ({component['cell']}, {orient})")
+            continue
+        edge = TURN[orient].get(edge, edge)
+        bx0, by0, bx1, by1 = boxes[name]
+        front = {
+            "left": (bx0 - PIN_CLEARANCE, by0, bx0, by1), "right": (bx1, by0, bx1 + PIN_CLEARANCE, by1),
+            "bottom": (bx0, by0 - PIN_CLEARANCE, bx1, by0), "top": (bx0, by1, bx1, by1 + PIN_CLEARANCE),
+        }[edge]
+        for other, other_box in boxes.items():
+            if other != name and overlap(front, other_box):
+                miss(f"macro {name} faces {other} with its pins ({edge} edge) within {PIN_CLEARANCE:g} um")
+        print(f"macro {name}: {component['cell']} {orient}, pins on its {edge} side")
+
+    # keep-outs: no row and no cell within the halo of a macro
+    halo = float(settings.get("macro_halo", "0"))
+    if halo <= 0:
+        miss("the settings give the macros no halo")
+    for name, box in boxes.items():
+        keep_out = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
+        rows = [(x0, y0, x1, y0 + lef.sites[site][1]) for site, x0, y0, x1 in placed.rows if site in lef.sites]
+        if len(rows) != len(placed.rows):
+            miss("a row's site is in no LEF")
+        if any(overlap(keep_out, row) for row in rows):
+            miss(f"a row runs within the halo of macro {name}")
+        for other, component in placed.components.items():
+            if other in macros or component["place"] is None:
+                continue
+            macro = lef.macros.get(component["cell"])
+            if macro is None:
+                continue
+            cell_box = box_of(component, lef)
+            if overlap(keep_out, cell_box):
+                miss(f"cell {other} lies within the halo of macro {name}")
+                break
+
+    # lanes in two rows of three with their pins toward the spine
+    if "lane_rows" in target:
+        lanes = {name: component for name, component in macros.items() if component["cell"] == PARTITION}
+        wanted = sum(len(row) for row in target["lane_rows"].values())
+        if len(lanes) != wanted:
+            miss(f"{len(lanes)} lanes placed, the plan has {wanted}")
+            return boxes
+        for row, names in target["lane_rows"].items():
+            for column, name in enumerate(names):
+                if name not in lanes:
+                    miss(f"no lane {name}")
+                    continue
+                edge = TURN[lanes[name]["place"][2]].get("top", "top") if lanes[name]["place"][2] in TURN else None
+                facing = "bottom" if row == "top" else "top"
+                if edge != facing:
+                    miss(f"lane {name} in the {row} row has its pins on its {edge} side, not toward the spine")
+                if column and boxes[name][0] <= boxes[names[column - 1]][0]:
+                    miss(f"lane {name} is not east of {names[column - 1]}")
+            row_boxes = [boxes[name] for name in names if name in boxes]
+            if row == "top" and any(box[1] <= boxes[target["lane_rows"]["bottom"][0]][1] for box in row_boxes):
+                miss("the north row of lanes is not above the south row")
+    return boxes
+
+
+def check_channels(target, placed, boxes):
+    lanes = [box for name, box in boxes.items() if re.fullmatch(r"u_lane\d+", name)]
+    if not lanes:
+        miss("no lanes to measure channels between")
+        return
+    x0, y0, x1, y1 = placed.die
+    columns = sorted({(box[0], box[2]) for box in lanes})
+    rows = sorted({(box[1], box[3]) for box in lanes})
+    gaps = [("west strip", columns[0][0] - x0), ("east strip", x1 - columns[-1][1])]
+    gaps += [(f"channel {n}", columns[n + 1][0] - columns[n][1]) for n in range(len(columns) - 1)]
+    gaps += [(f"spine {n}", rows[n + 1][0] - rows[n][1]) for n in range(len(rows) - 1)]
+    gaps += [("north strip", y1 - rows[-1][1]), ("south strip", rows[0][0] - y0)]
+    for name, width in gaps:
+        print(f"{name}: {width:.3f} um")
+        if width > target["max_channel"] + 1e-3:
+            miss(f"{name} is {width:.3f} um wide, over {target['max_channel']:g} um")
+
+
+def drivers_and_loads(placed, lef):
+    driver, loads = {}, {}
+    for net, terminals in placed.nets.items():
+        for inst, pin in terminals:
+            if inst == "PIN":
+                port = placed.pins.get(pin, {})
+                if port.get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+            elif pin in OUTPUTS or (pin.startswith("rd_out") and inst in placed.components):
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    return driver, loads
+
+
+def check_chains(design, target, placed, settings, lef):
+    driver, loads = drivers_and_loads(placed, lef)
+    net_of = {}
+    for net, terminals in placed.nets.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    cells = {name: component["cell"] for name, component in placed.components.items()}
+
+    def root(inst, pin, depth=0):
+        net = net_of.get((inst, pin))
+        if net is None or depth > 64:
+            return None
+        source = driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "PIN":
+            return source[1]
+        cell = cells[source[0]]
+        if cell.startswith("ICG"):
+            return root(source[0], "CLK", depth + 1)
+        if re.match(r"(BUF|INV|HB|CKINV)", cell):
+            return root(source[0], "A", depth + 1)
+        return None
+
+    def next_scan(net, depth=0):
+        """The scan input or scan output that a chain net reaches, through buffers."""
+        found = []
+        for inst, pin in loads.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+            elif pin == "SI":
+                found.append((inst, pin))
+            elif re.match(r"(BUF|HB|INV)", cells.get(inst, "")) and depth < 16:
+                found += next_scan(net_of.get((inst, "Y")), depth + 1)
+        return found
+
+    planned = {}
+    for item in tcl_list(settings.get("scan_chains", "")):
+        clock, count, first = tcl_list(item)
+        planned[clock] = (int(count), int(first))
+    if {clock: count for clock, (count, _) in planned.items()} != target["chains"]:
+        miss(f"the settings plan chains {planned}, the specification {target['chains']}")
+    sync_first = settings.get("sync_first_stage", "")
+
+    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDFH")}
+    plain_flops = [name for name, cell in cells.items() if re.match(r"(DFF|ASYNC)", cell)]
+    if plain_flops:
+        miss(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
+    on_chain = set()
+    lengths = []
+    for clock, (count, first) in planned.items():
+        for port in range(first, first + count):
+            start = f"scan_in[{port}]"
+            net = next((net for net, source in driver.items() if source == ("PIN", start)), None)
+            if net is None:
+                miss(f"chain {port}: no net from {start}")
+                continue
+            members, end = [], None
+            targets = next_scan(net)
+            while targets:
+                if len(targets) != 1:
+                    miss(f"chain {port}: a link reaches {len(targets)} scan inputs after {members[-1] if members else start}")
+                    break
+                inst, pin = targets[0]
+                if inst == "PIN":
+                    end = pin
+                    break
+                if inst in on_chain or inst in members:
+                    miss(f"chain {port}: {inst} is on a chain already")
+                    break
+                members.append(inst)
+                targets = next_scan(net_of.get((inst, "QN")))
+            on_chain.update(members)
+            lengths.append(len(members))
+            if end != f"scan_out[{port}]":
+                miss(f"chain {port} ends at {end}, not at scan_out[{port}]")
+            if len(members) > CHAIN_LIMIT:
+                miss(f"chain {port} holds {len(members)} flops, over {CHAIN_LIMIT}")
+            domains = {root(inst, "CLK") for inst in members}
+            if domains != {clock}:
+                miss(f"chain {port} is clocked from {sorted(map(str, domains))}, not {clock} alone")
+            if members and sync_first and fnmatch.fnmatchcase(members[-1], sync_first):
+                miss(f"chain {port} ends on the synchronizer stage {members[-1]}")
+    left_out = scan_flops - on_chain
+    if left_out:
+        miss(f"{len(left_out)} scan flops are on no chain, such as {sorted(left_out)[0]}")
+    if lengths:
+        print(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+
+
+def check_layers(design, placed, settings, limits):
+    top_layer = layer_index(limits["top_layer"])
+    wanted = settings.get("signal_layers", "")
+    if "-" not in wanted:
+        miss(f"the settings give no signal layer range: {wanted!r}")
+    elif layer_index(wanted.split("-")[1]) > top_layer:
+        miss(f"the settings route signals on {wanted}, above {limits['top_layer']}")
+    for layer in placed.signal_layers:
+        if layer_index(layer) > top_layer:
+            miss(f"a signal net is routed on {layer}, above {limits['top_layer']}")
+    supply_top = layer_index(limits["top_supply_layer"])
+    for layer, nets in placed.special_layers.items():
+        if layer_index(layer) > supply_top:
+            miss(f"supply wires on {layer}, above {limits['top_supply_layer']}")
+        if layer_index(layer) > top_layer and nets - {"VDD", "VSS"}:
+            miss(f"{layer} carries {sorted(nets - {'VDD', 'VSS'})}, but is for power only")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True, help="the level's flow settings (Tcl)")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF of the placed level")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--limits", help="the level's locked limits (default signoff/DESIGN.limits.toml)")
+    args = parser.parse_args()
+
+    for path in [args.settings, args.floorplan, args.placed, *args.lef]:
+        if not Path(path).is_file():
+            sys.exit(f"check_floorplan: missing {path}")
+    settings = read_settings(args.settings)
+    design = settings.get("design")
+    if design not in TARGETS:
+        sys.exit(f"check_floorplan: no targets for design {design!r}")
+    target = TARGETS[design]
+    limits_path = Path(args.limits or f"signoff/{design}.limits.toml")
+    if not limits_path.is_file():
+        sys.exit(f"check_floorplan: missing {limits_path}")
+    limits = tomllib.loads(limits_path.read_text()).get("routing", {})
+    if "top_layer" not in limits or "top_supply_layer" not in limits:
+        sys.exit(f"check_floorplan: {limits_path} gives no [routing] layers")
+    lef = Lef()
+    for path in args.lef:
+        lef.read(path)
+    floorplan = Def(args.floorplan)
+    placed = Def(args.placed)
+    if not placed.components or not placed.pins or not placed.nets:
+        sys.exit(f"check_floorplan: {args.placed} has no components, pins or nets")
+
+    if "utilization" in target:
+        check_utilization(design, target, floorplan, lef)
+    boxes = check_macros(design, target, placed, lef, settings)
+    if "max_channel" in target:
+        check_channels(target, placed, boxes)
+    check_pins(design, target, placed, limits)
+    check_chains(design, target, placed, settings, lef)
+    check_layers(design, placed, settings, limits)
+
+    for text in misses:
+        print(f"MISS {design}: {text}")
+    if misses:
+        print(f"check_floorplan: {design} misses {len(misses)} target(s)")
+        return 1
+    print(f"check_floorplan: {design} meets its floorplan and scan targets")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
