@@ -8,13 +8,15 @@ set utilization 0.54
 set aspect_ratio [expr {104.0 / 98.0}]
 set width_step 0.432
 set macro_halo 2.0
+set stack_gap 0.288
 set row_min_width 14.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set bank0_pattern {*bank0*}
-set bank1_pattern {*bank1*}
-set cdf_pattern {*cdf*}
-set cdf_placement far_edge
+set bank0_pattern {*g_bank*0*}
+set bank1_pattern {*g_bank*1*}
+set cdf_pattern {u_cdf.*}
+set cdf_placement between
+set cdf_orientation R0
 
 # pins along the spine edge, west to east
 set pin_layers {M5 M3}

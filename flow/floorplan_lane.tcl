@@ -57,14 +57,16 @@ set cdf_long [microns [$cdf_master getHeight]]
 set cdf_short [microns [$cdf_master getWidth]]
 set tech [ord::get_db_tech]
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
-set stack_bottom [expr {floor(($height - 2 * $bank_height) / $m4_pitch) * $m4_pitch}]
+set stack_pitch [expr {$bank_height + $stack_gap}]
+set stack_bottom [expr {floor(($height - $bank_height - $stack_pitch) / $m4_pitch) * $m4_pitch}]
 
 # the banks stand flush with the spine edge, bank 0 west with its pins turned east, bank 1 east
-# facing west, and the placer moves them onto the pin tracks
-foreach inst $bank0 y [list $stack_bottom [expr {$stack_bottom + $bank_height}]] {
+# facing west, and the placer moves them onto the pin tracks. The two macros of a bank keep a gap,
+# since a pin next to an abutting macro has no room for its access wire.
+foreach inst $bank0 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]] {
     place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
 }
-foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $bank_height}]] {
+foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]] {
     place_macro -macro_name [$inst getName] -location [list [expr {$width - $bank_width}] $y] -orientation R0
 }
 
@@ -96,8 +98,8 @@ if {$cdf_placement eq "far_edge"} {
     [lindex $cdf 0] setPlacementStatus PLACED
     place_macro -macro_name $cdf_name -location [list $cdf_x [microns $lift]] -orientation R270 -exact
 } else {
-    set cdf_x [expr {round(($width / 2 - $cdf_short - $macro_halo) / 0.048) * 0.048}]
-    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation MY -exact
+    set cdf_x [expr {($width - $cdf_short) / 2}]
+    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation $cdf_orientation
 }
 
 # pins along the spine edge between the bank stacks, in data-flow order
