@@ -40,12 +40,12 @@ Ports
      - both
      - north
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[111:0]``
+   * - ``scan_in[135:0]``
      - in
      - both
      - north
      - scan chain inputs
-   * - ``scan_out[111:0]``
+   * - ``scan_out[135:0]``
      - out
      - both
      - north
@@ -116,7 +116,7 @@ Ports
      - east
      - pass-through bus output, ``bus_in`` delayed by two ``fabric_clk`` cycles
 
-A transfer happens on a rising edge of the port's clock at which both valid and ready are high. ``npu_ready`` is low whenever ``core_rst_n`` is low, and ``egress_tvalid`` is low whenever ``fabric_rst_n`` is low, in the same cycle, so no transfer completes while the logic behind the port is in reset. Scan chains ``scan_in[16N+15:16N]`` to ``scan_out[16N+15:16N]`` run through lane ``u_laneN`` (N = 0 to 5), chains 96 to 107 are the top's ``core_clk`` chains and chains 108 to 111 its ``fabric_clk`` chains. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no function.
+A transfer happens on a rising edge of the port's clock at which both valid and ready are high. ``npu_ready`` is low whenever ``core_rst_n`` is low, and ``egress_tvalid`` is low whenever ``fabric_rst_n`` is low, in the same cycle, so no transfer completes while the logic behind the port is in reset. Scan chains ``scan_in[20N+19:20N]`` to ``scan_out[20N+19:20N]`` run through lane ``u_laneN`` (N = 0 to 5), chains 120 to 131 are the top's ``core_clk`` chains and chains 132 to 135 its ``fabric_clk`` chains. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no function.
 
 Packets
 -------

@@ -135,7 +135,7 @@ Every lane port is on ``core_clk``. Outputs are driven from registers, except ``
    * - ``scan_en``
      - in
      - scan shift enable
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      - scan chains
    * - ``in_valid``
@@ -260,7 +260,7 @@ Update of a state takes two cycles. The first forms the product, u, v and the ne
 Packer and substream FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. Bytes of the last word beyond its count are 0. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, except that a released run of pending 0xFF bytes is taken at 16 bytes per cycle. The coder waits when the substream FIFO is full, and it can also wait behind a run of more than 28 bytes inside a tile, which needs a table that gives one bin nearly all of the range. A stimulus whose cycles are compared must not produce such a run. The FIFO depth, ``SUBSTREAM_DEPTH``, is 16 (see Sizing).
+Each packer collects its state's bytes into 16-byte words. A word is written to the substream FIFO when full, except that a full word is held until the packer knows whether it is the tile's last. At a flush the last word is written with its byte count (1 to 16) and the tile-end flag. Bytes of the last word beyond its count are 0. The first word of a tile carries the tile-start flag, and every word carries the lane's tile number modulo 64. The packer takes every byte the coder emits in the cycle it is emitted, except that a released run of pending 0xFF bytes is taken at 16 bytes per cycle. The coder waits when the substream FIFO is full, and it can also wait behind a run of more than 28 bytes inside a tile, which needs a table that gives one bin nearly all of the range. A stimulus whose cycles are compared must not produce such a run. The FIFO depth, ``SUBSTREAM_DEPTH``, is 24 (see Sizing).
 
 Merger and egress
 ^^^^^^^^^^^^^^^^^
@@ -365,7 +365,7 @@ Power, scan and cells
 
 Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total, shared as 1.0% inside a lane and 1.5% in the top. Each ``fakeram7_256x32`` counts 2 mW and the ``fakeram_256x128`` 4 mW.
 
-Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement. A lane has 16 chains, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
+Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
 
 Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views. Flat timing across the hierarchy is a project script.
 
@@ -385,7 +385,7 @@ Sizing
      - 15,000
      - egress FIFO 4,500, merger and return path 3,500, ingress and dispatch 3,000, bus stages 1,300, other 2,700
 
-``SUBSTREAM_DEPTH`` moves the lane's size most. It is 16 as planned, and the accepted range is 8 to 24. The value chosen after trial synthesis and the cell counts are recorded with the runs.
+``SUBSTREAM_DEPTH`` moves the lane's size most. The plan set it at 16 and accepts 8 to 24. Trial synthesis gave 13,644 cells at depth 8, 16,858 at 16 and 20,034 at 24, so the depth is 24, the nearest to the estimate of 22,000. Each step of one word adds about 400 cells and 266 flops per lane. The lane then has about 8,350 flops, which is why it has 20 scan chains rather than 16. A deeper FIFO only adds room, so the throughput, which the workload measures with the FIFOs never full, holds at this depth.
 
 Throughput
 ----------

@@ -1,11 +1,11 @@
 module encoder_lane #(
-  parameter int SUBSTREAM_DEPTH = 16
+  parameter int SUBSTREAM_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out,
 
   input  logic         in_valid,
   input  logic [1:0]   in_kind,
@@ -29,7 +29,7 @@ module encoder_lane #(
 );
 
   // scan chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  assign scan_out = 20'd0;
 
   // landing buffer
   logic [127:0] head_data;
