@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 LEVELS := encoder_lane entropy_encoder
 DEPTHS := 8 12 16 20 24
+RTL_FILES := $(wildcard rtl/*/*.sv)
 
 STAGES := floorplan place cts route final views
 

@@ -52,9 +52,7 @@
     "files": [
       "tb/entropy_encoder_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -62,9 +60,13 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
+      "+test=escapes",
       "+test=malformed",
+      "+test=backpressure",
       "+test=resets",
-      "+test=backpressure"
+      "+test=reset_sweep_core",
+      "+test=reset_sweep_fabric",
+      "+test=xcheck"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,9 +40,7 @@
       "rtl/top/entropy_encoder.sv",
       "tb/entropy_encoder_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -50,9 +48,13 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
+      "+test=escapes",
       "+test=malformed",
+      "+test=backpressure",
       "+test=resets",
-      "+test=backpressure"
+      "+test=reset_sweep_core",
+      "+test=reset_sweep_fabric",
+      "+test=xcheck"
     ],
     "instance": "dut.u_lane0"
   },
