@@ -9,14 +9,14 @@ EQUIVALENCE_WALL_S := 1800
 TOOL_THREADS := 4
 
 # synthesis of one level, with the RTL's own parameters
-build/synth/%/synth.v: build/synth/%/sources.f $(SYNTHESIS_SCRIPT) constraints/%.sdc build/macros/macros.json
+build/synth/%/synth.v: build/synth/%/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/%.sdc build/macros/macros.json
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $* $(@D) rtl $< > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@if grep -n "SDC-002" $(@D)/synth.log; then echo "synthesis: a constraint of $* was not applied"; exit 1; fi
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/cell_count.txt
 
 # trial synthesis of the lane at one substream FIFO depth
-build/synth/depth/%/cell_count.txt: build/synth/encoder_lane/sources.f $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
+build/synth/depth/%/cell_count.txt: build/synth/encoder_lane/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
 	mkdir -p $(@D)
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) encoder_lane $(@D) $* $< > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
