@@ -83,11 +83,12 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports bus_in*]
 set_output_delay {*}$fabric_outside -max 750 [get_ports bus_out*]
 set_output_delay {*}$fabric_outside -min 0 [get_ports bus_out*]
 
-# scan chains: 0 to 107 on core_clk (lanes, then the top), 108 to 111 on fabric_clk
+# scan chains: the last four are the top's fabric_clk chains, all others run on core_clk
+set chain_count [llength [get_ports scan_in*]]
 set core_chains {}
 set fabric_chains {}
-for {set chain 0} {$chain < 112} {incr chain} {
-    if {$chain < 108} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain < $chain_count - 4} {
         lappend core_chains "scan_in\[$chain\]"
     } else {
         lappend fabric_chains "scan_in\[$chain\]"
