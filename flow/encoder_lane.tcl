@@ -42,7 +42,7 @@ set signal_layers M2-M5
 set clock_layers M2-M5
 
 # scan: clock, chain count, first chain port
-set scan_chains {{core_clk 16 0}}
+set scan_chains {{core_clk 20 0}}
 set scan_chain_limit 500
 set sync_first_stage ""
 

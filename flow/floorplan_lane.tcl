@@ -3,6 +3,9 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
 
+# synthesis buffers go, since placement and repair choose their own
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

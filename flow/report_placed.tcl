@@ -10,7 +10,7 @@ report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_design_area >> $report
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 

@@ -48,25 +48,27 @@ foreach domain [dict keys $domains] {
     }
 }
 
-# the net that drives a scan output now, so that the chain can take its place
-proc free_scan_output {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            set master_name [[$inst getMaster] getName]
-            if {![regexp {^(BUF|TIE)} $master_name]} {
-                error "scan stitch: [$net getName] is driven by [$inst getName], not by a tie"
-            }
-            set source_net NULL
-            if {[regexp {^BUF} $master_name]} {
-                set source_net [[$inst findITerm A] getNet]
-            }
-            odb::dbInst_destroy $inst
-            if {$source_net ne "NULL" && [llength [$source_net getITerms]] == 1} {
-                free_scan_output $source_net
-            }
+# the scan output gets a net of its own, and the tie or buffers that held it low go
+proc free_scan_output {bterm} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    set net [odb::dbNet_create $::block "[$bterm getName]_chain"]
+    $bterm connect $net
+    while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+        set inst [[lindex [$old getITerms] 0] getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(BUF|TIE)} $master_name]} {
+            error "scan stitch: [$bterm getName] was driven by [$inst getName], not by a tie"
         }
+        set next NULL
+        if {[regexp {^BUF} $master_name]} {
+            set next [[$inst findITerm A] getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $next
     }
+    return $net
 }
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -96,13 +98,21 @@ foreach chain_set $scan_chains {
 
         # a chain never ends on the first stage of a synchronizer
         set last [lindex $members end]
-        if {$sync_first_stage ne "" && [string match $sync_first_stage [$last getName]]} {
-            set members [linsert [lrange $members 0 end-1] end-1 $last]
+        foreach pattern $sync_first_stage {
+            if {[string match $pattern [string map {\\ ""} [$last getName]]]} {
+                set members [linsert [lrange $members 0 end-1] end-1 $last]
+                break
+            }
         }
 
-        set previous [$block findNet "scan_in\[$port\]"]
+        set scan_in [$block findBTerm "scan_in\[$port\]"]
+        if {$scan_in eq "NULL"} {
+            error "scan stitch: no port scan_in\[$port\]"
+        }
+        set previous [$scan_in getNet]
         if {$previous eq "NULL"} {
-            error "scan stitch: no net scan_in\[$port\]"
+            set previous [odb::dbNet_create $block "scan_in_$port"]
+            $scan_in connect $previous
         }
         foreach inst $members {
             [$inst findITerm SI] connect $previous
@@ -113,11 +123,11 @@ foreach chain_set $scan_chains {
             }
         }
 
-        set output [$block findNet "scan_out\[$port\]"]
-        if {$output eq "NULL"} {
-            error "scan stitch: no net scan_out\[$port\]"
+        set scan_out [$block findBTerm "scan_out\[$port\]"]
+        if {$scan_out eq "NULL"} {
+            error "scan stitch: no port scan_out\[$port\]"
         }
-        free_scan_output $output
+        set output [free_scan_output $scan_out]
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $output

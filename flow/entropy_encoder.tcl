@@ -1,0 +1,69 @@
+set design entropy_encoder
+
+# cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL*}
+
+# floorplan: two rows of three lanes with the spine between them, channels between the columns,
+# strips on the west, east and north
+set lane_cell encoder_lane
+set lane_rows {{u_lane3 u_lane4 u_lane5} {u_lane0 u_lane1 u_lane2}}
+set spine_rows 37
+set channel_width 8.208
+set strip_width 9.936
+set north_strip_rows 15
+set macro_halo 0.54
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# unit regions: the strips, and the west and east thirds of the spine
+set regions {
+    {west_strip {u_ingress_parser.* u_lane_dispatch.head_*}}
+    {spine_west {u_bus_pipe.west_stage*}}
+    {spine_east {u_bus_pipe.bus_out* u_merger.*}}
+    {east_strip {u_egress_fifo.* u_egress_slice.*}}
+    {north_strip {u_core_reset_sync.* u_fabric_reset_sync.*}}
+}
+
+# rows held for repeaters: a band along the middle of the spine and of each channel
+set repeater_band 1.08
+
+# pins: west and east on the horizontal layers, north on the vertical ones, south to north
+# and west to east
+set side_layers {{left {M4 M6}} {right {M4 M6}} {top {M5 M7}}}
+set pin_margin 1.0
+set pin_plan {
+    {left {bus_in[0-255] npu_* bus_in[256-511]}}
+    {right {bus_out[0-255] egress_* bus_out[256-511]}}
+    {top {scan_in[0-19] scan_out[0-19] scan_in[60-79] scan_out[60-79]
+          core_clk core_rst_n scan_en scan_in[120-127] scan_out[120-127]
+          scan_in[20-39] scan_out[20-39] scan_in[80-99] scan_out[80-99]
+          fabric_clk fabric_rst_n scan_in[128-135] scan_out[128-135]
+          scan_in[40-59] scan_out[40-59] scan_in[100-119] scan_out[100-119]}}
+}
+
+# power grid: rails, M5 straps in the top's own rows, M6 and M7 straps over the lanes, M8 and M9
+# for power only
+set rail_width 0.018
+set straps {
+    {M5 0.12 0.072 2.4 0.6}
+    {M6 0.288 0.096 5.4 0.5}
+    {M7 0.544 0.192 10.8 1.0}
+    {M8 1.6 1.0 21.6 2.0}
+    {M9 1.6 1.0 21.6 2.0}
+}
+set cut_pitches {{M6 M7 0.078} {M8 M9 0.114}}
+set supply_pin_layer M9
+set lane_supply_layer M5
+set lane_strap_layer M6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# scan: clock, chain count, first chain port
+set scan_chains {{core_clk 12 120} {fabric_clk 4 132}}
+set scan_chain_limit 500
+set sync_first_stage {*first_stage* *reset_sync.stage?0?*}
+
+# placement
+set place_density 0.70
