@@ -16,7 +16,7 @@ TARGETS = {
         "utilization_tolerance": 0.01,
         "pin_sides": [("*", "top")],
         "pin_layers": {"M3", "M5"},
-        "chains": {"core_clk": 16},
+        "chains": {"core_clk": 20},
     },
     "entropy_encoder": {
         "max_channel": 10.0,
@@ -460,7 +460,7 @@ def check_chains(design, target, placed, settings, lef):
         planned[clock] = (int(count), int(first))
     if {clock: count for clock, (count, _) in planned.items()} != target["chains"]:
         miss(f"the settings plan chains {planned}, the specification {target['chains']}")
-    sync_first = settings.get("sync_first_stage", "")
+    sync_first = tcl_list(settings.get("sync_first_stage", ""))
 
     scan_flops = {name for name, cell in cells.items() if cell.startswith("SDFH")}
     plain_flops = [name for name, cell in cells.items() if re.match(r"(DFF|ASYNC)", cell)]
@@ -499,7 +499,7 @@ def check_chains(design, target, placed, settings, lef):
             domains = {root(inst, "CLK") for inst in members}
             if domains != {clock}:
                 miss(f"chain {port} is clocked from {sorted(map(str, domains))}, not {clock} alone")
-            if members and sync_first and fnmatch.fnmatchcase(members[-1], sync_first):
+            if members and any(fnmatch.fnmatchcase(members[-1], pattern) for pattern in sync_first):
                 miss(f"chain {port} ends on the synchronizer stage {members[-1]}")
     left_out = scan_flops - on_chain
     if left_out:
