@@ -19,6 +19,7 @@ module egress_fifo (
 
   output logic         read_valid,
   input  logic         read_ready,
+  input  logic         read_drained,
   output logic [127:0] read_data,
   output logic [15:0]  read_keep,
   output logic         read_last,
@@ -220,8 +221,10 @@ module egress_fifo (
   assign entry_last = entry[144];
   assign entry_count = entry[131:128];
 
-  // after a fabric reset the read pointers are kept until the request is seen,
-  // because the core side may still be using them for its free space
+  // the packet in flight is finished only when its last word has left the
+  // egress slice, so that no old word follows the end of the exchange. After a
+  // fabric reset the read pointers are kept until the request is seen, because
+  // the core side may still be using them for its free space.
   always_comb begin
     fabric_state_next = fabric_state;
     case (fabric_state)
@@ -231,7 +234,7 @@ module egress_fifo (
         end
       end
       FABRIC_FINISH: begin
-        if (!in_packet) begin
+        if (!in_packet && read_drained) begin
           fabric_state_next = FABRIC_CLEARED;
         end
       end

@@ -5,6 +5,7 @@ module egress_slice (
 
   input  logic         in_valid,
   output logic         in_ready,
+  output logic         drained,
   input  logic [127:0] in_data,
   input  logic [15:0]  in_keep,
   input  logic         in_last,
@@ -20,16 +21,23 @@ module egress_slice (
   output logic [7:0]   egress_tuser
 );
 
-  localparam int WORD_BITS = 157;
+  // the sideband fields are reset, so that no AXI4-Stream control output is
+  // unknown after a reset, while the data stays without one
+  localparam int SIDE_BITS = 29;
 
   logic                 out_valid;
-  logic [WORD_BITS-1:0] out_word;
+  logic [SIDE_BITS-1:0] out_side;
+  logic [127:0]         out_data;
   logic                 spare_valid;
-  logic [WORD_BITS-1:0] spare_word;
+  logic [SIDE_BITS-1:0] spare_side;
+  logic [127:0]         spare_data;
+  logic [SIDE_BITS-1:0] in_side;
   logic                 out_free;
 
+  assign in_side = {in_tuser, in_tid, in_last, in_keep};
   assign out_free = !out_valid || egress_tready;
   assign in_ready = !spare_valid;
+  assign drained = !out_valid && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,24 +52,38 @@ module egress_slice (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_side <= '0;
+    end else if (out_free) begin
+      if (spare_valid) begin
+        out_side <= spare_side;
+      end else if (in_valid) begin
+        out_side <= in_side;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (out_free) begin
       if (spare_valid) begin
-        out_word <= spare_word;
+        out_data <= spare_data;
       end else if (in_valid) begin
-        out_word <= {in_tuser, in_tid, in_last, in_keep, in_data};
+        out_data <= in_data;
       end
     end else if (in_valid) begin
-      spare_word <= {in_tuser, in_tid, in_last, in_keep, in_data};
+      spare_side <= in_side;
+      spare_data <= in_data;
     end
   end
 
   // the pin closes the port at once, because the synchronized reset clears
   // the slice three cycles later
   assign egress_tvalid = out_valid & rst_pin_n;
-  assign {egress_tuser, egress_tid, egress_tlast, egress_tkeep, egress_tdata} = out_word;
+  assign {egress_tuser, egress_tid, egress_tlast, egress_tkeep} = out_side;
+  assign egress_tdata = out_data;
 
   // assertions
   no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_ready);
-  held_while_stalled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (out_valid && !egress_tready) |=> (out_valid && $stable(out_word)));
+  held_while_stalled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (out_valid && !egress_tready) |=> (out_valid && $stable(out_side) && $stable(out_data)));
 
 endmodule

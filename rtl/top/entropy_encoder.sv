@@ -326,6 +326,7 @@ module entropy_encoder (
 
   logic              read_valid;
   logic              read_ready;
+  logic              read_drained;
   logic [127:0]      read_data;
   logic [15:0]       read_keep;
   logic              read_last;
@@ -351,6 +352,7 @@ module entropy_encoder (
     .ingress_open(ingress_open),
     .read_valid(read_valid),
     .read_ready(read_ready),
+    .read_drained(read_drained),
     .read_data(read_data),
     .read_keep(read_keep),
     .read_last(read_last),
@@ -364,6 +366,7 @@ module entropy_encoder (
     .rst_pin_n(fabric_rst_n),
     .in_valid(read_valid),
     .in_ready(read_ready),
+    .drained(read_drained),
     .in_data(read_data),
     .in_keep(read_keep),
     .in_last(read_last),

@@ -160,7 +160,7 @@ module ingress_parser (
       fifo_write_pointer <= fifo_write_pointer + {1'b0, beat_valid};
       fifo_read_pointer <= fifo_read_pointer + {1'b0, pop};
       fifo_count <= fifo_count_next;
-      ready_q <= ingress_open && ((fifo_count_next + {2'd0, npu_valid & ready_q}) <= 3'd2);
+      ready_q <= ingress_open && ((fifo_count_next + {2'd0, npu_valid & ready_q}) <= 3'd3);
     end
   end
 
@@ -257,6 +257,11 @@ module ingress_parser (
     header_beat[71:64] = packet_height;
   end
 
+  // a configuration header can take effect in the cycle it is taken
+  logic [7:0] geometry_height;
+
+  assign geometry_height = (state == HEADER) ? head_data[71:64] : packet_height;
+
   logic [3:0] final_status;
 
   always_comb begin
@@ -337,8 +342,15 @@ module ingress_parser (
               pop = 1'b1;
               take_header = 1'b1;
               set_short = head_last;
-              next_state = DRAIN;
-              next_drain_action = DRAIN_LOAD_HEADER;
+              if (lanes_idle) begin
+                issue_valid = head_data[9:4];
+                issue_kind = KIND_HEADER;
+                send_head = 1'b1;
+                next_state = head_last ? PAD : LOAD_WORDS;
+              end else begin
+                next_state = DRAIN;
+                next_drain_action = DRAIN_LOAD_HEADER;
+              end
             end
           end else begin
             if (!resync && !at_boundary) begin
@@ -348,8 +360,22 @@ module ingress_parser (
               pop = 1'b1;
               take_header = 1'b1;
               set_long = !head_last;
-              next_state = at_boundary ? DRAIN : PAD;
               next_drain_action = DRAIN_GEOMETRY;
+              if (!at_boundary) begin
+                next_state = PAD;
+              end else if (lanes_idle && ack_room) begin
+                issue_valid = 6'h3F;
+                issue_kind = KIND_HEADER;
+                send_head = 1'b1;
+                apply_geometry = 1'b1;
+                ack_push = 1'b1;
+                ack_status = head_last ? STATUS_OK : STATUS_LONG;
+                ack_for_head = 1'b1;
+                next_state = head_last ? HEADER : DISCARD;
+                next_discard_then = THEN_HEADER;
+              end else begin
+                next_state = DRAIN;
+              end
             end
           end
 
@@ -533,7 +559,7 @@ module ingress_parser (
       end
 
       if (apply_geometry) begin
-        tile_last_row <= packet_height - 8'd1;
+        tile_last_row <= geometry_height - 8'd1;
       end
     end
   end
