@@ -148,7 +148,18 @@ module ingress_parser (
     end
   end
 
-  assign fifo_count_next = fifo_count + {2'd0, beat_valid} - {2'd0, pop};
+  // the pop decision arrives late, so it only selects between sums formed
+  // from registers and the pins
+  logic [2:0] fifo_held;
+  logic [2:0] fifo_held_next;
+  logic       ready_if_pop;
+  logic       ready_if_kept;
+
+  assign fifo_held = fifo_count + {2'd0, beat_valid};
+  assign fifo_count_next = pop ? fifo_held - 3'd1 : fifo_held;
+  assign fifo_held_next = fifo_held + {2'd0, npu_valid & ready_q};
+  assign ready_if_pop = fifo_held_next <= 3'd4;
+  assign ready_if_kept = fifo_held_next <= 3'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +171,7 @@ module ingress_parser (
       fifo_write_pointer <= fifo_write_pointer + {1'b0, beat_valid};
       fifo_read_pointer <= fifo_read_pointer + {1'b0, pop};
       fifo_count <= fifo_count_next;
-      ready_q <= ingress_open && ((fifo_count_next + {2'd0, npu_valid & ready_q}) <= 3'd3);
+      ready_q <= ingress_open && (pop ? ready_if_pop : ready_if_kept);
     end
   end
 
@@ -206,7 +217,11 @@ module ingress_parser (
     end else begin
       ack_write_pointer <= ack_write_pointer + {2'd0, ack_push};
       ack_read_pointer <= ack_read_pointer + {2'd0, ack_pop};
-      ack_count <= ack_count + {3'd0, ack_push} - {3'd0, ack_pop};
+      if (ack_push && !ack_pop) begin
+        ack_count <= ack_count + 4'd1;
+      end else if (!ack_push && ack_pop) begin
+        ack_count <= ack_count - 4'd1;
+      end
     end
   end
 

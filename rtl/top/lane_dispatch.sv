@@ -85,8 +85,10 @@ module lane_dispatch (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[n] <= 3'd4;
-      end else begin
-        credit_count[n] <= credit_count[n] - {2'd0, issue_valid[n]} + {2'd0, credit_return[n]};
+      end else if (issue_valid[n] && !credit_return[n]) begin
+        credit_count[n] <= credit_count[n] - 3'd1;
+      end else if (!issue_valid[n] && credit_return[n]) begin
+        credit_count[n] <= credit_count[n] + 3'd1;
       end
     end
 
