@@ -330,12 +330,14 @@ Reset exchange
 The egress FIFO's pointers are cleared only by an exchange between its two sides, never by a domain reset directly, because a pointer cleared on one side alone would cross as a jump of several Gray bits. Each side has a state machine whose reset state is the state it takes in the exchange. The signals cross through ``sync_cell`` wrappers (two flops).
 
 1. A core reset puts the core side in its request state at once. A fabric reset puts the fabric side in its acknowledge state at once, which the core side takes as a request. Otherwise the core side, seeing the fabric's acknowledge, finishes the packet the merger is writing, grants nothing more and enters its request state.
-2. In its request state the core side raises its request. The fabric side, seeing it, finishes the egress packet in flight, clears its read pointers and raises its acknowledge.
-3. The core side, seeing the acknowledge and a zero read pointer, clears its write pointers. When it is no longer in reset it drops its request.
+2. In its request state the core side raises its request. The fabric side, seeing it, finishes the egress packet in flight until the egress slice is empty, clears its read pointers and raises its acknowledge.
+3. The core side, seeing the acknowledge and a zero read pointer, clears its write pointers, but not before its request has been high for four core cycles. When it is no longer in reset it drops its request.
 4. The fabric side, seeing the request low and a zero committed count, and no longer in reset, drops its acknowledge and resumes.
 5. The core side, seeing the acknowledge low, resumes. After a core reset, ``npu_ready`` rises only now.
 
-The storage is never cleared, so the packet in flight on egress is read to its end during a core reset. Committed packets that have not started on egress are dropped by either reset. A reset of both domains runs the same exchange, which then completes when both are released.
+The storage is never cleared, so the packet in flight on egress is read and sent to its end during a core reset. Committed packets that have not started on egress are dropped by either reset. A reset of both domains runs the same exchange, which then completes when both are released.
+
+After a fabric reset the acknowledge is already high when the request rises, so neither it nor a read pointer that happens to be zero shows that the fabric side has seen the request. The four-cycle hold in step 3 lets the fabric side see it. The fabric side keeps its read pointers until it sees the request, because the core side may still be using them for its free space, and it drops its acknowledge only after it has seen the request, because a committed count can be zero by wrap-around. If the acknowledge has not fallen 32 core cycles after the request was dropped, a fabric reset has cut the exchange short, and the core side raises its request again.
 
 Floorplan
 ---------
