@@ -91,8 +91,16 @@ early-lane: build/synth/encoder_lane/synth.v
 		signoff run signoff/encoder_lane.toml --early build/synth/encoder_lane/synth.v; \
 	fi
 
+LANE_VIEWS_ALL := $(foreach corner,slow typical fast,build/lane/encoder_lane_$(corner).lib)
+
+# without a view of the lane at every corner, the top's paths into the lanes are left unjudged
 early-top: build/synth/entropy_encoder/synth.v
-	signoff run signoff/entropy_encoder.toml --early build/synth/entropy_encoder/synth.v
+	if ls $(LANE_VIEWS_ALL) > /dev/null 2>&1; then \
+		signoff run signoff/entropy_encoder.toml --early build/synth/entropy_encoder/synth.v; \
+	else \
+		echo "early-top: the lane has no timing view at every corner, so the top is judged without them"; \
+		signoff run signoff/entropy_encoder.toml --early build/synth/entropy_encoder/synth.v -D lane_views=build/lane/missing; \
+	fi
 
 early: early-lane early-top
 

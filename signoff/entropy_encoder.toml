@@ -1,6 +1,10 @@
 include = "signoff/entropy_encoder.limits.toml"
 design = "design.json"
 
+# the lane's timing views, one per corner, from the lane's layout
+[vars]
+lane_views = "build/lane"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/entropy_encoder.sdc"]
@@ -70,7 +74,7 @@ name = "fakeram_256x128"
 name = "encoder_lane"
 lef = "build/lane/encoder_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/encoder_lane_slow.lib", typical = "build/lane/encoder_lane_typical.lib", fast = "build/lane/encoder_lane_fast.lib" }
+lib = { slow = "$lane_views/encoder_lane_slow.lib", typical = "$lane_views/encoder_lane_typical.lib", fast = "$lane_views/encoder_lane_fast.lib" }
 
 # reset pins
 [[crossing]]
