@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/entropy_encoder.tcl",
     "sdc": [
       "constraints/entropy_encoder.sdc"
     ]
