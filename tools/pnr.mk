@@ -6,3 +6,7 @@ PNR = laypnr --no-guess --allow MPL-0036 -exit
 # checks that end the placed report: legal placement, connected supplies, every register clocked
 # and every endpoint timed
 export PNR_CHECKS = $(CURDIR)/tools/pnr_checks.tcl
+
+# routing trials run before the clock tree, where the unbuffered clock nets would stop a run
+# under --no-guess, so trials run without it
+PNR_TRIAL = laypnr -exit
