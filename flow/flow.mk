@@ -34,7 +34,7 @@ TOP_COMMON = flow/load.tcl flow/entropy_encoder.tcl
 define stage
 	@mkdir -p $(dir $@)
 	@echo "$(2) -> $@"
-	@$(1) $(PNR) flow/$(2).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@$(1) $(or $(3),$(PNR)) flow/$(2).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 endef
 
 .PHONY: lane-floorplan lane-place lane-abstract lane-route-trial lane-picture
@@ -76,7 +76,7 @@ $(LANE_VIEWS) &: $(LANE_DIR)/6_place_detail.odb flow/abstract.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV) TIMING_VIEWS=1,abstract)
 
 $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl $(LANE_COMMON)
-	$(call stage,$(LANE_ENV),route_trial)
+	$(call stage,$(LANE_ENV) PNR_CHECKS=,route_trial,$(PNR_TRIAL))
 
 # pictures come from the placed DEF in OpenROAD's viewer, which needs no display
 $(LANE_DIR)/encoder_lane.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
