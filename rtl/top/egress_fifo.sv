@@ -3,6 +3,7 @@ module egress_fifo (
   input  logic         core_rst_n,
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  input  logic         scan_en,
 
   output logic         grant_enable,
   output logic [4:0]   room,
@@ -42,14 +43,29 @@ module egress_fifo (
     return result;
   endfunction
 
-  // storage, written on core_clk and never cleared
-  logic [ENTRY_BITS-1:0] storage [16];
+  // storage, written on core_clk through one clock gate per entry and never cleared
+  logic [ENTRY_BITS-1:0] entries [16];
+  logic [ENTRY_BITS-1:0] write_word;
   logic [4:0]            write_pointer;
 
-  always_ff @(posedge core_clk) begin
-    if (write_valid) begin
-      storage[write_pointer[3:0]] <= {write_last, write_tuser, write_tid, write_count, write_data};
+  assign write_word = {write_last, write_tuser, write_tid, write_count, write_data};
+
+  for (genvar i = 0; i < 16; i++) begin : storage
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] word;
+
+    clock_gate u_gate (
+      .clk(core_clk),
+      .enable(write_valid && (write_pointer[3:0] == 4'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_word;
     end
+
+    assign entries[i] = word;
   end
 
   // crossing signals
@@ -217,7 +233,7 @@ module egress_fifo (
   assign read_pointer_next = read_pointer + {4'd0, read};
 
   // the fabric side reads a word only after its packet is committed
-  assign entry = storage[read_pointer[3:0]];
+  assign entry = entries[read_pointer[3:0]];
   assign entry_last = entry[144];
   assign entry_count = entry[131:128];
 

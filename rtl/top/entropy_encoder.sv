@@ -65,6 +65,7 @@ module entropy_encoder (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .rst_pin_n(core_rst_n),
+    .scan_en(scan_en),
     .npu_valid(npu_valid),
     .npu_ready(npu_ready),
     .npu_data(npu_data),
@@ -93,6 +94,7 @@ module entropy_encoder (
   lane_dispatch u_lane_dispatch (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_kind(issue_kind),
     .issue_data(issue_data),
@@ -338,6 +340,7 @@ module entropy_encoder (
     .core_rst_n(core_reset_n),
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_reset_n),
+    .scan_en(scan_en),
     .grant_enable(grant_enable),
     .room(room),
     .reserve(reserve),

@@ -2,6 +2,7 @@ module ingress_parser (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_pin_n,
+  input  logic         scan_en,
 
   input  logic         npu_valid,
   output logic         npu_ready,
@@ -142,10 +143,22 @@ module ingress_parser (
   logic [2:0]   fifo_count_next;
   logic         pop;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      fifo_store[fifo_write_pointer] <= {beat_fault, beat_last, beat_data};
+  for (genvar i = 0; i < 4; i++) begin : fifo_entry
+    logic         entry_clk;
+    logic [131:0] beat;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_valid && (fifo_write_pointer == 2'(i))),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {beat_fault, beat_last, beat_data};
     end
+
+    assign fifo_store[i] = beat;
   end
 
   // the pop decision arrives late, so it only selects between sums formed

@@ -1,6 +1,7 @@
 module lane_dispatch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [5:0]       issue_valid,
   input  logic [1:0]       issue_kind,
@@ -32,11 +33,18 @@ module lane_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_valid != 6'd0) begin
-      head_kind <= issue_kind;
-      head_data <= issue_data;
-    end
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(issue_valid != 6'd0),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_kind <= issue_kind;
+    head_data <= issue_data;
   end
 
   // spine register per lane column, feeding lanes c and c+3
@@ -52,12 +60,19 @@ module lane_dispatch (
     end
   end
 
+  logic [2:0]        column_clk;
+
   for (genvar c = 0; c < 3; c++) begin : gen_column
-    always_ff @(posedge clk) begin
-      if (head_valid[c] || head_valid[c + 3]) begin
-        column_kind[c] <= head_kind;
-        column_data[c] <= head_data;
-      end
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(head_valid[c] || head_valid[c + 3]),
+      .scan_en(scan_en),
+      .gated_clk(column_clk[c])
+    );
+
+    always_ff @(posedge column_clk[c]) begin
+      column_kind[c] <= head_kind;
+      column_data[c] <= head_data;
     end
   end
 
