@@ -1,0 +1,157 @@
+Floorplan
+=========
+
+The lane is hardened once and placed six times in the top, in two rows of three. Its outline follows from the synthesized area, and the top's die follows from the lane outline, the spine, the channels and the strips. Every size below is snapped to the grids that both levels share, so that the lane's pins land on the top's routing tracks wherever a lane is placed.
+
+Lane outline
+------------
+
+The lane's cells and memories, as synthesized, are divided by the partition utilization of 54% to give the core area. The plan's shape of about 98 x 104 um fixes the ratio of height to width. The height is rounded up to whole rows of 0.27 um, and the width to steps of 0.432 um, the smallest length that is a whole number of placement sites (0.054 um), M3 tracks (0.036 um) and M5 tracks (0.048 um).
+
+.. list-table:: Lane outline at a substream FIFO depth of 24
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells as synthesized
+     - 3,714.7 um2 (20,107 cells, 8,345 flops)
+   * - memories (four ``fakeram7_256x32``, one ``fakeram_256x128``)
+     - 2,809.0 um2
+   * - core area at 54%
+     - 12,081 um2
+   * - outline (width x height)
+     - 106.704 x 113.400 um
+   * - utilization at the floorplan
+     - 53.9%
+
+The scan flops that replace the plain flops after the floorplan add about 600 um2, and repair adds more, so the placed lane stands near 61%. Core and die coincide, and the lane has no ring.
+
+Memories
+--------
+
+The lane has no horizontal routing layer above M4, and M4 is closed over every memory. A memory's pins are all on one long edge on M4, and each needs a horizontal M4 escape before it can turn up onto M5. No memory's pin edge therefore faces another macro closer than 20 um, which is the room that the 139 nets of a bank stack need to turn onto M5 at half the track density, with the halos.
+
+Bank 0 (two ``fakeram7_256x32`` that share address and enables) stands at the west edge with its pins turned east (MY), and bank 1 at the east edge with its pins facing west (R0). Both stacks stand flush with the spine edge, where the landing buffer and the FIFOs are, and are placed on the M4 track grid. The two memories of a stack are 0.288 um apart, because the pin nearest the join had no room for its access wire when they abutted.
+
+The CDF memory stands between the logic with its pin edge facing west, toward the mapper, flush with the far edge and centred between the stacks. It was first laid on its side along the far edge with its pins toward the spine. The global route of that trial was clean, but the detailed router left 423 violations, every one at the turned memory's pin edge, since a turned M4 pin can only be reached along the edge, between the ends of the memory's own supply stripes. Standing, the same lane routed without a violation (the routing-trial run record has the figures). Global routing alone therefore does not decide this placement.
+
+Each memory has a 2 um halo that is kept free of rows. Row pieces shorter than 14 um are dropped, because no tap cell is placed in them.
+
+Lane pins
+---------
+
+Every signal pin is on the spine edge (north in the lane's own frame), between the bank stacks, alternating between M5 and M3. The north row of the top is mirrored, so that edge faces the spine in every lane. The pins follow the data flow from west to east, since the dispatch path enters from the west and the merger sits in the east third of the spine.
+
+.. list-table:: Lane pin order, west to east
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - dispatch
+     - ``in_valid``, ``in_kind``, ``in_data``
+   * - status
+     - ``in_credit``, ``busy``, ``table_valid``, ``load_fault``
+   * - clock, reset and scan
+     - ``rst_n``, ``core_clk``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - merger
+     - ``pull_valid``, ``pull_stream``, ``avail0``, ``avail1``, ``word_*``
+
+Top
+---
+
+The die holds the six lanes with a 9.99 um spine (37 rows) between the rows, 8.208 um channels between the columns, 9.936 um strips on the west and east, and a 4.05 um strip on the north for the reset synchronizers and the pin escape. No channel or strip is wider than 10 um.
+
+.. list-table:: Top die
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - width
+     - 2 x 9.936 + 3 x 106.704 + 2 x 8.208 = 356.400 um
+   * - height
+     - 2 x 113.400 + 9.990 + 4.050 = 240.840 um
+   * - ratio
+     - 1.48
+   * - lane columns (x)
+     - 9.936, 124.848, 239.760 um
+   * - lane rows (y)
+     - 0 (R0) and 123.390 um (MX)
+
+Registers of the top's units are held to regions, and their logic follows them.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - region
+     - units
+   * - west strip
+     - ``ingress_parser``, the head register of ``lane_dispatch``
+   * - west third of the spine
+     - bus stage 1
+   * - east third of the spine
+     - bus stage 2, ``merger``
+   * - east strip
+     - ``egress_fifo``, ``egress_slice``
+   * - north strip
+     - both ``reset_sync``
+
+A 1.08 um band along the middle of the spine and of each channel is a soft blockage, which keeps rows free for the repeaters of the bus and the spine nets. Each lane has a halo of 0.54 um. Every row piece in the channels and strips begins and ends with a tap cell, so no cell is farther than 30 um from a tap.
+
+Top pins
+^^^^^^^^
+
+The west edge carries ``bus_in`` in two halves around the ``npu_*`` pins, and the east edge ``bus_out`` in two halves around the ``egress_*`` pins, so that the ingress and egress registers sit near the middle of their strips. Both edges use M4 and M6. The north edge carries the clocks, resets, ``scan_en`` and the chains on M5 and M7, with each lane's chains above its column and the top's own chains between the columns.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - lane
+     - M1, M2
+     - rails
+     - 0.018
+     - row
+   * - lane
+     - M5
+     - straps and supply pins, over the memories too
+     - 0.120
+     - 4.608
+   * - top
+     - M5
+     - straps in the top's own rows
+     - 0.120
+     - 2.400
+   * - top
+     - M6
+     - straps, joined to the lanes' M5 pins
+     - 0.288
+     - 5.400
+   * - top
+     - M7
+     - straps
+     - 0.544
+     - 10.800
+   * - top
+     - M8, M9
+     - straps, supply pins on M9
+     - 1.600
+     - 21.600
+
+The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin of the same drive and threshold (a DFFHQN by an SDFH). The SDFH has only QN, so each chain inverts at every stage. After a first global placement the flops of each clock domain are ordered along a serpentine over horizontal bands, two bands to a chain, and cut into chains of equal length. The lane has 20 chains on ``core_clk``. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``, on ports 120 to 135. A chain that would end on a synchronizer's first stage has its last two flops swapped. Each scan output is driven through a buffer from the last flop of its chain. ``scan_en`` reaches every scan flop through the buffer tree that placement repair builds under the fanout limit of 32.
+
+Checks
+------
+
+A project script holds each placed level to these targets and fails on any miss: utilization at the floorplan within one point of 54%, channels and strips at most 10 um, pins on their planned edge and layers, no memory pin edge facing another macro, no row or cell inside a halo, lanes in their rows with their pins toward the spine, the planned number of chains with at most 500 flops, each on one clock, every scan flop on a chain, routing and supply layers within the locked limits, and no ``fakeram_256x64``.
