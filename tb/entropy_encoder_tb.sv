@@ -11,7 +11,7 @@ module entropy_encoder_tb;
   localparam int ACK_TAG = 15;
   localparam int MAX_ERRORS = 20;
 
-  // a fabric reset drops at most the egress FIFO, the slice and the packet on the port
+  // each fabric reset drops at most the egress FIFO, the slice and the packet on the port
   localparam int SKIP_LIMIT = 24;
 
   // a core reset reaches the egress port within this many fabric cycles of the pin
@@ -50,8 +50,6 @@ module entropy_encoder_tb;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
   logic scan_en = 1'b0;
-  logic [111:0] scan_in = '0;
-  wire [111:0] scan_out;
   logic npu_valid = 1'b0;
   wire npu_ready;
   logic [127:0] npu_data = '0;
@@ -72,8 +70,8 @@ module entropy_encoder_tb;
     .core_rst_n(core_rst_n),
     .fabric_rst_n(fabric_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
+    .scan_in('0),
+    .scan_out(),
     .npu_valid(npu_valid),
     .npu_ready(npu_ready),
     .npu_data(npu_data),
@@ -304,7 +302,7 @@ module entropy_encoder_tb;
   int next_block = 0;
   int epoch = 0;
   int position [TAGS];
-  bit skip_allowed [TAGS];
+  int skip_budget [TAGS];
   int skipped_words = 0;
   bit packet_open = 1'b0;
   int packet_tag = 0;
@@ -326,7 +324,7 @@ module entropy_encoder_tb;
     current_block = block;
     for (int tag = 0; tag < TAGS; tag++) begin
       position[tag] = 0;
-      skip_allowed[tag] = 1'b0;
+      skip_budget[tag] = 0;
       tile_open[tag] = 1'b0;
     end
     for (int tile = 0; tile < 64; tile++)
@@ -348,8 +346,8 @@ module entropy_encoder_tb;
     int recovered;
     minimum = int'(params[16 + current_block * BLOCK_STRIDE + 32]);
     recovered = tiles_recovered();
-    $display("epoch %0d (block %0d) %s: %0d tiles recovered, %0d of %0d, fragments %0d, words skipped %0d",
-             epoch, current_block, reason, recovered, minimum, int'(params[16 + current_block * BLOCK_STRIDE + 33]), fragments, skipped_words);
+    $display("epoch %0d (block %0d) %s: %0d whole tiles of %0d recovered (%0d required), %0d fragments, %0d words skipped",
+             epoch, current_block, reason, recovered, int'(params[16 + current_block * BLOCK_STRIDE + 33]), minimum, fragments, skipped_words);
     if (recovered < minimum)
       fail($sformatf("epoch %0d recovered %0d whole tiles, at least %0d expected", epoch, recovered, minimum));
   endfunction
@@ -437,8 +435,8 @@ module entropy_encoder_tb;
     found = -1;
     if (position[tag] < count && word_matches(expected[base + position[tag]], data, keep, user, tag)) begin
       found = position[tag];
-    end else if (skip_allowed[tag]) begin
-      for (int index = position[tag] + 1; index < count && index <= position[tag] + SKIP_LIMIT; index++)
+    end else if (skip_budget[tag] > 0) begin
+      for (int index = position[tag] + 1; index < count && index <= position[tag] + skip_budget[tag]; index++)
         if (found < 0 && word_matches(expected[base + index], data, keep, user, tag))
           found = index;
       if (found >= 0)
@@ -453,7 +451,7 @@ module entropy_encoder_tb;
       position[tag]++;
       return;
     end
-    skip_allowed[tag] = 1'b0;
+    skip_budget[tag] = 0;
     position[tag] = found + 1;
     if (tag != ACK_TAG)
       receive(tag, found, expected[base + found]);
@@ -497,7 +495,7 @@ module entropy_encoder_tb;
     fabric_reset_seen = 1'b1;
     packet_open = 1'b0;
     for (int tag = 0; tag < TAGS; tag++) begin
-      skip_allowed[tag] = 1'b1;
+      skip_budget[tag] += SKIP_LIMIT;
       tile_open[tag] = 1'b0;
     end
   endfunction
@@ -581,10 +579,10 @@ module entropy_encoder_tb;
       base_accept = core_cycle;
     offset = core_cycle - base_accept;
     if ((case_flags & FLAG_ACCEPT) && record[136] && offset != longint'(record[175:152])) begin
-      accept_errors++;
-      if (accept_errors <= 5)
+      if (accept_errors == 0)
         fail($sformatf("beat %h accepted %0d cycles after the first beat, the model accepts it after %0d",
                        record[127:0], offset, record[175:152]));
+      accept_errors++;
     end
   endtask
 
@@ -610,6 +608,8 @@ module entropy_encoder_tb;
     if (packet_open)
       fail($sformatf("tag %0d packet without egress_tlast at the end", packet_tag));
     close_epoch("at the end");
+    if (accept_errors > 0)
+      $display("%0d beats accepted in another cycle than the model's", accept_errors);
     if (case_flags & (FLAG_CYCLES | FLAG_ACCEPT)) begin
       cycles = last_accept - first_accept + 1;
       $display("FIGURE cycles %0d", cycles);
