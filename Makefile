@@ -119,8 +119,8 @@ signoff-top: signoff-lane
 signoff: signoff-top
 
 # the test command
-CI_STEPS := model-test macros check-macros synth-lane synth-top bench-lane bench-top bench-xcheck \
-	lane-place eqcheck-lane eqcheck-lane-placed early-lane early-top check-floorplan
+CI_STEPS := model-test macros synth-lane synth-top bench-lane bench-top bench-xcheck \
+	lane-place check-macros eqcheck-lane eqcheck-lane-placed early-lane early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; missed=""; \
