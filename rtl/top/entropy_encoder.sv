@@ -4,8 +4,8 @@ module entropy_encoder (
   input  logic           core_rst_n,
   input  logic           fabric_rst_n,
   input  logic           scan_en,
-  input  logic [111:0]   scan_in,
-  output logic [111:0]   scan_out,
+  input  logic [135:0]   scan_in,
+  output logic [135:0]   scan_out,
 
   input  logic           npu_valid,
   output logic           npu_ready,
@@ -128,8 +128,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:0]),
-    .scan_out(scan_out[15:0]),
+    .scan_in(scan_in[19:0]),
+    .scan_out(scan_out[19:0]),
     .in_valid(lane_in_valid[0]),
     .in_kind(lane_in_kind[0]),
     .in_data(lane_in_data[0]),
@@ -154,8 +154,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:16]),
-    .scan_out(scan_out[31:16]),
+    .scan_in(scan_in[39:20]),
+    .scan_out(scan_out[39:20]),
     .in_valid(lane_in_valid[1]),
     .in_kind(lane_in_kind[1]),
     .in_data(lane_in_data[1]),
@@ -180,8 +180,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:32]),
-    .scan_out(scan_out[47:32]),
+    .scan_in(scan_in[59:40]),
+    .scan_out(scan_out[59:40]),
     .in_valid(lane_in_valid[2]),
     .in_kind(lane_in_kind[2]),
     .in_data(lane_in_data[2]),
@@ -206,8 +206,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[63:48]),
-    .scan_out(scan_out[63:48]),
+    .scan_in(scan_in[79:60]),
+    .scan_out(scan_out[79:60]),
     .in_valid(lane_in_valid[3]),
     .in_kind(lane_in_kind[3]),
     .in_data(lane_in_data[3]),
@@ -232,8 +232,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[79:64]),
-    .scan_out(scan_out[79:64]),
+    .scan_in(scan_in[99:80]),
+    .scan_out(scan_out[99:80]),
     .in_valid(lane_in_valid[4]),
     .in_kind(lane_in_kind[4]),
     .in_data(lane_in_data[4]),
@@ -258,8 +258,8 @@ module entropy_encoder (
     .core_clk(core_clk),
     .rst_n(lane_reset_n[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[95:80]),
-    .scan_out(scan_out[95:80]),
+    .scan_in(scan_in[119:100]),
+    .scan_out(scan_out[119:100]),
     .in_valid(lane_in_valid[5]),
     .in_kind(lane_in_kind[5]),
     .in_data(lane_in_data[5]),
@@ -281,7 +281,7 @@ module entropy_encoder (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[111:96] = 16'd0;
+  assign scan_out[135:120] = 16'd0;
 
   // merger and egress
   logic              grant_enable;
