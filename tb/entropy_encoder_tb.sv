@@ -449,6 +449,8 @@ module entropy_encoder_tb;
       else
         fail($sformatf("tag %0d extra word after all %0d of epoch %0d: %s", tag, count, epoch, describe_port(data, keep, user, last, tag)));
       position[tag]++;
+      if (tag != ACK_TAG)
+        tile_open[tag] = 1'b0;
       return;
     end
     skip_budget[tag] = 0;
