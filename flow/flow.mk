@@ -44,10 +44,10 @@ lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-place: $(LANE_DIR)/reports/placed_timing.rpt
 lane-abstract: $(LANE_VIEWS)
 lane-route-trial: $(LANE_DIR)/route_trial.odb
-lane-picture: $(LANE_DIR)/encoder_lane.png
+lane-picture: runs/encoder_lane_placed.png
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/reports/placed_timing.rpt
-top-picture: $(TOP_DIR)/entropy_encoder.png
+top-picture: runs/entropy_encoder_placed.png
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
@@ -78,13 +78,14 @@ $(LANE_VIEWS) &: $(LANE_DIR)/6_place_detail.odb flow/abstract.tcl $(LANE_COMMON)
 $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV) PNR_CHECKS=,route_trial,$(PNR_TRIAL))
 
-# pictures come from the placed DEF in OpenROAD's viewer, which needs no display
-$(LANE_DIR)/encoder_lane.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
+# pictures of the placed levels for the run records, from the placed DEF in OpenROAD's viewer,
+# which needs no display. Below about 450 pixels across the lane it leaves out the cells.
+runs/encoder_lane_placed.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/6_place_detail.def \
-		PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+		PICTURE_PNG=$@ PICTURE_WIDTH=460 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
-$(TOP_DIR)/entropy_encoder.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
+runs/entropy_encoder_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
 		PICTURE_DEF=$(TOP_DIR)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
