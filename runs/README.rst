@@ -39,3 +39,36 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      - 2,894.3
      - :doc:`trial_synthesis`
+   * - lane placement, depth 24
+     - ``encoder_lane``
+     - 78219cb
+     - detailed placement
+     - +64.0
+     - 0
+     - -5.6 (ideal clocks)
+     -
+     -
+     - 7,365
+     - :doc:`lane_placed`
+   * - CDF memory routing trial
+     - ``encoder_lane``
+     - 78219cb
+     - detailed route (trial)
+     - +64.0 standing, +78.2 turned
+     - 0
+     -
+     - 539 standing, 1 turned
+     - 0 standing, 423 turned
+     - 7,365
+     - :doc:`lane_cdf_trial`
+   * - top placement
+     - ``entropy_encoder``
+     - 78219cb
+     - detailed placement
+     - +50.6 (estimate)
+     - 0
+     - -6.9 (ideal clocks)
+     -
+     -
+     - 3,978 (cells)
+     - :doc:`top_placed`
