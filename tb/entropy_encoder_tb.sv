@@ -21,6 +21,10 @@ module entropy_encoder_tb;
   localparam int FABRIC_RESET_CYCLES = 6;
   localparam realtime RESET_SKEW = 0.1ns;
 
+  // ingress is driven this long after a core_clk edge, because Verilator lets flops see a
+  // nonblocking write made by a process that resumed on the same edge
+  localparam realtime DRIVE_SKEW = 0.2ns;
+
   // script record kinds
   localparam int BEAT = 0;
   localparam int QUIET = 1;
@@ -318,7 +322,7 @@ module entropy_encoder_tb;
   int tile_number [TAGS];
   int tile_next [TAGS];
   logic [11:0] tile_whole [64];
-  int fragments = 0;
+  int stray_words = 0;
 
   task automatic start_epoch(int block);
     current_block = block;
@@ -329,7 +333,7 @@ module entropy_encoder_tb;
     end
     for (int tile = 0; tile < 64; tile++)
       tile_whole[tile] = '0;
-    fragments = 0;
+    stray_words = 0;
   endtask
 
   function automatic int tiles_recovered();
@@ -346,8 +350,8 @@ module entropy_encoder_tb;
     int recovered;
     minimum = int'(params[16 + current_block * BLOCK_STRIDE + 32]);
     recovered = tiles_recovered();
-    $display("epoch %0d (block %0d) %s: %0d whole tiles of %0d recovered (%0d required), %0d fragments, %0d words skipped",
-             epoch, current_block, reason, recovered, int'(params[16 + current_block * BLOCK_STRIDE + 33]), minimum, fragments, skipped_words);
+    $display("epoch %0d (block %0d) %s: %0d whole tiles of %0d recovered (%0d required), %0d words outside whole tiles, %0d words skipped",
+             epoch, current_block, reason, recovered, int'(params[16 + current_block * BLOCK_STRIDE + 33]), minimum, stray_words, skipped_words);
     if (recovered < minimum)
       fail($sformatf("epoch %0d recovered %0d whole tiles, at least %0d expected", epoch, recovered, minimum));
   endfunction
@@ -378,7 +382,7 @@ module entropy_encoder_tb;
       tile_number[tag] = tile;
     end else if (!tile_open[tag] || tile_number[tag] != tile) begin
       tile_open[tag] = 1'b0;
-      fragments++;
+      stray_words++;
     end else if (index != tile_next[tag]) begin
       fail($sformatf("tag %0d tile %0d: the receiver would join words across a gap (word %0d after %0d)", tag, tile, index, tile_next[tag] - 1));
     end
@@ -512,6 +516,8 @@ module entropy_encoder_tb;
     else
       repeat (delay) @(posedge fabric_clk);
     #(RESET_SKEW);
+    if (trace)
+      $display("%0.3f ns reset pins %0d fall", $realtime, domains);
     if (domains & 1) begin
       core_rst_n = 1'b0;
       core_cut = 1'b1;
@@ -537,6 +543,16 @@ module entropy_encoder_tb;
   endtask
 
   // ingress driver
+  bit ingress_took = 1'b0;
+
+  always @(posedge core_clk)
+    ingress_took <= npu_valid === 1'b1 && npu_ready === 1'b1;
+
+  task automatic next_cycle();
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+  endtask
+
   longint first_accept = -1;
   longint last_accept = -1;
   longint base_accept = 0;
@@ -548,28 +564,28 @@ module entropy_encoder_tb;
     aborted = 1'b0;
     gap = int'(record[151:144]);
     if (gap > 0) begin
-      npu_valid <= 1'b0;
+      npu_valid = 1'b0;
       repeat (gap) begin
-        @(posedge core_clk);
+        next_cycle();
         if (core_cut) begin
           aborted = 1'b1;
           return;
         end
       end
     end
-    npu_valid <= 1'b1;
-    npu_data <= record[127:0];
-    npu_last <= record[132];
+    npu_valid = 1'b1;
+    npu_data = record[127:0];
+    npu_last = record[132];
     forever begin
-      @(posedge core_clk);
+      next_cycle();
+      if (ingress_took)
+        break;
       if (core_cut) begin
         aborted = 1'b1;
         return;
       end
-      if (npu_ready === 1'b1)
-        break;
     end
-    npu_valid <= 1'b0;
+    npu_valid = 1'b0;
     last_progress = core_cycle;
     if (trace)
       $display("%0.3f ns ingress cycle %0d last %b %h", $realtime, core_cycle - base_accept, record[132], record[127:0]);
@@ -592,7 +608,7 @@ module entropy_encoder_tb;
     int waited;
     waited = 0;
     while (!epoch_complete() && waited < timeout) begin
-      @(posedge core_clk);
+      next_cycle();
       waited++;
     end
     if (!epoch_complete()) begin
@@ -604,7 +620,7 @@ module entropy_encoder_tb;
   task automatic finish_case(int silence);
     longint cycles;
     longint window;
-    npu_valid <= 1'b0;
+    npu_valid = 1'b0;
     wait_quiet(40000, "end");
     repeat (silence) @(posedge fabric_clk);
     if (packet_open)
@@ -614,7 +630,10 @@ module entropy_encoder_tb;
       $display("%0d beats accepted in another cycle than the model's", accept_errors);
     if (case_flags & (FLAG_CYCLES | FLAG_ACCEPT)) begin
       cycles = last_accept - first_accept + 1;
-      $display("FIGURE cycles %0d", cycles);
+      if (case_flags & FLAG_CYCLES)
+        $display("FIGURE cycles %0d", cycles);
+      else
+        $display("counted cycles %0d", cycles);
       if (first_accept < 0 || last_accept < 0)
         fail("the counted beats were never accepted");
       else if (cycles != longint'(params[3]))
@@ -657,6 +676,8 @@ module entropy_encoder_tb;
         QUIET:
           wait_quiet(int'(data[31:0]), $sformatf("record %0d", index));
         RESET: begin
+          if (trace)
+            $display("%0.3f ns record %0d: reset %0d after %0d cycles", $realtime, index, data[1:0], int'(data[31:16]) + loop_count * int'(data[47:32]));
           if (reset_busy)
             fail($sformatf("record %0d: a reset is already pending", index));
           reset_busy = 1'b1;
@@ -666,16 +687,19 @@ module entropy_encoder_tb;
         end
         RESUME: begin
           while (reset_busy)
-            @(posedge core_clk);
+            next_cycle();
           core_cut = 1'b0;
         end
-        EGRESS:
+        EGRESS: begin
+          if (trace)
+            $display("%0.3f ns record %0d: egress_tready mode %0d", $realtime, index, data[7:0]);
           set_ready(int'(data[7:0]), int'(data[15:8]), int'(data[31:16]), int'(data[63:32]));
+        end
         EXPECT:
           next_block = int'(data[7:0]);
         IDLE: begin
-          npu_valid <= 1'b0;
-          repeat (int'(data[31:0])) @(posedge core_clk);
+          npu_valid = 1'b0;
+          repeat (int'(data[31:0])) next_cycle();
         end
         REPEAT: begin
           if (loop_count + 1 < int'(data[63:32])) begin

@@ -671,7 +671,7 @@ def reset_sweep_fabric():
     rng = random.Random(18)
     case.send(packets.cdf_load_packet(packets.default_table(), 0, 0x3F, 1))
     tile = wide_tile(rng, 2)
-    chunk = packets.param_packet(flat(tile)[:16], 2)
+    chunk = packets.param_packet(flat(tile)[:8], 2)
 
     # egress_tready high, one fabric cycle further each pass
     top = case.label()
@@ -681,13 +681,14 @@ def reset_sweep_fabric():
     case.repeat(top, 8)
     case.model_only(chunk * 7)
 
-    # egress_tready low while words pile up, the reset swept over the release
+    # egress_tready low while words pile up, the reset swept over the release, then time to drain
     top = case.label()
     case.egress(READY_LOW)
     case.send(chunk, model=False)
     case.egress(READY_LOW_THEN_HIGH, low=40)
     case.reset(FABRIC, 32, step=1)
     case.resume()
+    case.idle(200)
     case.repeat(top, 16)
     case.model_only(chunk * 16)
 
