@@ -681,8 +681,14 @@ module entropy_encoder_tb;
           if (reset_busy)
             fail($sformatf("record %0d: a reset is already pending", index));
           reset_busy = 1'b1;
+
+          // the arguments are taken here, because the process starts after the driver has moved on
           fork
-            apply_reset(int'(data[1:0]), int'(data[31:16]) + loop_count * int'(data[47:32]), int'(data[55:48]), int'(data[63:56]));
+            automatic int domains = int'(data[1:0]);
+            automatic int delay = int'(data[31:16]) + loop_count * int'(data[47:32]);
+            automatic int core_length = int'(data[55:48]);
+            automatic int fabric_length = int'(data[63:56]);
+            apply_reset(domains, delay, core_length, fabric_length);
           join_none
         end
         RESUME: begin
