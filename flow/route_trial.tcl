@@ -3,7 +3,7 @@ read_db $::env(OUT)/6_place_detail.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# global route of the placed block, to see whether the memories' pins are reached cleanly
+# global and detailed route of the placed lane, to see whether the memories' pins are reached
 set reports $::env(OUT)/reports
 file mkdir $reports
 set_global_routing_layer_adjustment $signal_layers 0.25
