@@ -464,7 +464,7 @@ def escapes():
 
 
 def malformed():
-    case = Case("malformed")
+    case = Case("malformed", flags=FLAG_ACCEPT)
     rng = random.Random(14)
     table = packets.default_table()
     case.send(packets.cdf_load_packet(table, 0, 0x3F, case.seq()))
