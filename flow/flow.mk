@@ -95,7 +95,7 @@ runs/entropy_encoder_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-check-floorplan: $(LANE_DIR)/reports/placed_timing.rpt $(TOP_DIR)/reports/placed_timing.rpt
+check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/6_place_detail.def
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
