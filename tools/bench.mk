@@ -22,7 +22,7 @@ define bench_sim
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$(2).log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(2).log; then \
 		echo "$(2): pass"; \
 	else \
-		echo "$(2): FAIL (exit $$status)"; grep -m 5 "BENCH FAIL\|rror" $(BENCH_DIR)/$(2).log; false; \
+		echo "$(2): FAIL (exit $$status)"; grep -m 5 -i "BENCH FAIL\|error" $(BENCH_DIR)/$(2).log; false; \
 	fi
 endef
 
