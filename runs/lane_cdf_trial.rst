@@ -36,9 +36,13 @@ An earlier trial at a depth of 16 had left two violations where the two memories
      - +78.2
      - 1
      - 423
-   * - standing, between the logic
+   * - standing, between the logic, pins west
      - +64.0
      - 539
      - 0
+   * - standing, between the logic, pins east
+     - +37.9
+     - 1,276
+     - 0
 
-The memory therefore stands between the logic. A soft blockage above its north end, tried to ease the crowding there, moved the tightest spot nowhere and was dropped. The trial had no clock tree and no hold repair, so the crowding near the memory's north end is to be watched when the lane is routed for real.
+The memory therefore stands between the logic, with its pins to the west, where the placer put the mapper and the crowding is less. A soft blockage above its north end, tried to ease the crowding there, moved the tightest spot nowhere and was dropped. The trial had no clock tree and no hold repair, so the crowding near the memory's north end is to be watched when the lane is routed for real.
