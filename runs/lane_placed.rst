@@ -58,7 +58,7 @@ The worst paths are long chains of logic with little wire, so they are the RTL's
      - 5
      - ``u_coder.step_increment``, ``u_coder.g_state[1].queue_head``
 
-The coder's pending-byte count and queue pointers run through 24 to 32 cells, mostly the two-input ANDs of an incrementer's carry chain. The packer's held run length feeds back on itself through 26 cells. The CDF address path in cycle 1 has 73 ps, and the path from the CDF memory's output into the coder input register in cycle 2 has 706 ps, its 240 ps of clock-to-output included. The merger's pull ports reach the word output mux with 55 to 63 ps of wire, since those pins sit at the east end of the spine edge and the FIFOs spread over the lane's width.
+The coder's pending-byte count and queue pointers run through 24 to 32 cells, mostly the two-input ANDs of an incrementer's carry chain. The packer's held run length feeds back on itself through 26 cells. The CDF address path in cycle 1 has 73 ps, and the path from the CDF memory's output into the coder input register in cycle 2 has 706 ps, its 240 ps of clock-to-output included. The merger's pull ports reach the word output mux with 55 to 63 ps of wire, since those pins sit at the east end of the spine edge and the two FIFOs (6,476 flops) fill the east half of the lane. The placer put the mapper, the coder and the landing buffer west of the CDF memory, which faces them.
 
 An earlier run let timing repair rebuild cones of logic and reached 72.8 ps. Repair now keeps logic and pin order, which costs those 9 ps and keeps the placed netlist close to the synthesized one for the equivalence proof.
 
