@@ -27,14 +27,13 @@ module entropy_encoder_tb;
 
   // script record kinds
   localparam int BEAT = 0;
-  localparam int QUIET = 1;
-  localparam int RESET = 2;
-  localparam int RESUME = 3;
-  localparam int EGRESS = 4;
-  localparam int EXPECT = 5;
-  localparam int IDLE = 6;
-  localparam int REPEAT = 7;
-  localparam int END = 8;
+  localparam int RESET = 1;
+  localparam int RESUME = 2;
+  localparam int EGRESS = 3;
+  localparam int EXPECT = 4;
+  localparam int IDLE = 5;
+  localparam int REPEAT = 6;
+  localparam int END = 7;
 
   // egress_tready modes
   localparam int READY_HIGH = 0;
@@ -673,8 +672,6 @@ module entropy_encoder_tb;
             continue;
           end
         end
-        QUIET:
-          wait_quiet(int'(data[31:0]), $sformatf("record %0d", index));
         RESET: begin
           if (trace)
             $display("%0.3f ns record %0d: reset %0d after %0d cycles", $realtime, index, data[1:0], int'(data[31:16]) + loop_count * int'(data[47:32]));
