@@ -249,7 +249,7 @@ def layer_index(name):
     return LAYERS.index(name) if name in LAYERS else -1
 
 
-def check_utilization(design, target, floorplan, lef):
+def check_utilization(target, floorplan, lef):
     area = 0.0
     for name, component in floorplan.components.items():
         macro = lef.macros.get(component["cell"])
@@ -266,7 +266,7 @@ def check_utilization(design, target, floorplan, lef):
         miss(f"utilization {100 * share:.1f}% at the floorplan, the target is {100 * target['utilization']:.0f}%")
 
 
-def check_pins(design, target, placed, limits):
+def check_pins(target, placed, limits):
     x0, y0, x1, y1 = placed.die
     top_layer = layer_index(limits["top_layer"])
     supply_layer = limits["top_supply_layer"]
@@ -292,7 +292,7 @@ def check_pins(design, target, placed, limits):
             miss(f"pin {name} is on the {edge} edge, the plan puts it on the {wanted} edge")
 
 
-def check_macros(design, target, placed, lef, settings):
+def check_macros(target, placed, lef, settings):
     macros = {}
     for name, component in placed.components.items():
         cell = component["cell"]
@@ -400,7 +400,7 @@ def check_channels(target, placed, boxes):
             miss(f"{name} is {width:.3f} um wide, over {target['max_channel']:g} um")
 
 
-def drivers_and_loads(placed, lef):
+def drivers_and_loads(placed):
     driver, loads = {}, {}
     for net, terminals in placed.nets.items():
         for inst, pin in terminals:
@@ -417,8 +417,8 @@ def drivers_and_loads(placed, lef):
     return driver, loads
 
 
-def check_chains(design, target, placed, settings, lef):
-    driver, loads = drivers_and_loads(placed, lef)
+def check_chains(target, placed, settings):
+    driver, loads = drivers_and_loads(placed)
     net_of = {}
     for net, terminals in placed.nets.items():
         for terminal in terminals:
@@ -508,7 +508,7 @@ def check_chains(design, target, placed, settings, lef):
         print(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
 
 
-def check_layers(design, placed, settings, limits):
+def check_layers(placed, settings, limits):
     top_layer = layer_index(limits["top_layer"])
     wanted = settings.get("signal_layers", "")
     if "-" not in wanted:
@@ -558,13 +558,13 @@ def main():
         sys.exit(f"check_floorplan: {args.placed} has no components, pins or nets")
 
     if "utilization" in target:
-        check_utilization(design, target, floorplan, lef)
-    boxes = check_macros(design, target, placed, lef, settings)
+        check_utilization(target, floorplan, lef)
+    boxes = check_macros(target, placed, lef, settings)
     if "max_channel" in target:
         check_channels(target, placed, boxes)
-    check_pins(design, target, placed, limits)
-    check_chains(design, target, placed, settings, lef)
-    check_layers(design, placed, settings, limits)
+    check_pins(target, placed, limits)
+    check_chains(target, placed, settings)
+    check_layers(placed, settings, limits)
 
     for text in misses:
         print(f"MISS {design}: {text}")
