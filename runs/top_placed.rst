@@ -1,7 +1,7 @@
 Top placed with six placed lanes
 ================================
 
-The top was taken through the same stages as the lane: floorplan from the lane outline, scan swap, a first placement, chain stitching, timing-driven placement with repair, and detailed placement with setup repair. The lanes are blocks from the abstract and the slow-corner timing view written from the placed lane, which has no clock tree yet, so every path into or out of a lane is an estimate. The netlist is the top RTL with 136 scan ports, synthesized by the project's synthesis script into the layout's build folder (13,023 cells, 5,986 flops, 24 clock gates), because the shared synthesized top still had the earlier 112 ports.
+The top was taken through the same stages as the lane: floorplan from the lane outline, scan swap, a first placement, chain stitching, timing-driven placement with repair, and detailed placement with setup repair. The lanes are blocks from the abstract and the slow-corner timing view written from the placed lane, which has no clock tree yet, so every path into or out of a lane is an estimate. The netlist is the synthesized top with 136 scan ports (13,023 cells, 5,986 flops, 24 clock gates).
 
 ::
 
@@ -58,4 +58,4 @@ The run stops at its last check, as it should, because the constraints leave the
 
 The picture ``entropy_encoder_placed.png`` beside this record is drawn from the placed DEF by ``make top-picture``.
 
-Not checked here: the lanes' clock latency, hold, the clock tree, routing, and the shift mode. The top is to be placed again on the shared synthesized netlist and on the lane's views from its clock tree stage.
+Not checked here: the lanes' clock latency, hold, the clock tree, routing, and the shift mode. The top is to be placed again on the lane's views from its clock tree stage.
