@@ -111,6 +111,9 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
 # reset pins
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
+# each reset pin gets its synchronizer's clock only as a start point for the timer, which otherwise leaves the first stage unconstrained. The bound below replaces the clock relation
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 # the reset pins are asynchronous and meet three-flop synchronizers, so they are bounded like a crossing
 set_max_delay 1250 -ignore_clock_latency -from $reset_pins
 # the reset pins have no hold relation to either clock
