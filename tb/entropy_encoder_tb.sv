@@ -181,8 +181,8 @@ module entropy_encoder_tb;
       fail($sformatf("watchdog after %0d core cycles", core_cycle));
       finish_failed();
     end
-    if (core_cycle - last_progress > 60000) begin
-      fail("no ingress or egress transfer for 60000 core cycles");
+    if (core_cycle - last_progress > 20000) begin
+      fail("no ingress or egress transfer for 20000 core cycles");
       finish_failed();
     end
   end
@@ -702,7 +702,7 @@ module entropy_encoder_tb;
           next_block = int'(data[7:0]);
         IDLE: begin
           npu_valid = 1'b0;
-          repeat (int'(data[31:0])) next_cycle();
+          repeat (int'(data[31:0]) + loop_count * int'(data[47:32])) next_cycle();
         end
         REPEAT: begin
           if (loop_count + 1 < int'(data[63:32])) begin

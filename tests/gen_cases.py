@@ -130,8 +130,8 @@ class Case:
     def expect(self, block):
         self.command(EXPECT, block)
 
-    def idle(self, cycles):
-        self.command(IDLE, cycles)
+    def idle(self, cycles, step=0):
+        self.command(IDLE, cycles | step << 32)
 
     def repeat(self, target, count):
         self.command(REPEAT, target | count << 32)
@@ -637,15 +637,19 @@ def reset_sweep_core():
     case.resume()
     case.repeat(top, 8)
 
-    # egress_tready low while words pile up, the reset swept over the release
+    # words pile up behind egress_tready low, drain for one cycle longer each pass, then stall
+    # in the middle of the packets on egress while the core reset comes
     top = case.label()
     case.send(load, model=False)
     case.egress(READY_LOW)
-    case.send(beats[:cut], model=False)
-    case.egress(READY_LOW_THEN_HIGH, low=30)
-    case.reset(CORE, 32, step=1)
-    case.send(beats[cut:cut + 60], model=False)
+    case.send(beats[:1300], model=False)
+    case.egress(READY_HIGH)
+    case.idle(24, step=1)
+    case.egress(READY_LOW)
+    case.reset(CORE, 3)
+    case.idle(30)
     case.resume()
+    case.egress(READY_HIGH)
     case.repeat(top, 14)
 
     # a whole pass that must arrive complete
