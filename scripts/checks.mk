@@ -1,0 +1,130 @@
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+SIGNOFF_OUT := build/signoff
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
+
+# levels as sign-off wrote and extracted them once both are routed, else the placed databases
+ROUTED_LANE := $(SIGNOFF_OUT)/encoder_lane/layout/final.v
+ROUTED_TOP := $(SIGNOFF_OUT)/entropy_encoder/layout/final.v
+CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),routed,placed)
+
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_CORNERS := slow fast
+ifeq ($(CHECK_FROM),routed)
+CHECK_LANE_NETLIST = $(ROUTED_LANE)
+CHECK_TOP_NETLIST = $(ROUTED_TOP)
+FLAT_LANE_NETLIST = $(ROUTED_LANE)
+FLAT_TOP_NETLIST = $(ROUTED_TOP)
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FLAT_CLOCKS = propagated
+FLAT_INPUTS =
+else
+CHECK_LANE_NETLIST = $(LANE_DIR)/6_place_detail.v
+CHECK_TOP_NETLIST = $(TOP_DIR)/6_place_detail.v
+FLAT_LANE_NETLIST = $(FLAT_DIR)/placed/encoder_lane.v
+FLAT_TOP_NETLIST = $(FLAT_DIR)/placed/entropy_encoder.v
+flat_spef = $(FLAT_DIR)/placed/$(1).spef
+FLAT_CLOCKS = ideal
+FLAT_INPUTS = flat-estimates
+endif
+
+.PHONY: checks signoff-checks flat-timing flat-estimates $(addprefix flat-timing-,$(FLAT_CORNERS)) \
+	scan-shift scan-shift-lane scan-shift-top check-targets check-floorplan-final
+
+# every script, each run even when an earlier one fails
+CHECK_STEPS := flat-timing scan-shift check-targets check-floorplan-final check-macros bench-xcheck
+
+checks:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CHECK_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); missed="$$missed $$step"; \
+		fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "checks failed:$$missed"; fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# after sign-off of both levels, in a new make so that it finds their results
+signoff: signoff-checks
+signoff-checks: signoff-top
+	$(MAKE) --no-print-directory checks
+
+# flat timing: wire estimates of the placed levels, one session a level
+flat-estimates:
+	@mkdir -p $(FLAT_DIR)/placed
+	@for database in $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb; do \
+		test -f $$database || { echo "flat timing: no placed database $$database"; exit 1; }; \
+	done
+	@$(LANE_ENV) DATABASE=$(LANE_DIR)/6_place_detail.odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
+		FLAT_NETLIST=$(FLAT_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
+		> $(FLAT_DIR)/placed/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/encoder_lane.log; exit 1; }
+	@$(TOP_ENV) DATABASE=$(TOP_DIR)/6_place_detail.odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
+		FLAT_NETLIST=$(FLAT_TOP_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
+		> $(FLAT_DIR)/placed/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/entropy_encoder.log; exit 1; }
+
+# flat timing: both levels linked, one corner a session, every corner run even when one fails
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+		$(MAKE) --no-print-directory flat-timing-$$corner FLAT_INPUTS= || failed=1; \
+	done; \
+	exit $$failed
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_INPUTS)
+	@for file in $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_spef,encoder_lane,$*) \
+		$(call flat_spef,entropy_encoder,$*); do \
+		test -f $$file || { echo "flat timing: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing at the $* corner from the $(CHECK_FROM) levels, clocks $(FLAT_CLOCKS)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* \
+		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		LANE_SPEF=$(call flat_spef,encoder_lane,$*) TOP_SPEF=$(call flat_spef,entropy_encoder,$*) \
+		TOP_SDC=$(TOP_SDC) CLOCKS=$(FLAT_CLOCKS) $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	status=$$?; tail -1 $(FLAT_DIR)/$*.log; exit $$status
+
+# scan shift through every chain of each level, the top with its six lanes
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+
+scan-shift:
+	@failed=0; \
+	for level in lane top; do \
+		$(MAKE) --no-print-directory scan-shift-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+scan-shift-lane:
+	@python3 scripts/scan_shift/scan_shift.py prepare --top encoder_lane --netlist $(CHECK_LANE_NETLIST) \
+		--memory-model $(MEMORY_MODELS) --harness scripts/scan_shift/scan_shift_lane.sv --kit $(KIT_MODELS) \
+		--out $(SCAN_DIR)/lane
+	@$(call scan_shift_sim,$(SCAN_DIR)/lane,scan_shift_lane)
+	@python3 scripts/scan_shift/scan_shift.py judge --top encoder_lane --out $(SCAN_DIR)/lane --log $(SCAN_DIR)/lane/sim.log
+
+scan-shift-top:
+	@python3 scripts/scan_shift/scan_shift.py prepare --top entropy_encoder \
+		--netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --memory-model $(MEMORY_MODELS) \
+		--harness scripts/scan_shift/scan_shift_top.sv --kit $(KIT_MODELS) --out $(SCAN_DIR)/top
+	@$(call scan_shift_sim,$(SCAN_DIR)/top,scan_shift_top)
+	@python3 scripts/scan_shift/scan_shift.py judge --top entropy_encoder --out $(SCAN_DIR)/top --log $(SCAN_DIR)/top/sim.log
+
+# threshold share of each level and the top's clock skew, from the last flat timing at the slow corner
+check-targets:
+	python3 scripts/check_targets.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+		--clock-report $(FLAT_DIR)/slow/clock_arrival.tsv
+
+# the floorplan check again on the routed levels, which adds the routing layers
+check-floorplan-final:
+	@for def in $(LANE_DIR)/final.def $(TOP_DIR)/final.def; do \
+		test -f $$def || { echo "check-floorplan-final: no routed DEF $$def"; exit 1; }; \
+	done
+	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
+		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/final.def
+	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
+		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
+		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/final.def
