@@ -479,7 +479,8 @@ module ingress_parser (
           advance = 1'b1;
           count_down = 1'b1;
           if (remaining == 16'd1) begin
-            next_state = ACKNOWLEDGE;
+            ack_push = ack_room;
+            next_state = ack_room ? HEADER : ACKNOWLEDGE;
           end
         end
       end
@@ -490,7 +491,8 @@ module ingress_parser (
           if (head_last) begin
             case (discard_then)
               THEN_ACKNOWLEDGE: begin
-                next_state = ACKNOWLEDGE;
+                ack_push = ack_room;
+                next_state = ack_room ? HEADER : ACKNOWLEDGE;
               end
               THEN_LOAD_ACK: begin
                 next_state = DRAIN;
