@@ -770,10 +770,16 @@ module entropy_encoder_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_epoch(0);
+    // design assertions read state that only the resets define, so they wait for both resets to act
+    $assertoff;
     if (!load_case())
       finish_failed();
     else
       fork
+        begin
+          wait (core_armed && fabric_armed);
+          $asserton;
+        end
         begin
           repeat (CORE_RESET_CYCLES) @(posedge core_clk);
           #(RESET_SKEW);
