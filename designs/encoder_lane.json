@@ -54,7 +54,10 @@
       "+test=resets",
       "+test=reset_sweep_core",
       "+test=reset_sweep_fabric",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=resets +phase_ps=1250",
+      "+test=reset_sweep_core +phase_ps=911",
+      "+test=reset_sweep_fabric +phase_ps=517"
     ],
     "instance": "dut.u_lane0"
   },
