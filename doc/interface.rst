@@ -360,7 +360,7 @@ A reset of one domain alone runs an exchange between the two halves of the egres
      - as for the core reset
      - as for the fabric reset
 
-After a core reset, each substream starts with the first word of tile 0. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
+Packets already committed may still start on egress for up to 16 ``fabric_clk`` cycles after ``core_rst_n`` falls, until the fabric side sees the core's request. After a core reset, each substream starts with the first word of tile 0. A fabric reset also resets the receiver, which drops every tile that was open. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
 
 Pass-through bus
 ----------------
