@@ -277,6 +277,9 @@ def write_models(kit, folder):
         for body in re.findall(r"^primitive .*?^endprimitive", text, re.M | re.S):
             primitives.setdefault(body.split()[1], body)
         modules = re.sub(r"^primitive .*?^endprimitive", "", text, flags=re.M | re.S)
+        # flop outputs change 50 ps after the edge, so that a flop behind a deeper clock tree leaf
+        # still takes its neighbour's old value in a simulation without delays
+        modules = re.sub(r"^(\s*)buf \((QN?), ", r"\1buf #(0.05) (\2, ", modules, flags=re.M)
         for suffix in ("R", "L", "SL"):
             renamed = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", modules)
             copy = folder / f"{suffix}_{file_name}"
