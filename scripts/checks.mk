@@ -21,12 +21,14 @@ flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 FLAT_CLOCKS = propagated
 FLAT_INPUTS =
 else
+# a later stage of both layouts, such as 7_cts, can be timed flat with estimated wires too
+FLAT_STAGE ?= 6_place_detail
 CHECK_LANE_NETLIST = $(LANE_DIR)/6_place_detail.v
 CHECK_TOP_NETLIST = $(TOP_DIR)/6_place_detail.v
 FLAT_LANE_NETLIST = $(FLAT_DIR)/placed/encoder_lane.v
 FLAT_TOP_NETLIST = $(FLAT_DIR)/placed/entropy_encoder.v
 flat_spef = $(FLAT_DIR)/placed/$(1).spef
-FLAT_CLOCKS = ideal
+FLAT_CLOCKS = $(if $(filter 6_place_detail,$(FLAT_STAGE)),ideal,propagated)
 FLAT_INPUTS = flat-estimates
 endif
 
@@ -58,13 +60,13 @@ signoff-checks: signoff-top
 # flat timing: wire estimates of the placed levels, one session a level
 flat-estimates:
 	@mkdir -p $(FLAT_DIR)/placed
-	@for database in $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb; do \
-		test -f $$database || { echo "flat timing: no placed database $$database"; exit 1; }; \
+	@for database in $(LANE_DIR)/$(FLAT_STAGE).odb $(TOP_DIR)/$(FLAT_STAGE).odb; do \
+		test -f $$database || { echo "flat timing: no database $$database"; exit 1; }; \
 	done
-	@$(LANE_ENV) DATABASE=$(LANE_DIR)/6_place_detail.odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
+	@$(LANE_ENV) DATABASE=$(LANE_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
 		FLAT_NETLIST=$(FLAT_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
 		> $(FLAT_DIR)/placed/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/encoder_lane.log; exit 1; }
-	@$(TOP_ENV) DATABASE=$(TOP_DIR)/6_place_detail.odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
+	@$(TOP_ENV) DATABASE=$(TOP_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
 		FLAT_NETLIST=$(FLAT_TOP_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
 		> $(FLAT_DIR)/placed/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/entropy_encoder.log; exit 1; }
 
@@ -82,7 +84,7 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_INPUTS)
 		test -f $$file || { echo "flat timing: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat timing at the $* corner from the $(CHECK_FROM) levels, clocks $(FLAT_CLOCKS)"
+	@echo "flat timing at the $* corner from the $(CHECK_FROM) levels$(if $(FLAT_STAGE), ($(FLAT_STAGE))), clocks $(FLAT_CLOCKS)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* \
 		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 		LANE_SPEF=$(call flat_spef,encoder_lane,$*) TOP_SPEF=$(call flat_spef,entropy_encoder,$*) \
