@@ -31,7 +31,26 @@ set ::env(TIMING_MODE) func
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
+
+# port budgets count from the mean clock arrival at the top's own registers, as at the top's sign-off,
+# so the lanes' registers are hidden from the constraints while they are read
+rename all_registers all_registers_flat
+proc all_registers {args} {
+    set found [all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    foreach pin $found {
+        if {![string match {u_lane[0-9]/*} [get_full_name $pin]]} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
 read_sdc $::env(TOP_SDC)
+rename all_registers {}
+rename all_registers_flat all_registers
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
