@@ -5,34 +5,30 @@ SIGNOFF_OUT := build/signoff
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
 
-# levels as sign-off wrote and extracted them once both are routed, else the placed databases
+# levels as sign-off wrote and extracted them once both have run, else the layout databases of
+# FLAT_STAGE, with wires extracted once routed and estimated before
 ROUTED_LANE := $(SIGNOFF_OUT)/encoder_lane/layout/final.v
 ROUTED_TOP := $(SIGNOFF_OUT)/entropy_encoder/layout/final.v
-CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),routed,placed)
+CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),signoff,layout)
+FLAT_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
 
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_CORNERS := slow fast
-ifeq ($(CHECK_FROM),routed)
+ifeq ($(CHECK_FROM),signoff)
 CHECK_LANE_NETLIST = $(ROUTED_LANE)
 CHECK_TOP_NETLIST = $(ROUTED_TOP)
-FLAT_LANE_NETLIST = $(ROUTED_LANE)
-FLAT_TOP_NETLIST = $(ROUTED_TOP)
 flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 FLAT_CLOCKS = propagated
-FLAT_INPUTS =
+CHECK_INPUTS =
 else
-# a later stage of both layouts, such as 7_cts, can be timed flat with estimated wires too
-FLAT_STAGE ?= 6_place_detail
-CHECK_LANE_NETLIST = $(LANE_DIR)/6_place_detail.v
-CHECK_TOP_NETLIST = $(TOP_DIR)/6_place_detail.v
-FLAT_LANE_NETLIST = $(FLAT_DIR)/placed/encoder_lane.v
-FLAT_TOP_NETLIST = $(FLAT_DIR)/placed/entropy_encoder.v
-flat_spef = $(FLAT_DIR)/placed/$(1).spef
-FLAT_CLOCKS = $(if $(filter 6_place_detail,$(FLAT_STAGE)),ideal,propagated)
-FLAT_INPUTS = flat-estimates
+CHECK_LANE_NETLIST = $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.v
+CHECK_TOP_NETLIST = $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.v
+flat_spef = $(FLAT_DIR)/$(FLAT_STAGE)/$(1).spef
+FLAT_CLOCKS = $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(FLAT_STAGE)),ideal,propagated)
+CHECK_INPUTS = check-netlists
 endif
 
-.PHONY: checks signoff-checks flat-timing flat-estimates $(addprefix flat-timing-,$(FLAT_CORNERS)) \
+.PHONY: checks signoff-checks check-netlists flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) \
 	scan-shift scan-shift-lane scan-shift-top check-targets check-floorplan-final
 
 # every script, each run even when an earlier one fails
@@ -57,36 +53,40 @@ signoff: signoff-checks
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory checks
 
-# flat timing: wire estimates of the placed levels, one session a level
-flat-estimates:
-	@mkdir -p $(FLAT_DIR)/placed
+# netlist and wires of each level from its database, redone only when the database is newer
+check-netlists:
+	@mkdir -p $(FLAT_DIR)/$(FLAT_STAGE)
 	@for database in $(LANE_DIR)/$(FLAT_STAGE).odb $(TOP_DIR)/$(FLAT_STAGE).odb; do \
-		test -f $$database || { echo "flat timing: no database $$database"; exit 1; }; \
+		test -f $$database || { echo "checks: no database $$database"; exit 1; }; \
 	done
-	@$(LANE_ENV) DATABASE=$(LANE_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
-		FLAT_NETLIST=$(FLAT_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
-		> $(FLAT_DIR)/placed/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/encoder_lane.log; exit 1; }
-	@$(TOP_ENV) DATABASE=$(TOP_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
-		FLAT_NETLIST=$(FLAT_TOP_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
-		> $(FLAT_DIR)/placed/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/placed/entropy_encoder.log; exit 1; }
+	@if [ ! $(call flat_spef,encoder_lane) -nt $(LANE_DIR)/$(FLAT_STAGE).odb ]; then \
+		$(LANE_ENV) DATABASE=$(LANE_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
+		FLAT_NETLIST=$(CHECK_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
+		> $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.log; exit 1; }; \
+	fi
+	@if [ ! $(call flat_spef,entropy_encoder) -nt $(TOP_DIR)/$(FLAT_STAGE).odb ]; then \
+		$(TOP_ENV) DATABASE=$(TOP_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
+		FLAT_NETLIST=$(CHECK_TOP_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
+		> $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.log; exit 1; }; \
+	fi
 
 # flat timing: both levels linked, one corner a session, every corner run even when one fails
-flat-timing: $(FLAT_INPUTS)
+flat-timing: $(CHECK_INPUTS)
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-		$(MAKE) --no-print-directory flat-timing-$$corner FLAT_INPUTS= || failed=1; \
+		$(MAKE) --no-print-directory flat-timing-$$corner CHECK_INPUTS= || failed=1; \
 	done; \
 	exit $$failed
 
-$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_INPUTS)
-	@for file in $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_spef,encoder_lane,$*) \
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(CHECK_INPUTS)
+	@for file in $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(call flat_spef,encoder_lane,$*) \
 		$(call flat_spef,entropy_encoder,$*); do \
 		test -f $$file || { echo "flat timing: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat timing at the $* corner from the $(CHECK_FROM) levels$(if $(FLAT_STAGE), ($(FLAT_STAGE))), clocks $(FLAT_CLOCKS)"
+	@echo "flat timing at the $* corner from $(if $(filter signoff,$(CHECK_FROM)),sign-off's extraction,$(FLAT_STAGE)), clocks $(FLAT_CLOCKS)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* \
-		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		LANE_SPEF=$(call flat_spef,encoder_lane,$*) TOP_SPEF=$(call flat_spef,entropy_encoder,$*) \
 		TOP_SDC=$(TOP_SDC) CLOCKS=$(FLAT_CLOCKS) $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	status=$$?; tail -1 $(FLAT_DIR)/$*.log; exit $$status
@@ -101,14 +101,14 @@ scan-shift:
 	done; \
 	exit $$failed
 
-scan-shift-lane:
+scan-shift-lane: $(CHECK_INPUTS)
 	@python3 scripts/scan_shift/scan_shift.py prepare --top encoder_lane --netlist $(CHECK_LANE_NETLIST) \
 		--memory-model $(MEMORY_MODELS) --harness scripts/scan_shift/scan_shift_lane.sv --kit $(KIT_MODELS) \
 		--out $(SCAN_DIR)/lane
 	@$(call scan_shift_sim,$(SCAN_DIR)/lane,scan_shift_lane)
 	@python3 scripts/scan_shift/scan_shift.py judge --top encoder_lane --out $(SCAN_DIR)/lane --log $(SCAN_DIR)/lane/sim.log
 
-scan-shift-top:
+scan-shift-top: $(CHECK_INPUTS)
 	@python3 scripts/scan_shift/scan_shift.py prepare --top entropy_encoder \
 		--netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --memory-model $(MEMORY_MODELS) \
 		--harness scripts/scan_shift/scan_shift_top.sv --kit $(KIT_MODELS) --out $(SCAN_DIR)/top
@@ -116,7 +116,7 @@ scan-shift-top:
 	@python3 scripts/scan_shift/scan_shift.py judge --top entropy_encoder --out $(SCAN_DIR)/top --log $(SCAN_DIR)/top/sim.log
 
 # threshold share of each level and the top's clock skew, from the last flat timing at the slow corner
-check-targets:
+check-targets: $(CHECK_INPUTS)
 	python3 scripts/check_targets.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 		--clock-report $(FLAT_DIR)/slow/clock_arrival.tsv
 
