@@ -6,11 +6,11 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
 
 # levels as sign-off wrote and extracted them once both have run, else the layout databases of
-# FLAT_STAGE, with wires extracted once routed and estimated before
+# CHECK_STAGE, with wires extracted once routed and estimated before
 ROUTED_LANE := $(SIGNOFF_OUT)/encoder_lane/layout/final.v
 ROUTED_TOP := $(SIGNOFF_OUT)/entropy_encoder/layout/final.v
 CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),signoff,layout)
-FLAT_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
+CHECK_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
 
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_CORNERS := slow fast
@@ -21,10 +21,10 @@ flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 FLAT_CLOCKS = propagated
 CHECK_INPUTS =
 else
-CHECK_LANE_NETLIST = $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.v
-CHECK_TOP_NETLIST = $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.v
-flat_spef = $(FLAT_DIR)/$(FLAT_STAGE)/$(1).spef
-FLAT_CLOCKS = $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(FLAT_STAGE)),ideal,propagated)
+CHECK_LANE_NETLIST = $(FLAT_DIR)/$(CHECK_STAGE)/encoder_lane.v
+CHECK_TOP_NETLIST = $(FLAT_DIR)/$(CHECK_STAGE)/entropy_encoder.v
+flat_spef = $(FLAT_DIR)/$(CHECK_STAGE)/$(1).spef
+FLAT_CLOCKS = $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(CHECK_STAGE)),ideal,propagated)
 CHECK_INPUTS = check-netlists
 endif
 
@@ -55,19 +55,19 @@ signoff-checks: signoff-top
 
 # netlist and wires of each level from its database, redone only when the database is newer
 check-netlists:
-	@mkdir -p $(FLAT_DIR)/$(FLAT_STAGE)
-	@for database in $(LANE_DIR)/$(FLAT_STAGE).odb $(TOP_DIR)/$(FLAT_STAGE).odb; do \
+	@mkdir -p $(FLAT_DIR)/$(CHECK_STAGE)
+	@for database in $(LANE_DIR)/$(CHECK_STAGE).odb $(TOP_DIR)/$(CHECK_STAGE).odb; do \
 		test -f $$database || { echo "checks: no database $$database"; exit 1; }; \
 	done
-	@if [ ! $(call flat_spef,encoder_lane) -nt $(LANE_DIR)/$(FLAT_STAGE).odb ]; then \
-		$(LANE_ENV) DATABASE=$(LANE_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
+	@if [ ! $(call flat_spef,encoder_lane) -nt $(LANE_DIR)/$(CHECK_STAGE).odb ]; then \
+		$(LANE_ENV) DATABASE=$(LANE_DIR)/$(CHECK_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
 		FLAT_NETLIST=$(CHECK_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
-		> $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/$(FLAT_STAGE)/encoder_lane.log; exit 1; }; \
+		> $(FLAT_DIR)/$(CHECK_STAGE)/encoder_lane.log 2>&1 || { tail -20 $(FLAT_DIR)/$(CHECK_STAGE)/encoder_lane.log; exit 1; }; \
 	fi
-	@if [ ! $(call flat_spef,entropy_encoder) -nt $(TOP_DIR)/$(FLAT_STAGE).odb ]; then \
-		$(TOP_ENV) DATABASE=$(TOP_DIR)/$(FLAT_STAGE).odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
+	@if [ ! $(call flat_spef,entropy_encoder) -nt $(TOP_DIR)/$(CHECK_STAGE).odb ]; then \
+		$(TOP_ENV) DATABASE=$(TOP_DIR)/$(CHECK_STAGE).odb FLAT_SPEF=$(call flat_spef,entropy_encoder) \
 		FLAT_NETLIST=$(CHECK_TOP_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
-		> $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/$(FLAT_STAGE)/entropy_encoder.log; exit 1; }; \
+		> $(FLAT_DIR)/$(CHECK_STAGE)/entropy_encoder.log 2>&1 || { tail -20 $(FLAT_DIR)/$(CHECK_STAGE)/entropy_encoder.log; exit 1; }; \
 	fi
 
 # flat timing: both levels linked, one corner a session, every corner run even when one fails
@@ -84,7 +84,7 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(CHECK_INPUTS)
 		test -f $$file || { echo "flat timing: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat timing at the $* corner from $(if $(filter signoff,$(CHECK_FROM)),sign-off's extraction,$(FLAT_STAGE)), clocks $(FLAT_CLOCKS)"
+	@echo "flat timing at the $* corner from $(if $(filter signoff,$(CHECK_FROM)),sign-off's extraction,$(CHECK_STAGE)), clocks $(FLAT_CLOCKS)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* \
 		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		LANE_SPEF=$(call flat_spef,encoder_lane,$*) TOP_SPEF=$(call flat_spef,entropy_encoder,$*) \
