@@ -74,10 +74,10 @@ model-test:
 	python3 -m pytest -q model/tests
 
 bench-lane:
-	signoff run signoff/encoder_lane.toml --only lock,design,bench
+	signoff run signoff/encoder_lane.toml --only lock,design,bench,coverage
 
 bench-top:
-	signoff run signoff/entropy_encoder.toml --only lock,design,bench
+	signoff run signoff/entropy_encoder.toml --only lock,design,bench,coverage,mutants
 
 bench: bench-lane bench-top
 
