@@ -2,20 +2,27 @@
 
 Puffin-EC is the latent entropy encoder of a learned-image compression accelerator. It takes the context parameters that the NPU computes for a latent tile, reorders them into the wavefront order of a parallel decoder and range-codes them in six lanes of 32 channels, two interleaved coder states each. A merger sends the 12 substreams as tagged packets through an asynchronous FIFO to a 128-bit AXI4-Stream egress. The block is built on ASAP7 at 800 MHz as a top level, `entropy_encoder`, with six placements of one hardened partition, `encoder_lane`, and 30 SRAM macros.
 
-The design is not signed off. The table gives each target with the figure measured so far and the commit and run that it comes from.
+The design is not signed off: both levels are placed, and routing and the sign-off runs are the next work. The table gives each target with the figure measured so far and the commit and run that it comes from. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained throughput | at least 5.5 symbols per cycle | not yet run | |
-| workload cycles against the reference model | equal | not yet run | |
-| lane cells | about 22,000 | not yet synthesized | |
-| top cells | about 15,000 | not yet synthesized | |
-| 256x64 instances | none at any level | not yet checked | |
-| core_clk setup at SS, placed | within about 62 ps of 1.25 ns | not yet run | |
-| sign-off, lane | SIGNOFF PASS | not yet run | |
-| sign-off, top | SIGNOFF PASS | not yet run | |
+| sustained throughput | at least 5.5 symbols per cycle | 5.521 (`FIGURE symbols_per_thousand_cycles 5521`) | 59b1bf9, bench run `+test=workload` |
+| workload cycles against the reference model | equal | 17,824 in both | 59b1bf9, bench run `+test=workload` |
+| testbench runs | all pass | 12 of 12 in the sign-off bench check | 59b1bf9, `signoff run --only lock,design,bench` |
+| coverage | 90% of lines and branches | 99.3% of lines, 96.1% of branches | 2a1a28e, `signoff run --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | 2a1a28e, `signoff run --only mutants` |
+| lane cells | about 22,000 | 20,107 at `SUBSTREAM_DEPTH` 24 | e271c7e, trial synthesis |
+| top cells, lanes apart | about 15,000 | 13,078 | f7cca3b, synthesis |
+| 256x64 instances | none at any level | none in 60 netlists and DEFs | `make check-macros` |
+| lane setup at SS, placed | within about 62 ps of 1.25 ns | +64.0 ps (ideal clocks) | 78219cb, `runs/lane_placed.rst` |
+| top setup at SS, placed | within about 62 ps of 1.25 ns | +50.6 ps (estimate, lane view before its clock tree) | 78219cb, `runs/top_placed.rst` |
+| lane outline | 54% utilization at the floorplan | 106.704 x 113.400 um, 53.9% | 78219cb, `runs/lane_placed.rst` |
+| die outline | about 3:2, channels at most 10 um | 356.400 x 240.840 um (1.48), widest channel 9.99 um | 78219cb, `runs/top_placed.rst` |
+| SLVT share | at most 25% of cells | 0% at both levels, placed | `make check-targets` |
+| sign-off, lane | SIGNOFF PASS | not run yet | |
+| sign-off, top | SIGNOFF PASS | not run yet | |
 
 ## Layout of the repository
 
