@@ -2,6 +2,8 @@
 
 Puffin-EC is the latent entropy encoder of a learned-image compression accelerator. It takes the context parameters that the NPU computes for a latent tile, reorders them into the wavefront order of a parallel decoder and range-codes them in six lanes of 32 channels, two interleaved coder states each. A merger sends the 12 substreams as tagged packets through an asynchronous FIFO to a 128-bit AXI4-Stream egress. The block is built on ASAP7 at 800 MHz as a top level, `entropy_encoder`, with six placements of one hardened partition, `encoder_lane`, and 30 SRAM macros.
 
+![The placed top level: six lanes in two rows, the spine between them, and the west and east strips](runs/entropy_encoder_placed.png)
+
 The design is not signed off: both levels are placed, and routing and the sign-off runs are the next work. The table gives each target with the figure measured so far and the commit and run that it comes from. Open items are listed in `signoff/pending`.
 
 ## Targets and results
