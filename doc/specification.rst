@@ -387,7 +387,7 @@ Sizing
      - 15,000
      - egress FIFO 4,500, merger and return path 3,500, ingress and dispatch 3,000, bus stages 1,300, other 2,700
 
-``SUBSTREAM_DEPTH`` moves the lane's size most. The plan set it at 16 and accepts 8 to 24. Trial synthesis gave 13,644 cells at depth 8, 16,858 at 16 and 20,034 at 24, so the depth is 24, the nearest to the estimate of 22,000. Each step of one word adds about 400 cells and 266 flops per lane. The lane then has about 8,350 flops, which is why it has 20 scan chains rather than 16. A deeper FIFO only adds room, so the throughput, which the workload measures with the FIFOs never full, holds at this depth.
+``SUBSTREAM_DEPTH`` moves the lane's size most. The plan set it at 16 and accepts 8 to 24. Trial synthesis (recorded with the runs) gave 13,683 cells at depth 8, 16,881 at 16 and 20,107 at 24, so the depth is 24, the nearest to the estimate of 22,000. Each step of one word adds about 420 cells and 266 flops per lane. The lane then has about 8,350 flops, which is why it has 20 scan chains rather than 16. A deeper FIFO only adds room, so the throughput, which the workload measures with the FIFOs never full, holds at this depth.
 
 Throughput
 ----------
