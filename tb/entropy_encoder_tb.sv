@@ -306,6 +306,7 @@ module entropy_encoder_tb;
   int epoch = 0;
   int position [TAGS];
   int skip_budget [TAGS];
+  int lost_until [TAGS];
   int skipped_words = 0;
   bit packet_open = 1'b0;
   int packet_tag = 0;
@@ -328,6 +329,7 @@ module entropy_encoder_tb;
     for (int tag = 0; tag < TAGS; tag++) begin
       position[tag] = 0;
       skip_budget[tag] = 0;
+      lost_until[tag] = 0;
       tile_open[tag] = 1'b0;
     end
     for (int tile = 0; tile < 64; tile++)
@@ -436,15 +438,19 @@ module entropy_encoder_tb;
     base = block_start(current_block, tag);
     count = block_words(current_block, tag);
     found = -1;
-    if (position[tag] < count && word_matches(expected[base + position[tag]], data, keep, user, tag)) begin
-      found = position[tag];
-    end else if (skip_budget[tag] > 0) begin
-      for (int index = position[tag] + 1; index < count && index <= position[tag] + skip_budget[tag]; index++)
+    for (int index = position[tag]; index < lost_until[tag] && index < count; index++)
+      if (found < 0 && word_matches(expected[base + index], data, keep, user, tag)) begin
+        fail($sformatf("tag %0d word %0d of epoch %0d was on egress or in the packet there when fabric_rst_n fell, and must be lost: %s",
+                       tag, index, epoch, describe_port(data, keep, user, last, tag)));
+        found = index;
+      end
+    if (found < 0)
+      for (int index = position[tag] > lost_until[tag] ? position[tag] : lost_until[tag];
+           index < count && index <= position[tag] + skip_budget[tag]; index++)
         if (found < 0 && word_matches(expected[base + index], data, keep, user, tag))
           found = index;
-      if (found >= 0)
-        skipped_words += found - position[tag];
-    end
+    if (found >= 0)
+      skipped_words += found - position[tag];
     if (found < 0) begin
       if (position[tag] < count)
         fail($sformatf("tag %0d word %0d of epoch %0d: expected %s, got %s", tag, position[tag], epoch,
@@ -457,6 +463,7 @@ module entropy_encoder_tb;
       return;
     end
     skip_budget[tag] = 0;
+    lost_until[tag] = 0;
     position[tag] = found + 1;
     if (tag != ACK_TAG)
       receive(tag, found, expected[base + found]);
@@ -496,12 +503,29 @@ module entropy_encoder_tb;
     core_reset_reach = 0;
   endfunction
 
-  function automatic void fabric_reset_fell();
+  // a fabric reset loses the word on egress and the rest of its packet, so the next word of
+  // that tag after the reset must come from a later packet
+  function automatic void fabric_reset_fell(logic shown, logic [127:0] data, logic [15:0] keep, logic [7:0] user, logic last, logic [3:0] tid);
+    int tag;
+    int base;
+    int index;
     fabric_reset_seen = 1'b1;
+    if (packet_open)
+      lost_until[packet_tag] = position[packet_tag] + 1;
     packet_open = 1'b0;
-    for (int tag = 0; tag < TAGS; tag++) begin
+    for (tag = 0; tag < TAGS; tag++) begin
       skip_budget[tag] += SKIP_LIMIT;
       tile_open[tag] = 1'b0;
+    end
+    if (shown === 1'b1 && !$isunknown(tid)) begin
+      tag = int'(tid);
+      base = block_start(current_block, tag);
+      index = position[tag];
+      while (index < block_words(current_block, tag) && index <= position[tag] + skip_budget[tag]
+             && !word_matches(expected[base + index], data, keep, user, tag))
+        index++;
+      if (index < block_words(current_block, tag) && index <= position[tag] + skip_budget[tag])
+        lost_until[tag] = index + (last === 1'b1 ? 1 : 2);
     end
   endfunction
 
@@ -523,8 +547,8 @@ module entropy_encoder_tb;
       core_reset_fell();
     end
     if (domains & 2) begin
+      fabric_reset_fell(egress_tvalid, egress_tdata, egress_tkeep, egress_tuser, egress_tlast, egress_tid);
       fabric_rst_n = 1'b0;
-      fabric_reset_fell();
     end
     fork
       if (domains & 1) begin
