@@ -10,3 +10,6 @@ export PNR_CHECKS = $(CURDIR)/tools/pnr_checks.tcl
 # routing trials run before the clock tree, where the unbuffered clock nets would stop a run
 # under --no-guess, so trials run without it
 PNR_TRIAL = laypnr -exit
+
+# the top's own settings of the place-and-route tool, kept in its database from the floorplan on
+export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
