@@ -5,6 +5,16 @@ source $platform/setRC.tcl
 
 # timing-driven placement from the first one, then limits and the scan enable tree
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# unit regions guide global placement only. Cells that repair and the clock tree add join no region,
+# and legalizing would keep them out of the regions' boxes, far from their loads.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design -case_ports
 

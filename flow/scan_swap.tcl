@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
     }
     set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$threshold]
     set name [$inst getName]
+    set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -36,6 +40,14 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_inst findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
+    if {$status ne "NONE"} {
+        $scan_inst setOrient $orientation
+        $scan_inst setLocation {*}$location
+        $scan_inst setPlacementStatus $status
+    }
     incr swapped
 }
 puts "scan swap: $swapped flops"
