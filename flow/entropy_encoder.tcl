@@ -15,14 +15,23 @@ set macro_halo 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# unit regions: the strips, and the west and east thirds of the spine
+# unit regions for registers, with the names they take and those they leave out: the strips and
+# the north strip. The placer keeps every other cell out of a region, so the ack queue, the merger
+# and the egress FIFO's pointers, which serve both ends of the spine, are left to it. Each strip
+# region is centred on the spine, with the height given here.
 set regions {
-    {west_strip {u_ingress_parser.* u_lane_dispatch.head_*}}
-    {spine_west {u_bus_pipe.west_stage*}}
-    {spine_east {u_bus_pipe.bus_out* u_merger.*}}
-    {east_strip {u_egress_fifo.* u_egress_slice.*}}
-    {north_strip {u_core_reset_sync.* u_fabric_reset_sync.*}}
+    {west_strip {u_ingress_parser.* u_lane_dispatch.head_*} {u_ingress_parser.ack_*}}
+    {east_strip {u_egress_fifo.storage* u_egress_slice.*} {}}
+    {north_strip {u_core_reset_sync.* u_fabric_reset_sync.*} {}}
 }
+set strip_region_height {west_strip 110 east_strip 230}
+
+# bus stages: register name and the third of the spine that holds it, and the spine rows, counted
+# from its south edge, for the bits of the south and the north pins
+set bus_stages {{u_bus_pipe.west_stage 0} {u_bus_pipe.bus_out 2}}
+set bus_rows_south {9 15}
+set bus_rows_north {21 27}
+set bus_repeater_cells {INVx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # rows held for repeaters: a band along the middle of the spine and of each channel
 set repeater_band 1.08
@@ -67,3 +76,14 @@ set sync_first_stage {*first_stage* *reset_sync.stage?0?*}
 
 # placement
 set place_density 0.70
+
+# clock tree: LVT buffers, wires estimated as on M5, skew bounded so that port registers stay near
+# the mean arrival
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 60
+set hold_margin 10
+
+# global routing: a share of every layer held back for the detailed router
+set route_adjustment 0.2
