@@ -354,6 +354,7 @@ def short_tile(rng, table, words):
 RUN_SCALE = 20
 RUN_TOP = entry(RUN_SCALE, -16)
 RUN_BOTTOM = entry(RUN_SCALE, 0)
+RUN_LAST = entry(RUN_SCALE + 1, -1)
 
 
 def run_row():
@@ -364,6 +365,14 @@ def run_row():
     a residual of 0 takes the bottom of the interval and releases them.
     """
     row = packets.row_from_frequencies([1040] * 31 + [packets.TOTAL - 31 * 1040])
+    assert packets.row_ok(row)
+    return row
+
+
+def last_row():
+    """Bin 1 gets most of the range, so a residual of -1 adds low bits to the code value
+    without a renormalization that would form a byte."""
+    row = packets.row_from_frequencies([40, 30000] + [90] * 29 + [packets.TOTAL - 30040 - 29 * 90])
     assert packets.row_ok(row)
     return row
 
@@ -390,7 +399,12 @@ class RunCounter(coder.WindowEncoder):
 
 def run_state(lead, targets, end_run, table, length=1024):
     """Entries of one coder state: lead filler entries, then released runs of the target
-    lengths, then filler and a tile end while a run of end_run bytes is pending."""
+    lengths, then filler and a tile end while a run of end_run bytes is pending.
+
+    The tile end also leaves bits waiting, so the flush adds three bytes. A series of bin 31
+    leaves the low bits of the code value at zero, so one to three entries under the last
+    row follow it to make the last byte other than zero.
+    """
     state = RunCounter()
     values = [RUN_BOTTOM] * lead
     code_entries(state, values, table)
@@ -416,26 +430,30 @@ def run_state(lead, targets, end_run, table, length=1024):
         for _ in range(room):
             code_entries(filled, [RUN_BOTTOM], table)
             stages.append(filled.clone())
-        for count in range(1, min(room, 4 * end_run + 8)):
-            trial = stages[room - count].clone()
-            code_entries(trial, [RUN_TOP] * count, table)
-            if trial.pending == end_run:
-                return values + [entry(RUN_SCALE, first)] + [RUN_BOTTOM] * (room - count) + [RUN_TOP] * count
+        for last in range(1, 4):
+            for count in range(1, min(room - last, 4 * end_run + 8)):
+                trial = stages[room - last - count].clone()
+                tail = [RUN_TOP] * count + [RUN_LAST] * last
+                code_entries(trial, tail, table)
+                if trial.pending == end_run and trial.waiting and trial.clone().flush()[-1]:
+                    return values + [entry(RUN_SCALE, first)] + [RUN_BOTTOM] * (room - last - count) + tail
     raise SystemExit(f"no tile end on a run of {end_run} bytes")
 
 
 def long_run_tile(table):
-    """Runs of 64 to 112 pending bytes in every substream, and a tile end on a run of 32 or 48.
+    """Runs of 64 to 112 pending bytes in every substream, and tile ends on runs of 1 to 48.
 
     Each run spans several words, so the substream FIFO fills while the packer holds it.
     A run of a multiple of 16 bytes from 32 up comes down to 17 bytes in the packer, one
-    more than it takes in a cycle.
+    more than it takes in a cycle. A tile end on a run of 12 or less places the cached byte,
+    the run and three flush bytes in one cycle, and a longer one takes several.
     """
     lengths = [96, 64, 112, 80, 100, 72, 88, 76]
+    ends = [10, 32, 48, 12, 7, 40, 11, 2, 9, 1, 6, 3]
     states = []
     for number in range(12):
         targets = lengths[number % 8:] + lengths[:number % 8]
-        states.append(run_state(200, targets[:5], (32, 48)[number % 2], table))
+        states.append(run_state(200, targets[:5], ends[number], table))
     return lane_tile([states[2 * lane:2 * lane + 2] for lane in range(6)])
 
 
@@ -692,11 +710,15 @@ def backpressure():
     # long runs of pending bytes reach the packers while the substream FIFOs are full, and egress
     # then opens for 24 of every 224 fabric cycles, so that the FIFOs fill again many times
     table[RUN_SCALE] = run_row()
-    case.send(packets.cdf_load_packet([table[RUN_SCALE]], RUN_SCALE, 0x3F, case.seq()))
+    table[RUN_SCALE + 1] = last_row()
+    case.send(packets.cdf_load_packet(table[RUN_SCALE:RUN_SCALE + 2], RUN_SCALE, 0x3F, case.seq()))
     case.egress(READY_LOW)
     row_packets(case, long_run_tile(table))
     case.idle(1500)
     case.egress(READY_BURSTS, percent=100, low=200, high=24)
+
+    # the next tile is coded right behind the flush, while the packer still takes its long run
+    row_packets(case, short_tile(rng, table, 3))
     case.idle(4000)
     case.egress(READY_HIGH)
     case.idle(3000)
