@@ -11,5 +11,18 @@ export PNR_CHECKS = $(CURDIR)/tools/pnr_checks.tcl
 # under --no-guess, so trials run without it
 PNR_TRIAL = laypnr -exit
 
+# stages from the clock tree on load the slow and fast corners together. Each corner reads the same
+# typical view of a memory, which the timer notes as a library read twice (STA-1140), a mode with
+# several scenes is noted for every command that names none (STA-1556), and the fast XOR and XNOR
+# cells carry a third arc group from A and B that the slow cells they link to lack (STA-1122), so
+# their two unate arcs are timed at both corners. The lane's core is its die, so the supply rail on
+# its far edge and the vias on that rail reach up to 23 nm past the die, which global routing
+# notes (GRT-0041) and routes around. The kit's LEF gives M5 and Pad density rules that no stage
+# fills to (DRT-9890); sign-off checks no density on ASAP7. The LEF has no antenna rules either,
+# which the repair on the routed lane notes when it checks antennas (ANT-9700).
+export PNR_OPTIONS = $(CURDIR)/tools/pnr_options.tcl
+PNR_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow GRT-0041 \
+	--allow DRT-9890 --allow ANT-9700 -exit
+
 # the top's own settings of the place-and-route tool, kept in its database from the floorplan on
 export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
