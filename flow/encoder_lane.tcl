@@ -40,6 +40,7 @@ set strap_offset 0.996
 # routing
 set signal_layers M2-M5
 set clock_layers M2-M5
+set route_adjustment 0.25
 
 # scan: clock, chain count, first chain port
 set scan_chains {{core_clk 20 0}}
@@ -48,3 +49,30 @@ set sync_first_stage ""
 
 # placement
 set place_density 0.62
+
+# a buffer at every switching input
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_detached_masters fakeram*
+set clock_macro_buffer BUFx4_ASAP7_75t_L
+set clock_gate_masters ICG*
+set clock_gate_output GCLK
+set clock_gate_divider u_cdf.u_ram
+set hold_margin 6
+
+# Slew kept in hand before routing, also on scan_en, which is constant in both modes and so is
+# not seen again by the repairs on the routed lane.
+set slew_margin 20
+
+# The kit's delay cells, which the cell bar above leaves out, carry three times a small buffer's
+# delay for its area. Hold repair alone may use them, since they drive too weakly to buffer a net.
+set hold_cells {HB*xp67_ASAP7*}
+
+# finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set netlist_skip_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -19,16 +19,17 @@ LANE_COMMON = flow/load.tcl flow/encoder_lane.tcl
 LANE_PLACED_NETLIST = $(LANE_DIR)/6_place_detail.v
 LANE_PLACED_DEF = $(LANE_DIR)/6_place_detail.def
 
-# top, with the lanes as blocks from the placed lane's abstract
+# top, with the lanes as blocks from the routed lane's abstract
 TOP_NETLIST ?= build/synth/entropy_encoder/synth.v
 TOP_SDC ?= constraints/entropy_encoder.sdc
 TOP_DIR = build/top
 LANE_VIEWS = $(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib
 TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=entropy_encoder \
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODE=func \
-	MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
+	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
 	MACRO_LIBS="$(MEMORY_LIBS) $(LANE_DIR)/encoder_lane_slow.lib"
 TOP_COMMON = flow/load.tcl flow/entropy_encoder.tcl
+TOP_LANE_LEF = $(TOP_DIR)/encoder_lane.lef
 
 # one stage: its script, its log beside its database, and the log's tail on failure
 define stage
@@ -44,7 +45,7 @@ lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-place: $(LANE_DIR)/reports/placed_timing.rpt
 lane-abstract: $(LANE_VIEWS)
 lane-route-trial: $(LANE_DIR)/route_trial.odb
-lane-picture: runs/encoder_lane_placed.png
+lane-picture: runs/encoder_lane_routed.png
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/reports/placed_timing.rpt
 top-picture: runs/entropy_encoder_placed.png
@@ -52,7 +53,7 @@ top-picture: runs/entropy_encoder_placed.png
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/floorplan_top.tcl $(TOP_COMMON)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) $(TOP_LANE_LEF) flow/floorplan_top.tcl $(TOP_COMMON)
 	$(call stage,$(TOP_ENV),floorplan_top)
 
 # the placement stages are the same at both levels, each from the database before it
@@ -72,16 +73,13 @@ $(LANE_DIR)/reports/placed_timing.rpt: $(LANE_DIR)/6_place_detail.odb flow/repor
 $(TOP_DIR)/reports/placed_timing.rpt: $(TOP_DIR)/6_place_detail.odb flow/report_placed.tcl $(TOP_COMMON)
 	$(call stage,$(TOP_ENV),report_placed)
 
-$(LANE_VIEWS) &: $(LANE_DIR)/6_place_detail.odb flow/abstract.tcl $(LANE_COMMON)
-	$(call stage,$(LANE_ENV) TIMING_VIEWS=1,abstract)
-
 $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV) PNR_CHECKS=,route_trial,$(PNR_TRIAL))
 
-# pictures of the placed levels for the run records, from the placed DEF in OpenROAD's viewer,
-# which needs no display. Below about 450 pixels across the lane it leaves out the cells.
-runs/encoder_lane_placed.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/6_place_detail.def \
+# pictures of the routed lane and the placed top for the run records, from the DEF in OpenROAD's
+# viewer, which needs no display. Below about 450 pixels across the lane it leaves out the cells.
+runs/encoder_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/final.def \
 		PICTURE_PNG=$@ PICTURE_WIDTH=460 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
@@ -101,3 +99,104 @@ check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
 		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/6_place_detail.def
+
+# lane from the clock tree to GDS and its views: both modes at the slow and fast corners, and the
+# routing stages on more threads
+ROUTE_THREADS ?= 8
+LANE_LAYOUT_ENV = $(LANE_ENV) TIMING_MODES="func shift" CORNERS="slow fast"
+LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/encoder_lane.tcl
+LANE_VIEW_LIBS = $(foreach corner,slow typical fast,$(LANE_DIR)/encoder_lane_$(corner).lib)
+
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views
+
+lane-cts: $(LANE_DIR)/7_cts.odb
+lane-route: $(LANE_DIR)/9_route.odb
+lane-eco: $(LANE_DIR)/10_eco.odb
+lane-final: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+lane-views: $(LANE_DIR)/encoder_lane.lef $(LANE_VIEW_LIBS)
+
+$(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_place_detail.odb flow/cts.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV),cts,$(PNR_LAYOUT))
+
+$(LANE_DIR)/8_route_global.odb: $(LANE_DIR)/7_cts.odb flow/route_global.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),route_global,$(PNR_LAYOUT))
+
+$(LANE_DIR)/9_route.odb: $(LANE_DIR)/8_route_global.odb flow/route_detail.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),route_detail,$(PNR_LAYOUT))
+
+$(LANE_DIR)/10_eco.odb: $(LANE_DIR)/9_route.odb flow/eco.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),eco,$(PNR_LAYOUT))
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: \
+		$(LANE_DIR)/10_eco.odb flow/finish.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV),finish,$(PNR_LAYOUT))
+
+# the kit's cells are merged from its GDS; the memories have none in the kit and keep their LEF view
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(MEMORY_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram.*' --out $@ \
+		> $(LANE_DIR)/final_gds.log 2>&1 || { tail -20 $(LANE_DIR)/final_gds.log; exit 1; }
+
+# each timing view in a session of its own, from the constraints without driving cells; the slow
+# session also writes the abstract
+$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib &: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef \
+		flow/views.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow TIMING_VIEWS=1,views,$(PNR_LAYOUT))
+
+$(LANE_DIR)/encoder_lane_typical.lib $(LANE_DIR)/encoder_lane_fast.lib: $(LANE_DIR)/encoder_lane_%.lib: \
+		$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/views.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=$* TIMING_VIEWS=1,views,$(PNR_LAYOUT))
+
+# top from the clock tree to GDS: both modes at the slow and fast corners, each corner with the
+# lane's own view of it, and the routing stages on more threads
+TOP_ROUTE_THREADS ?= 8
+TOP_LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=entropy_encoder \
+	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODES="func shift" CORNERS="slow fast" \
+	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(MEMORY_LIBS)" \
+	LANE_VIEW=$(LANE_DIR)/encoder_lane_CORNER.lib
+TOP_LAYOUT_COMMON = flow/load_top.tcl flow/entropy_encoder.tcl $(LANE_DIR)/encoder_lane_slow.lib \
+	$(LANE_DIR)/encoder_lane_fast.lib
+
+.PHONY: top-cts top-route top-eco top-final
+
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_DIR)/9_route.odb
+top-eco: $(TOP_DIR)/10_eco.odb
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+
+# the lane's abstract with its obstructions held to the outline, which the top's router needs to
+# reach the M3 pins of the mirrored lanes
+$(TOP_LANE_LEF): $(LANE_DIR)/encoder_lane.lef scripts/clip_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/clip_abstract.py $< $@
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place_detail.odb flow/cts_top.tcl $(TOP_LAYOUT_COMMON)
+	$(call stage,$(TOP_LAYOUT_ENV),cts_top,$(PNR_TOP_LAYOUT))
+
+$(TOP_DIR)/8_route_global.odb: $(TOP_DIR)/7_cts.odb flow/route_global_top.tcl $(TOP_LAYOUT_COMMON)
+	$(call stage,$(TOP_LAYOUT_ENV) THREADS=$(TOP_ROUTE_THREADS),route_global_top,$(PNR_TOP_LAYOUT))
+
+$(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_route_global.odb flow/route_detail_top.tcl $(TOP_LAYOUT_COMMON)
+	$(call stage,$(TOP_LAYOUT_ENV) THREADS=$(TOP_ROUTE_THREADS),route_detail_top,$(PNR_TOP_LAYOUT))
+
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_route.odb flow/eco_top.tcl $(TOP_LAYOUT_COMMON)
+	$(call stage,$(TOP_LAYOUT_ENV) THREADS=$(TOP_ROUTE_THREADS),eco_top,$(PNR_TOP_LAYOUT))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: \
+		$(TOP_DIR)/10_eco.odb flow/finish_top.tcl $(TOP_LAYOUT_COMMON)
+	$(call stage,$(TOP_LAYOUT_ENV),finish_top,$(PNR_TOP_LAYOUT))
+
+# the top streamed with the kit's cells, the lanes keeping their abstract, which then gives way to
+# the lane's own GDS
+TOP_KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_LANE_LEF) $(LANE_DIR)/final.gds scripts/gds_merge.py scripts/gds_blocks.py
+	python3 scripts/gds_merge.py --def $(TOP_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(TOP_LANE_LEF) --gds $(TOP_KIT_GDS) \
+		--allow-empty 'fakeram.*|encoder_lane' --out $(TOP_DIR)/final_stream.gds > $(TOP_DIR)/final_gds.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/final_gds.log; exit 1; }
+	python3 scripts/gds_blocks.py --gds $(TOP_DIR)/final_stream.gds --block encoder_lane=$(LANE_DIR)/final.gds \
+		--out $@ >> $(TOP_DIR)/final_gds.log 2>&1 || { tail -20 $(TOP_DIR)/final_gds.log; exit 1; }
+

@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/$::env(DESIGN).tcl
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# technology, cells and memories
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# corners by the kit's process names; the memories have one typical view, which serves every corner
+set corners $::env(CORNERS)
+set kit_corner {slow SS typical TT fast FF}
+define_corners {*}$corners
+set corner_libs {}
+foreach corner $corners {
+    set process [dict get $kit_corner $corner]
+    set libs {}
+    foreach vt {RVT LVT} {
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    }
+    lappend libs {*}$::env(MACRO_LIBS)
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+    dict set corner_libs $corner $libs
+}
+set_dont_use $dont_use
+
+# options that the place-and-route tool adds to OpenROAD's commands, none without it
+set tree_options {}
+set constant_net_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+    source $::env(PNR_OPTIONS)
+}
+
+# constraints of every mode in TIMING_MODES; the first mode keeps the corners' own scenes, the
+# others get scenes named MODE_CORNER. A second call reads the constraints again, as after the tree.
+set mode_scenes {}
+proc read_modes {} {
+    set first [lindex $::env(TIMING_MODES) 0]
+    foreach mode $::env(TIMING_MODES) {
+        set_mode $mode
+        if {$mode ne $first && $mode ni $::mode_scenes} {
+            foreach corner $::corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+            }
+            lappend ::mode_scenes $mode
+        }
+        set ::TIMING_MODE $mode
+        read_sdc -mode $mode $::env(SDC)
+    }
+    set_mode $first
+}
