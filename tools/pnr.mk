@@ -26,3 +26,11 @@ PNR_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-112
 
 # the top's own settings of the place-and-route tool, kept in its database from the floorplan on
 export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
+
+# stages of the top from the clock tree on load the slow and fast corners and both modes. Each
+# corner reads the memories' one typical view again (STA-1140), a mode with several scenes is noted
+# for each command that names none (STA-1556), and the fast XOR and XNOR cells carry an arc group
+# that the slow cells lack (STA-1122). The kit's LEF has density rules that no stage fills to
+# (DRT-9890) and no antenna rules, which the finish notes when it checks antennas (ANT-9700).
+PNR_TOP_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow DRT-9890 \
+	--allow ANT-9700 -exit
