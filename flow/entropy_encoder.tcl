@@ -87,3 +87,7 @@ set hold_margin 10
 
 # global routing: a share of every layer held back for the detailed router
 set route_adjustment 0.2
+
+# finishing: fillers, and the cells that the netlist leaves out
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set netlist_skip_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

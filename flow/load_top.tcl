@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/$::env(DESIGN).tcl
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# technology, cells, memories and the lane
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# corners by the kit's process names, each with the memories' typical view and the lane's own view
+# of that corner
+set corners $::env(CORNERS)
+set kit_corner {slow SS typical TT fast FF}
+define_corners {*}$corners
+set corner_libs {}
+foreach corner $corners {
+    set process [dict get $kit_corner $corner]
+    set libs {}
+    foreach vt {RVT LVT} {
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    }
+    lappend libs {*}$::env(MACRO_LIBS)
+    lappend libs [string map [list CORNER $corner] $::env(LANE_VIEW)]
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+    dict set corner_libs $corner $libs
+}
+set_dont_use $dont_use
+
+# the constraints of every mode in TIMING_MODES, each timed at every corner; the first mode keeps
+# the corners' own scenes, and the others get theirs on the first reading
+set mode_scenes 0
+proc read_modes {} {
+    set first 1
+    foreach mode $::env(TIMING_MODES) {
+        set_mode $mode
+        set ::TIMING_MODE $mode
+        if {!$first && !$::mode_scenes} {
+            foreach corner $::corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+            }
+        }
+        read_sdc -mode $mode $::env(SDC)
+        set first 0
+    }
+    set ::mode_scenes 1
+    set_mode [lindex $::env(TIMING_MODES) 0]
+}
+
+# wire values of the kit, with M8 and M9, which carry the supply straps, at the extraction rules'
+# resistance, since the kit gives them none
+proc read_wire_values {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# extracted wires for every scene, which extraction alone does not annotate
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach scene [get_scenes] {
+        read_spef -corner [get_name $scene] $spef
+    }
+}

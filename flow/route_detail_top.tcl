@@ -1,0 +1,12 @@
+source $::env(FLOW_DIR)/load_top.tcl
+read_db $::env(OUT)/8_route_global.odb
+set ::clock_tree_built 1
+read_modes
+read_wire_values
+
+set reports $::env(OUT)/reports
+file mkdir $reports
+detailed_route -output_drc $reports/route_drc.rpt
+check_wiring
+
+write_db $::env(OUT)/9_route.odb

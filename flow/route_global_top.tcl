@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/load_top.tcl
+read_db $::env(OUT)/7_cts.odb
+set ::clock_tree_built 1
+read_modes
+read_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+
+set reports $::env(OUT)/reports
+file mkdir $reports
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# repair on the routes, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+check_placement
+
+estimate_parasitics -global_routing
+set report $reports/route_global_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+
+write_db $::env(OUT)/8_route_global.odb
