@@ -77,23 +77,39 @@ The die holds the six lanes with a 9.99 um spine (37 rows) between the rows, 8.2
    * - lane rows (y)
      - 0 (R0) and 123.390 um (MX)
 
-Registers of the top's units are held to regions, and their logic follows them.
+The rows of the top stop one row short of the die's south and north edges, because a supply rail on the die edge would lie half outside it. The south lanes stand on the die edge below the first row.
+
+The registers of the ingress and egress units and of the reset synchronizers are held to regions for global placement, together with the logic in front of them up to the next register, port or lane. The placer keeps every other cell out of a region's boxes, so logic left outside a region would be pushed away from its registers. For the same reason the regions are removed before repair, since the buffers that repair and the clock tree add belong to no region. Units that serve both ends of the spine (the acknowledgement queue, the merger and the egress FIFO's pointers) have no region, and the placer puts them between the units they serve.
 
 .. list-table:: Top regions
    :header-rows: 1
 
    * - region
-     - units
+     - registers
+     - place
    * - west strip
-     - ``ingress_parser``, the head register of ``lane_dispatch``
-   * - west third of the spine
-     - bus stage 1
-   * - east third of the spine
-     - bus stage 2, ``merger``
+     - ``ingress_parser`` (without its acknowledgement queue), the head register of ``lane_dispatch``
+     - 110 um of the strip, centred on the spine
    * - east strip
-     - ``egress_fifo``, ``egress_slice``
+     - storage of ``egress_fifo``, ``egress_slice``
+     - 230 um of the strip, centred on the spine
    * - north strip
      - both ``reset_sync``
+     - the whole strip
+
+The egress FIFO's 2,336 storage registers and its read multiplexer fill about 60% of the east strip, so the storage spreads over nearly its whole height, and the slice stands near the middle, where the egress pins are.
+
+Bus stages
+^^^^^^^^^^
+
+The two stages of the pass-through bus are fixed in the spine before placement. Stage 1 is spread evenly along the west third and stage 2 along the east third, with the bits of the south pins in spine rows 9 to 15 and those of the north pins in rows 21 to 27, counted from the spine's south edge. The placer would otherwise crowd each stage at the end of its third nearest the other stage, and every bit would then leave the spine at the same few microns.
+
+Between the stages each bit runs over the lanes on M6 at the height of its west pin, so the bus takes 256 of the 1,770 M6 tracks over each lane row, about a seventh. The inverter between the stages is moved into the repeater band of the first channel, and a buffer is added in the repeater band of the second, so that no run between repeaters is longer than about 120 um. Both repeaters are fixed and kept from repair, which would otherwise buffer the bus along the spine and crowd it.
+
+Lane abstract
+^^^^^^^^^^^^^
+
+The top reads its own copy of the lane's abstract, in which every lane layer is closed only up to the lane outline. The lane's rails on its south and north edges, and the vias on them, reach 23 nm past the outline, so M1 and M2 keep that band in the copy, and M4 keeps it where a strap meets the edge. With the band on every layer, as the abstract is written, the router found no way into any M3 pin of the mirrored lanes, and with the band on M3 at the straps into eight pins of each. The M3 via pads past the edge are therefore not in the copy, and only the top's DRC sees them.
 
 A 1.08 um band along the middle of the spine and of each channel is a soft blockage, which keeps rows free for the repeaters of the bus and the spine nets. Each lane has a halo of 0.54 um. Every row piece in the channels and strips begins and ends with a tap cell, so no cell is farther than 30 um from a tap.
 
