@@ -19,7 +19,7 @@ LANE_COMMON = flow/load.tcl flow/encoder_lane.tcl
 LANE_PLACED_NETLIST = $(LANE_DIR)/6_place_detail.v
 LANE_PLACED_DEF = $(LANE_DIR)/6_place_detail.def
 
-# top, with the lanes as blocks from the placed lane's abstract
+# top, with the lanes as blocks from the routed lane's abstract
 TOP_NETLIST ?= build/synth/entropy_encoder/synth.v
 TOP_SDC ?= constraints/entropy_encoder.sdc
 TOP_DIR = build/top
@@ -45,7 +45,7 @@ lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-place: $(LANE_DIR)/reports/placed_timing.rpt
 lane-abstract: $(LANE_VIEWS)
 lane-route-trial: $(LANE_DIR)/route_trial.odb
-lane-picture: runs/encoder_lane_placed.png
+lane-picture: runs/encoder_lane_routed.png
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/reports/placed_timing.rpt
 top-picture: runs/entropy_encoder_placed.png
@@ -73,16 +73,13 @@ $(LANE_DIR)/reports/placed_timing.rpt: $(LANE_DIR)/6_place_detail.odb flow/repor
 $(TOP_DIR)/reports/placed_timing.rpt: $(TOP_DIR)/6_place_detail.odb flow/report_placed.tcl $(TOP_COMMON)
 	$(call stage,$(TOP_ENV),report_placed)
 
-$(LANE_VIEWS) &: $(LANE_DIR)/6_place_detail.odb flow/abstract.tcl $(LANE_COMMON)
-	$(call stage,$(LANE_ENV) TIMING_VIEWS=1,abstract)
-
 $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV) PNR_CHECKS=,route_trial,$(PNR_TRIAL))
 
-# pictures of the placed levels for the run records, from the placed DEF in OpenROAD's viewer,
-# which needs no display. Below about 450 pixels across the lane it leaves out the cells.
-runs/encoder_lane_placed.png: $(LANE_DIR)/6_place_detail.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/6_place_detail.def \
+# pictures of the routed lane and the placed top for the run records, from the DEF in OpenROAD's
+# viewer, which needs no display. Below about 450 pixels across the lane it leaves out the cells.
+runs/encoder_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/final.def \
 		PICTURE_PNG=$@ PICTURE_WIDTH=460 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
@@ -102,6 +99,55 @@ check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
 		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/6_place_detail.def
+
+# lane from the clock tree to GDS and its views: both modes at the slow and fast corners, and the
+# routing stages on more threads
+ROUTE_THREADS ?= 8
+LANE_LAYOUT_ENV = $(LANE_ENV) TIMING_MODES="func shift" CORNERS="slow fast"
+LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/encoder_lane.tcl
+LANE_VIEW_LIBS = $(foreach corner,slow typical fast,$(LANE_DIR)/encoder_lane_$(corner).lib)
+
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views
+
+lane-cts: $(LANE_DIR)/7_cts.odb
+lane-route: $(LANE_DIR)/9_route.odb
+lane-eco: $(LANE_DIR)/10_eco.odb
+lane-final: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+lane-views: $(LANE_DIR)/encoder_lane.lef $(LANE_VIEW_LIBS)
+
+$(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_place_detail.odb flow/cts.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV),cts,$(PNR_LAYOUT))
+
+$(LANE_DIR)/8_route_global.odb: $(LANE_DIR)/7_cts.odb flow/route_global.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),route_global,$(PNR_LAYOUT))
+
+$(LANE_DIR)/9_route.odb: $(LANE_DIR)/8_route_global.odb flow/route_detail.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),route_detail,$(PNR_LAYOUT))
+
+$(LANE_DIR)/10_eco.odb: $(LANE_DIR)/9_route.odb flow/eco.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) THREADS=$(ROUTE_THREADS),eco,$(PNR_LAYOUT))
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: \
+		$(LANE_DIR)/10_eco.odb flow/finish.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV),finish,$(PNR_LAYOUT))
+
+# the kit's cells are merged from its GDS; the memories have none in the kit and keep their LEF view
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(MEMORY_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram.*' --out $@ \
+		> $(LANE_DIR)/final_gds.log 2>&1 || { tail -20 $(LANE_DIR)/final_gds.log; exit 1; }
+
+# each timing view in a session of its own, from the constraints without driving cells; the slow
+# session also writes the abstract
+$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib &: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef \
+		flow/views.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow TIMING_VIEWS=1,views,$(PNR_LAYOUT))
+
+$(LANE_DIR)/encoder_lane_typical.lib $(LANE_DIR)/encoder_lane_fast.lib: $(LANE_DIR)/encoder_lane_%.lib: \
+		$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/views.tcl $(LANE_LAYOUT_COMMON)
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=$* TIMING_VIEWS=1,views,$(PNR_LAYOUT))
 
 # top from the clock tree to GDS: both modes at the slow and fast corners, each corner with the
 # lane's own view of it, and the routing stages on more threads
