@@ -14,7 +14,7 @@ The design is not signed off: both levels are placed, and routing and the sign-o
 | workload cycles against the reference model | equal | 17,824 in both | 59b1bf9, bench run `+test=workload` |
 | testbench runs | all pass | 12 of 12 in the sign-off bench check | 59b1bf9, `signoff run --only lock,design,bench` |
 | coverage | 90% of lines and branches | 99.3% of lines, 96.1% of branches | 2a1a28e, `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | 2a1a28e, `signoff run --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% (19 of 20), lane 96.7% (29 of 30) and 95% (19 of 20) | c3344c4, `signoff run --only mutants` at each level |
 | lane cells | about 22,000 | 20,107 at `SUBSTREAM_DEPTH` 24 | e271c7e, trial synthesis |
 | top cells, lanes apart | about 15,000 | 13,078 | f7cca3b, synthesis |
 | 256x64 instances | none at any level | none in 60 netlists and DEFs | `make check-macros` |
