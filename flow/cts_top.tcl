@@ -4,6 +4,29 @@ read_modes
 read_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 
+# a buffer beside the pin of each port that meets logic or more than one cell, other than the
+# clocks and scan_en, which is constant in both modes. A port on a register alone, a buffer or an
+# inverter keeps it.
+set block [ord::get_db_block]
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {core_clk fabric_clk scan_en}} {
+        continue
+    }
+    set cells [$net getITerms]
+    set master [[[lindex $cells 0] getInst] getMaster]
+    if {[llength $cells] > 1 || (![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name port_buffer
+        lappend buffered $name
+    }
+}
+puts "port buffers: [llength $buffered] ports, [join $buffered {, }]"
+detailed_placement
+
 # one tree a clock; the lanes' clock pins are sinks that the tree reaches early by the insertion
 # delay that the lane's view gives
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew

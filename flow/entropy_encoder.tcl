@@ -77,6 +77,9 @@ set sync_first_stage {*first_stage* *reset_sync.stage?0?*}
 # placement
 set place_density 0.70
 
+# a buffer at each port that meets logic
+set port_buffer BUFx4_ASAP7_75t_R
+
 # clock tree: LVT buffers, wires estimated as on M5, skew bounded so that port registers stay near
 # the mean arrival
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
