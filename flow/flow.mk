@@ -48,7 +48,7 @@ lane-route-trial: $(LANE_DIR)/route_trial.odb
 lane-picture: runs/encoder_lane_routed.png
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/reports/placed_timing.rpt
-top-picture: runs/entropy_encoder_placed.png
+top-picture: runs/entropy_encoder_placed.png runs/entropy_encoder_routed.png
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
@@ -86,6 +86,12 @@ runs/encoder_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
 runs/entropy_encoder_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
 		PICTURE_DEF=$(TOP_DIR)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+runs/entropy_encoder_routed.png: $(TOP_DIR)/final.def $(TOP_LANE_LEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
+		PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
