@@ -19,8 +19,10 @@ foreach bterm [$block getBTerms] {
     set master [[[lindex $cells 0] getInst] getMaster]
     if {[llength $cells] > 1 || (![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
         lassign [$bterm getFirstPinLocation] found x y
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name port_buffer
+        # kept from repair, which would take the buffer out again on a tight path
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name port_buffer]
+        set_dont_touch $buffer
         lappend buffered $name
     }
 }
