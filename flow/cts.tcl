@@ -93,8 +93,26 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
-# Each memory gets a buffer of its own beside the leaf buffer that stands nearest its clock pin, fed
-# from the same net, since its clock pin loads as much as forty registers and would slow that leaf.
+# Each memory gets a buffer of its own beside the ungated leaf buffer that stands nearest its clock
+# pin, fed from the same net, since its clock pin loads as much as forty registers and would slow
+# that leaf. A leaf behind a clock gate would stop the memory's clock with the gate.
+proc ungated {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || ![string match clkbuf* [$inst getName]]} {
+            return 0
+        }
+    }
+}
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
@@ -107,7 +125,7 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$registers && $driver ne "" && [string match clkbuf* [$driver getName]]} {
+    if {$registers && $driver ne "" && [string match clkbuf* [$driver getName]] && [ungated $driver]} {
         lappend leaves $driver
     }
 }
