@@ -33,6 +33,10 @@ set bus_rows_south {9 15}
 set bus_rows_north {21 27}
 set bus_repeater_cells {INVx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
+# the bus flops drive up to 220 um of wire each, so they take the strongest plain flop whose scan
+# twin the swap finds
+set bus_flop_cell DFFHQNx3_ASAP7_75t_R
+
 # rows held for repeaters: a band along the middle of the spine and of each channel
 set repeater_band 1.08
 

@@ -242,6 +242,7 @@ set row_orients {}
 foreach row [$block getRows] {
     dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
 }
+set bus_flop_master [$db findMaster $bus_flop_cell]
 foreach stage $bus_stages {
     lassign $stage prefix third
     set x_low [expr {max($strip_width, $third * $width / 3)}]
@@ -261,6 +262,7 @@ foreach stage $bus_stages {
         set pitch [expr {($x_high - $x_low) / $per_row}]
         for {set index 0} {$index < $half_bits} {incr index} {
             set inst [dict get $flops [expr {$first + $index}]]
+            $inst swapMaster $bus_flop_master
             regexp {^DFFHQN(x\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive threshold
             set flop_width [microns [[$db findMaster SDFH${drive}_ASAP7_75t_$threshold] getWidth]]
             set y [expr {$lane_height + ($row_low + $index % $row_count) * $row_height}]
