@@ -160,7 +160,7 @@ Power grid
      - 1.600
      - 21.600
 
-The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal.
+The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal. Sign-off feeds the top's grid at the chip's bumps, a checkerboard of VDD and VSS bumps 43.2 um apart across the M9 straps and 40 um along them, each on the strap of its rail under its 16 um pad.
 
 Scan
 ----
