@@ -31,12 +31,13 @@ detailed_placement
 
 # one tree a clock; the lanes' clock pins are sinks that the tree reaches early by the insertion
 # delay that the lane's view gives
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 # port budgets count from the mean arrival at the registers from here on
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+repair_design {*}$constant_net_options -slew_margin $slew_margin
 
 # setup at the slow corner, hold at both, in every mode
 repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap

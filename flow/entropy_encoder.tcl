@@ -92,6 +92,10 @@ set clock_wire_layer M5
 set clock_max_skew 60
 set hold_margin 10
 
+# Slew kept in hand before routing, also on scan_en, which is constant in both modes, so the
+# repairs on the routed top do not see it again.
+set slew_margin 20
+
 # global routing: a share of every layer held back for the detailed router
 set route_adjustment 0.2
 

@@ -35,6 +35,13 @@ foreach corner $corners {
 }
 set_dont_use $dont_use
 
+# options that the place-and-route tool adds to OpenROAD's commands, none without it
+set tree_options {}
+set constant_net_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+    source $::env(PNR_OPTIONS)
+}
+
 # the constraints of every mode in TIMING_MODES, each timed at every corner; the first mode keeps
 # the corners' own scenes, and the others get theirs on the first reading
 set mode_scenes 0
