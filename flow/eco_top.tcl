@@ -23,7 +23,7 @@ report_scenes routed $report
 
 # one round of repair on the extracted wires; the changed nets are routed again, the rest stays
 global_route -start_incremental
-repair_design {*}$constant_net_options
+repair_design_all_nets {*}$constant_net_options
 repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental

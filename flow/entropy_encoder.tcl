@@ -95,6 +95,7 @@ set hold_margin 10
 # Slew kept in hand before routing, also on scan_en, which is constant in both modes, so the
 # repairs on the routed top do not see it again.
 set slew_margin 20
+set constant_ports {scan_en}
 
 # global routing: a share of every layer held back for the detailed router
 set route_adjustment 0.2

@@ -78,3 +78,16 @@ proc extract_wires {spef} {
         read_spef -corner [get_name $scene] $spef
     }
 }
+
+# repair of slew, load and fanout with the case analysis on the constant ports lifted, since the
+# timer gives their nets no slew (scan_en reaches every scan flop); the constraints are read again
+# after
+proc repair_design_all_nets {args} {
+    foreach mode $::env(TIMING_MODES) {
+        set_mode $mode
+        unset_case_analysis [get_ports $::constant_ports]
+    }
+    set_mode [lindex $::env(TIMING_MODES) 0]
+    repair_design {*}$args
+    read_modes
+}
