@@ -1,4 +1,3 @@
-# the place-and-route tool's own options on OpenROAD's commands, from the layout's settings: the
-# clock tree's skew limit, and buffering of nets held constant by case analysis (scan_en)
+# the place-and-route tool's own option on OpenROAD's clock tree command, from the layout's
+# settings: the tree's skew limit
 set tree_options [list -max_skew $clock_max_skew]
-set constant_net_options -case_ports
