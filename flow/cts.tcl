@@ -159,14 +159,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
-repair_design {*}$constant_net_options -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 
 # setup at the slow corner, hold at both, in every mode
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-repair_design {*}$constant_net_options -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 detailed_placement
 check_placement
 

@@ -37,7 +37,7 @@ set before [net_pins]
 
 # the last slew, load, setup and hold misses
 global_route -start_incremental
-repair_design {*}$constant_net_options
+repair_design_all
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

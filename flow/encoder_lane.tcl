@@ -65,9 +65,9 @@ set clock_gate_output GCLK
 set clock_gate_divider u_cdf.u_ram
 set hold_margin 6
 
-# Slew kept in hand before routing, also on scan_en, which is constant in both modes and so is
-# not seen again by the repairs on the routed lane.
+# slew kept in hand before routing, and the ports that the constraints hold constant in each mode
 set slew_margin 20
+set constant_ports scan_en
 
 # The kit's delay cells, which the cell bar above leaves out, carry three times a small buffer's
 # delay for its area. Hold repair alone may use them, since they drive too weakly to buffer a net.

@@ -35,7 +35,6 @@ set_dont_use $dont_use
 
 # options that the place-and-route tool adds to OpenROAD's commands, none without it
 set tree_options {}
-set constant_net_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }
@@ -55,6 +54,33 @@ proc read_modes {} {
         }
         set ::TIMING_MODE $mode
         read_sdc -mode $mode $::env(SDC)
+    }
+    set_mode $first
+}
+
+# Ports held constant in every mode (scan_en) give their nets no slew in the timer, so the design is
+# repaired with their case analysis lifted, and each mode's value is set again after.
+proc repair_design_all {args} {
+    set first [lindex $::env(TIMING_MODES) 0]
+    set held {}
+    foreach mode $::env(TIMING_MODES) {
+        set_mode $mode
+        foreach port [get_ports $::constant_ports] {
+            with_output_to_variable text {report_constant $port}
+            if {![regexp {case=(\S+)} $text -> value]} {
+                error "repair: [get_full_name $port] has no case analysis in mode $mode"
+            }
+            dict set held $mode [get_full_name $port] $value
+            unset_case_analysis $port
+        }
+    }
+    set_mode $first
+    repair_design {*}$args
+    dict for {mode ports} $held {
+        set_mode $mode
+        dict for {port value} $ports {
+            set_case_analysis $value [get_ports $port]
+        }
     }
     set_mode $first
 }

@@ -12,19 +12,19 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # timing on the global routes, with the routes kept up to date
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$constant_net_options -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-repair_design {*}$constant_net_options -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 
 # the rerouted nets that now run longer round the crowded band north of the CDF memory
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$constant_net_options -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 check_placement
