@@ -18,11 +18,10 @@ PNR_TRIAL = laypnr -exit
 # their two unate arcs are timed at both corners. The lane's core is its die, so the supply rail on
 # its far edge and the vias on that rail reach up to 23 nm past the die, which global routing
 # notes (GRT-0041) and routes around. The kit's LEF gives M5 and Pad density rules that no stage
-# fills to (DRT-9890); sign-off checks no density on ASAP7. The LEF has no antenna rules either,
-# which the repair on the routed lane notes when it checks antennas (ANT-9700).
+# fills to (DRT-9890); sign-off checks no density on ASAP7.
 export PNR_OPTIONS = $(CURDIR)/tools/pnr_options.tcl
 PNR_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow GRT-0041 \
-	--allow DRT-9890 --allow ANT-9700 -exit
+	--allow DRT-9890 -exit
 
 # the top's own settings of the place-and-route tool, kept in its database from the floorplan on
 export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
