@@ -62,6 +62,6 @@ The coder's pending-byte count and queue pointers run through 24 to 32 cells, mo
 
 An earlier run let timing repair rebuild cones of logic and reached 72.8 ps. Repair now keeps logic and pin order, which costs those 9 ps and keeps the placed netlist close to the synthesized one for the equivalence proof.
 
-The picture ``encoder_lane_placed.png`` beside this record is drawn from the placed DEF by ``make lane-picture``.
+The picture of the placed lane has since given way to that of the routed lane, ``encoder_lane_routed.png``, which ``make lane-picture`` draws.
 
 Not checked here: hold, clock tree, routing, slew and capacitance after routing, and the shift mode.

@@ -30,6 +30,13 @@ output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 
+# lane power comes from the top's workload run, at the lane under test (dut.u_lane0)
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram_256x128 = 4.0
+
 [[macro]]
 name = "fakeram7_256x32"
 

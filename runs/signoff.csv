@@ -1,0 +1,15 @@
+name,figure,value
+encoder_lane,bench_cycles,17824
+encoder_lane,bench_symbols_per_thousand_cycles,5521
+encoder_lane,cell_area_um2,4905.6
+encoder_lane,core_area_um2,12100.2
+encoder_lane,die_area_um2,12100.2
+encoder_lane,excepted_endpoints,0
+encoder_lane,exceptions,2
+encoder_lane,hold_slack_ns,0.01026
+encoder_lane,period_ns,1.25
+encoder_lane,power_mw,26.883
+encoder_lane,setup_slack_ns,0.077994
+encoder_lane,synth_cells,20102
+encoder_lane,timed_endpoints,34536
+encoder_lane,wire_length_um,238709
