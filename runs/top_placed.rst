@@ -56,6 +56,15 @@ The run stops at its last check, as it should, because the constraints leave the
    [ERROR STA-9760] check_setup: 2 input port(s) missing set_input_delay, first core_rst_n.
    [ERROR STA-9764] check_setup: 2 unconstrained endpoint(s), first u_core_reset_sync.stage[0]$_DFF_P_/D.
 
+Each reset pin now has an input delay of 0 on the clock of its synchronizer, which gives the timer a start point, and keeps its bound of 1.25 ns with no hold check. The placed run then ends on its checks, and the early sign-off of the top passes:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 47 s
+   PASS  constrained  12 of 12 items passed, 47 s
+   PASS  sdc          23 of 23 items passed, 50 s
+   SIGNOFF PARTIAL entropy_encoder (not signed off): 4 passed; not applicable: placement
+
 The picture ``entropy_encoder_placed.png`` beside this record is drawn from the placed DEF by ``make top-picture``.
 
 Not checked here: the lanes' clock latency, hold, the clock tree, routing, and the shift mode. The top is to be placed again on the lane's views from its clock tree stage.
