@@ -72,3 +72,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      - 3,978 (cells)
      - :doc:`top_placed`
+   * - lane sign-off
+     - ``encoder_lane``
+     - 02b383a
+     - GDS, SIGNOFF PASS
+     - +78.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,100 (die)
+     - :doc:`lane_signoff`
