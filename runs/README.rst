@@ -72,6 +72,39 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      - 3,978 (cells)
      - :doc:`top_placed`
+   * - lane clock tree, one branch per FIFO clock gate
+     - ``encoder_lane``
+     - before 2bbce5f
+     - global route
+     - -169.1 (before repair)
+     -
+     - -118.6 (before repair)
+     - 6,919 tracks, 141%
+     -
+     - 7,904 (cells and memories)
+     - :doc:`lane_clock_congestion`
+   * - lane routed, first whole sign-off
+     - ``encoder_lane``
+     - 2bbce5f
+     - GDS, SIGNOFF FAIL (gate netlist, equivalence)
+     - +77.7
+     - 0
+     - +9.0
+     - 275 tracks, 111%
+     - 0
+     - 12,100 (die)
+     - :doc:`lane_routed`
+   * - lane routed, second whole sign-off
+     - ``encoder_lane``
+     - 766b0d3
+     - GDS, SIGNOFF FAIL (scan enable slew)
+     - +48.7
+     - 0
+     - +9.6
+     - 420 tracks, 111%
+     - 0
+     - 12,100 (die)
+     - :doc:`lane_routed`
    * - lane sign-off
      - ``encoder_lane``
      - 02b383a

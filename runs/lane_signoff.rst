@@ -36,6 +36,6 @@ The routed lane (``build/lane/final.def`` and ``final.gds`` of the flow at commi
    * - IR drop
      - 0.29% (the lane's share is 1.0%)
 
-Two runs before this one failed on the slew at the test enable pins of the FIFO clock gates (37 pins, worst 0.411 ns against 0.32 ns at SS). The timer gives a net under case analysis no slew, so the repairs never saw the ``scan_en`` tree. The repair stages now lift the case analysis on ``scan_en`` while they repair slew and load, which cleared every pin.
+The two whole runs before this one failed, the first on the function of the final netlist (a memory clocked behind a FIFO entry's clock gate) and the second on the slew at the test enable pins of the FIFO clock gates (37 pins, worst 0.411 ns against 0.32 ns at SS). The record of the routed lane gives their report lines and fixes.
 
 What the run does not cover: the memories have typical timing views only, so paths through them carry a 10% derate and are estimates, and their power is the configured figure. The DRC deck ran on a sample of 36 windows, and 14,910 markers in the nine rules that stock blocks also break are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices. Flat timing with the top is a separate project check.
