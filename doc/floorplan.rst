@@ -37,6 +37,8 @@ The CDF memory stands between the logic with its pin edge facing west, toward th
 
 Each memory has a 2 um halo that is kept free of rows. Row pieces shorter than 14 um are dropped, because no tap cell is placed in them.
 
+The band between the north end of the CDF memory and the spine edge is the only way between the two halves of the lane. The registers of each substream FIFO entry lie on both sides of the memory, so its clock gate is copied when the clock tree is built, one copy for the registers west of the memory, and only the gate's enable and clock input cross the band. The memories' clock pins are driven by buffers of their own, each beside an ungated leaf of the tree.
+
 Lane pins
 ---------
 
