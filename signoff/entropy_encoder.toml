@@ -83,12 +83,6 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and meets its own three-flop reset_sync, u_core_reset_sync or u_fabric_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the scan muxes select the chains, so the reset pins reach only the gates that close npu_ready and egress_tvalid"
-
 # egress FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
