@@ -116,3 +116,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 12,100 (die)
      - :doc:`lane_signoff`
+   * - top sign-off
+     - ``entropy_encoder``
+     - efe1ea1
+     - GDS, SIGNOFF FAIL (IR drop, one crossing entry, record)
+     - +127.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 85,835 (die)
+     - :doc:`top_signoff`

@@ -1,0 +1,44 @@
+Top sign-off
+============
+
+The routed top (``build/top/final.def`` and ``final.gds`` of the flow at commit efe1ea1, with the six lanes from the lane's passing run) was judged by ``signoff run signoff/entropy_encoder.toml`` in both modes at the SS, TT and FF corners. Every check passed except three, so the verdict was SIGNOFF FAIL, and the top is not signed off.
+
+::
+
+   OPEN  ir           drop/VDD 3.4964 % (at most 1.5), 24.5 mV at u_lane1 (177.796, 19.701)
+   OPEN  ir           drop/VSS 3.006 % (at most 1.5), 21 mV at u_lane2 (292.474, 19.964)
+   OPEN  crossings    other/core_rst_n: matches no crossing that an earlier entry has not taken
+   OPEN  record       runs/signoff.csv has no row for entropy_encoder
+   PASS  slack        setup 0.127306 ns (SS), hold 0.011508 ns (FF), both modes
+   PASS  levels       the lane's run says PASS on this GDS and RTL
+   PASS  goals        bench_symbols_per_thousand_cycles 5521 (at least 5500)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst corner
+     - +127.3 ps
+   * - hold slack, worst corner
+     - +11.5 ps
+   * - clock latency, skew at the top's registers
+     - 400 ps, 32.8 ps
+   * - port register skew
+     - 12.2 ps
+   * - die
+     - 356.4 x 240.84 um, 85,835 um2
+   * - cells at all levels
+     - 132,503
+   * - power at TT, lanes included
+     - 172.7 mW
+   * - router violations
+     - 0
+
+The crossing entry that failed named the reset pins for shift mode only, but sign-off does not search shift mode for crossings, so the entry matched nothing. It was removed in the next commit, and the reset pins keep their synchronizer entry in functional mode.
+
+The IR drop is the one miss in the layout. Both worst points lie inside lanes of the south row at their south edge, about 20 um from the die's edge and as far as a lane gets from the spine. The drop is counted from the M9 bumps through the top's M8 and M9 mesh and its M6 and M7 straps to the lanes' M5 supply pins, and then through the lane, whose own share was 0.29% in its run. The top's share is therefore about 3.2%, twice its budget of 1.5%. The grid has not been reworked in this pass. Denser M6 and M7 straps over the lanes' supply pins, and more via cuts between them, are the first change to try, because the drop is worst where the top's straps meet the far ends of the lanes' pins.
+
+A second whole run with the crossing entry removed was started with ``--record`` to write the top's figures into ``signoff.csv``.
+
+Not covered: the memories' timing views are typical only, so paths through them are estimates. The DRC deck runs on a sample of windows, and ASAP7's LVS traces metal to the cells' pins without extracting devices.
