@@ -2,29 +2,31 @@
 
 Puffin-EC is the latent entropy encoder of a learned-image compression accelerator. It takes the context parameters that the NPU computes for a latent tile, reorders them into the wavefront order of a parallel decoder and range-codes them in six lanes of 32 channels, two interleaved coder states each. A merger sends the 12 substreams as tagged packets through an asynchronous FIFO to a 128-bit AXI4-Stream egress. The block is built on ASAP7 at 800 MHz as a top level, `entropy_encoder`, with six placements of one hardened partition, `encoder_lane`, and 30 SRAM macros.
 
-![The placed top level: six lanes in two rows, the spine between them, and the west and east strips](runs/entropy_encoder_placed.png)
+![The routed top level: six lanes in two rows, the spine between them, the west and east strips, and the pass-through bus on M6 over the lanes](runs/entropy_encoder_routed.png)
 
-The design is not signed off: both levels are placed, and routing and the sign-off runs are the next work. The table gives each target with the figure measured so far and the commit and run that it comes from. Open items are listed in `signoff/pending`.
+The lane is signed off. The top is not: its whole sign-off run passed every check but the static IR drop, which is twice the top's share, and a crossing entry that has since been removed, so the top's grid is the next work. The RTL is frozen at commit f7cca3b, and later RTL changes need a reason from a report, a review or a failing test. The table gives each target with the figure measured so far and the commit and run that it comes from. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
+| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | 02b383a, `signoff run signoff/encoder_lane.toml` ([record](runs/lane_signoff.rst)) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: IR drop over its share, one crossing entry that matched nothing (since removed), figures not yet recorded | efe1ea1, `signoff run signoff/entropy_encoder.toml` ([record](runs/top_signoff.rst)) |
+| static IR drop | 2.5% per rail, 1.0% lane and 1.5% top | lane 0.29%, top 3.50% (VDD) and 3.01% (VSS), lane included | 02b383a and efe1ea1, the two sign-off runs |
 | sustained throughput | at least 5.5 symbols per cycle | 5.521 (`FIGURE symbols_per_thousand_cycles 5521`) | 59b1bf9, bench run `+test=workload` |
 | workload cycles against the reference model | equal | 17,824 in both | 59b1bf9, bench run `+test=workload` |
-| testbench runs | all pass | 12 of 12 in the sign-off bench check | 59b1bf9, `signoff run --only lock,design,bench` |
-| coverage | 90% of lines and branches | 99.3% of lines, 96.1% of branches | 2a1a28e, `signoff run --only coverage` |
+| testbench runs | all pass, also on the netlists | 12 of 12 on the RTL, the synthesized and the final netlists | 02b383a, lane sign-off (bench, gatesim) |
+| coverage | 90% of lines and branches | 99.3% of lines, 96.1% of branches (top) | 2a1a28e, `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% (19 of 20), lane 96.7% (29 of 30) and 95% (19 of 20) | c3344c4, `signoff run --only mutants` at each level |
-| lane cells | about 22,000 | 20,107 at `SUBSTREAM_DEPTH` 24 | e271c7e, trial synthesis |
-| top cells, lanes apart | about 15,000 | 13,078 | f7cca3b, synthesis |
-| 256x64 instances | none at any level | none in 60 netlists and DEFs | `make check-macros` |
-| lane setup at SS, placed | within about 62 ps of 1.25 ns | +64.0 ps (ideal clocks) | 78219cb, `runs/lane_placed.rst` |
-| top setup at SS, placed | within about 62 ps of 1.25 ns | +50.6 ps (estimate, lane view before its clock tree) | 78219cb, `runs/top_placed.rst` |
+| core_clk setup at SS, extracted | no negative slack | lane +78.0 ps, top +127.3 ps | the two sign-off runs |
+| hold at FF, extracted | no negative slack | lane +10.3 ps, top +11.5 ps | the two sign-off runs |
+| lane cells | about 22,000 | 20,107 synthesized at `SUBSTREAM_DEPTH` 24, 26,456 routed | e271c7e, trial synthesis; 02b383a |
+| top cells, lanes apart | about 15,000 | 13,078 synthesized | f7cca3b, synthesis |
+| all cells | about 147,000 | 132,503 routed | efe1ea1, top sign-off |
+| 256x64 instances | none at any level | none in the netlists and DEFs | `make check-macros` |
 | lane outline | 54% utilization at the floorplan | 106.704 x 113.400 um, 53.9% | 78219cb, `runs/lane_placed.rst` |
-| die outline | about 3:2, channels at most 10 um | 356.400 x 240.840 um (1.48), widest channel 9.99 um | 78219cb, `runs/top_placed.rst` |
-| SLVT share | at most 25% of cells | 0% at both levels, placed | `make check-targets` |
-| sign-off, lane | SIGNOFF PASS | not run yet | |
-| sign-off, top | SIGNOFF PASS | not run yet | |
+| die outline | about 3:2, channels at most 10 um | 356.400 x 240.840 um (1.48), 85,835 um2, widest channel 9.99 um | efe1ea1, `runs/top_placed.rst` |
+| SLVT share | at most 25% of cells | 0% at both levels | `make check-targets` |
 
 ## Layout of the repository
 
