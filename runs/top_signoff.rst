@@ -41,4 +41,9 @@ The IR drop is the one miss in the layout. Both worst points lie inside lanes of
 
 A second whole run with the crossing entry removed was started with ``--record`` to write the top's figures into ``signoff.csv``.
 
+Outline at RTL freeze
+---------------------
+
+The lane at 54% utilization at its floorplan is 106.704 x 113.400 um. Two rows of three lanes with a 9.99 um spine, 8.208 um channels, 9.936 um west and east strips and a 4.05 um north strip give a die of 356.400 x 240.840 um (85,835 um2, ratio 1.48). This is the outline to join the limits.
+
 Not covered: the memories' timing views are typical only, so paths through them are estimates. The DRC deck runs on a sample of windows, and ASAP7's LVS traces metal to the cells' pins without extracting devices.
