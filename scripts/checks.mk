@@ -17,7 +17,8 @@ FLAT_CORNERS := slow fast
 ifeq ($(CHECK_FROM),signoff)
 CHECK_LANE_NETLIST = $(ROUTED_LANE)
 CHECK_TOP_NETLIST = $(ROUTED_TOP)
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+# sign-off names its extracted wires by corner: SS for the slow one, FF for the fast one
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_CLOCKS = propagated
 CHECK_INPUTS =
 else
