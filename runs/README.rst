@@ -127,3 +127,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 85,835 (die)
      - :doc:`top_signoff`
+   * - top sign-off, recorded
+     - ``entropy_encoder``
+     - 0bed35f
+     - GDS, SIGNOFF OPEN (IR drop)
+     - +127.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 85,835 (die)
+     - :doc:`top_signoff`

@@ -39,7 +39,14 @@ The crossing entry that failed named the reset pins for shift mode only, but sig
 
 The IR drop is the one miss in the layout. Both worst points lie inside lanes of the south row at their south edge, about 20 um from the die's edge and as far as a lane gets from the spine. The drop is counted from the M9 bumps through the top's M8 and M9 mesh and its M6 and M7 straps to the lanes' M5 supply pins, and then through the lane, whose own share was 0.29% in its run. The top's share is therefore about 3.2%, twice its budget of 1.5%. The grid has not been reworked in this pass. Denser M6 and M7 straps over the lanes' supply pins, and more via cuts between them, are the first change to try, because the drop is worst where the top's straps meet the far ends of the lanes' pins.
 
-A second whole run with the crossing entry removed was started with ``--record`` to write the top's figures into ``signoff.csv``.
+A second whole run on the same layout, with the crossing entry removed (commit 0bed35f), was made with ``--record`` and wrote the top's figures into ``signoff.csv``. It ended with the IR drop as its only open item::
+
+   OPEN  ir           0 of 2 items passed, 760 s
+   PASS  drc          3 of 3 items passed, 1581 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN entropy_encoder (not signed off): 28 passed; open: ir
+
+The project's own checks then ran on the routed levels (``make flat-timing check-targets CHECK_FROM=layout CHECK_STAGE=final``, with both levels' wires extracted from their final databases). Flat timing met setup by 72.4 ps at the slow corner and hold by 10.6 ps at the fast corner. The scan shift moved a pattern through all 136 chains of the top (342 to 418 flops) and all 20 of the lane. The skew target missed by 1.4 ps: the registers of ``u_lane1`` and ``u_lane4`` are clocked 31.4 ps before the mean of the top's, against the 30 ps that the lane's port budgets assume, which stays open in the pending list.
 
 Outline at RTL freeze
 ---------------------
