@@ -159,10 +159,10 @@ Power grid
    * - top
      - M8, M9
      - straps, supply pins on M9
-     - 1.600
-     - 21.600
+     - 2.000
+     - 6.000
 
-The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal. Sign-off feeds the top's grid at the chip's bumps, a checkerboard of VDD and VSS bumps 43.2 um apart across the M9 straps and 40 um along them, each on the strap of its rail under its 16 um pad.
+The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal, so their straps are as wide as the kit allows and leave only the spacing that wide metal needs. With straps of 1.6 um every 21.6 um, the drop from the bumps to the lanes' south edge was 3.5%, more than twice the top's share. Sign-off feeds the top's grid at the chip's bumps, a checkerboard of VDD and VSS bumps 43.2 um apart across the M9 straps and 40 um along them, each feeding every strap of its rail under its 16 um pad.
 
 Scan
 ----
