@@ -116,6 +116,28 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 12,100 (die)
      - :doc:`lane_signoff`
+   * - top global route on the placed lane's abstract
+     - ``entropy_encoder``
+     - ce1c671
+     - global route
+     - +125.6 (estimate)
+     - 0
+     - +27.1 (estimate)
+     - 0 (551 tracks over the adjusted capacity, all on free tracks)
+     -
+     -
+     - :doc:`top_global_route`
+   * - top routed on the lane's views
+     - ``entropy_encoder``
+     - efe1ea1
+     - GDS, slack and electrical pass
+     - +127.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,807 (cells)
+     - :doc:`top_routed`
    * - top sign-off
      - ``entropy_encoder``
      - efe1ea1
