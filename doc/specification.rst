@@ -342,7 +342,7 @@ After a fabric reset the acknowledge is already high when the request rises, so 
 Floorplan
 ---------
 
-The first outline, which trial synthesis corrects, is a die of about 330 x 226 um. The lanes form two rows of three, each lane about 98 x 104 um. The spine between the rows is 10 um high and the channels between lane columns are 8 um wide. A 10 um strip on the west holds the ingress and the head of the dispatch path, and a 10 um strip on the east holds the egress FIFO and slice. The merger's arbitration sits in the east third of the spine. No top channel or strip is wider than 10 um. The north row of lanes is mirrored about the x axis, so every lane's pins face the spine.
+The first outline, which trial synthesis corrects, is a die of about 330 x 226 um. The lanes form two rows of three, each lane about 98 x 104 um. The spine between the rows is 10 um high and the channels between lane columns are 8 um wide. A 10 um strip on the west holds the ingress and the head of the dispatch path, and a 10 um strip on the east holds the egress FIFO and slice. The merger's arbitration sits in the spine between the lane columns, which it serves in the same cycle (Floorplan document, Top). No top channel or strip is wider than 10 um. The north row of lanes is mirrored about the x axis, so every lane's pins face the spine.
 
 .. list-table::
    :header-rows: 1
