@@ -64,7 +64,7 @@ Lane ``u_laneN`` codes channels 32N to 32N+31 and fills substreams 2N and 2N+1. 
      - west strip and spine
    * - ``merger``
      - round-robin over 12 substreams and the acknowledgement queue, merge return path
-     - east third of the spine
+     - middle of the spine
    * - ``egress_fifo``
      - asynchronous packet FIFO, reset exchange
      - east strip
