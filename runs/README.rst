@@ -160,3 +160,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 85,835 (die)
      - :doc:`top_signoff`
+   * - top sign-off, M8 and M9 grid reworked
+     - ``entropy_encoder``
+     - 74ec84c
+     - GDS, SIGNOFF PASS
+     - +114.1
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 85,835 (die)
+     - :doc:`top_grid`
