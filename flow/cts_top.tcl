@@ -33,6 +33,21 @@ detailed_placement
 # delay that the lane's view gives
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
+# The tree takes the lanes' insertion delay from their views, which is some 30 ps more than flat
+# timing finds at the lanes' registers, so the lanes came out clocked early; each lane's clock
+# pin gets a buffer of its own beside it, kept from repair.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_cell} {
+        continue
+    }
+    set pin [$inst findITerm core_clk]
+    lassign [$pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins [$inst getName]/core_clk] \
+        -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name lane_clock_buffer]
+    set_dont_touch $buffer
+}
+detailed_placement
+
 # port budgets count from the mean arrival at the registers from here on
 set ::clock_tree_built 1
 read_modes
