@@ -171,3 +171,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 85,835 (die)
      - :doc:`top_grid`
+   * - top sign-off, lane clock pins buffered
+     - ``entropy_encoder``
+     - a69cb7a
+     - GDS, SIGNOFF PASS
+     - +111.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 85,835 (die)
+     - :doc:`top_grid`

@@ -69,3 +69,17 @@ The whole run on this layout (commit 74ec84c, ``make top-final`` and ``signoff r
      - 0 violations, 0 markers beyond a stock block's, 0 opens and shorts
 
 The whole run took 25 minutes. The memories' timing views are typical only, so paths through them are estimates, the DRC deck ran on a sample of windows, and ASAP7's LVS traces metal to the cells' pins without extracting devices.
+
+Lane clock pins
+---------------
+
+The project's target check then found the lanes' registers clocked ahead of the top's in flat timing at the slow corner, by 35.6 ps at ``u_lane1`` and ``u_lane4`` and 26.9 ps at the other four, against the 30 ps that the lane port budgets assume. The tree reaches each lane's clock pin early by the insertion delay of the lane's view, which is some 30 ps more than flat timing finds at the lane's registers. A buffer beside each lane's clock pin, kept from repair, makes up the difference:
+
+::
+
+   core_clk skew from the top's registers to u_lane0: +9.6 ps
+   core_clk skew from the top's registers to u_lane1: +2.8 ps
+   ...
+   check_targets: every level meets its cell and clock targets
+
+The whole run on that layout (commit a69cb7a) passed again, with setup +111.9 ps at SS, hold +13.5 ps at FF, the drop at 1.27% and 1.20%, core clock latency 409 ps and skew 30.2 ps at the top's registers, and port registers within 12.8 ps of the mean. Flat timing across both levels meets setup by 77.4 ps at SS and hold by 10.3 ps at FF.
