@@ -46,7 +46,7 @@ A second whole run on the same layout, with the crossing entry removed (commit 0
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF OPEN entropy_encoder (not signed off): 28 passed; open: ir
 
-The project's own checks then ran on the routed levels (``make flat-timing check-targets CHECK_FROM=layout CHECK_STAGE=final``, with both levels' wires extracted from their final databases). Flat timing met setup by 72.4 ps at the slow corner and hold by 10.6 ps at the fast corner. The scan shift moved a pattern through all 136 chains of the top (342 to 418 flops) and all 20 of the lane. The skew target missed by 1.4 ps: the registers of ``u_lane1`` and ``u_lane4`` are clocked 31.4 ps before the mean of the top's, against the 30 ps that the lane's port budgets assume, which stays open in the pending list.
+The project's own checks then ran on the routed levels (``make flat-timing check-targets CHECK_FROM=layout CHECK_STAGE=final``, with both levels' wires extracted from their final databases). Flat timing met setup by 72.4 ps at the slow corner and hold by 10.6 ps at the fast corner. The scan shift moved a pattern through all 136 chains of the top (342 to 418 flops) and all 20 of the lane. The skew target missed by 1.4 ps: the registers of ``u_lane1`` and ``u_lane4`` are clocked 31.4 ps before the mean of the top's, against the 30 ps that the lane's port budgets assume, which stayed open until the rework below.
 
 Outline at RTL freeze
 ---------------------
@@ -54,3 +54,8 @@ Outline at RTL freeze
 The lane at 54% utilization at its floorplan is 106.704 x 113.400 um. Two rows of three lanes with a 9.99 um spine, 8.208 um channels, 9.936 um west and east strips and a 4.05 um north strip give a die of 356.400 x 240.840 um (85,835 um2, ratio 1.48). This is the outline to join the limits.
 
 Not covered: the memories' timing views are typical only, so paths through them are estimates. The DRC deck runs on a sample of windows, and ASAP7's LVS traces metal to the cells' pins without extracting devices.
+
+Rework and passing run
+----------------------
+
+The M8 and M9 straps were widened to 2 um in pairs every 6 um, and each bump was made to feed every strap of its rail under its pad, which took the drop to 1.27% on VDD and 1.20% on VSS. A buffer at each lane's clock pin then brought the lanes' registers 2.8 to 9.7 ps behind the top's, inside the 30 ps target. The whole run on that layout (commit a69cb7a) gave SIGNOFF PASS with setup +111.9 ps at SS and hold +13.5 ps at FF, and flat timing met setup by 77.4 ps and hold by 10.3 ps. The grid rework is recorded in ``top_grid.rst`` and the routed top in ``top_routed.rst``.
