@@ -4,7 +4,7 @@ Puffin-EC is the latent entropy encoder of a learned-image compression accelerat
 
 ![The routed top level: six lanes in two rows, the spine between them, the west and east strips, and the pass-through bus on M6 over the lanes](runs/entropy_encoder_routed.png)
 
-Both levels are signed off: the lane and the top each give SIGNOFF PASS in their whole sign-off runs, and the project's own checks pass on the routed levels. The RTL is frozen at commit f7cca3b, and later RTL changes need a reason from a report, a review or a failing test. The table gives each target with the figure measured so far and the commit and run that it comes from. No item is open in `signoff/pending`.
+Both levels are signed off: the lane and the top each give SIGNOFF PASS in their whole sign-off runs, and the project's own checks pass on the routed levels. These runs were made level by level on the working build; one `make signoff` from a clean checkout, which the hand-off calls for, has not been run yet. The RTL is frozen at commit f7cca3b, and later RTL changes need a reason from a report, a review or a failing test. The table gives each target with the figure measured so far and the commit and run that it comes from. No item is open in `signoff/pending`.
 
 ## Targets and results
 
