@@ -54,4 +54,4 @@ The reset pins are asynchronous inputs. Each meets a three-flop synchronizer and
 Lane port budgets
 -----------------
 
-Every lane port meets a register of the top in the spine. Inputs come from the dispatch register of the lane's column, the lane's reset register or the merger's pull register. The longest of these runs from the merger in the east third of the spine to the lanes of the west column, about 210 um of M6 and M7 with repeaters. At the slow corner that is about 60 ps of clock-to-output, 150 ps of wire and repeaters, and 30 ps of skew between the top's clock tree and the lane's insertion delay, 240 ps in all, so the input budget is 350 ps. Every lane output leaves a register, and the top captures it in the column's return register, the merger's count register or the dispatch's credit and busy registers, again over at most 210 um. The output budget is 550 ps, which covers that wire, one OR gate, setup and skew with margin and leaves the lane 660 ps for its clock-to-output and the wire to its pin edge.
+Every lane port meets a register of the top in the spine. Inputs come from the dispatch register of the lane's column, the lane's reset register or the merger's pull register. The longest of these runs from the merger, which placement puts in the middle of the spine, to the lanes of the outer columns, at most about 210 um of M6 and M7 with repeaters. At the slow corner that is about 60 ps of clock-to-output, 150 ps of wire and repeaters, and 30 ps of skew between the top's clock tree and the lane's insertion delay, 240 ps in all, so the input budget is 350 ps. Every lane output leaves a register, and the top captures it in the column's return register, the merger's count register or the dispatch's credit and busy registers, again over at most 210 um. The output budget is 550 ps, which covers that wire, one OR gate, setup and skew with margin and leaves the lane 660 ps for its clock-to-output and the wire to its pin edge.

@@ -53,7 +53,7 @@ First review
    * - DR-8
      - 16 um edge strips exceed the 10 um channel limit
      - medium
-     - both strips are 10 um and the merger's arbitration moves into the east third of the spine
+     - both strips are 10 um and the merger's arbitration moves into the spine, where placement puts it in the middle third
      - the floorplan check measures every channel and strip
    * - DR-9
      - a register after the CDF macro puts the fourth entry in the coder at cycle 7

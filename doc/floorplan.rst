@@ -42,7 +42,7 @@ The band between the north end of the CDF memory and the spine edge is the only 
 Lane pins
 ---------
 
-Every signal pin is on the spine edge (north in the lane's own frame), between the bank stacks, alternating between M5 and M3. The north row of the top is mirrored, so that edge faces the spine in every lane. The pins follow the data flow from west to east, since the dispatch path enters from the west and the merger sits in the east third of the spine.
+Every signal pin is on the spine edge (north in the lane's own frame), between the bank stacks, alternating between M5 and M3. The north row of the top is mirrored, so that edge faces the spine in every lane. The pins follow the data flow from west to east, since the dispatch path enters from the west and the egress leaves on the east.
 
 .. list-table:: Lane pin order, west to east
    :header-rows: 1
