@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline at 54% partition utilization, 106.704 x 113.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 12101

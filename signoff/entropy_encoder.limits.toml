@@ -63,3 +63,8 @@ output_ns = [0.0, 0.75]
 [[goal]]
 figure = "bench_symbols_per_thousand_cycles"
 min = 5500
+
+# outline from the lane outline, a spine and channels of at most 10 um, 356.400 x 240.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 85836
