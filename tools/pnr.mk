@@ -15,13 +15,10 @@ PNR_TRIAL = laypnr -exit
 # typical view of a memory, which the timer notes as a library read twice (STA-1140), a mode with
 # several scenes is noted for every command that names none (STA-1556), and the fast XOR and XNOR
 # cells carry a third arc group from A and B that the slow cells they link to lack (STA-1122), so
-# their two unate arcs are timed at both corners. The lane's core is its die, so the supply rail on
-# its far edge and the vias on that rail reach up to 23 nm past the die, which global routing
-# notes (GRT-0041) and routes around. The kit's LEF gives M5 and Pad density rules that no stage
-# fills to (DRT-9890); sign-off checks no density on ASAP7.
+# their two unate arcs are timed at both corners. The kit's LEF gives M5 and Pad density rules that
+# no stage fills to (DRT-9890), and sign-off checks no density on ASAP7.
 export PNR_OPTIONS = $(CURDIR)/tools/pnr_options.tcl
-PNR_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow GRT-0041 \
-	--allow DRT-9890 -exit
+PNR_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow DRT-9890 -exit
 
 # the top's own settings of the place-and-route tool, kept in its database from the floorplan on
 export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
