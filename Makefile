@@ -23,7 +23,7 @@ include scripts/checks.mk
 LANE_PLACED_NETLIST ?= build/lane/3_place.v
 LANE_PLACED_DEF ?= build/lane/3_place.def
 
-.PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial eqcheck-lane eqcheck-lane-placed \
+.PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial equivalence-lane equivalence-lane-placed \
 	model-test bench bench-lane bench-top mutants early early-lane early-top signoff signoff-lane signoff-top \
 	ci clean
 
@@ -60,14 +60,14 @@ depth-trial: $(foreach depth,$(DEPTHS),build/synth/depth/$(depth)/cell_count.txt
 	@for depth in $(DEPTHS); do echo "depth $$depth: $$(grep '^cells' build/synth/depth/$$depth/cell_count.txt)"; done
 
 # equivalence with the RTL
-eqcheck-lane: build/synth/encoder_lane/synth.v
-	@mkdir -p build/eqcheck
-	$(call prove_equal,encoder_lane,$<,build/eqcheck/encoder_lane)
+equivalence-lane: build/synth/encoder_lane/synth.v
+	@mkdir -p build/equivalence
+	$(call prove_equal,encoder_lane,$<,build/equivalence/encoder_lane)
 
-eqcheck-lane-placed: build/synth/encoder_lane/synth.v
-	@mkdir -p build/eqcheck
+equivalence-lane-placed: build/synth/encoder_lane/synth.v
+	@mkdir -p build/equivalence
 	@test -f $(LANE_PLACED_NETLIST) || { echo "no placed lane netlist $(LANE_PLACED_NETLIST)"; exit 1; }
-	$(call prove_equal,encoder_lane,$(LANE_PLACED_NETLIST),build/eqcheck/encoder_lane_placed)
+	$(call prove_equal,encoder_lane,$(LANE_PLACED_NETLIST),build/equivalence/encoder_lane_placed)
 
 # model and testbench
 model-test:
@@ -108,20 +108,24 @@ early: early-lane early-top
 # layout stages, from the layout include
 $(STAGES): %: lane-% top-%
 
-# sign-off of every level, the lane first since the top reads its views
-signoff-lane:
-	$(MAKE) lane-final
-	signoff run signoff/encoder_lane.toml
+# sign-off of every level, the lane first since the top reads its views. Each run's prerequisites
+# are the files that its configuration reads.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_LANE_FILES = build/synth/encoder_lane/synth.v $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+SIGNOFF_TOP_FILES = build/synth/entropy_encoder/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
+	$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/final.gds $(LANE_VIEW_LIBS)
 
-signoff-top: signoff-lane
-	$(MAKE) top-final
-	signoff run signoff/entropy_encoder.toml
+signoff-lane: $(SIGNOFF_LANE_FILES)
+	signoff run signoff/encoder_lane.toml $(SIGNOFF_OPTIONS)
 
-signoff: signoff-top
+signoff-top: $(SIGNOFF_TOP_FILES)
+	signoff run signoff/entropy_encoder.toml $(SIGNOFF_OPTIONS)
+
+signoff: signoff-lane signoff-top
 
 # the test command
-CI_STEPS := model-test macros synth-lane synth-top bench-lane bench-top bench-xcheck \
-	lane-place check-macros eqcheck-lane eqcheck-lane-placed early-lane early-top check-floorplan
+CI_STEPS := model-test macros synth-lane synth-top bench-lane bench-top bench-xcheck bench-random \
+	lane-place check-macros equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -138,4 +142,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/macros build/eqcheck build/signoff
+	rm -rf build/synth build/macros build/equivalence build/signoff

@@ -15,7 +15,6 @@ set tap_distance 25
 set bank0_pattern {*g_bank*0*}
 set bank1_pattern {*g_bank*1*}
 set cdf_pattern {u_cdf.*}
-set cdf_placement between
 set cdf_orientation R0
 
 # pins along the spine edge, west to east

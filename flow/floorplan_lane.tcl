@@ -39,10 +39,16 @@ set row_height [microns [[[ord::get_db] findMaster $tap_cell] getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
-    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+# The rows stop one row short of the south and north edges, since a rail on the outline would put
+# half its width and its vias outside the lane, where the top's router and the chip's GDS see them.
+set core_top [expr {$height - $row_height}]
+set core_height [expr {$core_top - $row_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, rows %.3f um high at %.1f%%" \
+    $cell_area $macro_area $width $height $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width $core_top" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # memories
@@ -56,7 +62,6 @@ set bank_master [[lindex $bank0 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set cdf_master [[lindex $cdf 0] getMaster]
-set cdf_long [microns [$cdf_master getHeight]]
 set cdf_short [microns [$cdf_master getWidth]]
 set tech [ord::get_db_tech]
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
@@ -73,37 +78,9 @@ foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]]
     place_macro -macro_name [$inst getName] -location [list [expr {$width - $bank_width}] $y] -orientation R0
 }
 
-# the CDF macro lies on its side along the far edge with its pins toward the spine, or stands
-# between the logic with its pins facing the mapper
-set cdf_name [[lindex $cdf 0] getName]
-if {$cdf_placement eq "far_edge"} {
-    if {$stack_bottom < $cdf_short + $macro_halo} {
-        error "floorplan: the core is too low for the CDF macro under the bank stacks"
-    }
-    # its supply stripes run across the straps' direction once turned, so the macro is moved onto the strap pitch
-    set steps [expr {round((($width - $cdf_long) / 2 - $strap_offset) / $strap_pitch)}]
-    set stripe [lindex [[lindex [[$cdf_master findMTerm VSS] getMPins] 0] getGeometry] 0]
-    set stripe_width [microns [expr {[$stripe yMax] - [$stripe yMin]}]]
-    set cdf_x [expr {$strap_offset + $steps * $strap_pitch + ($strap_width - $stripe_width) / 2}]
-    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation R270 -exact
-
-    # a turned macro is not moved onto the tracks by the placer, so its pins are lifted onto M4 here
-    set pin_box [[[lindex $cdf 0] findITerm [[lindex [$cdf_master getMTerms] 0] getName]] getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-    set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
-    set below [lsearch -integer -sorted -bisect $m4_tracks $pin_y]
-    set lift [expr {[lindex $m4_tracks $below] == $pin_y ? 0 : [lindex $m4_tracks $below+1] - $pin_y}]
-    if {[lsearch -integer -sorted $m5_tracks $pin_x] < 0} {
-        error "floorplan: the strap offset leaves the CDF macro's pins off the M5 tracks"
-    }
-    [lindex $cdf 0] setPlacementStatus PLACED
-    place_macro -macro_name $cdf_name -location [list $cdf_x [microns $lift]] -orientation R270 -exact
-} else {
-    set cdf_x [expr {($width - $cdf_short) / 2}]
-    place_macro -macro_name $cdf_name -location [list $cdf_x 0] -orientation $cdf_orientation
-}
+# the CDF macro stands between the logic, its pins facing the mapper
+set cdf_x [expr {($width - $cdf_short) / 2}]
+place_macro -macro_name [[lindex $cdf 0] getName] -location [list $cdf_x 0] -orientation $cdf_orientation
 
 # pins along the spine edge between the bank stacks, in data-flow order
 set ports {}

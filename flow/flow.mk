@@ -29,7 +29,7 @@ TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DES
 	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
 	MACRO_LIBS="$(MEMORY_LIBS) $(LANE_DIR)/encoder_lane_slow.lib"
 TOP_COMMON = flow/load.tcl flow/entropy_encoder.tcl
-TOP_LANE_LEF = $(TOP_DIR)/encoder_lane.lef
+TOP_LANE_LEF = $(LANE_DIR)/encoder_lane.lef
 
 # one stage: its script, its log beside its database, and the log's tail on failure
 define stage
@@ -53,7 +53,7 @@ top-picture: runs/entropy_encoder_placed.png runs/entropy_encoder_routed.png
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) $(TOP_LANE_LEF) flow/floorplan_top.tcl $(TOP_COMMON)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/floorplan_top.tcl $(TOP_COMMON)
 	$(call stage,$(TOP_ENV),floorplan_top)
 
 # the placement stages are the same at both levels, each from the database before it
@@ -171,12 +171,6 @@ top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/9_route.odb
 top-eco: $(TOP_DIR)/10_eco.odb
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-
-# the lane's abstract with its obstructions held to the outline, which the top's router needs to
-# reach the M3 pins of the mirrored lanes
-$(TOP_LANE_LEF): $(LANE_DIR)/encoder_lane.lef scripts/clip_abstract.py
-	@mkdir -p $(@D)
-	python3 scripts/clip_abstract.py $< $@
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place_detail.odb flow/cts_top.tcl $(TOP_LAYOUT_COMMON)
 	$(call stage,$(TOP_LAYOUT_ENV),cts_top,$(PNR_TOP_LAYOUT))

@@ -259,9 +259,17 @@ def check_utilization(target, floorplan, lef):
         if "WELLTAP" in macro["class"] or "ENDCAP" in macro["class"]:
             continue
         area += macro["size"][0] * macro["size"][1]
-    x0, y0, x1, y1 = floorplan.die
+    # the core is the rows' bounding box, one row pitch above the highest row
+    heights = sorted({row[2] for row in floorplan.rows})
+    if len(heights) < 2:
+        miss("utilization: the floorplan has fewer than two rows")
+        return
+    x0 = min(row[1] for row in floorplan.rows)
+    x1 = max(row[3] for row in floorplan.rows)
+    y0 = heights[0]
+    y1 = heights[-1] + min(b - a for a, b in zip(heights, heights[1:]))
     share = area / ((x1 - x0) * (y1 - y0))
-    print(f"utilization at the floorplan: {100 * share:.1f}% of {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    print(f"utilization at the floorplan: {100 * share:.1f}% of the {x1 - x0:.3f} x {y1 - y0:.3f} um core")
     if abs(share - target["utilization"]) > target["utilization_tolerance"]:
         miss(f"utilization {100 * share:.1f}% at the floorplan, the target is {100 * target['utilization']:.0f}%")
 

@@ -33,7 +33,7 @@ endif
 	scan-shift scan-shift-lane scan-shift-top check-targets check-floorplan-final
 
 # every script, each run even when an earlier one fails
-CHECK_STEPS := flat-timing scan-shift check-targets check-floorplan-final check-macros bench-xcheck
+CHECK_STEPS := flat-timing scan-shift check-targets check-floorplan-final check-macros bench-xcheck bench-random
 
 checks:
 	@passed=0; failed=0; missed=""; \
@@ -51,15 +51,12 @@ checks:
 
 # after sign-off of both levels, in a new make so that it finds their results
 signoff: signoff-checks
-signoff-checks: signoff-top
+signoff-checks: signoff-lane signoff-top
 	$(MAKE) --no-print-directory checks
 
 # netlist and wires of each level from its database, redone only when the database is newer
-check-netlists:
+check-netlists: $(LANE_DIR)/$(CHECK_STAGE).odb $(TOP_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(FLAT_DIR)/$(CHECK_STAGE)
-	@for database in $(LANE_DIR)/$(CHECK_STAGE).odb $(TOP_DIR)/$(CHECK_STAGE).odb; do \
-		test -f $$database || { echo "checks: no database $$database"; exit 1; }; \
-	done
 	@if [ ! $(call flat_spef,encoder_lane) -nt $(LANE_DIR)/$(CHECK_STAGE).odb ]; then \
 		$(LANE_ENV) DATABASE=$(LANE_DIR)/$(CHECK_STAGE).odb FLAT_SPEF=$(call flat_spef,encoder_lane) \
 		FLAT_NETLIST=$(CHECK_LANE_NETLIST) $(CHECK_PNR) scripts/flat_parasitics.tcl \
@@ -122,10 +119,8 @@ check-targets: $(CHECK_INPUTS)
 		--clock-report $(FLAT_DIR)/slow/clock_arrival.tsv
 
 # the floorplan check again on the routed levels, which adds the routing layers
-check-floorplan-final:
-	@for def in $(LANE_DIR)/final.def $(TOP_DIR)/final.def; do \
-		test -f $$def || { echo "check-floorplan-final: no routed DEF $$def"; exit 1; }; \
-	done
+check-floorplan-final: $(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/final.def $(TOP_DIR)/1_floorplan.odb \
+		$(TOP_DIR)/final.def $(LANE_DIR)/encoder_lane.lef
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/final.def
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \

@@ -36,6 +36,7 @@ def main():
 
     layout = db.Layout()
     layout.read(args.gds)
+    streamed_extent = layout.top_cell().dbbox()
     for item in args.block:
         name, path = item.split("=", 1)
         target = layout.cell(name)
@@ -54,6 +55,12 @@ def main():
         target.clear()
         copy_cell(source_layout, source, layout, target, {})
         print(f"gds_blocks: {name} from {path}, {source.child_cells()} cells under it")
+
+    # a block's layout must stay inside its abstract, so the merged top keeps the streamed extent
+    extent = layout.top_cell().dbbox()
+    print(f"gds_blocks: layout extent {extent}, streamed with abstracts {streamed_extent}")
+    if extent != streamed_extent:
+        sys.exit("gds_blocks: the blocks' layouts reach outside the extent of the streamed top")
 
     layout.write(args.out)
     print(f"gds_blocks: {args.out}")

@@ -78,8 +78,30 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
+    # the chip's GDS holds nothing of the level outside its die
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", Path(args.def_path).read_text())
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(args.def_path).read_text())
+    if not die or not units:
+        sys.exit(f"gds_merge: {args.def_path} has no die area or units")
+    x0, y0, x1, y1 = (int(value) / int(units.group(1)) for value in die.groups())
+    outline = db.DBox(x0, y0, x1, y1)
+    extent = top.dbbox()
+    print(f"gds_merge: die {outline}, layout extent {extent}")
+    if not outline.contains(extent.p1) or not outline.contains(extent.p2):
+        sys.exit(f"gds_merge: the layout reaches outside the die by {outline_overhang(outline, extent)}")
+
     layout.write(args.out)
     print(f"gds_merge: {args.out}, top {top.name}, {replaced} cells from {len(args.gds)} libraries")
+
+
+def outline_overhang(outline, extent):
+    sides = {
+        "west": outline.left - extent.left,
+        "south": outline.bottom - extent.bottom,
+        "east": extent.right - outline.right,
+        "north": extent.top - outline.top,
+    }
+    return ", ".join(f"{1000 * value:.0f} nm {side}" for side, value in sides.items() if value > 1e-6)
 
 
 if __name__ == "__main__":

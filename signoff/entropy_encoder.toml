@@ -72,7 +72,7 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "encoder_lane"
-lef = "build/top/encoder_lane.lef"
+lef = "build/lane/encoder_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "$lane_views/encoder_lane_slow.lib", typical = "$lane_views/encoder_lane_typical.lib", fast = "$lane_views/encoder_lane_fast.lib" }
 
