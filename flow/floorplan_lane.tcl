@@ -66,7 +66,7 @@ set cdf_short [microns [$cdf_master getWidth]]
 set tech [ord::get_db_tech]
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
 set stack_pitch [expr {$bank_height + $stack_gap}]
-set stack_bottom [expr {floor(($height - $bank_height - $stack_pitch) / $m4_pitch) * $m4_pitch}]
+set stack_bottom [expr {floor(($core_top - $bank_height - $stack_pitch) / $m4_pitch) * $m4_pitch}]
 
 # the banks stand flush with the spine edge, bank 0 west with its pins turned east, bank 1 east
 # facing west, and the placer moves them onto the pin tracks. The two macros of a bank keep a gap,
@@ -80,7 +80,7 @@ foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]]
 
 # the CDF macro stands between the logic, its pins facing the mapper
 set cdf_x [expr {($width - $cdf_short) / 2}]
-place_macro -macro_name [[lindex $cdf 0] getName] -location [list $cdf_x 0] -orientation $cdf_orientation
+place_macro -macro_name [[lindex $cdf 0] getName] -location [list $cdf_x $row_height] -orientation $cdf_orientation
 
 # pins along the spine edge between the bank stacks, in data-flow order
 set ports {}
