@@ -66,21 +66,29 @@ set cdf_short [microns [$cdf_master getWidth]]
 set tech [ord::get_db_tech]
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
 set stack_pitch [expr {$bank_height + $stack_gap}]
-set stack_bottom [expr {floor(($core_top - $bank_height - $stack_pitch) / $m4_pitch) * $m4_pitch}]
+set stack_bottom [expr {floor(($height - $bank_height - $stack_pitch) / $m4_pitch) * $m4_pitch}]
 
-# the banks stand flush with the spine edge, bank 0 west with its pins turned east, bank 1 east
-# facing west, and the placer moves them onto the pin tracks. The two macros of a bank keep a gap,
-# since a pin next to an abutting macro has no room for its access wire.
+# The memories stand flush with the outline, past the first and last rows, and are placed directly
+# since the macro placer keeps them inside the core. A gap between a memory and the outline would
+# be a channel too narrow to route, which global routing fills all the same.
+proc place_memory {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# bank 0 west with its pins turned east, bank 1 east facing west, both on the M4 tracks at the
+# spine edge. The two macros of a bank keep a gap, since a pin next to an abutting macro has no
+# room for its access wire.
 foreach inst $bank0 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]] {
-    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
+    place_memory $inst 0 $y MY
 }
 foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]] {
-    place_macro -macro_name [$inst getName] -location [list [expr {$width - $bank_width}] $y] -orientation R0
+    place_memory $inst [expr {$width - $bank_width}] $y R0
 }
 
-# the CDF macro stands between the logic, its pins facing the mapper
-set cdf_x [expr {($width - $cdf_short) / 2}]
-place_macro -macro_name [[lindex $cdf 0] getName] -location [list $cdf_x $row_height] -orientation $cdf_orientation
+# the CDF macro stands between the logic on the far edge, its pins facing the mapper
+place_memory [lindex $cdf 0] [expr {($width - $cdf_short) / 2}] 0 $cdf_orientation
 
 # pins along the spine edge between the bank stacks, in data-flow order
 set ports {}
