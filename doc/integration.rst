@@ -1,0 +1,643 @@
+Integration notes
+=================
+
+The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
+
+Each table below names the run that gave its figures, and the Runs section gives the commit and record of each run. A later clean build replaces the figures table by table.
+
+Placement and orientation
+-------------------------
+
+The block is signed off in orientation R0 only, with the NPU on its west edge and the NoC on its east edge. Mirroring about the y axis would reverse the pass-through bus, and no other orientation has a bump plan or a sign-off run. The south edge has no signal pins.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - die (width x height)
+     - 356.400 x 240.840 um, 85,835.4 um2
+     - top sign-off, derived in the floorplan document (Top)
+   * - rows
+     - 0.27 um to 240.57 um, one row short of the south and north edges
+     - ``flow/floorplan_top.tcl``
+   * - lanes, south row (R0)
+     - ``u_lane0``, ``u_lane1``, ``u_lane2`` at x = 9.936, 124.848, 239.760 um, y = 0
+     - ``build/top/final.def``
+   * - lanes, north row (MX)
+     - ``u_lane3``, ``u_lane4``, ``u_lane5`` at the same x, y = 123.390 um
+     - ``build/top/final.def``
+   * - lane outline
+     - 106.704 x 113.400 um
+     - lane sign-off
+
+The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of ``build/top/final.def``.
+
+Keep-outs
+^^^^^^^^^
+
+The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails, its M5 to M9 straps and its signal pins run to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
+
+The GDS of the passing top run reaches 0.023 um below the south die edge. The shapes are the bottom row of the south lanes (cell layers, M1 and M2 rails and their via stacks up to M5), which was placed on the lane's outline in that run. The lane's floorplan now stops its rows one row short of its south and north edges, and the next build will stay inside the die. Until then the chip must keep 0.023 um more at the south edge.
+
+Pins
+----
+
+Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/top/final.def`` of the top sign-off run.
+
+.. list-table:: West edge (643 pins, M4 and M6, position is y)
+   :header-rows: 1
+
+   * - pins
+     - from (um)
+     - to (um)
+   * - ``bus_in[255:0]``
+     - 1.020
+     - 95.888
+   * - ``npu_data[127:0]``
+     - 96.252
+     - 143.504
+   * - ``npu_last`` (M4), ``npu_ready`` (M6), ``npu_valid`` (M4)
+     - 143.868
+     - 144.636
+   * - ``bus_in[511:256]``
+     - 144.976
+     - 239.868
+
+.. list-table:: East edge (671 pins, M4 and M6, position is y)
+   :header-rows: 1
+
+   * - pins
+     - from (um)
+     - to (um)
+   * - ``bus_out[255:0]``
+     - 1.020
+     - 91.920
+   * - ``egress_tdata[127:0]``
+     - 92.268
+     - 137.552
+   * - ``egress_tid[3:0]``
+     - 137.916
+     - 138.960
+   * - ``egress_tkeep[15:0]``
+     - 139.308
+     - 144.656
+   * - ``egress_tlast`` (M4), ``egress_tready`` (M6)
+     - 145.020
+     - 145.360
+   * - ``egress_tuser[7:0]``
+     - 145.740
+     - 148.240
+   * - ``egress_tvalid`` (M4)
+     - 148.572
+     - 148.572
+   * - ``bus_out[511:256]``
+     - 148.944
+     - 239.868
+
+.. list-table:: North edge (277 pins, M5 and M7, position is x)
+   :header-rows: 1
+
+   * - pins
+     - chains of
+     - from (um)
+     - to (um)
+   * - ``scan_in[19:0]``, then ``scan_out[19:0]``
+     - ``u_lane0``
+     - 1.020
+     - 51.088
+   * - ``scan_in[79:60]``, then ``scan_out[79:60]``
+     - ``u_lane3``
+     - 52.380
+     - 102.480
+   * - ``core_clk`` (M5), ``core_rst_n`` (M7), ``scan_en`` (M5)
+     -
+     - 103.740
+     - 106.284
+   * - ``scan_in[127:120]``, then ``scan_out[127:120]``
+     - top, ``core_clk``
+     - 107.600
+     - 126.828
+   * - ``scan_in[39:20]``, then ``scan_out[39:20]``
+     - ``u_lane1``
+     - 128.144
+     - 178.188
+   * - ``scan_in[99:80]``, then ``scan_out[99:80]``
+     - ``u_lane4``
+     - 179.472
+     - 229.596
+   * - ``fabric_clk`` (M7), ``fabric_rst_n`` (M5)
+     -
+     - 230.864
+     - 232.140
+   * - ``scan_in[135:128]``, then ``scan_out[135:128]``
+     - top, ``core_clk`` and ``fabric_clk``
+     - 233.424
+     - 252.684
+   * - ``scan_in[59:40]``, then ``scan_out[59:40]``
+     - ``u_lane2``
+     - 253.968
+     - 304.044
+   * - ``scan_in[119:100]``, then ``scan_out[119:100]``
+     - ``u_lane5``
+     - 305.360
+     - 355.404
+
+Supplies
+--------
+
+The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan.
+
+.. list-table:: M9 supply pins
+   :header-rows: 1
+
+   * - net
+     - straps
+     - x of the strap centres (um)
+     - width (um)
+   * - VDD
+     - 59
+     - 4 + 6k, k = 0 to 58
+     - 2.0
+   * - VSS
+     - 60
+     - 1 + 6k, k = 0 to 59
+     - 2.0
+
+The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources of the top's sign-off configuration). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
+
+.. list-table:: Bump columns and the straps they feed (x, um)
+   :header-rows: 1
+
+   * - column
+     - VDD straps
+     - VSS straps
+   * - 0
+     - 4, 10
+     - 1, 7
+   * - 1
+     - 46, 52
+     - 43, 49, 55
+   * - 2
+     - 88, 94
+     - 85, 91, 97
+   * - 3
+     - 130, 136, 142
+     - 133, 139
+   * - 4
+     - 172, 178, 184
+     - 175, 181
+   * - 5
+     - 220, 226
+     - 217, 223
+   * - 6
+     - 262, 268
+     - 259, 265, 271
+   * - 7
+     - 304, 310
+     - 301, 307, 313
+   * - 8
+     - 346, 352
+     - 349, 355
+
+A chip that feeds the block differently must run the block's static drop again on its own plan. The supply pin shapes at the die edge on M1, M2 and M5 to M8 come from straps and rails extended to the boundary. They are not meant as supply connections, and the drop was computed with supplies on M9 only.
+
+IR drop
+^^^^^^^
+
+The specification's limit is 2.5% per rail. Drops add through the hierarchy, so the limit is shared between the levels. The top's analysis runs from the bumps to its own cells and to the lanes' M5 supply pins, where each lane draws the power of its own run as one instance. The lane's analysis runs from its M5 pins to its cells. The worst drop of the block is therefore at most the sum of the two, although the two worst points lie in different places. The percentages are of 0.7 V, the typical supply at which sign-off computes the drop.
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - lane, M5 pins to cells
+     - 1.0%
+     - 0.20% (1.40 mV)
+     - 0.29% (2.04 mV)
+     - lane sign-off
+   * - top, bumps to cells and lane pins
+     - 1.5%
+     - 1.27% (8.88 mV)
+     - 1.20% (8.43 mV)
+     - top sign-off
+   * - sum of the two
+     - 2.5%
+     - 1.47% (10.29 mV)
+     - 1.50% (10.47 mV)
+     - computed
+   * - left for the chip in front of the bumps
+     -
+     - 1.03% (7.2 mV)
+     - 1.00% (7.0 mV)
+     - computed, 2.5% less the sum
+
+The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that the lane's configuration gives them (2 mW for each ``fakeram7_256x32`` and 4 mW for the ``fakeram_256x128``) and not a power from their own views.
+
+.. list-table:: Power on the sustained workload at TT (estimates)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - block, lanes included
+     - 172.8 mW
+     - top sign-off
+   * - each lane
+     - 26.9 mW, of which 23.5 mW in the memories
+     - lane sign-off
+   * - supply current at 0.7 V
+     - 247 mA, about 9.1 mA for each of the 27 bumps of a rail
+     - computed from the block's power
+
+Clocks
+------
+
+``core_clk`` (800 MHz) and ``fabric_clk`` (600 MHz) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
+
+The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
+
+.. list-table:: Mean clock arrival at the top's registers, midway between early and late (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - spread of the port registers from the mean at SS
+     - run
+   * - ``core_clk``
+     - 409.4
+     - 305.6
+     - 247.3
+     - 12.8 (155 registers, sign-off allows 62.5)
+     - top sign-off
+   * - ``fabric_clk``
+     - 213.2
+     - 160.2
+     - 131.0
+     - 8.9 (1,341 registers, sign-off allows 83.3)
+     - top sign-off
+
+Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows that the lanes' registers are clocked 2.8 to 9.7 ps after the top's at SS. That is within the 30 ps that the lanes' port budgets assume, and the chip sees none of it at the ports.
+
+.. list-table:: Late clock arrival at the registers in flat timing (ps)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS, range
+     - SS, mean
+     - FF, range
+     - FF, mean
+     - run
+   * - ``core_clk``
+     - top (4,612)
+     - 422.1 to 453.5
+     - 438.9
+     - 253.0 to 273.4
+     - 264.1
+     - flat timing
+   * - ``core_clk``
+     - each lane (8,350)
+     - 428.0 to 484.3
+     - 441.7 to 448.6
+     - 251.3 to 289.3
+     - 259.4 to 267.4
+     - flat timing
+   * - ``fabric_clk``
+     - top (1,374)
+     - 223.0 to 236.9
+     - 228.8
+     - 136.6 to 147.2
+     - 140.1
+     - flat timing
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Each meets a three-flop synchronizer inside the block, so the chip may release a reset at any phase of either clock. Both must be low together at power-up, each for at least its minimum length. The lengths and their reasons are given in the interface document (Resets) and derived in the specification (Resets).
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at the functional clock
+     - at the 100 MHz shift clock
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - 10 ns
+     - 80 ns
+   * - ``fabric_rst_n``
+     - 6 ``fabric_clk`` cycles
+     - 10 ns
+     - 60 ns
+
+A reset of one domain alone runs the exchange between the two halves of the egress FIFO that the specification describes (Reset exchange). The chip sees the following at the ports.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - reset
+     - ingress and lanes
+     - egress
+   * - ``core_rst_n``
+     - ingress, lane and CDF table state and unsent words are lost. ``npu_ready`` is low while the pin is low and stays low until the exchange ends
+     - the packet in flight is sent to its end, and committed packets may still start for up to 16 ``fabric_clk`` cycles after the pin falls. Packets not yet started are dropped. Each substream then starts with the first word of tile 0
+   * - ``fabric_rst_n``
+     - the lanes keep coding. The merger finishes the packet it is writing and stops until the exchange ends
+     - ``egress_tvalid`` is low while the pin is low. The word on egress and the rest of its packet are lost, and packets not yet started are dropped. A substream may resume inside a tile
+
+``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block, bounded at 1.25 ns with the port's outside budget included (constraints document, Reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
+
+Scan
+----
+
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/top/final.def`` of the two sign-off runs. The scan shift check moved a pattern through every chain and found the same lengths in its own run. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+
+.. list-table:: Scan chains (N = 0 to 5)
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flops per chain
+     - output inverted
+   * - ``scan_in[20N+18:20N]`` to ``scan_out[20N+18:20N]``
+     - ``u_laneN``
+     - ``core_clk``
+     - 418
+     - no
+   * - ``scan_in[20N+19]`` to ``scan_out[20N+19]``
+     - ``u_laneN``
+     - ``core_clk``
+     - 403
+     - yes
+   * - ``scan_in[130:120]`` to ``scan_out[130:120]``
+     - top
+     - ``core_clk``
+     - 385
+     - yes
+   * - ``scan_in[131]`` to ``scan_out[131]``
+     - top
+     - ``core_clk``
+     - 377
+     - yes
+   * - ``scan_in[134:132]`` to ``scan_out[134:132]``
+     - top
+     - ``fabric_clk``
+     - 344
+     - no
+   * - ``scan_in[135]`` to ``scan_out[135]``
+     - top
+     - ``fabric_clk``
+     - 342
+     - no
+
+The chains hold 56,056 flops in all (8,345 in each lane, 4,612 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
+
+``scan_en`` is one port and drives the scan enable of every flop and the test enable of every clock gate through a buffer tree of fanout 32 at most. It must be 0 in functional mode. Each mode holds ``scan_en`` constant, so its paths to the flops are not timed and it must change only while both clocks are stopped.
+
+Pass-through bus
+----------------
+
+``bus_out`` equals ``bus_in`` two ``fabric_clk`` edges earlier, with no reset, no handshake and no valid bit. The neighbours count on exactly these two stages. Both stages are ``fabric_clk`` registers in the top's spine, the first spread over the west third and the second over the east third (floorplan document, Bus stages), and neither port is registered at its pin. The chip's tree must reach the neighbours' bus registers at the block's ``fabric_clk`` mean arrival, as for egress. The bus bits run over the lanes on M6 between the stages, with a repeater in each channel.
+
+.. list-table:: Bus segments at SS
+   :header-rows: 1
+
+   * - segment
+     - wire (about)
+     - time inside the block
+     - budget inside the block
+     - run
+   * - ``bus_in`` pin to stage 1
+     - 220 um
+     - 254 ps
+     - 867 ps
+     - bus timing
+   * - stage 1 to stage 2
+     - 310 um
+     -
+     - one ``fabric_clk`` period
+     - top sign-off (setup met)
+   * - stage 2 to ``bus_out`` pin
+     - 220 um
+     - 546 ps
+     - 867 ps
+     - bus timing
+
+The inside budget of the outer segments is the period less the 750 ps outside budget and the 50 ps setup uncertainty. The wire lengths are those of the specification (Pass-through bus).
+
+Port budgets
+------------
+
+These are the budgets that the chip's side of each port must meet, in ps and counted from the mean clock arrival at the block's registers. An input budget holds the neighbour's clock-to-output, the wire to the pin and any clock skew. An output budget holds the wire from the pin, the neighbour's setup and any clock skew. The minimum of 0 leaves the whole hold margin to the chip, so the chip's shortest path on each port must cover the neighbour's hold time and any clock skew between the neighbour and the block. The drivers and loads are those the block was signed off with, and the constraints document gives their reasons (Drivers and loads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (max, min)
+     - output (max, min)
+     - driver assumed
+     - load assumed
+   * - ``npu_valid``, ``npu_data``, ``npu_last``
+     - ``core_clk``
+     - 500, 0
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - ``npu_ready``
+     - ``core_clk``
+     -
+     - 500, 0
+     -
+     - 4 fF
+   * - ``egress_tready``
+     - ``fabric_clk``
+     - 900, 0
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - ``egress_tvalid``, ``egress_tdata``, ``egress_tkeep``, ``egress_tlast``, ``egress_tid``, ``egress_tuser``
+     - ``fabric_clk``
+     -
+     - 900, 0
+     -
+     - 10 fF
+   * - ``bus_in``
+     - ``fabric_clk``
+     - 750, 0
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+   * - ``bus_out``
+     - ``fabric_clk``
+     -
+     - 750, 0
+     -
+     - 10 fF
+   * - ``scan_in[131:0]``, ``scan_out[131:0]``
+     - ``core_clk``
+     - 20% of the period, 0
+     - 20% of the period, 0
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``scan_in[135:132]``, ``scan_out[135:132]``
+     - ``fabric_clk``
+     - 20% of the period, 0
+     - 20% of the period, 0
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``core_rst_n``, ``fabric_rst_n``, ``scan_en``
+     - none
+     -
+     -
+     - BUFx2_ASAP7_75t_R
+     -
+
+The budgets are the same in both modes. The ``npu_*`` ports assume the NPU's port register within about 10 um of the west edge, and the ``egress_*`` and ``bus_*`` ports assume the NoC's repeaters some 40 um from the east and west edges.
+
+Receiving egress after a reset
+------------------------------
+
+The chip's receiver of egress must follow the rule of the interface document (Decoding a substream). It collects each tag's words, cuts them into tiles at the tile-end flag and matches the 12 substreams of a tile by tile number. A tile of which a substream lacks its first word was cut by a reset and is dropped. A fabric reset must also reset the receiver, which then drops every tile that was open (interface document, Resets). After a core reset every substream starts again at tile 0, and after a fabric reset alone a substream can resume inside a tile.
+
+Routing over the block
+----------------------
+
+No chip wire may pass over the block. The top routes its signals on M2 to M7 and the lanes on M2 to M5, and M6 and M7 over the lanes carry the pass-through bus, the dispatch and merge buses and the M6 and M7 straps. M8 and M9 carry power only. Their straps are 2 um wide with a strap every 3 um, alternating VDD and VSS, so two thirds of each layer is metal. The chip reaches the block from above only through V9 onto the M9 straps at its bumps.
+
+.. list-table:: Wire by layer in the routed top, lanes apart (mm)
+   :header-rows: 1
+
+   * - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8, M9
+     - run
+   * - 0
+     - 42.1
+     - 60.6
+     - 66.6
+     - 63.5
+     - 233.7
+     - 182.2
+     - 0
+     - top sign-off
+
+What the views leave out
+------------------------
+
+The views and the sign-off runs rest on models and checks that are not complete for ASAP7. The figures that depend on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - effect on the views
+     - figures that are estimates
+   * - the memories have typical timing views only
+     - paths through a memory carry a 10% derate at SS and FF in place of 5%, in the lane's Liberty views too
+     - every lane slack on a path that touches a memory, and the block's Liberty on paths into and out of the lanes
+   * - the memories' power is configured, 2 mW and 4 mW
+     - no power or current of the memories comes from their own views
+     - all power and IR drop figures
+   * - the kit has no layout of the memories
+     - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
+     - none, but the GDS is not complete without the memories' own layout
+   * - sign-off's DRC runs on a sample of windows
+     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (14,910 in 9 rules in the lane, 218,459 in 13 rules in the top) are not judged
+     - the clean DRC result holds for the sampled windows only
+   * - ASAP7 has no LVS deck
+     - LVS traced metal and vias to the cells' pins and extracted no device, and the top run did not trace inside the lanes
+     - the clean LVS result
+   * - the kit has no antenna rules
+     - antennas were not checked
+     -
+   * - equivalence compared the netlists with ``scan_en`` at 0 only
+     - the scan paths are covered by the scan shift check, not by equivalence, and 20 of the lane's 8,345 registers were compared on 20,000 random cycles rather than proved
+     -
+   * - the top was signed off on the lanes' Liberty views
+     - flat timing of both routed levels is a separate check of the project
+     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 77.4 ps at SS and hold by 10.3 ps at FF (flat timing run)
+   * - activity comes from a run without cell delays
+     - glitch power is left out
+     - all power figures
+   * - the GDS of the passing top run reaches 0.023 um below the south edge
+     - see Keep-outs
+     -
+
+Hand-off views
+--------------
+
+``make handoff`` collects the hand-off views in ``build/handoff/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the block with the six lanes merged, the memories as their LEF pins
+   * - LEF
+     - the block's abstract
+   * - Liberty
+     - the block's timing views at SS, TT and FF
+   * - netlists
+     - the routed netlists of the top and of the lane
+   * - SPEF
+     - the extracted wires of both levels at SS, TT and FF
+   * - SDC
+     - the block's constraints in mode ``func`` and mode ``shift``
+   * - macro set
+     - the script that builds the memory set without the ``fakeram_256x64``
+   * - manifest
+     - the list of the hand-off files
+
+Runs
+----
+
+The figures come from the runs below, which were made level by level on the working build. One ``make signoff`` from a clean checkout has not been run, and the lane's floorplan has changed since the lane sign-off run (Keep-outs). A clean build will give new figures for every table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - run record
+   * - lane sign-off
+     - 02b383a
+     - ``signoff run signoff/encoder_lane.toml``
+     - Lane sign-off
+   * - top sign-off
+     - a69cb7a
+     - ``signoff run signoff/entropy_encoder.toml``
+     - Top's supply grid and its passing sign-off
+   * - flat timing
+     - a69cb7a
+     - ``make flat-timing`` on the routed levels
+     - Top's supply grid and its passing sign-off
+   * - scan shift
+     - 0bed35f
+     - ``make scan-shift``
+     - Top sign-off
+   * - bus timing
+     - 74ec84c
+     - the flow's own timing of the routed top
+     - Top's supply grid and its passing sign-off
+
+Figures marked as computed were derived from these runs' reports or from the committed scripts and configurations, as each table says.
