@@ -87,8 +87,9 @@ def main():
     outline = db.DBox(x0, y0, x1, y1)
     extent = top.dbbox()
     print(f"gds_merge: die {outline}, layout extent {extent}")
-    if not outline.contains(extent.p1) or not outline.contains(extent.p2):
-        sys.exit(f"gds_merge: the layout reaches outside the die by {outline_overhang(outline, extent)}")
+    overhang = outline_overhang(outline, extent)
+    if overhang:
+        sys.exit(f"gds_merge: the layout reaches outside the die by {overhang}")
 
     layout.write(args.out)
     print(f"gds_merge: {args.out}, top {top.name}, {replaced} cells from {len(args.gds)} libraries")
@@ -101,7 +102,7 @@ def outline_overhang(outline, extent):
         "east": extent.right - outline.right,
         "north": extent.top - outline.top,
     }
-    return ", ".join(f"{1000 * value:.0f} nm {side}" for side, value in sides.items() if value > 1e-6)
+    return ", ".join(f"{1000 * value:.0f} nm {side}" for side, value in sides.items() if value > 0.5e-3)
 
 
 if __name__ == "__main__":
