@@ -360,7 +360,7 @@ The first outline, which trial synthesis corrects, is a die of about 330 x 226 u
      - ``u_lane1``
      - ``u_lane2``
 
-All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizontal routing layer above M4, M4 is blocked over the macros, and M6 belongs to the top, so no macro's pin edge faces another macro and no lane signal crosses a macro from west to east. Bank 0 (two 256x32 stacked, 84 um tall) stands at the lane's west edge with its pins facing east, and bank 1 at the east edge with its pins facing west. The CDF macro (16.72 x 84 um) lies along the far edge with its pins toward the spine, once a global-route trial reaches them cleanly, or else stands between the logic with its pin edge facing the mapper. The routing trial reached the turned macro's pins in global routing but not in detailed routing, so the CDF macro stands between the logic (Floorplan document, Memories). The mapper and coder sit in the middle, and the FIFOs and output registers along the spine edge. The pass-through bus runs over the partitions on M6 and takes about a sixth of its tracks there. The dispatch and merge buses run along the spine and over the lanes on M6 and M7.
+All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizontal routing layer above M4, M4 is blocked over the macros, and M6 belongs to the top, so no macro's pin edge faces another macro and no lane signal crosses a macro from west to east. Bank 0 (two 256x32 stacked, 84 um tall) stands at the lane's west edge with its pins facing east, and bank 1 at the east edge with its pins facing west. The CDF macro (16.72 x 84 um) stands between the logic on the far edge with its pin edge facing the mapper, since a routing trial with it turned along the far edge left the turned pins without access in detailed routing (Floorplan document, Memories). The mapper and coder sit in the middle, and the FIFOs and output registers along the spine edge. The pass-through bus runs over the partitions on M6 and takes 256 of the 1,770 M6 tracks over each lane row, about a seventh. The dispatch and merge buses run along the spine and over the lanes on M6 and M7.
 
 Power, scan and cells
 ---------------------

@@ -37,7 +37,7 @@ The routed top (``build/top/final.def`` and ``final.gds`` of the flow at commit 
 
 The crossing entry that failed named the reset pins for shift mode only, but sign-off does not search shift mode for crossings, so the entry matched nothing. It was removed in the next commit, and the reset pins keep their synchronizer entry in functional mode.
 
-The IR drop is the one miss in the layout. Both worst points lie inside lanes of the south row at their south edge, about 20 um from the die's edge and as far as a lane gets from the spine. The drop is counted from the M9 bumps through the top's M8 and M9 mesh and its M6 and M7 straps to the lanes' M5 supply pins, and then through the lane, whose own share was 0.29% in its run. The top's share is therefore about 3.2%, twice its budget of 1.5%. The grid has not been reworked in this pass. Denser M6 and M7 straps over the lanes' supply pins, and more via cuts between them, are the first change to try, because the drop is worst where the top's straps meet the far ends of the lanes' pins.
+The IR drop is the one miss in the layout. Both worst points lie inside lanes of the south row at their south edge, about 20 um from the die's edge and as far as a lane gets from the spine. The drop is counted from the M9 bumps through the top's M8 and M9 mesh and its M6 and M7 straps to the lanes' M5 supply pins, where each lane draws its power as one instance. The lane's own drop, 0.29% in its run, adds to it. The top's share is therefore the whole 3.50%, more than twice its budget of 1.5%. The grid has not been reworked in this pass. Denser M6 and M7 straps over the lanes' supply pins, and more via cuts between them, are the first change to try, because the drop is worst where the top's straps meet the far ends of the lanes' pins.
 
 A second whole run on the same layout, with the crossing entry removed (commit 0bed35f), was made with ``--record`` and wrote the top's figures into ``signoff.csv``. It ended with the IR drop as its only open item::
 
