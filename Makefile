@@ -18,6 +18,7 @@ $(foreach stage,$(STAGES),lane-$(stage) top-$(stage)) check-floorplan:
 	@echo "$@: the layout stages are not written yet"; exit 1
 endif
 include scripts/checks.mk
+include scripts/picture.mk
 
 # netlists and layouts that later steps read; the layout include may name its own
 LANE_PLACED_NETLIST ?= build/lane/3_place.v
