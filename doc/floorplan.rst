@@ -21,10 +21,12 @@ The lane's cells and memories, as synthesized, are divided by the partition util
      - 12,081 um2
    * - outline (width x height)
      - 106.704 x 113.400 um
+   * - rows (core)
+     - 106.704 x 112.860 um, one row short of the south and north edges
    * - utilization at the floorplan
-     - 53.9%
+     - 54.2% of the rows
 
-The scan flops that replace the plain flops after the floorplan add about 600 um2, and repair adds more, so the placed lane stands near 61%. Core and die coincide, and the lane has no ring.
+The rows stop one row short of the south and north edges, as in the top, because a supply rail on the outline would put half its width and its vias outside the lane. The memories still stand flush with the outline, outside the rows. The scan flops that replace the plain flops after the floorplan add about 600 um2, and repair adds more, so the placed lane stands near 61%. The lane has no ring.
 
 Memories
 --------
@@ -111,7 +113,7 @@ Between the stages each bit runs over the lanes on M6 at the height of its west 
 Lane abstract
 ^^^^^^^^^^^^^
 
-The top reads its own copy of the lane's abstract, in which every lane layer is closed only up to the lane outline. The lane's rails on its south and north edges, and the vias on them, reach 23 nm past the outline, so M1 and M2 keep that band in the copy, and M4 keeps it where a strap meets the edge. With the band on every layer, as the abstract is written, the router found no way into any M3 pin of the mirrored lanes, and with the band on M3 at the straps into eight pins of each. The M3 via pads past the edge are therefore not in the copy, and only the top's DRC sees them.
+The top reads the lane's abstract as the lane's layout writes it, with every lane layer closed up to the outline and open only at the pins. Nothing of the lane lies outside its outline, and the GDS stream of each level fails if anything does.
 
 A 1.08 um band along the middle of the spine and of each channel is a soft blockage, which keeps rows free for the repeaters of the bus and the spine nets. Each lane has a halo of 0.54 um. Every row piece in the channels and strips begins and ends with a tap cell, so no cell is farther than 30 um from a tap.
 
