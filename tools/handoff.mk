@@ -5,5 +5,6 @@
 PNR_HANDOFF_LANE = $(PNR_LAYOUT)
 PNR_HANDOFF_TOP = $(PNR_TOP_LAYOUT) --allow LPN-0006
 
-# the load check reads the views as the chip would, and lets no message pass
-PNR_HANDOFF_LOAD = laypnr --no-guess -threads 4 -exit
+# The load check reads the views as the chip would. Its three corners are scenes of one mode, which
+# the timer notes for every command that names none (STA-1556); no other message passes.
+PNR_HANDOFF_LOAD = PNR_HANDOFF_CHECKS=$(CURDIR)/tools/handoff_checks.tcl laypnr --no-guess --allow STA-1556 -threads 4 -exit
