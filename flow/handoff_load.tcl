@@ -6,11 +6,18 @@ set corners $::env(CORNERS)
 set layout [llength [info commands read_lef]]
 set tool [expr {$layout ? "layout tool" : "timer"}]
 
-# clock ports with their periods in ps, and one registered output on each clock
-set probes {
-    {entropy_encoder core_clk 1250 npu_ready}
-    {entropy_encoder fabric_clk 1666.7 egress_tvalid}
-    {encoder_lane core_clk 1250 busy}
+# checks that the place-and-route tool makes at the end of the run, none without it
+if {$layout && [info exists ::env(PNR_HANDOFF_CHECKS)]} {
+    source $::env(PNR_HANDOFF_CHECKS)
+}
+
+# clocks, the ports of each, and one registered output of each. Every clock of the test gets the
+# same period (ps), so that the paths between the interfaces of the two top clocks are timed too.
+set period 1250
+set clocks {
+    {entropy_encoder fabric_clk {egress_* bus_* fabric_rst_n} egress_tvalid}
+    {entropy_encoder core_clk * npu_ready}
+    {encoder_lane core_clk * busy}
 }
 
 proc liberty_pins {level corner} {
@@ -96,20 +103,36 @@ if {[catch {
         }
     }
 
-    # Each output is timed from its clock at every corner, with the clocks propagated so that the
-    # views' insertion delay counts. The slow view must give the longest clock-to-output and the
-    # fast view the shortest, which a fast view written beside the slow corner fails.
-    foreach probe $probes {
-        lassign $probe level clock period output
-        set clock_name ${level}_$clock
-        if {![llength [get_clocks -quiet $clock_name]]} {
-            create_clock -name $clock_name -period $period [get_ports ${level}_$clock]
-        }
-        set_output_delay 0 -clock $clock_name [get_ports ${level}_$output]
+    # Every port of the test is timed on the clock of its interface, with the clocks propagated so
+    # that the views' insertion delay counts. The slow view must give the longest clock-to-output and
+    # the fast view the shortest, which a fast view written beside the slow corner fails.
+    set timed {}
+    foreach entry $clocks {
+        lassign $entry level clock
+        create_clock -name ${level}_$clock -period $period [get_ports ${level}_$clock]
+        dict set timed ${level}_$clock clock
     }
     set_propagated_clock [all_clocks]
-    foreach probe $probes {
-        lassign $probe level clock period output
+    foreach entry $clocks {
+        lassign $entry level clock patterns
+        foreach pattern $patterns {
+            foreach port [get_ports -quiet ${level}_$pattern] {
+                set name [get_full_name $port]
+                if {[dict exists $timed $name]} {
+                    continue
+                }
+                if {[get_property $port direction] eq "input"} {
+                    set_input_delay 0 -clock ${level}_$clock $port
+                } else {
+                    set_output_delay 0 -clock ${level}_$clock $port
+                }
+                dict set timed $name ${level}_$clock
+            }
+        }
+    }
+
+    foreach entry $clocks {
+        lassign $entry level clock patterns output
         set arrivals {}
         foreach corner $corners {
             set ends [find_timing_paths -path_delay max -scenes $corner -to [get_ports ${level}_$output]]
