@@ -1,0 +1,53 @@
+CENSUS_DIR := build/census
+
+# the specification's Sizing section: cells per lane and in the top
+CENSUS_ESTIMATES := 22000 15000
+
+CENSUS_LANE_ENV = $(LANE_ENV) THREADS=$(CHECK_THREADS)
+CENSUS_TOP_ENV = $(TOP_ENV) THREADS=$(CHECK_THREADS)
+HOLD_LANE_ENV = $(LANE_LAYOUT_ENV) THREADS=$(CHECK_THREADS) HOLD_LOAD=load_corners.tcl \
+	HOLD_DB=$(LANE_DIR)/final.odb HOLD_SPEF=$(LANE_DIR)/final.spef
+HOLD_TOP_ENV = $(TOP_LAYOUT_ENV) THREADS=$(CHECK_THREADS) HOLD_LOAD=load_top.tcl \
+	HOLD_DB=$(TOP_DIR)/final.odb HOLD_SPEF=$(TOP_DIR)/final.spef
+
+# $(1) environment, $(2) input, $(3) name of the table
+define census_count
+	@$(1) CENSUS_INPUT=$(2) CENSUS_OUT=$(CENSUS_DIR)/$(3).tsv $(CHECK_PNR) scripts/cell_census.tcl \
+		> $(CENSUS_DIR)/$(3).log 2>&1 || { tail -5 $(CENSUS_DIR)/$(3).log; exit 1; }
+	@tail -1 $(CENSUS_DIR)/$(3).log
+endef
+
+# $(1) environment, $(2) level, $(3) corner
+define census_hold
+	@$(1) CORNERS=$(3) HOLD_OUT=$(CENSUS_DIR)/$(2)_hold_$(3).tsv HOLD_REPORT=$(CENSUS_DIR)/$(2)_hold_$(3).rpt \
+		$(CHECK_PNR) scripts/hold_classes.tcl > $(CENSUS_DIR)/$(2)_hold_$(3).log 2>&1 \
+		|| { tail -5 $(CENSUS_DIR)/$(2)_hold_$(3).log; exit 1; }
+	@grep -h "^hold classes" $(CENSUS_DIR)/$(2)_hold_$(3).log
+endef
+
+# The layouts are read as they stand and are named as no prerequisite, since make would otherwise
+# run the layout stages again wherever a flow script is newer than a database.
+.PHONY: cell-counts
+
+cell-counts:
+	@rm -rf $(CENSUS_DIR)
+	@mkdir -p $(CENSUS_DIR)
+	$(call census_count,$(CENSUS_LANE_ENV),build/synth/encoder_lane/synth.v,lane_synthesized)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/6_place_detail.odb,lane_placed)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/7_cts.odb,lane_clock_tree)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/8_route_global.odb,lane_global_route)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/10_eco.odb,lane_eco)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/final.odb,lane_routed)
+	$(call census_count,$(CENSUS_TOP_ENV),build/synth/entropy_encoder/synth.v,top_synthesized)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/6_place_detail.odb,top_placed)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/7_cts.odb,top_clock_tree)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/8_route_global.odb,top_global_route)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/10_eco.odb,top_eco)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/final.odb,top_routed)
+	$(call census_hold,$(HOLD_LANE_ENV),lane,slow)
+	$(call census_hold,$(HOLD_LANE_ENV),lane,fast)
+	$(call census_hold,$(HOLD_TOP_ENV),top,slow)
+	$(call census_hold,$(HOLD_TOP_ENV),top,fast)
+	@python3 scripts/cell_census.py --dir $(CENSUS_DIR) --estimates $(CENSUS_ESTIMATES) \
+		--synthesis build/synth/encoder_lane/cell_count.txt build/synth/entropy_encoder/cell_count.txt \
+		--out $(CENSUS_DIR)/cell_census.rst
