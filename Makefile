@@ -19,6 +19,7 @@ $(foreach stage,$(STAGES),lane-$(stage) top-$(stage)) check-floorplan:
 endif
 include scripts/checks.mk
 include scripts/picture.mk
+include scripts/census.mk
 
 # netlists and layouts that later steps read; the layout include may name its own
 LANE_PLACED_NETLIST ?= build/lane/3_place.v

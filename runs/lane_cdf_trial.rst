@@ -1,7 +1,7 @@
 Routing trial of the CDF memory's placement
 ===========================================
 
-The specification lays the CDF memory along the lane's far edge, turned so that its pins face the spine, if a global-route trial reaches its pins cleanly, and otherwise stands it between the logic with its pin edge toward the mapper. Both placements were taken through the lane flow to detailed placement and then routed, globally and in detail, before any clock tree. The netlist is the lane at a substream FIFO depth of 24 (20,107 cells, 20 scan chains), the outline 106.704 x 113.400 um, and the bank stacks are the same in both. The floorplan's ``cdf_placement`` setting chooses between the two, and ``make lane-route-trial`` routes the placed lane.
+The specification lays the CDF memory along the lane's far edge, turned so that its pins face the spine, if a global-route trial reaches its pins cleanly, and otherwise stands it between the logic with its pin edge toward the mapper. Both placements were taken through the lane flow to detailed placement and then routed, globally and in detail, before any clock tree. The netlist is the lane at a substream FIFO depth of 24 (20,107 cells, 20 scan chains), the outline 106.704 x 113.400 um, and the bank stacks are the same in both. A floorplan setting chose between the two at the time, and ``make lane-route-trial`` routes the placed lane. Once the standing placement was chosen, the setting and the turned placement left the floorplan script.
 
 Turned along the far edge (R270), the memory's global route was clean, but the detailed router could not reach its pins. Every violation lay in the band along the turned pin edge:
 
