@@ -100,7 +100,7 @@ The timer gave the same figures to a tenth of a ps.
 Bad inputs
 ----------
 
-Each check was run once on a bad input, made from links to the signed files under ``build/handoff/trials``.
+Each check was run once on a bad input, made in a trial folder from links to the signed files, with the hand-off written to a folder of its own.
 
 .. list-table::
    :header-rows: 1
