@@ -13,6 +13,7 @@ include tools/bench.mk
 endif
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/handoff.mk
 else
 $(foreach stage,$(STAGES),lane-$(stage) top-$(stage)) check-floorplan:
 	@echo "$@: the layout stages are not written yet"; exit 1
@@ -31,7 +32,9 @@ LANE_PLACED_DEF ?= build/lane/3_place.def
 
 help:
 	@echo "make ci              model tests, bench, lane to global placement, equivalence, early sign-off"
-	@echo "make signoff         every level to GDS, then sign-off of each"
+	@echo "make signoff         every level to GDS, then sign-off of each and the project's checks"
+	@echo "make handoff         hand-off views of the signed levels into build/handoff, with a manifest"
+	@echo "make handoff-check   each hand-off abstract and Liberty view read once by the layout tool and the timer"
 	@echo "make synth           synthesis of both levels into build/synth"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"
 
