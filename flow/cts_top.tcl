@@ -33,18 +33,56 @@ detailed_placement
 # delay that the lane's view gives
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
-# The tree takes the lanes' insertion delay from their views, which is some 30 ps more than flat
-# timing finds at the lanes' registers, so the lanes came out clocked early; each lane's clock
-# pin gets a buffer of its own beside it, kept from repair.
+# The tree balances the lanes' clock pins by the insertion delay of the lane's view, which is not
+# the mean latency at the lane's registers, and its skew bound leaves the lane columns up to 20 ps
+# apart. Each lane's clock pin therefore gets the buffer of lane_clock_buffers, or none, that
+# brings the lane's registers nearest the mean arrival at the top's core_clk registers, counting
+# the lane's own mean register latency from its views.
+source $::env(LANE_CLOCK)
+set ::clock_tree_built 1
+read_modes
+
+proc lane_skew {lane} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set pin_arrival [get_property [get_pins $lane/core_clk] arrival_max_rise]
+    return [expr {$pin_arrival + $::lane_register_latency - $sum / $count}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_cell} {
         continue
     }
-    set pin [$inst findITerm core_clk]
-    lassign [$pin getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins [$inst getName]/core_clk] \
+    set lane [$inst getName]
+    set best_skew [lane_skew $lane]
+    set best none
+    set choices [list "none [format %+.1f $best_skew]"]
+
+    lassign [[$inst findITerm core_clk] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell [lindex $lane_clock_buffers 0] -load_pins [get_pins $lane/core_clk] \
         -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name lane_clock_buffer]
-    set_dont_touch $buffer
+    foreach master $lane_clock_buffers {
+        replace_cell $buffer $master
+        set skew [lane_skew $lane]
+        lappend choices "$master [format %+.1f $skew]"
+        if {abs($skew) < abs($best_skew)} {
+            set best_skew $skew
+            set best $master
+        }
+    }
+    if {$best eq "none"} {
+        remove_buffers [list [get_name $buffer]]
+    } else {
+        replace_cell $buffer $best
+        set_dont_touch $buffer
+    }
+    puts [format "lane clock: %s takes %s, registers %+.1f ps from the top's (%s)" $lane $best $best_skew \
+        [join $choices {, }]]
 }
 detailed_placement
 

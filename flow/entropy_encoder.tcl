@@ -91,7 +91,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 60
 set hold_margin 10
-set lane_clock_buffer BUFx4_ASAP7_75t_R
+
+# buffers that a lane's clock pin may get, to bring its registers to the top's mean arrival
+set lane_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Slew kept in hand before routing, also on scan_en, which is constant in both modes, so the
 # repairs on the routed top do not see it again.

@@ -146,8 +146,9 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/gds_merge.py
 		> $(LANE_DIR)/final_gds.log 2>&1 || { tail -20 $(LANE_DIR)/final_gds.log; exit 1; }
 
 # each timing view in a session of its own, from the constraints without driving cells; the slow
-# session also writes the abstract
-$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib &: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef \
+# session also writes the abstract and the mean clock latency at the lane's registers
+$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib $(LANE_DIR)/encoder_lane_clock.tcl &: \
+		$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef \
 		flow/views.tcl $(LANE_LAYOUT_COMMON)
 	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow TIMING_VIEWS=1,views,$(PNR_LAYOUT))
 
@@ -161,9 +162,9 @@ TOP_ROUTE_THREADS ?= 8
 TOP_LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=entropy_encoder \
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODES="func shift" CORNERS="slow fast" \
 	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(MEMORY_LIBS)" \
-	LANE_VIEW=$(LANE_DIR)/encoder_lane_CORNER.lib
+	LANE_VIEW=$(LANE_DIR)/encoder_lane_CORNER.lib LANE_CLOCK=$(LANE_DIR)/encoder_lane_clock.tcl
 TOP_LAYOUT_COMMON = flow/load_top.tcl flow/entropy_encoder.tcl $(LANE_DIR)/encoder_lane_slow.lib \
-	$(LANE_DIR)/encoder_lane_fast.lib
+	$(LANE_DIR)/encoder_lane_fast.lib $(LANE_DIR)/encoder_lane_clock.tcl
 
 .PHONY: top-cts top-route top-eco top-final
 
