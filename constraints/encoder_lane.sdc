@@ -49,6 +49,11 @@ set lane_outputs [get_ports {in_credit busy table_valid load_fault avail0* avail
 set_load 6 $lane_outputs
 set_load 6 [get_ports scan_out*]
 
+# The top sees each output through the lane's timing view, whose slew already holds the lane's own
+# wire to the pin. A chain that ended at the far edge gave scan_out[0] 260 ps there, which the top's
+# wire took past the kit's 320 ps, so every output is held to 100 ps here.
+set_max_transition 100 [concat $lane_outputs [get_ports scan_out*]]
+
 # drivers, left out of the variant for timing views
 set lane_inputs [get_ports {rst_n in_valid in_kind* in_data* pull_valid pull_stream}]
 if {!$views} {

@@ -44,6 +44,8 @@ Drivers and loads
      - 6
      - spine registers of the top, and up to 60 um of wire along the spine
 
+Every lane output is held to a transition of 100 ps at its load. The top reads the lane through its timing view, in which an output's slew already holds the lane's wire to the pin, and the top adds its own wire. With only the kit's 320 ps, a chain that ended at the lane's far edge gave ``scan_out[0]`` 260 ps in the view, and the top's wire took it past the limit.
+
 Scan ports get 20% of the period of their chain's clock on each side. In ``func`` they carry no function, but they are timed rather than cut, which keeps every endpoint constrained.
 
 Reset pins
