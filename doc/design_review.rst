@@ -33,8 +33,8 @@ First review
    * - DR-4
      - both reorder stacks at the west edge: the west stack's 139 nets must climb to M5 in front of the east stack's back, which holds 41 M5 tracks
      - high
-     - bank 0 at the west edge facing east, bank 1 at the east edge facing west, the CDF macro along the far edge facing the spine if a global-route trial reaches its pins
-     - open: the lane's global-route congestion, the pin-access trial record and the routed lane's DRC
+     - bank 0 at the west edge facing east, bank 1 at the east edge facing west, and the CDF macro standing between the logic with its pins toward the mapper, after a routing trial with it turned along the far edge left 423 violations at its pins
+     - the CDF routing trial (turned 423 violations, standing none), and the routed lane of the clean build: no router violation, and sign-off's DRC and routing checks pass
    * - DR-5
      - with a three-flop synchronizer, up to four beats transfer on each port after its reset pin falls
      - high
