@@ -61,4 +61,4 @@ A first trial also moved the memories inside the rows. That left the CDF memory 
      - not routed
      - 0
 
-The lane's global route is more crowded than before in the band between the CDF memory's north end and the spine edge, which is the only way between the two halves of the lane and lost one row, and setup at the routed lane is 30 ps lower. Detailed routing still cleared every violation. The figures of the third column come from the working build of commit 471a2a2, which the clean build of the same commit repeats, and the sign-off figures are in the clean build's record.
+The lane's global route is more crowded than before in the band between the CDF memory's north end and the spine edge, which is the only way between the two halves of the lane and lost one row, and setup at the routed lane is 30 ps lower. Detailed routing still cleared every violation. The figures of the third column come from the working build of commit 471a2a2, and the first clean build of the same commit gave the same flow reports at both levels to the tenth of a picosecond. Later commits chose each lane's clock buffer and held the lane's outputs to 100 ps, which moved these figures again. The clean build's record has the final ones.
