@@ -20,8 +20,10 @@ set census_kinds [list \
     bus_repeater  {^bus_repeater_[0-9]+$}    bus_repeaters [list pattern $kit_buffer] \
 ]
 
-# the delay cells join the repair only for hold, so only a hold cell may be one
+# The delay cells join the repair only for hold. Besides its own cells, hold repair may resize a data
+# buffer that is already on the path, so a buffer of these classes may be one too and keeps its class.
 set delay_cells [expr {[info exists hold_cells] ? $hold_cells : {}}]
+set resized_for_hold {repair port_buffers logic}
 
 proc master_fits {master rule} {
     set name [$master getName]
@@ -41,6 +43,16 @@ proc is_delay_cell {name} {
     return 0
 }
 
+proc delay_cell_kind {name master_name class kind} {
+    if {$kind eq "hold" || ![is_delay_cell $master_name]} {
+        return $kind
+    }
+    if {$class ni $::resized_for_hold} {
+        error "census: $name is a delay cell ($master_name) outside hold repair"
+    }
+    return ${kind}_resized_for_hold
+}
+
 # Class and kind of one instance. A name that fits a kind but not its masters stops the census, as
 # does a name of no kind on a cell that is not a register, clock gate or macro.
 proc census_kind {inst} {
@@ -54,10 +66,7 @@ proc census_kind {inst} {
         if {![master_fits $master $rule]} {
             error "census: $name is named as a $kind but is a $master_name"
         }
-        if {$kind ne "hold" && [is_delay_cell $master_name]} {
-            error "census: $name is a delay cell ($master_name) outside hold repair"
-        }
-        return [list $class $kind]
+        return [list $class [delay_cell_kind $name $master_name $class $kind]]
     }
 
     # cells of the netlist
@@ -77,7 +86,7 @@ proc census_kind {inst} {
         return {flops flop}
     }
     if {[regexp {^_[0-9]+_$} $name] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
-        return {logic logic}
+        return [list logic [delay_cell_kind $name $master_name logic logic]]
     }
     error "census: $name ($master_name) fits no kind"
 }
