@@ -182,3 +182,91 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 85,835 (die)
      - :doc:`top_grid`
+   * - lane rows inside the outline, memories inside the rows
+     - ``encoder_lane``
+     - cbfb6c9
+     - global route, stopped
+     - -680.8
+     -
+     - +9.0
+     - 503 over the adjusted capacity
+     -
+     - 12,100 (die)
+     - :doc:`lane_rows`
+   * - lane rows inside the outline, memories on it
+     - ``encoder_lane``
+     - 471a2a2
+     - GDS, flow reports
+     - +42.1
+     - 0
+     - +9.2
+     - 1,043 over the adjusted capacity at global route
+     - 0
+     - 12,100 (die)
+     - :doc:`lane_rows`
+   * - first clean build, lane
+     - ``encoder_lane``
+     - 471a2a2
+     - GDS, SIGNOFF FAIL (record)
+     - +58.5
+     - 0
+     - +8.5
+     -
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - first clean build, top
+     - ``entropy_encoder``
+     - 471a2a2
+     - GDS, SIGNOFF FAIL (levels, record), skew check missed
+     - +112.7
+     - 0
+     - +11.2
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - second clean build, lane
+     - ``encoder_lane``
+     - 8946d19
+     - GDS, SIGNOFF PASS
+     - +58.3
+     - 0
+     - +9.2
+     -
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - second clean build, top
+     - ``entropy_encoder``
+     - 8946d19
+     - GDS, SIGNOFF FAIL (electrical)
+     - +113.7
+     - 0
+     - +11.0
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - third clean build, lane
+     - ``encoder_lane``
+     - 18e96d7
+     - GDS, SIGNOFF PASS (release)
+     - +58.3
+     - 0
+     - +9.2
+     -
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - third clean build, top
+     - ``entropy_encoder``
+     - 18e96d7
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +123.0
+     - 0
+     - +11.2
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`

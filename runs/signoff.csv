@@ -15,16 +15,16 @@ encoder_lane,timed_endpoints,34536
 encoder_lane,wire_length_um,245363
 entropy_encoder,bench_cycles,17824
 entropy_encoder,bench_symbols_per_thousand_cycles,5521
-entropy_encoder,cell_area_um2,3724.85
+entropy_encoder,cell_area_um2,3750.33
 entropy_encoder,core_area_um2,85642.9
 entropy_encoder,die_area_um2,85835.4
 entropy_encoder,excepted_endpoints,1320
 entropy_encoder,exceptions,10
-entropy_encoder,hold_slack_ns,0.010955
+entropy_encoder,hold_slack_ns,0.011177
 entropy_encoder,max_delays_ns,1.25
 entropy_encoder,period_ns,1.25
-entropy_encoder,power_mw,172.845
-entropy_encoder,setup_slack_ns,0.11367
+entropy_encoder,power_mw,172.749
+entropy_encoder,setup_slack_ns,0.12303
 entropy_encoder,synth_cells,13072
 entropy_encoder,timed_endpoints,27454
-entropy_encoder,wire_length_um,641621
+entropy_encoder,wire_length_um,642946

@@ -1,0 +1,165 @@
+Clean build
+===========
+
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made. The first two failed, each fault was fixed at its cause, and the third passed at every level.
+
+Third clean build, commit 18e96d7
+---------------------------------
+
+The clone of commit 18e96d7 ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 09:20:24 to 10:07:18, 46 min 54 s, and ended with exit 0. Both release runs passed, and so did every step of the project's checks:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: slow corner meets setup (51.5 ps) and hold (30.7 ps)
+   flat timing: fast corner meets setup (200.2 ps) and hold (9.2 ps)
+   scan_shift: encoder_lane shifts every chain
+   scan_shift: entropy_encoder shifts every chain
+   check_floorplan: encoder_lane meets its floorplan and scan targets
+   check_floorplan: entropy_encoder meets its floorplan and scan targets
+   check_macros: 61 files, 0 failed
+   xcheck: pass
+   checks: 7 passed, 0 failed
+
+The nine runs from a random start state (``resets``, ``reset_sweep_core`` and ``reset_sweep_fabric`` with seeds 1 to 3) all passed. Both GDS streams stay inside their die, and the top's tree stage chose a clock buffer for each lane:
+
+::
+
+   gds_merge: die (0,0;106.704,113.4), layout extent (0,0;106.704,113.4)
+   gds_merge: die (0,0;356.4,240.84), layout extent (0,0;356.4,240.84)
+   gds_blocks: layout extent (0,0;356.4,240.84), streamed with abstracts (0,0;356.4,240.84)
+   views: mean clock latency 248.2 ps at 8350 registers
+   lane clock: u_lane0 takes BUFx8_ASAP7_75t_R, registers +0.4 ps from the top's
+   lane clock: u_lane3 takes BUFx4_ASAP7_75t_R, registers +0.0 ps from the top's
+   lane clock: u_lane5 takes BUFx6f_ASAP7_75t_R, registers -3.3 ps from the top's
+   core_clk skew from the top's registers to u_lane0: -2.1 ps
+   core_clk skew from the top's registers to u_lane4: +8.4 ps
+
+The equivalence check passed with a note that 20 of 25,498 compare points of the lane rest on 20,000 random cycles rather than a proof. The lane's layout is the same as in the second build, and its figures are equal to the last digit.
+
+.. list-table:: Wall time of each step, third clean build
+   :header-rows: 1
+
+   * - step
+     - lane
+     - top
+   * - synthesis
+     - 9 s
+     - 5 s
+   * - floorplan to detailed placement
+     - 34 s
+     - 21 s
+   * - clock tree
+     - 77 s
+     - 49 s
+   * - global route
+     - 69 s
+     - 45 s
+   * - detailed route
+     - 38 s
+     - 20 s
+   * - ECO on the routed database
+     - 17 s
+     - 26 s
+   * - finish and GDS
+     - 40 s
+     - 65 s
+   * - timing views
+     - 18 s
+     -
+   * - sign-off (release run)
+     - 16 min 42 s
+     - 19 min 21 s
+   * - project checks
+     - 1 min 51 s, both levels
+     -
+
+.. list-table:: Figures of the clean build against the level-by-level runs
+   :header-rows: 1
+
+   * - figure
+     - level by level (lane 02b383a, top a69cb7a)
+     - clean build (18e96d7)
+   * - lane setup at SS, hold at FF
+     - +78.0 ps, +10.3 ps
+     - +58.3 ps, +9.2 ps
+   * - top setup at SS, hold at FF
+     - +111.9 ps, +13.5 ps
+     - +123.0 ps, +11.2 ps
+   * - flat setup at SS, hold at FF
+     - +77.4 ps, +10.3 ps
+     - +51.5 ps, +9.2 ps
+   * - lanes' registers against the top's
+     - +2.8 to +9.7 ps
+     - -2.1 to +8.4 ps
+   * - static IR drop, lane (VDD, VSS)
+     - 0.29% (VSS)
+     - 0.20%, 0.26%
+   * - static IR drop, top (VDD, VSS)
+     - 1.27%, 1.20%
+     - 1.27%, 1.20%
+   * - cells in the routed netlist, lane and top (without taps and fill)
+     - 26,456 and 23,227
+     - 26,569 and 22,874
+   * - cell area, lane and top
+     - 4,905.6 and 3,797.1 um2
+     - 4,913.9 and 3,750.3 um2
+   * - die area, lane and top
+     - 12,100.2 and 85,835.4 um2
+     - 12,100.2 and 85,835.4 um2
+   * - power at TT, lane and top with its lanes
+     - 26.88 and 172.85 mW
+     - 26.88 and 172.75 mW
+   * - workload throughput and cycles
+     - 5.521 symbols a cycle, 17,824 cycles
+     - 5.521 symbols a cycle, 17,824 cycles
+
+The lane lost 20 ps of setup to the rows inside its outline, where the band between the CDF memory and the spine edge, the only way between the lane's halves, is one row lower. The top's worst setup path is the bound from ``fabric_rst_n`` to ``egress_tvalid`` in all three builds, and it moved with the top's placement, from +112.7 ps in the first build to +113.7 ps in the second and +123.0 ps in the third. After the whole runs, ``signoff run --record`` of the checks that give the recorded figures wrote the clean build's top figures to ``runs/signoff.csv``. The lane's recorded figures were already the clean build's.
+
+First clean build, commit 471a2a2
+---------------------------------
+
+Both levels were built to GDS without a failure, and both sign-off runs passed every check of the layout, but each failed ``record``, and the top failed ``levels`` because the lane's run had failed:
+
+::
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail wire_length_um: 2.4912e+05, recorded as 2.3871e+05 (within 4.77e+03)
+   SIGNOFF FAIL encoder_lane (not signed off): 28 passed; failed: record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail encoder_lane: build/signoff/encoder_lane/report.json says FAIL
+   FAIL  record       16 of 17 items passed, 0 s
+           fail cell_area_um2: 3704.4, recorded as 3797.1 (within 75.9)
+   SIGNOFF FAIL entropy_encoder (not signed off): 28 passed; failed: levels, record
+
+The recorded figures came from the level-by-level runs before the lane's rows moved inside its outline, and the new layouts moved the lane's wire length by 4.4% and the top's cell area by 2.4%, beyond the 2% that ``record`` allows. ``make checks`` then ran on the same build, and one of its seven steps failed:
+
+::
+
+   MISS top: the registers of u_lane1 are clocked +30.1 ps from the top's, beyond 30 ps
+   MISS top: the registers of u_lane2 are clocked +32.6 ps from the top's, beyond 30 ps
+   MISS top: the registers of u_lane5 are clocked +32.4 ps from the top's, beyond 30 ps
+
+The top's tree reached the clock pins of the middle and east lane columns about 20 ps after those of the west column, within its 60 ps skew bound, and the same BUFx4 beside every lane's clock pin kept that difference. The lane's views now give the mean clock latency at the lane's registers (244.7 ps at SS), and the top's tree stage measures each lane against the mean arrival at the top's ``core_clk`` registers with no buffer and with each of BUFx4, BUFx6f, BUFx8 and BUFx12f, and keeps the nearest (commit eb1fdeb).
+
+That change exposed a weakness of the lane. The tree stage of the next working build ended with the outputs ``scan_out[0]`` of five lanes at 333 to 400 ps of transition, over the kit's 320 ps. The chain on port 0 ends at the lane's far edge, so its port net crosses the whole lane, and the lane's view already gave it 260 ps before any load. Every lane output is now held to 100 ps in the lane's constraints (commit 445a2f8). The figures of both levels were recorded again by ``--record`` runs of the checks that give them, on the working build of that commit (commit 8946d19). The top's power stayed at the figure of its last whole run, since a run of the power check alone counts the lanes only from a passing whole run of the lane.
+
+Second clean build, commit 8946d19
+----------------------------------
+
+The lane passed its release run, 29 checks passed, with its figures within the record. The top failed one item:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  electrical   18 of 19 items passed, 203 s
+           fail port_buffers: 64 ports meet logic with no buffer or pad between: scan_out[0], scan_out[100], scan_out[102], scan_out[103], scan_out[105] and 59 more
+   SIGNOFF FAIL entropy_encoder (not signed off): 29 passed; failed: electrical
+
+The top's tree stage puts a buffer beside every port pin that meets logic, but lets a port on a register alone keep its net, and the timer marks the lane's view as sequential, so the 64 ``scan_out`` ports that a lane drives got none. In the first clean build slew repair had buffered those nets, which the lanes' stronger outputs no longer needed. A port that meets a lane now gets a port buffer too (commit 18e96d7). The check alone (``signoff run --only electrical``) passed on the working build of that commit before the third build was started. ``make checks`` on the second build passed all seven steps, with the lanes' registers 1.9 ps before to 19.7 ps after the top's.
+
+What was not run
+----------------
+
+The builds ran no ECO stage of their own beyond the flows' scripted ECO on each routed database, since no change was asked for as an ECO. The sign-off's DRC samples windows of the die (36 of 132 at the lane), and ASAP7's LVS traces metal and vias to the cells' pins only. The memories have typical timing views only, so every path that touches them, and the power and IR drop, are estimates.
