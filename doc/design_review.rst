@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. A cover marked open has not been run yet.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
 
 First review
 ------------
@@ -64,7 +64,7 @@ First review
      - both bus stages in the spine leave up to 230 um from each bus pin to its stage, so the pins cannot be registered
      - low
      - the bus ports are exempt from pin registers, the segments are budgeted at 867 ps and repeater rows are kept free
-     - open: the bus paths in the top's slow-corner timing and in flat timing
+     - the top's routed timing in the clean build, at SS in ``func``: ``bus_in`` to stage 1 +516.5 ps, stage 1 to stage 2 +831.6 ps, stage 2 to ``bus_out`` +299.8 ps, and hold +21.2 ps at least; both sign-off runs and flat timing pass
 
 Second review
 -------------
