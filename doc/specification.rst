@@ -369,7 +369,7 @@ Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also 
 
 Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
 
-Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views. The views give some 30 ps more insertion delay than flat timing finds at the lanes' registers, so a buffer beside each lane's clock pin delays the lane by that much. Flat timing across the hierarchy is a project script.
+Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. Flat timing across the hierarchy is a project script.
 
 Sizing
 ------
