@@ -1,12 +1,12 @@
 Cell census and hold cells
 ==========================
 
-Every instance of both levels is counted at synthesis, after detailed placement, after each layout stage and in the finished layout, and each hold cell of the finished levels is classed by the path it sits on. All figures here come from one run of ``make cell-counts`` (``scripts/census.mk``) on the layouts in the build folder, the same databases that the last passing sign-off runs of the lane and the top read. The run took 58 s on four threads and at most 0.8 GB, and it writes its tables, logs and path reports to ``build/census``. The layouts are read as they stand and are never rebuilt by the target.
+Every instance of both levels is counted at synthesis, after detailed placement, after each layout stage and in the finished layout, and each hold cell of the finished levels is classed by the path it sits on. All figures here come from a run of ``make cell-counts`` (``scripts/census.mk``) in a clean build of commit 18e96d7. That build is a fresh clone in which ``make signoff`` synthesized both levels, took them to GDS and ran both sign-off runs and the project's checks. Both sign-off runs passed as release runs. The census read the same databases. Its first run failed, and the census scripts of commit 629fd28 were pulled into the clone before the second, which took 51.6 s of wall time (1 min 7.7 s of CPU) on four threads. The target writes its tables, logs and path reports to ``build/census``. The layouts are read as they stand and are never rebuilt by the target.
 
 Counting
 --------
 
-An instance is classed by the name that the stage which made it gives, and that kind also fixes the masters it may have. A netlist name is classed by its master. A name that fits a kind but not its masters, a delay cell outside hold repair, or a name of no kind on a cell that is not a register, clock gate or macro stops the count with an error, so the classes below cover every instance.
+An instance is classed by the name that the stage which made it gives, and that kind also fixes the masters it may have. A netlist name is classed by its master. A name that fits a kind but not its masters, or a name of no kind on a cell that is not a register, clock gate or macro, stops the count with an error, so the classes below cover every instance.
 
 .. list-table:: Classes and the instances they take
    :header-rows: 1
@@ -60,7 +60,25 @@ An instance is classed by the name that the stage which made it gives, and that 
      - ``filler_cells``
      - the finish stage
 
-The bus repeater pairs keep their inverter from the netlist, which is counted as logic. The flow places no decap cells. The synthesized counts agree with synthesis's own ``cell_count.txt`` in cells, registers, clock gates and macros, which the target checks.
+The delay cells are allowed only during hold repair. Hold repair can also resize a buffer that already sits on the path into a delay cell, and such a cell keeps its name. A delay cell named as a repair buffer, a port buffer or a netlist cell therefore keeps its class under a kind of its own (``input_buffer_resized_for_hold``, for example). A delay cell of any other kind stops the count. The bus repeater pairs keep their inverter from the netlist, which is counted as logic. The flow places no decap cells. The synthesized counts agree with synthesis's own ``cell_count.txt`` in cells, registers, clock gates and macros, which the target checks.
+
+First run and fix
+-----------------
+
+The first run in the clone stopped after 2.8 s, at the lane's global route database:
+
+::
+
+   census: 26355 instances of build/lane/7_cts.odb
+   Error: cell_census.tcl, 21 census: input3089 is a delay cell (HB2xp67_ASAP7_75t_R) outside hold repair
+   make: *** [scripts/census.mk:38: cell-counts] Error 1
+
+None of the lane's 144 input buffers is a delay cell after the clock tree stage. The global route stage's hold repair reported ``Resized 35 instances``, and 30 of the resized cells are input buffers that became delay cells (15 ``HB1xp67``, 15 ``HB2xp67``). Of these, 22 take their input straight from ``in_data`` and one from ``in_kind``. The census had allowed a delay cell only under a hold name, so it stopped. The fix keeps such a cell in its class under the kind described above and still stops on a delay cell of any other kind. The 30 cells stay the same up to the finished lane, and the top has none.
+
+To see the check still fail, a clock tree leaf buffer of the finished lane (``clkbuf_leaf_0_core_clk``) was swapped in memory to ``HB1xp67`` and classed. The count stopped with ``census: clkbuf_leaf_0_core_clk is a delay cell (HB1xp67_ASAP7_75t_R) outside hold repair``, and ``input3089`` of the same database was classed as a port buffer of the new kind. The fix changes only ``scripts/cell_census_rules.tcl``, which only the census and the hold classes read, so the pull into the clone changed no input of a layout or sign-off target. The clone's ``lane_clock_buffer*`` instances (two ``BUFx4``, one ``BUFx6f``, two ``BUFx8`` and one ``BUFx12f``, one for each lane) fitted the existing kind.
+
+Cell counts
+-----------
 
 .. list-table:: Instances by level, stage and class
    :header-rows: 1
@@ -74,11 +92,11 @@ The bus repeater pairs keep their inverter from the netlist, which is counted as
      - top routed
    * - logic
      - 11,705
-     - 11,390
-     - 11,319
+     - 11,399
+     - 11,355
      - 7,062
+     - 6,646
      - 6,645
-     - 6,641
    * - flops
      - 8,345
      - 8,345
@@ -110,31 +128,31 @@ The bus repeater pairs keep their inverter from the netlist, which is counted as
    * - clock tree buffers
      - 0
      - 0
-     - 762
+     - 700
      - 0
      - 0
-     - 348
+     - 353
    * - hold buffers and delay cells
      - 0
-     - 10
-     - 3,565
+     - 5
+     - 3,608
      - 0
-     - 2
-     - 5,387
+     - 0
+     - 5,029
    * - other repair buffers
      - 0
-     - 1,867
-     - 2,205
+     - 1,979
+     - 2,305
      - 0
-     - 4,181
-     - 4,201
+     - 4,034
+     - 4,119
    * - port buffers
      - 0
-     - 20
-     - 160
+     - 12
+     - 156
      - 0
      - 15
-     - 128
+     - 206
    * - bus repeaters
      - 0
      - 0
@@ -144,36 +162,38 @@ The bus repeater pairs keep their inverter from the netlist, which is counted as
      - 512
    * - tap and end cells
      - 0
-     - 1,955
-     - 1,955
+     - 1,943
+     - 1,943
      - 0
      - 7,193
      - 7,193
    * - fill
      - 0
      - 0
-     - 126,432
+     - 124,705
      - 0
      - 0
-     - 273,278
+     - 274,857
    * - cells without macros, taps and fill
      - **20,102**
-     - **21,684**
-     - **26,456**
+     - **21,792**
+     - **26,569**
      - **13,072**
-     - **17,365**
-     - **23,227**
+     - **17,217**
+     - **22,874**
    * - all instances
      - 20,107
-     - 23,644
-     - 154,848
+     - 23,740
+     - 153,222
      - 13,078
-     - 24,564
-     - 303,704
+     - 24,416
+     - 304,930
 
-The whole block is six lanes and the top. The specification's estimate of 22,000 cells a lane and 15,000 in the top gives 147,000 for it as placed, and the placed block comes within 0.3% of that. The layout then adds 34,494 cells, of which 26,715 are hold cells and 4,920 clock tree buffers.
+The lane's port buffers include the 30 resized input buffers. Sign-off's own ``placed_cells`` of the finished levels (26,569 and 22,874) equal the census's cells without macros, taps and fill.
 
-.. list-table:: Whole block against the estimate
+The whole block is six lanes and the top. The specification's 147,000 cells as placed is its estimate of 22,000 cells a lane and 15,000 in the top. The placed block comes to 147,969, which is 0.7% over. The layout then adds 34,319 cells, of which 26,647 are hold cells and 4,553 clock tree buffers.
+
+.. list-table:: Whole block against the specification's 147,000 cells
    :header-rows: 1
 
    * - class
@@ -182,8 +202,8 @@ The whole block is six lanes and the top. The specification's estimate of 22,000
      - routed
    * - logic
      - 77,292
-     - 74,985
-     - 74,555
+     - 75,040
+     - 74,775
    * - flops
      - 56,056
      - 56,056
@@ -195,47 +215,47 @@ The whole block is six lanes and the top. The specification's estimate of 22,000
    * - clock tree buffers
      - 0
      - 0
-     - 4,920
+     - 4,553
    * - hold buffers and delay cells
      - 0
-     - 62
-     - 26,777
+     - 30
+     - 26,677
    * - other repair buffers
      - 0
-     - 15,383
-     - 17,431
+     - 15,908
+     - 17,949
    * - port buffers
      - 0
-     - 135
-     - 1,088
+     - 87
+     - 1,142
    * - bus repeaters
      - 0
      - 512
      - 512
    * - cells without memories, taps and fill
      - **133,684**
-     - **147,469**
-     - **181,963**
+     - **147,969**
+     - **182,288**
    * - against 147,000
      - -9.1%
-     - +0.3%
-     - +23.8%
+     - +0.7%
+     - +24.0%
    * - memories
      - 30
      - 30
      - 30
    * - tap and end cells
      - 0
-     - 18,923
-     - 18,923
+     - 18,851
+     - 18,851
    * - fill
      - 0
      - 0
-     - 1,031,870
+     - 1,023,087
 
-Against its own estimate, the lane is 1.4% under as placed (21,684) and 20.3% over when routed. The top is 15.8% over as placed (17,365), since placement repair adds 4,181 buffers and the floorplan 512 bus repeaters, and 54.8% over when routed (23,227). The routed top now holds 252 cells fewer than the 23,479 of its earlier routed run, and the README's figure of 132,503 cells for the whole block is not a count of these layouts.
+Against its own estimate, the lane is 0.9% under as placed (21,792) and 20.8% over when routed (26,569). The top is 14.8% over as placed (17,217), since placement repair adds 4,034 buffers and the floorplan 512 bus repeaters, and 52.5% over when routed (22,874).
 
-.. list-table:: Cells added by the layout stages
+.. list-table:: Cells after each layout stage
    :header-rows: 1
 
    * - level
@@ -247,69 +267,131 @@ Against its own estimate, the lane is 1.4% under as placed (21,684) and 20.3% ov
      - routed
    * - lane
      - hold buffers and delay cells
-     - 10
-     - 1,933
-     - 2,769
-     - 3,565
-     - 3,565
+     - 5
+     - 1,698
+     - 2,812
+     - 3,608
+     - 3,608
    * - lane
      - clock tree buffers
      - 0
-     - 762
-     - 762
-     - 762
-     - 762
+     - 700
+     - 700
+     - 700
+     - 700
    * - lane
      - other repair buffers
-     - 1,867
-     - 1,945
-     - 2,205
-     - 2,205
-     - 2,205
+     - 1,979
+     - 2,009
+     - 2,305
+     - 2,305
+     - 2,305
+   * - lane
+     - port buffers
+     - 12
+     - 156
+     - 156
+     - 156
+     - 156
    * - lane
      - cells without macros, taps and fill
-     - 21,684
-     - 24,588
-     - 25,660
-     - 26,456
-     - 26,456
+     - 21,792
+     - 24,407
+     - 25,773
+     - 26,569
+     - 26,569
    * - top
      - hold buffers and delay cells
-     - 2
-     - 2,010
-     - 4,540
-     - 5,387
-     - 5,387
+     - 0
+     - 1,967
+     - 4,176
+     - 5,029
+     - 5,029
    * - top
      - clock tree buffers
      - 0
-     - 348
-     - 348
-     - 348
-     - 348
+     - 353
+     - 353
+     - 353
+     - 353
    * - top
      - other repair buffers
-     - 4,181
-     - 4,154
-     - 4,201
-     - 4,201
-     - 4,201
+     - 4,034
+     - 4,057
+     - 4,119
+     - 4,119
+     - 4,119
+   * - top
+     - port buffers
+     - 15
+     - 206
+     - 206
+     - 206
+     - 206
    * - top
      - cells without macros, taps and fill
+     - 17,217
+     - 19,751
+     - 22,021
+     - 22,874
+     - 22,874
+
+The earlier census read an older working build. The clean build differs from it as follows.
+
+.. list-table:: Earlier working build and clean build
+   :header-rows: 1
+
+   * - figure
+     - working build
+     - clean build, 18e96d7
+   * - lane placed
+     - 21,684
+     - 21,792
+   * - lane routed
+     - 26,456
+     - 26,569
+   * - top placed
      - 17,365
-     - 19,803
-     - 22,380
+     - 17,217
+   * - top routed
      - 23,227
-     - 23,227
+     - 22,874
+   * - block placed
+     - 147,469
+     - 147,969
+   * - block routed
+     - 181,963
+     - 182,288
+   * - hold cells, lane
+     - 3,565
+     - 3,608
+   * - hold cells, top
+     - 5,387
+     - 5,029
+   * - hold cells on scan links, block
+     - 22,406
+     - 21,946
+
+Sign-off's cell count
+---------------------
+
+The top's sign-off report gives ``all_levels_cells`` as 132,503. This equals six times the lane's ``logic_cells`` (19,929) plus the top's (12,929), which was checked against both reports. ``logic_cells`` is the synthesized netlist without memories, buffers and ties. For the lane that is 20,102 cells less 172 buffers and one tie cell, and for the top 13,072 less 142 buffers and one tie cell, as synthesis's ``cell_count.txt`` gives them. Sign-off's size check says so in its own words:
+
+::
+
+   19929 cells (at most 66000), buffers and ties aside; 44000 planned
+   12929 cells (at most 45000), buffers and ties aside; 30000 planned
+
+The figure therefore counts flops, clock gates, inverters and logic of the synthesized netlists, and no cell that the layout adds. It is 9.9% under 147,000, against the placed block's 147,969 and the routed block's 182,288. The README's table of targets gives 132,503 as the routed count, which it is not.
 
 Hold cells
 ----------
 
-Each hold cell's worst hold path through its output was found in each mode at each corner on the finished database with its own extracted wires (``final.spef``), one corner to a session and both modes in each. A session with both corners loaded, as the layout stages run, counts the port budgets from one reference register for the two corners, so port paths read a few ps off. In a separate session with both corners loaded, the input path through ``hold2907`` read 22.9 ps at the fast corner and 75.1 ps at the slow one, against 24.4 ps and 72.6 ps with one corner. The lane path through the top's ``hold9510`` read 61.0 ps either way.
+Each hold cell's worst hold path through its output was found in each mode at each corner on the finished database with its own extracted wires (``final.spef``), one corner to a session and both modes in each. With both corners in one session, the constraints' port budgets take one reference register for the two corners, and port paths then read a few ps off their own corner's figure.
 
-The path class follows from the path's ends: a path into a flop's SI pin or out to a ``scan_out`` port is a scan link, one from an input port or to an output port is a port path, one from or to a lane pin is a lane path, and the rest are register to register. A cell is counted as needed in a scene if its worst path there would fall short of the repair's margin (6 ps at the lane, 10 ps at the top) with every hold cell on that path taken out. Removing cells also changes loads and wires, so this is an estimate.
+The path class follows from the path's ends. A path into a flop's SI pin or out to a ``scan_out`` port is a scan link, one from an input port or to an output port is a port path, one from or to a lane pin is a lane path, and the rest are register to register. A cell is counted as needed in a scene if its worst path there would fall short of the repair's margin (6 ps at the lane, 10 ps at the top) with every hold cell on that path taken out. Removing cells also changes loads and wires, so this is an estimate.
 
-.. list-table:: Hold cells of one lane
+.. list-table:: Hold cells of one lane (margin 6 ps)
    :header-rows: 1
 
    * - class
@@ -317,33 +399,43 @@ The path class follows from the path's ends: a path into a flop's SI pin or out 
      - needed at fast only
      - at both corners
      - at neither
+     - in func
+     - in shift
      - least slack without them (ps)
    * - scan links
-     - 3,231 (90.6%)
-     - 1,735
-     - 13
-     - 1,483
-     - -26.6
+     - 3,185 (88.3%)
+     - 1,528
+     - 17
+     - 1,640
+     - 1,545
+     - 1,545
+     - -28.1
    * - in from an input
-     - 170 (4.8%)
-     - 0
-     - 165
-     - 5
-     - -56.7
+     - 300 (8.3%)
+     - 29
+     - 260
+     - 11
+     - 289
+     - 289
+     - -43.0
    * - register to register
-     - 164 (4.6%)
-     - 96
+     - 123 (3.4%)
+     - 29
      - 0
-     - 68
-     - -16.1
+     - 94
+     - 29
+     - 29
+     - -8.3
    * - all
-     - 3,565
-     - 1,831
-     - 178
-     - 1,556
-     - -56.7
+     - 3,608
+     - 1,586
+     - 277
+     - 1,745
+     - 1,863
+     - 1,863
+     - -43.0
 
-.. list-table:: Hold cells of the top
+.. list-table:: Hold cells of the top (margin 10 ps)
    :header-rows: 1
 
    * - class
@@ -351,128 +443,157 @@ The path class follows from the path's ends: a path into a flop's SI pin or out 
      - needed at fast only
      - at both corners
      - at neither
+     - in func
+     - in shift
      - least slack without them (ps)
    * - scan links
-     - 3,020 (56.1%)
-     - 2,254
-     - 9
-     - 757
-     - -16.8
+     - 2,836 (56.4%)
+     - 1,953
+     - 3
+     - 880
+     - 1,956
+     - 1,956
+     - -17.9
    * - in from an input
-     - 1,262 (23.4%)
-     - 44
-     - 1,063
-     - 155
-     - -80.2
+     - 1,471 (29.3%)
+     - 52
+     - 1,334
+     - 85
+     - 1,386
+     - 1,386
+     - -77.0
    * - from a lane pin
-     - 1,077 (20.0%)
+     - 706 (14.0%)
      - 0
      - 0
-     - 1,077
-     - 11.2
+     - 706
+     - 0
+     - 0
+     - 27.0
    * - register to register
-     - 28 (0.5%)
-     - 9
+     - 16 (0.3%)
      - 0
-     - 19
-     - 4.2
+     - 0
+     - 16
+     - 0
+     - 0
+     - 14.8
    * - all
-     - 5,387
-     - 2,307
-     - 1,072
-     - 2,008
-     - -80.2
+     - 5,029
+     - 2,005
+     - 1,337
+     - 1,687
+     - 3,342
+     - 3,342
+     - -77.0
 
-No cell at either level is needed at the slow corner alone, and none sits on a path out to an output or on a crossing between clocks, whose hold checks the constraints set false. Every cell is needed in both modes or in neither. The SI pin keeps its hold check in functional mode, where ``scan_en`` is held at 0, and hold does not depend on the period, so each scan link reads the same slack in both modes. There are no other scan paths in functional mode, since ``scan_en`` is constant in both.
+No cell at either level is needed at the slow corner alone, and none sits on a path out to an output or on a crossing between clocks, whose hold checks the constraints set false. Each cell was compared scene by scene, and every cell is needed in both modes or in neither. The SI pin keeps its hold check in functional mode, where ``scan_en`` is held at 0, and hold does not depend on the period, so each scan link reads the same slack in both modes (to 0.01 ps). There are no other scan paths in functional mode, since ``scan_en`` is constant in both.
 
-At the lane the register paths end at the memories (140 cells on ``wd_in``, 24 on ``addr_in``) and the input paths mostly come from ``in_data`` (161). At the top the input paths come from ``npu_data`` (707) and ``bus_in`` (546), and the lane paths mostly from ``word_data`` (863). Across the block, scan links hold 22,406 of the 26,777 hold cells (83.7%).
+At the lane the input paths mostly come from ``in_data`` (281) and the register paths end at the memories (109 cells on ``wd_in``, 13 on ``addr_in``). At the top the input paths come from ``npu_data`` (1,010) and ``bus_in`` (446), and the lane paths mostly from ``word_data`` (528). Across the block, scan links hold 21,946 of the 26,677 hold cells (82.3%).
 
 Report lines
 ------------
 
-A scan link of the lane at the fast corner, between two substream FIFO entries. The 15.5 ps delay cell is all that keeps it above the margin:
+A scan link of the lane at the fast corner, between two entries of one substream FIFO. The two flops are 29.3 ps apart in clock arrival, and the 15.6 ps delay cell is what keeps the link above the margin:
 
 ::
 
-   Startpoint: g_stream[1].u_fifo.g_entry[15].stored_data[29]$_DFF_P_
-   Endpoint: g_stream[0].u_fifo.g_entry[4].stored_data[29]$_DFF_P_
-                  119.9  119.9   clock network delay (propagated)
-      1.1   15.3   35.5  155.5 v g_stream[1].u_fifo.g_entry[15].stored_data[29]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-      0.6    7.8   15.5  171.0 v hold3678/Y (HB1xp67_ASAP7_75t_R)
-                  151.1  151.1   clock network delay (propagated)
-                   -9.7  149.3   clock reconvergence pessimism
-                    9.2  158.5   library hold time
-                          12.5   slack (MET)
+   Startpoint: g_stream[1].u_fifo.g_entry[17].stored_data[1]$_DFF_P_
+   Endpoint: g_stream[1].u_fifo.g_entry[13].stored_data[1]$_DFF_P_
+                  125.3  125.3   clock network delay (propagated)
+      1.2   15.6   36.4  161.8 v g_stream[1].u_fifo.g_entry[17].stored_data[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      0.6    7.7   15.6  177.4 v hold3811/Y (HB1xp67_ASAP7_75t_R)
+                  154.6  154.6   clock network delay (propagated)
+                   -7.3  155.3   clock reconvergence pessimism
+                    9.3  164.7   library hold time
+                          12.7   slack (MET)
 
-An input path of the lane at the fast corner, with the input's minimum delay of 0 counted from the mean clock arrival:
-
-::
-
-   Startpoint: in_data[119] (input port clocked by core_clk)
-                  123.5  123.5   clock network delay (propagated)
-      1.1    6.1   13.9  139.3 v hold2911/Y (BUFx2_ASAP7_75t_R)
-      0.6   11.8   30.6  169.9 v hold3653/Y (HB3xp67_ASAP7_75t_R)
-                  140.8  140.8   clock network delay (propagated)
-                          16.9   slack (MET)
-
-A register path into a reorder bank of the lane, where the memory's 50 ps hold time sets the need:
+An input path of the lane at the fast corner, through one of the input buffers that kept its buffer:
 
 ::
 
-   Endpoint: u_reorder.g_bank[0].u_bank.u_low
-     17.1   45.7   28.3  226.1 v hold3492/Y (BUFx2_ASAP7_75t_L)
-                   50.0  208.8   library hold time
-                          19.2   slack (MET)
+   Startpoint: in_valid (input port clocked by core_clk)
+                  131.9  131.9   clock network delay (propagated)
+      5.8   19.3   17.7  150.0 v input3216/Y (BUFx2_ASAP7_75t_R)
+      0.6    7.5   13.0  186.8 v hold3722/Y (HB1xp67_ASAP7_75t_R)
+                  145.2  145.2   clock network delay (propagated)
+                          26.4   slack (MET)
 
-A top input from the pass-through bus into its west stage, and a top scan link between two egress FIFO entries:
-
-::
-
-   Startpoint: bus_in[360] (input port clocked by fabric_clk)
-      0.6    6.4   31.8  158.4 v hold9022/Y (BUFx2_ASAP7_75t_R)
-      0.8    6.7   16.7  175.1 v hold9891/Y (BUFx4_ASAP7_75t_R)
-                          24.7   slack (MET)
-
-   Startpoint: u_egress_fifo.storage[11].word[32]$_DFF_P_
-   Endpoint: u_egress_fifo.storage[9].word[32]$_DFF_P_
-                  228.8  228.8   clock network delay (propagated)
-                  266.0  266.0   clock network delay (propagated)
-                          19.6   slack (MET)
-
-A lane output into the merger at the fast corner, 61 ps above the check with its hold cell and 34 ps without:
+A register path into the lane's CDF table, where the memory's 50 ps hold time sets the need:
 
 ::
 
-   Startpoint: u_lane3 (rising edge-triggered flip-flop clocked by core_clk)
-     12.2   37.5   29.3  308.7 v _15665_/Y (OA21x2_ASAP7_75t_R)
-      0.6    6.3   26.6  335.3 v hold9510/Y (BUFx2_ASAP7_75t_R)
-                          61.0   slack (MET)
+   Endpoint: u_cdf.u_ram (rising edge-triggered flip-flop clocked by core_clk)
+      5.4   17.9   26.2  232.7 v hold3386/Y (BUFx2_ASAP7_75t_R)
+                   50.0  215.1   library hold time
+                          18.3   slack (MET)
+
+A top scan link from the ingress parser's FIFO to its tile registers, and a lane output into the merger with 65.1 ps above the check:
+
+::
+
+   Startpoint: u_ingress_parser.fifo_entry[3].beat[19]$_DFF_P_
+   Endpoint: u_ingress_parser.tile_last_row[4]$_SDFFE_PP0P_
+                  229.4  229.4   clock network delay (propagated)
+                  272.1  272.1   clock network delay (propagated)
+                  -22.3  257.8   clock reconvergence pessimism
+                          19.5   slack (MET)
+
+   Startpoint: u_lane0 (rising edge-triggered flip-flop clocked by core_clk)
+      2.0    8.7  194.5  297.8 v u_lane0/word_data[50] (encoder_lane)
+      0.7    5.4   17.2  337.2 v hold11393/Y (BUFx2_ASAP7_75t_R)
+                          65.1   slack (MET)
 
 Scan links
 ----------
 
-A scan link joins one flop's QN straight to the next flop's SI, so it has only the clock-to-output delay against the SI hold time (9.2 ps at FF), the 8 ps hold uncertainty and whatever skew lies between the two flops. Links within one clock gate share the clock path down to the gate or a leaf, and reconvergence pessimism takes back most of the derate on it. Links between flops behind different gates do not, and their skew reaches the tree's bound (31 ps in the lane example above). The census reports:
+A scan link joins one flop's QN straight to the next flop's SI, so it has only the clock-to-output delay against the SI hold time (about 9 ps at FF), the 8 ps hold uncertainty and whatever skew lies between the two flops. Links within one clock gate share the clock path down to the gate or a leaf, and reconvergence pessimism takes back most of the derate on it. Links between flops behind different gates do not, and their skew can reach some 30 ps (29.3 ps in the lane example above). The census reports:
 
 ::
 
-   lane: scan links between flops: 8325, of which 6442 join flops behind different clock gates
+   lane: scan links between flops: 8325, of which 6419 join flops behind different clock gates
    top:  scan links between flops: 5970, of which 2441 join flops behind different clock gates
 
-Of the lane's 3,216 hold cells on links between flops, 3,187 sit on links across clock gates, and only 29 on the 1,883 links within one gate. At the top the split is 2,955 and 47. The scan stitch orders the flops in serpentine bands by their place after the first placement. The FIFO entries each have a clock gate of their own, and the example link, from bit 29 of entry 15 of one stream to bit 29 of entry 4 of the other, shows them lying side by side bit by bit, so a band passes from one entry to another at most steps.
+Of the lane's 3,168 hold cells on links between two flops, 3,124 sit on links across clock gates and only 44 on the 1,906 links within one gate. At the top the split is 2,776 and 38. The scan stitch orders the flops in serpentine bands by their place after the first placement. The FIFO entries each have a clock gate of their own and lie side by side bit by bit, as the example link from entry 17 to entry 13 shows, so a band passes from one entry to another at most steps.
 
-A plain fix exists. The stitch already traces each flop's clock back through buffers and gates to its port, so it can sort the flops by clock gate first and by band and place within each gate. A chain then crosses a gate boundary about once for each gate it spans, some 120 times in the lane (52 gates, 48 of which the clock tree stage splits in two, and 20 chains) in place of 6,442. At the rates seen, the lane's scan links would need some 250 hold cells instead of 3,231, which saves about 18,000 cells over six lanes and 2,800 at the top. This is an estimate and has not been tried. The chains' wires grow, and since the scan nets take part in the timing-driven placement that follows the stitch, the placement of the FIFO entries may change too.
+A plain fix exists. The stitch already traces each flop's clock back through buffers and gates to its port, so it can sort the flops by clock gate first and by band and place within each gate. A chain then crosses a gate boundary about once for each gate it spans, some 120 times in the lane (52 gates, 48 of which the clock tree stage splits in two, and 20 chains) in place of 6,419. At the rates seen here, the lane's scan links would need some 250 hold cells instead of 3,185, which would save about 17,500 cells over six lanes and 2,700 at the top. This is an estimate. The chains' wires grow, and since the scan nets take part in the timing-driven placement that follows the stitch, the placement of the FIFO entries may change too.
+
+A milder form was tried on the lane at commit 471a2a2 and not taken. It ordered the flops of each chain by clock gate within each window of 64 flops along the serpentine. The hold buffers fell, but the lane's routing demand and its setup slack grew much worse, so the trial was stopped before detailed routing:
+
+.. list-table:: Lane stitch ordered by clock gate in windows of 64 flops, commit 471a2a2
+   :header-rows: 1
+
+   * - figure
+     - serpentine order
+     - ordered by gate
+   * - hold buffers of the clock tree stage
+     - 1,892
+     - 614
+   * - global route demand (track units)
+     - 427,267
+     - 507,779
+   * - overflow over the adjusted capacity (tracks)
+     - 1,043
+     - 6,061
+   * - setup at global route (ps)
+     - -5.7
+     - -38.3
+
+The trial's figures were not repeated on the clean build. The full sort by gate was not tried, and since it moves flops further along a chain than the windowed form, its wire is likely to cost more still. Reducing the hold cells remains later work.
 
 Other findings
 --------------
 
-The 1,077 top hold cells on paths from lane outputs are needed at no corner on the finished wires. Without them the least of those paths still keeps 11.2 ps, against the top's margin of 10 ps. The global route stage added 1,022 of them and the clock tree stage 55, and the cause was not found here. More widely, 1,556 of the lane's and 2,008 of the top's hold cells are needed in no scene by this estimate. The stage logs show the repair inserting far more cells than it reports endpoints under the margin, for example in the lane's ECO stage::
+The 706 top hold cells on paths from lane outputs are needed at no corner on the finished wires. Without them the least of those paths still keeps 27.0 ps, against the top's margin of 10 ps, and the cause was not found here. More widely, 1,745 of the lane's and 1,687 of the top's hold cells are needed in no scene by this estimate. The stage logs show the repair inserting cells where it finds no endpoint under the margin, for example in the lane's ECO stage, where it also pads 1,545 endpoints that meet hold narrowly:
 
-   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+::
+
+   [INFO RSZ-0033] No hold violations found.
    [INFO RSZ-0032] Inserted 796 hold buffers.
 
-The top's global route stage reported 575 endpoints and inserted 2,530 cells, and its ECO stage 22 endpoints and 847 cells. Whether a smaller hold margin in those stages would drop these cells without losing the margin that flat timing needs was not tried.
+The top's global route stage reported 574 endpoints and inserted 2,209 cells, and its ECO stage 12 endpoints and 853 cells. Whether a smaller hold margin in those stages would drop these cells without losing the margin that flat timing needs was not tried.
 
 Not checked
 -----------
 
-The need of a cell is an estimate made without taking the cell out. The slack figures use the flow's own extraction, not the sign-off extraction by corner. The memories have typical timing views only, so the paths into them are estimates. The stage that inserted each lane path cell was read once from the stage databases by cell name, outside the target.
+The need of a cell is an estimate made without taking the cell out. The 30 input buffers that hold repair resized are counted as port buffers and are not among the hold cells classed above, so the delay they add is not taken out of their paths' estimate. The slack figures use the flow's own extraction, not the sign-off extraction by corner. The memories have typical timing views only, so the paths into them are estimates. The census run's peak memory was not recorded.
