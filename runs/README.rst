@@ -270,3 +270,25 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 85,835 (die)
      - :doc:`clean_build`
+   * - cell census of the clean build
+     - both levels
+     - 18e96d7
+     - counts and hold classes
+     -
+     -
+     -
+     -
+     -
+     - 147,969 cells placed
+     - :doc:`cell_census`
+   * - hand-off views of the clean build
+     - both levels
+     - 18e96d7
+     - 76 views, load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_views`
