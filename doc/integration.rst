@@ -3,7 +3,7 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-Each table below names the run that gave its figures, and the Runs section gives the commit and record of each run. A later clean build replaces the figures table by table.
+Every figure below comes from one clean build of commit 18e96d7, which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -20,8 +20,8 @@ The block is signed off in orientation R0 only, with the NPU on its west edge an
      - 356.400 x 240.840 um, 85,835.4 um2
      - top sign-off, derived in the floorplan document (Top)
    * - rows
-     - 0.27 um to 240.57 um, one row short of the south and north edges
-     - ``flow/floorplan_top.tcl``
+     - y = 0.27 um to 240.57 um, one row short of the south and north edges
+     - ``build/top/final.def``
    * - lanes, south row (R0)
      - ``u_lane0``, ``u_lane1``, ``u_lane2`` at x = 9.936, 124.848, 239.760 um, y = 0
      - ``build/top/final.def``
@@ -31,20 +31,23 @@ The block is signed off in orientation R0 only, with the NPU on its west edge an
    * - lane outline
      - 106.704 x 113.400 um
      - lane sign-off
+   * - lane rows
+     - y = 0.27 um to 113.13 um, one row short of the lane's south and north edges
+     - ``build/lane/final.def``
 
 The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of ``build/top/final.def``.
 
 Keep-outs
 ^^^^^^^^^
 
-The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails, its M5 to M9 straps and its signal pins run to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
+The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails run to the west and east edges, its M5 to M9 straps and its signal pins to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
 
-The GDS of the passing top run reaches 0.023 um below the south die edge. The shapes are the bottom row of the south lanes (cell layers, M1 and M2 rails and their via stacks up to M5), which was placed on the lane's outline in that run. The lane's floorplan now stops its rows one row short of its south and north edges, and the next build will stay inside the die. Until then the chip must keep 0.023 um more at the south edge.
+The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. Both layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds`` span (0, 0) to (356.400, 240.840) um and those of ``build/lane/final.gds`` (0, 0) to (106.704, 113.400) um. The top was placed and signed off with the lane's own abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
 
 Pins
 ----
 
-Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/top/final.def`` of the top sign-off run.
+Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/top/final.def``.
 
 .. list-table:: West edge (643 pins, M4 and M6, position is y)
    :header-rows: 1
@@ -147,7 +150,7 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
 Supplies
 --------
 
-The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan.
+The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of ``build/top/final.def``.
 
 .. list-table:: M9 supply pins
    :header-rows: 1
@@ -218,23 +221,23 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - run
    * - lane, M5 pins to cells
      - 1.0%
-     - 0.20% (1.40 mV)
-     - 0.29% (2.04 mV)
+     - 0.20% (1.36 mV)
+     - 0.26% (1.85 mV)
      - lane sign-off
    * - top, bumps to cells and lane pins
      - 1.5%
      - 1.27% (8.88 mV)
-     - 1.20% (8.43 mV)
+     - 1.20% (8.42 mV)
      - top sign-off
    * - sum of the two
      - 2.5%
-     - 1.47% (10.29 mV)
-     - 1.50% (10.47 mV)
+     - 1.46% (10.24 mV)
+     - 1.47% (10.27 mV)
      - computed
    * - left for the chip in front of the bumps
      -
-     - 1.03% (7.2 mV)
-     - 1.00% (7.0 mV)
+     - 1.04% (7.26 mV)
+     - 1.03% (7.23 mV)
      - computed, 2.5% less the sum
 
 The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that the lane's configuration gives them (2 mW for each ``fakeram7_256x32`` and 4 mW for the ``fakeram_256x128``) and not a power from their own views.
@@ -246,7 +249,7 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
      - value
      - run
    * - block, lanes included
-     - 172.8 mW
+     - 172.7 mW
      - top sign-off
    * - each lane
      - 26.9 mW, of which 23.5 mW in the memories
@@ -260,9 +263,9 @@ Clocks
 
 ``core_clk`` (800 MHz) and ``fabric_clk`` (600 MHz) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
+The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
 
-.. list-table:: Mean clock arrival at the top's registers, midway between early and late (ps)
+.. list-table:: Insertion delay to balance, the mean clock arrival at the top's registers (ps)
    :header-rows: 1
 
    * - clock
@@ -272,51 +275,87 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - spread of the port registers from the mean at SS
      - run
    * - ``core_clk``
-     - 409.4
-     - 305.6
-     - 247.3
-     - 12.8 (155 registers, sign-off allows 62.5)
+     - 423.1
+     - 314.4
+     - 253.0
+     - 9.5 (155 registers, sign-off allows 62.5)
      - top sign-off
    * - ``fabric_clk``
-     - 213.2
-     - 160.2
-     - 131.0
-     - 8.9 (1,341 registers, sign-off allows 83.3)
+     - 220.9
+     - 165.7
+     - 135.3
+     - 9.8 (1,341 registers, sign-off allows 83.3)
      - top sign-off
 
-Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows that the lanes' registers are clocked 2.8 to 9.7 ps after the top's at SS. That is within the 30 ps that the lanes' port budgets assume, and the chip sees none of it at the ports.
+The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The chip sees none of this at the ports.
 
-.. list-table:: Late clock arrival at the registers in flat timing (ps)
+Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 2.1 ps before and 8.4 ps after the top's at SS, and between 10.2 ps before and 3.5 ps after at FF. That is within the 30 ps that the lanes' port budgets assume.
+
+.. list-table:: Late clock arrival in flat timing (ps)
    :header-rows: 1
 
    * - clock
-     - registers
+     - clock pins
      - SS, range
      - SS, mean
      - FF, range
      - FF, mean
      - run
    * - ``core_clk``
-     - top (4,612)
-     - 422.1 to 453.5
-     - 438.9
-     - 253.0 to 273.4
-     - 264.1
+     - top registers (4,612)
+     - 442.7 to 462.3
+     - 453.1
+     - 259.9 to 279.8
+     - 270.0
      - flat timing
    * - ``core_clk``
-     - each lane (8,350)
-     - 428.0 to 484.3
-     - 441.7 to 448.6
-     - 251.3 to 289.3
-     - 259.4 to 267.4
+     - each lane, registers and memories (8,350)
+     - 435.3 to 487.7
+     - 451.0 to 461.5
+     - 249.9 to 288.7
+     - 259.8 to 273.5
      - flat timing
    * - ``fabric_clk``
-     - top (1,374)
-     - 223.0 to 236.9
-     - 228.8
-     - 136.6 to 147.2
-     - 140.1
+     - top registers (1,374)
+     - 230.1 to 246.6
+     - 236.6
+     - 138.4 to 153.6
+     - 144.5
      - flat timing
+
+.. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
+   :header-rows: 1
+
+   * - lane
+     - buffer
+     - SS
+     - FF
+   * - ``u_lane0``
+     - BUFx8_ASAP7_75t_R
+     - -2.1
+     - -4.6
+   * - ``u_lane1``
+     - BUFx8_ASAP7_75t_R
+     - -1.9
+     - -10.2
+   * - ``u_lane2``
+     - BUFx12f_ASAP7_75t_R
+     - -0.7
+     - +2.8
+   * - ``u_lane3``
+     - BUFx4_ASAP7_75t_R
+     - +8.4
+     - -0.8
+   * - ``u_lane4``
+     - BUFx4_ASAP7_75t_R
+     - +8.4
+     - -6.4
+   * - ``u_lane5``
+     - BUFx6f_ASAP7_75t_R
+     - +3.7
+     - +3.5
+
+The buffers are the drivers of the lanes' ``core_clk`` pins in ``build/top/final.def``.
 
 Resets
 ------
@@ -359,7 +398,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/top/final.def`` of the two sign-off runs. The scan shift check moved a pattern through every chain and found the same lengths in its own run. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/top/final.def``, with the buffers and inverter pairs between them. The scan shift check moved a pattern through every chain of both levels and found the same lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -407,7 +446,7 @@ The chains hold 56,056 flops in all (8,345 in each lane, 4,612 on the top's ``co
 Pass-through bus
 ----------------
 
-``bus_out`` equals ``bus_in`` two ``fabric_clk`` edges earlier, with no reset, no handshake and no valid bit. The neighbours count on exactly these two stages. Both stages are ``fabric_clk`` registers in the top's spine, the first spread over the west third and the second over the east third (floorplan document, Bus stages), and neither port is registered at its pin. The chip's tree must reach the neighbours' bus registers at the block's ``fabric_clk`` mean arrival, as for egress. The bus bits run over the lanes on M6 between the stages, with a repeater in each channel.
+``bus_out`` equals ``bus_in`` two ``fabric_clk`` edges earlier, with no reset, no handshake and no valid bit. The neighbours count on exactly these two stages. Both stages are ``fabric_clk`` registers in the top's spine, the first spread over the west third and the second over the east third (floorplan document, Bus stages), and neither port is registered at its pin. The chip's tree must reach the neighbours' bus registers at the block's ``fabric_clk`` mean arrival, as for egress (see Clocks). The bus bits run over the lanes on M6 between the stages, with a repeater in each channel.
 
 .. list-table:: Bus segments at SS
    :header-rows: 1
@@ -419,21 +458,21 @@ Pass-through bus
      - run
    * - ``bus_in`` pin to stage 1
      - 220 um
-     - 254 ps
+     - 346 ps
      - 867 ps
-     - bus timing
+     - top sign-off
    * - stage 1 to stage 2
      - 310 um
-     -
-     - one ``fabric_clk`` period
-     - top sign-off (setup met)
+     - 790 ps
+     - 1,617 ps
+     - top sign-off
    * - stage 2 to ``bus_out`` pin
      - 220 um
-     - 546 ps
+     - 533 ps
      - 867 ps
-     - bus timing
+     - top sign-off
 
-The inside budget of the outer segments is the period less the 750 ps outside budget and the 50 ps setup uncertainty. The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS, read from the top sign-off's timing of the routed top (520.8 ps at ``bus_in[500]``, 826.8 ps at ``u_bus_pipe.bus_out[28]``, 333.3 ps at ``bus_out[40]``). The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -529,12 +568,12 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - M8, M9
      - run
    * - 0
-     - 42.1
-     - 60.6
-     - 66.6
-     - 63.5
-     - 233.7
-     - 182.2
+     - 41.6
+     - 60.3
+     - 66.4
+     - 62.8
+     - 232.6
+     - 179.3
      - 0
      - top sign-off
 
@@ -559,7 +598,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (14,910 in 9 rules in the lane, 218,459 in 13 rules in the top) are not judged
+     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 217,115 in 13 rules in the top) are not judged
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top run did not trace inside the lanes
@@ -568,17 +607,14 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - antennas were not checked
      -
    * - equivalence compared the netlists with ``scan_en`` at 0 only
-     - the scan paths are covered by the scan shift check, not by equivalence, and 20 of the lane's 8,345 registers were compared on 20,000 random cycles rather than proved
+     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers (20 of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
      -
    * - the top was signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
-     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 77.4 ps at SS and hold by 10.3 ps at FF (flat timing run)
+     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 51.5 ps at SS and hold by 9.2 ps at FF
    * - activity comes from a run without cell delays
      - glitch power is left out
      - all power figures
-   * - the GDS of the passing top run reaches 0.023 um below the south edge
-     - see Keep-outs
-     -
 
 Hand-off views
 --------------
@@ -610,34 +646,31 @@ Hand-off views
 Runs
 ----
 
-The figures come from the runs below, which were made level by level on the working build. One ``make signoff`` from a clean checkout has not been run, and the lane's floorplan has changed since the lane sign-off run (Keep-outs). A clean build will give new figures for every table above.
+Every figure above comes from one clean build. A fresh clone of commit 18e96d7 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels, took them to GDS, signed off the lane and the top, and then ran the project's checks. Both runs gave SIGNOFF PASS and all seven checks passed. The run record is Clean build (Third clean build, commit 18e96d7).
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - commit
-     - command
-     - run record
+   * - run named in the tables
+     - part of the clean build
+     - read from
    * - lane sign-off
-     - 02b383a
-     - ``signoff run signoff/encoder_lane.toml``
-     - Lane sign-off
+     - ``signoff run signoff/encoder_lane.toml --release``
+     - ``build/signoff/encoder_lane/report.json``
    * - top sign-off
-     - a69cb7a
-     - ``signoff run signoff/entropy_encoder.toml``
-     - Top's supply grid and its passing sign-off
+     - ``signoff run signoff/entropy_encoder.toml --release``
+     - ``build/signoff/entropy_encoder/report.json``, and its setup timing in mode ``func`` at SS for the bus segments
    * - flat timing
-     - a69cb7a
-     - ``make flat-timing`` on the routed levels
-     - Top's supply grid and its passing sign-off
+     - ``make flat-timing`` within ``make checks``
+     - ``build/checks/flat/slow/`` and ``build/checks/flat/fast/``
    * - scan shift
-     - 0bed35f
-     - ``make scan-shift``
-     - Top sign-off
-   * - bus timing
-     - 74ec84c
-     - the flow's own timing of the routed top
-     - Top's supply grid and its passing sign-off
+     - ``make scan-shift`` within ``make checks``
+     - ``build/checks/scan_shift/``
+   * - ``build/top/final.def``, ``build/lane/final.def``
+     - the routed layouts that the sign-off runs read
+     - rows, tracks, lane placements, pins, supply straps, scan chains and lane clock buffers
+   * - ``build/top/final.gds``, ``build/lane/final.gds``
+     - the streamed layouts that the sign-off runs read
+     - layout extents
 
-Figures marked as computed were derived from these runs' reports or from the committed scripts and configurations, as each table says.
+Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from the top's sign-off configuration, the port budgets, drivers and loads from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.
