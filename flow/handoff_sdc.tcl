@@ -6,7 +6,8 @@ read_modes
 
 # The constraints are handed over as the timer writes them, with the mode fixed and each port's
 # reference register resolved on this layout. The committed file chooses its mode from a Tcl
-# variable and measures the clock tree through the sign-off helper, which the chip's tools lack.
+# variable and measures the clock tree through the sign-off command's SDC procedures, which the
+# chip's tools lack.
 set mode $::env(TIMING_MODES)
 set written $::env(SDC_OUT).written
 write_sdc -mode $mode -digits 6 $written
