@@ -47,7 +47,7 @@ Every figure comes from the clean build of commit 18e96d7 (`make signoff` in a f
 
 ## Release 1.0
 
-Version 1.0 is the clean build of commit 18e96d7. The annotated tag `v1.0` marks the commit that adds this README, the run records and the refreshed documents to it. It changes no file of the design, its constraints, the flow or the sign-off configuration. It changes only the census's class rules and `runs/signoff.csv`, which now holds the clean build's own figures. Both levels passed `signoff run --release` in that build. `make handoff` builds the hand-off from its signed databases into `build/handoff/`, with a manifest of every file and its SHA-256, and `make handoff-check` reads every abstract and timing view back in the layout tool and the timer ([record](runs/handoff_views.rst)). The hand-off holds, for each level:
+Version 1.0 is the clean build of commit 18e96d7. The annotated tag `v1.0` marks the commit that adds this README, the run records and the refreshed documents to it. It changes no file of the design, its constraints, the layout stages or the sign-off configuration. Beside documents and records it changes only the census's class rules, a comment in the hand-off's SDC script and `runs/signoff.csv`, which now holds the clean build's own figures. Both levels passed `signoff run --release` in that build. `make handoff` builds the hand-off from its signed databases into `build/handoff/`, with a manifest of every file and its SHA-256, and `make handoff-check` reads every abstract and timing view back in the layout tool and the timer ([record](runs/handoff_views.rst)). The hand-off holds, for each level:
 
 - the GDS, the top's with the lanes merged in,
 - the LEF abstract, the lane's as the top reads it and the top's for the chip, with its M9 supply pins,
