@@ -39,7 +39,7 @@ The CDF memory stands between the logic with its pin edge facing west, toward th
 
 Each memory has a 2 um halo that is kept free of rows. Row pieces shorter than 14 um are dropped, because no tap cell is placed in them.
 
-The band between the north end of the CDF memory and the spine edge is the only way between the two halves of the lane. The registers of each substream FIFO entry lie on both sides of the memory, so its clock gate is copied when the clock tree is built, one copy for the registers west of the memory, and only the gate's enable and clock input cross the band. The memories' clock pins are driven by buffers of their own, each beside an ungated leaf of the tree.
+The band between the north end of the CDF memory and the spine edge is the only way between the two halves of the lane. The registers of each substream FIFO entry lie on both sides of the memory, so its clock gate is copied when the clock tree is built, one copy for the registers west of the memory, and only the gate's enable and clock input cross the band. The gates of one array (the entries of one FIFO, on one side of the memory) are then moved together to the centre of all their registers, which lie interleaved bit by bit, so that the tree reaches them through one driver (``flow/clock_gates.tcl``); the top does the same with its egress and ingress FIFOs, and leaves the lane dispatch column gates, whose registers lie up to 83 um apart, where they are. The lane's tree is built with a skew limit of 12 ps. The memories' clock pins are driven by buffers of their own, each beside an ungated leaf of the tree.
 
 Lane pins
 ---------
@@ -169,7 +169,7 @@ The memories' M4 supply stripes run across the lane's M5 straps and are joined t
 Scan
 ----
 
-After the floorplan every flop is replaced by its scan twin of the same drive and threshold (a DFFHQN by an SDFH). The SDFH has only QN, so each chain inverts at every stage. After a first global placement the flops of each clock domain are ordered along a serpentine over horizontal bands, two bands to a chain, and cut into chains of equal length. The lane has 20 chains on ``core_clk``. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``, on ports 120 to 135. A chain that would end on a synchronizer's first stage has its last two flops swapped. Each scan output is driven through a buffer from the last flop of its chain. ``scan_en`` reaches every scan flop through the buffer tree that placement repair builds under the fanout limit of 32.
+After the floorplan every flop is replaced by its scan twin of the same drive and threshold (a DFFHQN by an SDFH). The SDFH has only QN, so each chain inverts at every stage. After a first global placement the flops of each clock domain are ordered along a serpentine over horizontal bands, two bands to a chain, and cut into chains of equal length. The lane has 20 chains on ``core_clk``. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``, on ports 120 to 135. Once the clock tree stands, the chains are ordered again (``flow/scan_order.tcl``): the flops of each domain take a serpentine over bands of 5.4 um, and within each window of 256 flops along it each next flop is the nearest by wire plus a price for the levels of the clock tree that the link does not share with the flop before it. A scan link has only the clock-to-output delay to cover hold, and the derates on the unshared part of the two clock paths, which reconvergence pessimism does not give back, decided whether it needed hold cells; the price table comes from the links of the lane's global route. The order is cut into chains of equal length on the same ports, and buffers that fed only an old link go. A chain that would end on a synchronizer's first stage has its last two flops swapped. Each scan output is driven through a buffer from the last flop of its chain. ``scan_en`` reaches every scan flop through the buffer tree that placement repair builds under the fanout limit of 32.
 
 Checks
 ------

@@ -367,7 +367,7 @@ Power, scan and cells
 
 Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total, shared as 1.0% inside a lane and 1.5% in the top. Each ``fakeram7_256x32`` counts 2 mW and the ``fakeram_256x128`` 4 mW.
 
-Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
+Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement and ordered again once the clock tree stands. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
 
 Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. Flat timing across the hierarchy is a project script.
 

@@ -67,6 +67,11 @@ if {[info exists clock_gate_divider]} {
     puts "clock tree: $copies clock gates copied for their registers west of $clock_gate_divider"
 }
 
+# each array of clock gates at the centre of its registers
+source $::env(FLOW_DIR)/clock_gates.tcl
+gather_gate_arrays $clock_gate_masters $clock_gate_output $clock_gate_array_reach
+detailed_placement
+
 # The tree builder would put the memories on a tree of their own, clocked well before the
 # registers, so their clock pins leave the clock net while the tree is built.
 set clock_nets {}
@@ -152,6 +157,12 @@ foreach iterm $detached {
     $buffer setPlacementStatus PLACED
     puts "clock tree: $name beside [$nearest getName]"
 }
+global_connect
+detailed_placement
+
+# the scan chains in a new order that follows the tree
+source $::env(FLOW_DIR)/scan_order.tcl
+order_scan_chains
 global_connect
 detailed_placement
 

@@ -30,6 +30,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: [llength $buffered] ports, [join $buffered {, }]"
 detailed_placement
 
+# each array of clock gates at the centre of its registers
+source $::env(FLOW_DIR)/clock_gates.tcl
+gather_gate_arrays $clock_gate_masters $clock_gate_output $clock_gate_array_reach
+detailed_placement
+
 # one tree a clock; the lanes' clock pins are sinks that the tree reaches early by the insertion
 # delay that the lane's view gives
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
@@ -85,6 +90,12 @@ foreach inst [$block getInsts] {
     puts [format "lane clock: %s takes %s, registers %+.1f ps from the top's (%s)" $lane $best $best_skew \
         [join $choices {, }]]
 }
+detailed_placement
+
+# the scan chains in a new order that follows the tree
+source $::env(FLOW_DIR)/scan_order.tcl
+order_scan_chains
+global_connect
 detailed_placement
 
 # port budgets count from the mean arrival at the registers from here on

@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_design_all
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 

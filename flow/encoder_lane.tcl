@@ -46,8 +46,17 @@ set scan_chains {{core_clk 20 0}}
 set scan_chain_limit 500
 set sync_first_stage ""
 
+# scan chains ordered again after the clock tree (scan_order.tcl): bands of 20 rows, windows of 256
+# flops, and for a link whose flops share the tree down to this many levels above the lower of them,
+# a price in microns of scan wire. The price is 20 um for each hold cell that such links needed on
+# average at the lane's global route, in the record of the scan order in runs/.
+set scan_order_band 5.4
+set scan_order_window 256
+set scan_link_price {1 0.4 2 1 3 1.3 4 4 5 10.4 6 16 7 20}
+
 # placement
 set place_density 0.62
+set place_keep_repairs 1
 
 # a buffer at every switching input
 set port_buffer BUFx2_ASAP7_75t_R
@@ -56,13 +65,20 @@ set port_buffer BUFx2_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew 30
+# skew limit of the tree: with 30 ps the tree came out 22 to 26 ps wide and sign-off read the
+# registers 25 to 35 ps apart at SS; with 12 ps it comes out near 13 ps (record of the clock tree in
+# runs/)
+set clock_max_skew 12
 set clock_detached_masters fakeram*
 set clock_macro_buffer BUFx4_ASAP7_75t_L
 set clock_gate_masters ICG*
 set clock_gate_output GCLK
 set clock_gate_divider u_cdf.u_ram
+set clock_gate_array_reach 25
 set hold_margin 6
+# The ECO on the extracted wires repairs only ends under its margin, which lies past the stages'
+# margin by what sign-off's extraction read under the flow's (1.3 ps on the lane) and a little more.
+set eco_hold_margin 9
 
 # slew kept in hand before routing, and the ports that the constraints hold constant in each mode
 set slew_margin 20

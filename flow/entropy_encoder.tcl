@@ -78,8 +78,18 @@ set scan_chains {{core_clk 12 120} {fabric_clk 4 132}}
 set scan_chain_limit 500
 set sync_first_stage {*first_stage* *reset_sync.stage?0?*}
 
+# scan chains ordered again after the clock tree, as in the lane, with the lane's prices
+set scan_order_band 5.4
+set scan_order_window 256
+set scan_link_price {1 0.4 2 1 3 1.3 4 4 5 10.4 6 16 7 20}
+
 # placement
 set place_density 0.70
+
+# The placer's own repairs during timing-driven placement put 4,022 buffers on 2,286 nets of the
+# top (scan_en, ports, flops and logic alike, one or two a net) while its worst slack stood at
+# +106 ps. None of them is kept: the repairs after placement add those that limits and timing need.
+set place_keep_repairs 0
 
 # a buffer at each port that meets logic
 set port_buffer BUFx4_ASAP7_75t_R
@@ -90,10 +100,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 60
+
+# arrays of clock gates gathered at the centres of their registers
+set clock_gate_masters ICG*
+set clock_gate_output GCLK
+set clock_gate_array_reach 25
 set hold_margin 10
+# the ECO's hold margin, past the stages' one as in the lane
+set eco_hold_margin 13
 
 # buffers that a lane's clock pin may get, to bring its registers to the top's mean arrival
-set lane_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set lane_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+    BUFx12f_ASAP7_75t_R}
 
 # Slew kept in hand before routing, also on scan_en, which is constant in both modes, so the
 # repairs on the routed top do not see it again.

@@ -110,7 +110,7 @@ check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 # routing stages on more threads
 ROUTE_THREADS ?= 8
 LANE_LAYOUT_ENV = $(LANE_ENV) TIMING_MODES="func shift" CORNERS="slow fast"
-LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/encoder_lane.tcl
+LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/encoder_lane.tcl $(PNR_OPTIONS)
 LANE_VIEW_LIBS = $(foreach corner,slow typical fast,$(LANE_DIR)/encoder_lane_$(corner).lib)
 
 .PHONY: lane-cts lane-route lane-eco lane-final lane-views
@@ -121,7 +121,8 @@ lane-eco: $(LANE_DIR)/10_eco.odb
 lane-final: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
 lane-views: $(LANE_DIR)/encoder_lane.lef $(LANE_VIEW_LIBS)
 
-$(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_place_detail.odb flow/cts.tcl $(LANE_LAYOUT_COMMON)
+$(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_place_detail.odb flow/cts.tcl flow/clock_gates.tcl flow/scan_order.tcl \
+		$(LANE_LAYOUT_COMMON)
 	$(call stage,$(LANE_LAYOUT_ENV),cts,$(PNR_LAYOUT))
 
 $(LANE_DIR)/8_route_global.odb: $(LANE_DIR)/7_cts.odb flow/route_global.tcl $(LANE_LAYOUT_COMMON)
@@ -163,7 +164,7 @@ TOP_LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREA
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODES="func shift" CORNERS="slow fast" \
 	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(MEMORY_LIBS)" \
 	LANE_VIEW=$(LANE_DIR)/encoder_lane_CORNER.lib LANE_CLOCK=$(LANE_DIR)/encoder_lane_clock.tcl
-TOP_LAYOUT_COMMON = flow/load_top.tcl flow/entropy_encoder.tcl $(LANE_DIR)/encoder_lane_slow.lib \
+TOP_LAYOUT_COMMON = flow/load_top.tcl flow/entropy_encoder.tcl $(PNR_OPTIONS) $(LANE_DIR)/encoder_lane_slow.lib \
 	$(LANE_DIR)/encoder_lane_fast.lib $(LANE_DIR)/encoder_lane_clock.tcl
 
 .PHONY: top-cts top-route top-eco top-final
@@ -173,7 +174,8 @@ top-route: $(TOP_DIR)/9_route.odb
 top-eco: $(TOP_DIR)/10_eco.odb
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place_detail.odb flow/cts_top.tcl $(TOP_LAYOUT_COMMON)
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_place_detail.odb flow/cts_top.tcl flow/clock_gates.tcl flow/scan_order.tcl \
+		$(TOP_LAYOUT_COMMON)
 	$(call stage,$(TOP_LAYOUT_ENV),cts_top,$(PNR_TOP_LAYOUT))
 
 $(TOP_DIR)/8_route_global.odb: $(TOP_DIR)/7_cts.odb flow/route_global_top.tcl $(TOP_LAYOUT_COMMON)

@@ -35,6 +35,7 @@ set_dont_use $dont_use
 
 # options that the place-and-route tool adds to OpenROAD's commands, none without it
 set tree_options {}
+set hold_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }

@@ -15,7 +15,7 @@ global_route -start_incremental
 repair_design_all -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $hold_cells
 repair_design_all -slew_margin $slew_margin
 detailed_placement
