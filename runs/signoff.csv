@@ -1,30 +1,30 @@
 name,figure,value
 encoder_lane,bench_cycles,17824
 encoder_lane,bench_symbols_per_thousand_cycles,5521
-encoder_lane,cell_area_um2,4913.85
+encoder_lane,cell_area_um2,4756.74
 encoder_lane,core_area_um2,12042.6
 encoder_lane,die_area_um2,12100.2
 encoder_lane,excepted_endpoints,0
 encoder_lane,exceptions,2
-encoder_lane,hold_slack_ns,0.009165
+encoder_lane,hold_slack_ns,0.00763
 encoder_lane,period_ns,1.25
-encoder_lane,power_mw,26.8798
-encoder_lane,setup_slack_ns,0.058296
+encoder_lane,power_mw,26.9406
+encoder_lane,setup_slack_ns,0.055142
 encoder_lane,synth_cells,20102
 encoder_lane,timed_endpoints,34536
-encoder_lane,wire_length_um,245363
+encoder_lane,wire_length_um,245696
 entropy_encoder,bench_cycles,17824
 entropy_encoder,bench_symbols_per_thousand_cycles,5521
-entropy_encoder,cell_area_um2,3750.33
+entropy_encoder,cell_area_um2,3494.86
 entropy_encoder,core_area_um2,85642.9
 entropy_encoder,die_area_um2,85835.4
 entropy_encoder,excepted_endpoints,1320
 entropy_encoder,exceptions,10
-entropy_encoder,hold_slack_ns,0.011177
+entropy_encoder,hold_slack_ns,0.011066
 entropy_encoder,max_delays_ns,1.25
 entropy_encoder,period_ns,1.25
-entropy_encoder,power_mw,172.749
-entropy_encoder,setup_slack_ns,0.12303
+entropy_encoder,power_mw,173.061
+entropy_encoder,setup_slack_ns,0.118052
 entropy_encoder,synth_cells,13072
 entropy_encoder,timed_endpoints,27454
-entropy_encoder,wire_length_um,642946
+entropy_encoder,wire_length_um,637200
