@@ -3,7 +3,7 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-Every figure below comes from one clean build of commit 18e96d7, which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
+Every figure below comes from one clean build of commit 1b16b38 (release 1.1), which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -221,23 +221,23 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - run
    * - lane, M5 pins to cells
      - 1.0%
-     - 0.20% (1.36 mV)
-     - 0.26% (1.85 mV)
+     - 0.20% (1.37 mV)
+     - 0.32% (2.24 mV)
      - lane sign-off
    * - top, bumps to cells and lane pins
      - 1.5%
-     - 1.27% (8.88 mV)
-     - 1.20% (8.42 mV)
+     - 1.27% (8.90 mV)
+     - 1.21% (8.44 mV)
      - top sign-off
    * - sum of the two
      - 2.5%
-     - 1.46% (10.24 mV)
      - 1.47% (10.27 mV)
+     - 1.53% (10.68 mV)
      - computed
    * - left for the chip in front of the bumps
      -
-     - 1.04% (7.26 mV)
      - 1.03% (7.23 mV)
+     - 0.97% (6.82 mV)
      - computed, 2.5% less the sum
 
 The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that the lane's configuration gives them (2 mW for each ``fakeram7_256x32`` and 4 mW for the ``fakeram_256x128``) and not a power from their own views.
@@ -249,13 +249,13 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
      - value
      - run
    * - block, lanes included
-     - 172.7 mW
+     - 173.1 mW
      - top sign-off
    * - each lane
      - 26.9 mW, of which 23.5 mW in the memories
      - lane sign-off
    * - supply current at 0.7 V
-     - 247 mA, about 9.1 mA for each of the 27 bumps of a rail
+     - 247 mA, about 9.2 mA for each of the 27 bumps of a rail
      - computed from the block's power
 
 Clocks
@@ -275,21 +275,21 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - spread of the port registers from the mean at SS
      - run
    * - ``core_clk``
-     - 423.1
-     - 314.4
-     - 253.0
-     - 9.5 (155 registers, sign-off allows 62.5)
+     - 459.5
+     - 342.3
+     - 275.2
+     - 17.4 (153 registers, sign-off allows 62.5)
      - top sign-off
    * - ``fabric_clk``
-     - 220.9
-     - 165.7
-     - 135.3
-     - 9.8 (1,341 registers, sign-off allows 83.3)
+     - 231.9
+     - 175.7
+     - 144.2
+     - 5.7 (1,341 registers, sign-off allows 83.3)
      - top sign-off
 
-The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The chip sees none of this at the ports.
+The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The chip sees none of this at the ports.
 
-Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 2.1 ps before and 8.4 ps after the top's at SS, and between 10.2 ps before and 3.5 ps after at FF. That is within the 30 ps that the lanes' port budgets assume.
+Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 9.7 ps before and 5.8 ps after the top's at SS, and between 16.0 ps and 0.5 ps before them at FF. That is within the 30 ps that the lanes' port budgets assume.
 
 .. list-table:: Late clock arrival in flat timing (ps)
    :header-rows: 1
@@ -303,24 +303,24 @@ Flat timing links both routed levels and reads the late arrival at every registe
      - run
    * - ``core_clk``
      - top registers (4,612)
-     - 442.7 to 462.3
-     - 453.1
-     - 259.9 to 279.8
-     - 270.0
+     - 467.7 to 505.0
+     - 492.1
+     - 275.7 to 307.5
+     - 293.6
      - flat timing
    * - ``core_clk``
      - each lane, registers and memories (8,350)
-     - 435.3 to 487.7
-     - 451.0 to 461.5
-     - 249.9 to 288.7
-     - 259.8 to 273.5
+     - 471.0 to 538.6
+     - 482.4 to 497.9
+     - 269.7 to 316.4
+     - 277.6 to 293.1
      - flat timing
    * - ``fabric_clk``
      - top registers (1,374)
-     - 230.1 to 246.6
-     - 236.6
-     - 138.4 to 153.6
-     - 144.5
+     - 242.9 to 253.9
+     - 249.1
+     - 150.1 to 159.1
+     - 154.3
      - flat timing
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
@@ -331,29 +331,29 @@ Flat timing links both routed levels and reads the late arrival at every registe
      - SS
      - FF
    * - ``u_lane0``
-     - BUFx8_ASAP7_75t_R
-     - -2.1
-     - -4.6
+     - BUFx2_ASAP7_75t_R
+     - -5.6
+     - -9.2
    * - ``u_lane1``
-     - BUFx8_ASAP7_75t_R
-     - -1.9
-     - -10.2
+     - BUFx2_ASAP7_75t_R
+     - -9.7
+     - -16.0
    * - ``u_lane2``
-     - BUFx12f_ASAP7_75t_R
-     - -0.7
-     - +2.8
+     - BUFx4_ASAP7_75t_R
+     - +3.3
+     - -0.5
    * - ``u_lane3``
-     - BUFx4_ASAP7_75t_R
-     - +8.4
-     - -0.8
+     - BUFx2_ASAP7_75t_R
+     - -5.8
+     - -9.3
    * - ``u_lane4``
-     - BUFx4_ASAP7_75t_R
-     - +8.4
-     - -6.4
+     - BUFx2_ASAP7_75t_R
+     - -9.7
+     - -16.0
    * - ``u_lane5``
-     - BUFx6f_ASAP7_75t_R
-     - +3.7
-     - +3.5
+     - BUFx2_ASAP7_75t_R
+     - +5.8
+     - -1.3
 
 The buffers are the drivers of the lanes' ``core_clk`` pins in ``build/top/final.def``.
 
@@ -472,7 +472,7 @@ Pass-through bus
      - 867 ps
      - top sign-off
 
-The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS, read from the top sign-off's timing of the routed top (520.8 ps at ``bus_in[500]``, 826.8 ps at ``u_bus_pipe.bus_out[28]``, 333.3 ps at ``bus_out[40]``). The wire lengths are those of the specification (Pass-through bus).
+This table alone keeps the figures of the release 1.0 clean build (commit 18e96d7): the bus stages' paths were not read again for release 1.1, whose layout of the spine is the same but for its repair buffers and hold cells, and whose worst bus hold and setup paths were not compared. The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS, read from the top sign-off's timing of the routed top (520.8 ps at ``bus_in[500]``, 826.8 ps at ``u_bus_pipe.bus_out[28]``, 333.3 ps at ``bus_out[40]``). The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -568,12 +568,12 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - M8, M9
      - run
    * - 0
-     - 41.6
-     - 60.3
-     - 66.4
-     - 62.8
-     - 232.6
-     - 179.3
+     - 40.6
+     - 59.3
+     - 67.2
+     - 59.2
+     - 231.8
+     - 179.1
      - 0
      - top sign-off
 
@@ -598,7 +598,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 217,115 in 13 rules in the top) are not judged
+     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 216,286 in 13 rules in the top) are not judged
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top run did not trace inside the lanes
@@ -611,7 +611,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      -
    * - the top was signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
-     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 51.5 ps at SS and hold by 9.2 ps at FF
+     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 54.2 ps at SS and hold by 7.6 ps at FF
    * - activity comes from a run without cell delays
      - glitch power is left out
      - all power figures
@@ -646,7 +646,7 @@ Hand-off views
 Runs
 ----
 
-Every figure above comes from one clean build. A fresh clone of commit 18e96d7 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels, took them to GDS, signed off the lane and the top, and then ran the project's checks. Both runs gave SIGNOFF PASS and all seven checks passed. The run record is Clean build (Third clean build, commit 18e96d7).
+Every figure above comes from one clean build. A fresh clone of commit 1b16b38 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels, took them to GDS, signed off the lane and the top, and then ran the project's checks. Both runs gave SIGNOFF PASS and all seven checks passed. The run record is Clean build (Fourth clean build, release 1.1, commit 1b16b38).
 
 .. list-table::
    :header-rows: 1

@@ -292,3 +292,91 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`handoff_views`
+   * - lane clock tree stage tries (scan order, gate arrays, skew limits, gate copies)
+     - ``encoder_lane``
+     - 92fe379 and scratch copies
+     - clock tree, some to global route
+     - +6.9 to +40.3 (stage's own)
+     -
+     - +6.7 to +7.7
+     - 664 to 791
+     -
+     - 484 to 2,283 hold cells
+     - :doc:`hold_recovery`
+   * - fractional-drive cells allowed
+     - ``encoder_lane``
+     - flow of working build 1 (before e78ad9a), cell bars lifted, scratch copy
+     - GDS
+     - +59.2 (after detailed route)
+     -
+     - +5.7
+     - 676
+     - 0
+     - 11,783 (die, sized from the netlist)
+     - :doc:`hold_recovery`
+   * - working build 2, lane
+     - ``encoder_lane``
+     - e78ad9a
+     - GDS, SIGNOFF PASS (whole run)
+     - +55.1
+     - 0
+     - +7.6
+     - 787
+     - 0
+     - 12,100 (die)
+     - :doc:`hold_recovery`
+   * - lane clock nets on M4 and M5 only
+     - ``encoder_lane``
+     - e78ad9a with the clock layers changed, scratch copy
+     - GDS, slack and clocks
+     - +42.1
+     -
+     - +7.4
+     - 771
+     - 0
+     - 12,100 (die)
+     - :doc:`hold_recovery`
+   * - fourth clean build (release 1.1), lane
+     - ``encoder_lane``
+     - 1b16b38
+     - GDS, SIGNOFF PASS (release)
+     - +55.1
+     - 0
+     - +7.6
+     - 787
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - fourth clean build (release 1.1), top
+     - ``entropy_encoder``
+     - 1b16b38
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +118.1
+     - 0
+     - +11.1
+     - 55
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - cell census of the fourth clean build
+     - both levels
+     - 1b16b38
+     - counts and hold classes
+     -
+     -
+     -
+     -
+     -
+     - 160,040 cells routed, 5,141 hold cells
+     - :doc:`cell_census`
+   * - hand-off views of the fourth clean build
+     - both levels
+     - 1b16b38
+     - 76 views, load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_views`

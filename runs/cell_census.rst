@@ -1,10 +1,680 @@
 Cell census and hold cells
 ==========================
 
+Release 1.1, clean build of commit 1b16b38
+------------------------------------------
+
+Every instance of both levels was counted again by ``make cell-counts`` (``scripts/census.mk``) in the clean build of release 1.1, a fresh clone of commit 1b16b38 in which ``make signoff`` had built both levels and signed them off in release runs; the census read the same databases. The tables in this section are the target's own output (``build/census/cell_census.rst``, written by ``scripts/cell_census.py``), copied here unchanged. The counting rules are those described under release 1.0 below, with one kind added: repair's ``wireN`` buffers on long nets, which appeared once the top kept none of the placer's own buffers, count as other repair buffers. The census's hold estimates use the flow's own extraction of the finished levels, as before.
+
+Against release 1.0, the block's hold cells fell from 26,677 to 5,141 and its routed cells from 182,288 to 160,040. The lane's hold cells on scan links fell from 3,185 to 212, and the top's from 2,836 to 833; the causes and the tries are in ``runs/hold_recovery.rst``. What remains at the lane is mostly real: the input paths from ``in_data`` (154 cells) and the memories' 50 ps hold on ``wd_in`` and ``addr_in`` (176). At the top, the input paths from ``npu_data`` and ``bus_in`` keep 841 cells, which the port budgets need at both corners. The 104 top cells on paths from lane pins are still needed in no scene by the estimate (706 in 1.0), and the lane keeps 125 and the top 245 cells that the estimate finds needed in neither corner; these were not taken out. Sign-off's own ``placed_cells`` of the finished levels (23,462 and 19,268) equal the census's cells without macros, taps and fill.
+
+.. list-table:: Instances by level, stage and class
+   :header-rows: 1
+
+   * - class
+     - lane synthesized
+     - lane placed
+     - lane routed
+     - top synthesized
+     - top placed
+     - top routed
+   * - logic
+     - 11,705
+     - 11,399
+     - 11,358
+     - 7,062
+     - 6,890
+     - 6,890
+   * - flops
+     - 8,345
+     - 8,345
+     - 8,345
+     - 5,986
+     - 5,986
+     - 5,986
+   * - clock gates
+     - 52
+     - 52
+     - 100
+     - 24
+     - 24
+     - 24
+   * - memories
+     - 5
+     - 5
+     - 5
+     - 0
+     - 0
+     - 0
+   * - lanes
+     - 0
+     - 0
+     - 0
+     - 6
+     - 6
+     - 6
+   * - clock tree buffers
+     - 0
+     - 0
+     - 970
+     - 0
+     - 0
+     - 346
+   * - hold buffers and delay cells
+     - 0
+     - 5
+     - 558
+     - 0
+     - 3
+     - 1,793
+   * - other repair buffers
+     - 0
+     - 1,979
+     - 1,979
+     - 0
+     - 3,416
+     - 3,479
+   * - port buffers
+     - 0
+     - 12
+     - 152
+     - 0
+     - 16
+     - 238
+   * - bus repeaters
+     - 0
+     - 0
+     - 0
+     - 0
+     - 512
+     - 512
+   * - tap and end cells
+     - 0
+     - 1,943
+     - 1,943
+     - 0
+     - 7,193
+     - 7,193
+   * - fill
+     - 0
+     - 0
+     - 129,642
+     - 0
+     - 0
+     - 283,354
+   * - cells without macros, taps and fill
+     - **20,102**
+     - **21,792**
+     - **23,462**
+     - **13,072**
+     - **16,847**
+     - **19,268**
+   * - all instances
+     - 20,107
+     - 23,740
+     - 155,052
+     - 13,078
+     - 24,046
+     - 309,821
+
+.. list-table:: Whole block, 6 lanes and the top
+   :header-rows: 1
+
+   * - class
+     - synthesized
+     - placed
+     - routed
+   * - logic
+     - 77,292
+     - 75,284
+     - 75,038
+   * - flops
+     - 56,056
+     - 56,056
+     - 56,056
+   * - clock gates
+     - 336
+     - 336
+     - 624
+   * - memories
+     - 30
+     - 30
+     - 30
+   * - clock tree buffers
+     - 0
+     - 0
+     - 6,166
+   * - hold buffers and delay cells
+     - 0
+     - 33
+     - 5,141
+   * - other repair buffers
+     - 0
+     - 15,290
+     - 15,353
+   * - port buffers
+     - 0
+     - 88
+     - 1,150
+   * - bus repeaters
+     - 0
+     - 512
+     - 512
+   * - tap and end cells
+     - 0
+     - 18,851
+     - 18,851
+   * - fill
+     - 0
+     - 0
+     - 1,061,206
+   * - cells without memories, taps and fill
+     - **133,684**
+     - **147,599**
+     - **160,040**
+   * - against the estimate of 147,000
+     - -9.1%
+     - +0.4%
+     - +8.9%
+
+.. list-table:: Cells of each level against its estimate
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - routed
+   * - lane
+     - 22,000
+     - 20,102 (-8.6%)
+     - 21,792 (-0.9%)
+     - 23,462 (+6.6%)
+   * - top
+     - 15,000
+     - 13,072 (-12.9%)
+     - 16,847 (+12.3%)
+     - 19,268 (+28.5%)
+
+.. list-table:: Kinds of the routed levels
+   :header-rows: 1
+
+   * - class
+     - kind
+     - lane routed
+     - top routed
+     - masters
+   * - logic
+     - ``logic``
+     - 11,358
+     - 6,890
+     - INVx1_R 3375, OA332x1_R 2843, AO32x1_R 2791, 127 more
+   * - flops
+     - ``flop``
+     - 8,345
+     - 5,986
+     - SDFHx1_R 13289, SDFHx3_R 1024, SDFHx1_L 14, 2 more
+   * - clock gates
+     - ``clock_gate``
+     - 52
+     - 24
+     - ICGx1_R 76
+   * - clock gates
+     - ``gate_copy``
+     - 48
+     - 0
+     - ICGx1_R 48
+   * - memories
+     - ``memory``
+     - 5
+     - 0
+     - fakeram7_256x32 4, fakeram_256x128 1
+   * - lanes
+     - ``lane``
+     - 0
+     - 6
+     - encoder_lane 6
+   * - clock tree buffers
+     - ``clock_leaf``
+     - 686
+     - 250
+     - BUFx6f_L 347, BUFx8_L 268, BUFx12f_L 230, 2 more
+   * - clock tree buffers
+     - ``clock_root``
+     - 279
+     - 90
+     - BUFx12f_L 212, BUFx6f_L 72, BUFx4_L 53, 2 more
+   * - clock tree buffers
+     - ``lane_clock``
+     - 0
+     - 6
+     - BUFx2_R 5, BUFx4_R 1
+   * - clock tree buffers
+     - ``memory_clock``
+     - 5
+     - 0
+     - BUFx4_L 5
+   * - hold buffers and delay cells
+     - ``hold``
+     - 558
+     - 1,793
+     - BUFx2_R 1328, BUFx4_R 526, HB1xp67_R 274, 4 more
+   * - other repair buffers
+     - ``fanout``
+     - 5
+     - 1
+     - BUFx2_R 2, BUFx3_R 2, BUFx2_L 1, 1 more
+   * - other repair buffers
+     - ``load_slew``
+     - 214
+     - 2,029
+     - BUFx3_R 1054, BUFx2_R 525, BUFx4_R 220, 12 more
+   * - other repair buffers
+     - ``rebuffer``
+     - 1,760
+     - 1,443
+     - BUFx3_R 1400, BUFx2_R 818, INVx1_R 207, 36 more
+   * - other repair buffers
+     - ``wire``
+     - 0
+     - 6
+     - BUFx3_R 5, BUFx4_R 1
+   * - port buffers
+     - ``input_buffer``
+     - 144
+     - 0
+     - BUFx2_R 141, BUFx6f_L 3
+   * - port buffers
+     - ``port_buffer``
+     - 0
+     - 222
+     - BUFx4_R 222
+   * - port buffers
+     - ``scan_out``
+     - 8
+     - 16
+     - BUFx2_R 7, BUFx2_L 6, BUFx4_R 5, 3 more
+   * - bus repeaters
+     - ``bus_repeater``
+     - 0
+     - 512
+     - BUFx4_R 512
+   * - tap and end cells
+     - ``endcap``
+     - 1,472
+     - 6,850
+     - TAPCELL_R 8322
+   * - tap and end cells
+     - ``tap``
+     - 471
+     - 343
+     - TAPCELL_R 814
+   * - fill
+     - ``filler``
+     - 129,642
+     - 283,354
+     - FILLER_R 383999, FILLER_L 14280, FILLERxp5_R 13909, 1 more
+
+.. list-table:: Cells after each layout stage
+   :header-rows: 1
+
+   * - level
+     - class
+     - placed
+     - clock tree
+     - global route
+     - eco
+     - routed
+   * - lane
+     - clock tree buffers
+     - 0
+     - 970
+     - 970
+     - 970
+     - 970
+   * - lane
+     - hold buffers and delay cells
+     - 5
+     - 489
+     - 511
+     - 558
+     - 558
+   * - lane
+     - other repair buffers
+     - 1,979
+     - 1,900
+     - 1,979
+     - 1,979
+     - 1,979
+   * - lane
+     - port buffers
+     - 12
+     - 152
+     - 152
+     - 152
+     - 152
+   * - lane
+     - clock gates
+     - 52
+     - 100
+     - 100
+     - 100
+     - 100
+   * - lane
+     - cells without macros, taps and fill
+     - 21,792
+     - 23,314
+     - 23,415
+     - 23,462
+     - 23,462
+   * - top
+     - clock tree buffers
+     - 0
+     - 346
+     - 346
+     - 346
+     - 346
+   * - top
+     - hold buffers and delay cells
+     - 3
+     - 1,223
+     - 1,610
+     - 1,793
+     - 1,793
+   * - top
+     - other repair buffers
+     - 3,416
+     - 3,441
+     - 3,479
+     - 3,479
+     - 3,479
+   * - top
+     - port buffers
+     - 16
+     - 238
+     - 238
+     - 238
+     - 238
+   * - top
+     - clock gates
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+   * - top
+     - cells without macros, taps and fill
+     - 16,847
+     - 18,660
+     - 19,085
+     - 19,268
+     - 19,268
+
+.. list-table:: Hold cells of the lane by path class, and where each is needed (margin 6 ps)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - share
+     - fast only
+     - slow and fast
+     - slow only
+     - neither
+     - in func
+     - in shift
+     - least slack without (ps)
+   * - scan links
+     - 212
+     - 38.0%
+     - 136
+     - 13
+     - 0
+     - 63
+     - 149
+     - 149
+     - -52.2
+   * - register to register
+     - 177
+     - 31.7%
+     - 119
+     - 0
+     - 0
+     - 58
+     - 119
+     - 119
+     - -25.5
+   * - in from an input
+     - 169
+     - 30.3%
+     - 9
+     - 156
+     - 0
+     - 4
+     - 165
+     - 165
+     - -38.1
+   * - out to an output
+     - 0
+     - 0.0%
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - to or from a lane pin
+     - 0
+     - 0.0%
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - crossings between clocks
+     - 0
+     - 0.0%
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - all
+     - 558
+     - 100%
+     - 264
+     - 169
+     - 0
+     - 125
+     - 433
+     - 433
+     - -52.2
+
+.. list-table:: Hold cells of the lane by the ends of their worst path
+   :header-rows: 1
+
+   * - class
+     - path
+     - cells
+   * - scan links
+     - flop to SI, other clock gate
+     - 195
+   * - scan links
+     - scan_in to SI
+     - 14
+   * - scan links
+     - flop to SI, same clock gate
+     - 3
+   * - register to register
+     - flop to memory wd_in
+     - 148
+   * - register to register
+     - flop to memory addr_in
+     - 28
+   * - register to register
+     - flop to memory ce_in
+     - 1
+   * - in from an input
+     - in_data to flop D
+     - 154
+   * - in from an input
+     - in_kind to flop D
+     - 6
+   * - in from an input
+     - pull_valid to flop D
+     - 6
+   * - in from an input
+     - in_valid to flop D
+     - 2
+   * - in from an input
+     - rst_n to flop D
+     - 1
+
+.. list-table:: Hold cells of the top by path class, and where each is needed (margin 10 ps)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - share
+     - fast only
+     - slow and fast
+     - slow only
+     - neither
+     - in func
+     - in shift
+     - least slack without (ps)
+   * - scan links
+     - 833
+     - 46.5%
+     - 694
+     - 5
+     - 0
+     - 134
+     - 699
+     - 699
+     - -25.0
+   * - register to register
+     - 9
+     - 0.5%
+     - 4
+     - 0
+     - 0
+     - 5
+     - 4
+     - 4
+     - -7.6
+   * - in from an input
+     - 847
+     - 47.2%
+     - 2
+     - 843
+     - 0
+     - 2
+     - 845
+     - 845
+     - -71.7
+   * - out to an output
+     - 0
+     - 0.0%
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - to or from a lane pin
+     - 104
+     - 5.8%
+     - 0
+     - 0
+     - 0
+     - 104
+     - 0
+     - 0
+     - 13.5
+   * - crossings between clocks
+     - 0
+     - 0.0%
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - all
+     - 1,793
+     - 100%
+     - 700
+     - 848
+     - 0
+     - 245
+     - 1,548
+     - 1,548
+     - -71.7
+
+.. list-table:: Hold cells of the top by the ends of their worst path
+   :header-rows: 1
+
+   * - class
+     - path
+     - cells
+   * - scan links
+     - flop to SI, other clock gate
+     - 819
+   * - scan links
+     - flop to SI, same clock gate
+     - 12
+   * - scan links
+     - scan_in to SI
+     - 2
+   * - register to register
+     - flop to flop D
+     - 9
+   * - in from an input
+     - npu_data to flop D
+     - 586
+   * - in from an input
+     - bus_in to flop D
+     - 255
+   * - in from an input
+     - npu_last to flop D
+     - 5
+   * - in from an input
+     - npu_valid to flop D
+     - 1
+   * - to or from a lane pin
+     - lane word_data to flop D
+     - 81
+   * - to or from a lane pin
+     - lane word_tile to flop D
+     - 8
+   * - to or from a lane pin
+     - lane avail0 to flop D
+     - 6
+   * - to or from a lane pin
+     - lane avail1 to flop D
+     - 5
+   * - to or from a lane pin
+     - lane word_count to flop D
+     - 3
+   * - to or from a lane pin
+     - lane word_start to flop D
+     - 1
+
+Release 1.0, clean build of commit 18e96d7
+------------------------------------------
+
+
 Every instance of both levels is counted at synthesis, after detailed placement, after each layout stage and in the finished layout, and each hold cell of the finished levels is classed by the path it sits on. All figures here come from a run of ``make cell-counts`` (``scripts/census.mk``) in a clean build of commit 18e96d7. That build is a fresh clone in which ``make signoff`` synthesized both levels, took them to GDS and ran both sign-off runs and the project's checks. Both sign-off runs passed as release runs. The census read the same databases. Its first run failed, and the census scripts of commit 629fd28 were pulled into the clone before the second, which took 51.6 s of wall time (1 min 7.7 s of CPU) on four threads. The target writes its tables, logs and path reports to ``build/census``. The layouts are read as they stand and are never rebuilt by the target.
 
 Counting
---------
+~~~~~~~~
 
 An instance is classed by the name that the stage which made it gives, and that kind also fixes the masters it may have. A netlist name is classed by its master. A name that fits a kind but not its masters, or a name of no kind on a cell that is not a register, clock gate or macro, stops the count with an error, so the classes below cover every instance.
 
@@ -63,7 +733,7 @@ An instance is classed by the name that the stage which made it gives, and that 
 The delay cells are allowed only during hold repair. Hold repair can also resize a buffer that already sits on the path into a delay cell, and such a cell keeps its name. A delay cell named as a repair buffer, a port buffer or a netlist cell therefore keeps its class under a kind of its own (``input_buffer_resized_for_hold``, for example). A delay cell of any other kind stops the count. The bus repeater pairs keep their inverter from the netlist, which is counted as logic. The flow places no decap cells. The synthesized counts agree with synthesis's own ``cell_count.txt`` in cells, registers, clock gates and macros, which the target checks.
 
 First run and fix
------------------
+~~~~~~~~~~~~~~~~~
 
 The first run in the clone stopped after 2.8 s, at the lane's global route database:
 
@@ -78,7 +748,7 @@ None of the lane's 144 input buffers is a delay cell after the clock tree stage.
 To see the check still fail, a clock tree leaf buffer of the finished lane (``clkbuf_leaf_0_core_clk``) was swapped in memory to ``HB1xp67`` and classed. The count stopped with ``census: clkbuf_leaf_0_core_clk is a delay cell (HB1xp67_ASAP7_75t_R) outside hold repair``, and ``input3089`` of the same database was classed as a port buffer of the new kind. The fix changes only ``scripts/cell_census_rules.tcl``, which only the census and the hold classes read, so the pull into the clone changed no input of a layout or sign-off target. The clone's ``lane_clock_buffer*`` instances (two ``BUFx4``, one ``BUFx6f``, two ``BUFx8`` and one ``BUFx12f``, one for each lane) fitted the existing kind.
 
 Cell counts
------------
+~~~~~~~~~~~
 
 .. list-table:: Instances by level, stage and class
    :header-rows: 1
@@ -373,7 +1043,7 @@ The earlier census read an older working build. The clean build differs from it 
      - 21,946
 
 Sign-off's cell count
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The top's sign-off report gives ``all_levels_cells`` as 132,503. This equals six times the lane's ``logic_cells`` (19,929) plus the top's (12,929), which was checked against both reports. ``logic_cells`` is the synthesized netlist without memories, buffers and ties. For the lane that is 20,102 cells less 172 buffers and one tie cell, and for the top 13,072 less 142 buffers and one tie cell, as synthesis's ``cell_count.txt`` gives them. Sign-off's size check says so in its own words:
 
@@ -385,7 +1055,7 @@ The top's sign-off report gives ``all_levels_cells`` as 132,503. This equals six
 The figure therefore counts flops, clock gates, inverters and logic of the synthesized netlists, and no cell that the layout adds. It is 9.9% under 147,000, against the placed block's 147,969 and the routed block's 182,288. The README's table of targets gives 132,503 as the routed count, which it is not.
 
 Hold cells
-----------
+~~~~~~~~~~
 
 Each hold cell's worst hold path through its output was found in each mode at each corner on the finished database with its own extracted wires (``final.spef``), one corner to a session and both modes in each. With both corners in one session, the constraints' port budgets take one reference register for the two corners, and port paths then read a few ps off their own corner's figure.
 
@@ -492,7 +1162,7 @@ No cell at either level is needed at the slow corner alone, and none sits on a p
 At the lane the input paths mostly come from ``in_data`` (281) and the register paths end at the memories (109 cells on ``wd_in``, 13 on ``addr_in``). At the top the input paths come from ``npu_data`` (1,010) and ``bus_in`` (446), and the lane paths mostly from ``word_data`` (528). Across the block, scan links hold 21,946 of the 26,677 hold cells (82.3%).
 
 Report lines
-------------
+~~~~~~~~~~~~
 
 A scan link of the lane at the fast corner, between two entries of one substream FIFO. The two flops are 29.3 ps apart in clock arrival, and the 15.6 ps delay cell is what keeps the link above the margin:
 
@@ -545,7 +1215,7 @@ A top scan link from the ingress parser's FIFO to its tile registers, and a lane
                           65.1   slack (MET)
 
 Scan links
-----------
+~~~~~~~~~~
 
 A scan link joins one flop's QN straight to the next flop's SI, so it has only the clock-to-output delay against the SI hold time (about 9 ps at FF), the 8 ps hold uncertainty and whatever skew lies between the two flops. Links within one clock gate share the clock path down to the gate or a leaf, and reconvergence pessimism takes back most of the derate on it. Links between flops behind different gates do not, and their skew can reach some 30 ps (29.3 ps in the lane example above). The census reports:
 
@@ -582,7 +1252,7 @@ A milder form was tried on the lane at commit 471a2a2 and not taken. It ordered 
 The trial's figures were not repeated on the clean build. The full sort by gate was not tried, and since it moves flops further along a chain than the windowed form, its wire is likely to cost more still. Reducing the hold cells remains later work.
 
 Other findings
---------------
+~~~~~~~~~~~~~~
 
 The 706 top hold cells on paths from lane outputs are needed at no corner on the finished wires. Without them the least of those paths still keeps 27.0 ps, against the top's margin of 10 ps, and the cause was not found here. More widely, 1,745 of the lane's and 1,687 of the top's hold cells are needed in no scene by this estimate. The stage logs show the repair inserting cells where it finds no endpoint under the margin, for example in the lane's ECO stage, where it also pads 1,545 endpoints that meet hold narrowly:
 
@@ -594,6 +1264,6 @@ The 706 top hold cells on paths from lane outputs are needed at no corner on the
 The top's global route stage reported 574 endpoints and inserted 2,209 cells, and its ECO stage 12 endpoints and 853 cells. Whether a smaller hold margin in those stages would drop these cells without losing the margin that flat timing needs was not tried.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The need of a cell is an estimate made without taking the cell out. The 30 input buffers that hold repair resized are counted as port buffers and are not among the hold cells classed above, so the delay they add is not taken out of their paths' estimate. The slack figures use the flow's own extraction, not the sign-off extraction by corner. The memories have typical timing views only, so the paths into them are estimates. The census run's peak memory was not recorded.

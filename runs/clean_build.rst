@@ -1,7 +1,90 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made. The first two failed, each fault was fixed at its cause, and the third passed at every level.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt.
+
+Fourth clean build, release 1.1, commit 1b16b38
+-----------------------------------------------
+
+A fresh clone of commit 1b16b38, with ``build/`` a link to an empty folder, ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 18:02:06 to 18:58:48, 56 min 42 s, and ended with exit 0; ``make cell-counts`` (42 s), ``make handoff`` (86 s) and ``make handoff-check`` (7 s) followed in the same clone, each with exit 0. ``signoff/pending`` held one row under a project key, the lane's missed skew target, a row of the project's own under which no sign-off check fails; both release runs passed with it. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: slow corner meets setup (54.2 ps) and hold (32.3 ps)
+   flat timing: fast corner meets setup (197.0 ps) and hold (7.6 ps)
+   encoder_lane: 20 of 20 chains shift their pattern, 403 to 418 flops, 8345 in all
+   entropy_encoder: 136 of 136 chains shift their pattern, 342 to 418 flops, 56056 in all
+   core_clk skew from the top's registers to u_lane1: -9.7 ps
+   core_clk skew from the top's registers to u_lane5: +5.8 ps
+   check_targets: every level meets its cell and clock targets
+   check_macros: 61 files, 0 failed
+   xcheck: pass
+   checks: 7 passed, 0 failed
+   cell census: block routed 160,040 cells without memories, taps and fill, +8.9% against 147,000
+   gds_merge: die (0,0;106.704,113.4), layout extent (0,0;106.704,113.4)
+   gds_merge: die (0,0;356.4,240.84), layout extent (0,0;356.4,240.84)
+   views: mean clock latency 269.3 ps at 8350 registers
+
+The nine runs from a random start state passed. The lane reached GDS at 18:06:53, its release run ended at 18:27:05, the top reached GDS at 18:30:53 and its release run ended at 18:57:05. The record check passed (17 of 17 figures within 2%): ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote from the working build, whose flow is that of commit 1b16b38, and the clean build's figures equal them to the last digit given (lane setup 0.055142 ns and hold 0.00763 ns, top 0.118052 and 0.011066 ns, top power 173.061 mW). The census of the clean build equals that of the working build line for line.
+
+.. list-table:: Release 1.1 against release 1.0, clean builds
+   :header-rows: 1
+
+   * - figure
+     - 1.0, 18e96d7
+     - 1.1, 1b16b38
+   * - lane setup at SS, hold at FF
+     - +58.3 ps, +9.2 ps
+     - +55.1 ps, +7.6 ps
+   * - top setup at SS, hold at FF
+     - +123.0 ps, +11.2 ps
+     - +118.1 ps, +11.1 ps
+   * - flat setup at SS, hold at FF
+     - +51.5 ps, +9.2 ps
+     - +54.2 ps, +7.6 ps
+   * - lane tree skew at SS (``clock_skew_ns``)
+     - 24.9 ps
+     - 23.4 ps
+   * - lanes' registers against the top's
+     - -2.1 to +8.4 ps
+     - -9.7 to +5.8 ps
+   * - mean clock latency at SS, lane and top ``core_clk``
+     - 239.0 and 423.1 ps
+     - 257.5 and 459.5 ps
+   * - static IR drop, lane (VDD, VSS)
+     - 0.20%, 0.26%
+     - 0.20%, 0.32%
+   * - static IR drop, top (VDD, VSS)
+     - 1.27%, 1.20%
+     - 1.27%, 1.21%
+   * - hold cells, lane, top and block
+     - 3,608, 5,029 and 26,677
+     - 558, 1,793 and 5,141
+   * - routed cells, lane, top and block (without memories, taps and fill)
+     - 26,569, 22,874 and 182,288
+     - 23,462, 19,268 and 160,040
+   * - clock tree buffers, lane and top
+     - 700 and 353
+     - 970 and 346
+   * - cell area, lane and top
+     - 4,913.9 and 3,750.3 um2
+     - 4,756.7 and 3,494.9 um2
+   * - wire, lane and top
+     - 245,363 and 642,946 um
+     - 245,696 and 637,200 um
+   * - power at TT, lane and block
+     - 26.88 and 172.75 mW
+     - 26.94 and 173.06 mW
+   * - die area, lane and top
+     - 12,100.2 and 85,835.4 um2
+     - unchanged
+   * - workload throughput and cycles
+     - 5.521 symbols a cycle, 17,824 cycles
+     - unchanged
+
+The lane's hold at FF fell from +9.2 to +7.6 ps, since hold repair no longer pads ends that meet the margin; it stays above the lane's 6 ps margin. The top's mean latency rose by 36 ps at SS, and each lane's clock pin took a BUFx2 (a BUFx4 in ``u_lane2``) to follow it. The lane's drop at VSS rose from 0.26% to 0.32%, within its 1.0% share.
 
 Third clean build, commit 18e96d7
 ---------------------------------

@@ -1,7 +1,9 @@
 Hand-off views
 ==============
 
-The hand-off views of both levels were written by ``make handoff`` in a fresh clone of the repository at commit 18e96d7. This is the clean build whose ``make signoff`` took both levels to GDS and gave SIGNOFF PASS for the lane and for the top. The views come from the databases that those two runs judged, as they stand in the clone's ``build/lane`` and ``build/top``. The hand-off scripts are those of the same commit, so nothing was pulled into the clone. ``make handoff`` took 68 s of wall time, with its sessions one after another on four threads each, and ``make handoff-check`` took 5 s. Both ended with exit 0 at the first attempt. No file in ``build/lane``, ``build/top``, ``build/signoff`` or ``build/macros`` was newer than the start of the run when it ended, and the clone had no uncommitted change.
+Release 1.1. In the clean build of commit 1b16b38 (``runs/clean_build.rst``), ``make handoff`` took 86 s and ``make handoff-check`` 7 s, both with exit 0 at the first attempt, after the release runs of both levels had passed in the same clone. The target wrote the same 76 files (``handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged``), and the load check read the views at three corners (``handoff load: 2 blocks linked in the timer, 6 views read``; the top's ``egress_tvalid`` from ``fabric_clk`` at 478.9, 341.8 and 263.6 ps at slow, typical and fast, and the lane's ``busy`` from ``core_clk`` at 465.9, 324.1 and 244.3 ps). The rest of this record describes the hand-off of release 1.0.
+
+Release 1.0. The hand-off views of both levels were written by ``make handoff`` in a fresh clone of the repository at commit 18e96d7. This is the clean build whose ``make signoff`` took both levels to GDS and gave SIGNOFF PASS for the lane and for the top. The views come from the databases that those two runs judged, as they stand in the clone's ``build/lane`` and ``build/top``. The hand-off scripts are those of the same commit, so nothing was pulled into the clone. ``make handoff`` took 68 s of wall time, with its sessions one after another on four threads each, and ``make handoff-check`` took 5 s. Both ended with exit 0 at the first attempt. No file in ``build/lane``, ``build/top``, ``build/signoff`` or ``build/macros`` was newer than the start of the run when it ended, and the clone had no uncommitted change.
 
 Provenance
 ----------

@@ -1,7 +1,7 @@
 Hold cells and clock tree, release 1.1
 ======================================
 
-Release 1.0 (the clean build of commit 18e96d7) carried 26,677 hold cells, 15% of the routed block, and 82% of them sat on scan links (``runs/cell_census.rst``). This record gives each try made on the frozen RTL and constraints to recover them and to narrow the lane's clock tree, with the figures that decided it. Unless a row says otherwise, every lane try started from the same placed lane (the clean build's ``6_place_detail.odb``, which the current flow reproduces) and ran the clock tree stage as a script of its own in a scratch folder; hold cells are those that the stage's hold repair reported (``RSZ-0032``), setup and hold the stage's own worst slack at its end, on the placement estimate. The scratch scripts were copies of ``flow/cts.tcl`` with the change named in the row and are not kept; the changes that were taken are in ``flow/``.
+Release 1.0 (the clean build of commit 18e96d7) carried 26,677 hold cells, 15% of the routed block, and 82% of them sat on scan links (``runs/cell_census.rst``). This record gives each try made on the frozen RTL and constraints to recover them and to narrow the lane's clock tree, with the figures that decided it. Unless a row says otherwise, every lane try started from the same placed lane (the clean build's ``6_place_detail.odb``, which the current flow reproduces) and ran the clock tree stage as a script of its own in a scratch folder; hold cells are those that the stage's hold repair reported (``RSZ-0032``), setup and hold the stage's own worst slack at its end, on the placement estimate. The flow of working build 2 is that of commit 1b16b38, and the clean build of that commit gave the same figures to the last digit (``runs/clean_build.rst``). The scratch scripts were copies of ``flow/cts.tcl`` with the change named in the row and are not kept; the changes that were taken are in ``flow/``.
 
 The cause
 ---------
@@ -225,7 +225,7 @@ In working build 2, 90% of the registers lay within 10.6 ps (252.2 to 262.8 ps),
 Fractional-drive cells
 ----------------------
 
-Synthesis and every repair bar the kit's ``*xp*`` and ``*x1p*`` cells. One lane was built with them allowed (only the delay cells stayed barred outside hold repair), with the flow of working build 1, in a scratch copy of the project:
+Synthesis and every repair bar the kit's ``*xp*`` and ``*x1p*`` cells. One lane was built with them allowed (only the delay cells stayed barred outside hold repair), with the flow of working build 1 (the flow of commit e78ad9a with a 30 ps skew limit and the stages' hold margin in the ECO), in a scratch copy of the project:
 
 .. list-table:: Lane with and without fractional-drive cells, flow of working build 1
    :header-rows: 1
