@@ -49,7 +49,7 @@ Each figure of 1.0 comes from the clean build of commit 18e96d7 and each of 1.1 
 | die outline | about 3:2, channels at most 10 um | 356.400 x 240.840 um (1.48), 85,835 um2, widest channel 9.99 um | unchanged | sign-off's goals, `make check-floorplan-final` |
 | SLVT share | at most 25% of cells | 0% at both levels | 0% at both levels | `make check-targets` |
 | scan chains | at most 500 flops, one domain each | 136 chains of 342 to 418 flops | 136 chains of 342 to 418 flops, each shifted in simulation | `make scan-shift` |
-| `make ci` in a fresh clone | about 20 minutes | 15 min 31 s, 15 steps passed | not run again for 1.1 | `.ci/run` with an empty HOME |
+| `make ci` in a fresh clone | about 20 minutes | 15 min 31 s, 15 steps passed | 18 min 19 s, 15 steps passed, at commit 2686632 | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds and runs):
 
