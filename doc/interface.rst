@@ -314,8 +314,12 @@ An acknowledgement is a one-word packet with ``egress_tid`` = 15, ``egress_tkeep
      - status code
    * - ``[19:16]``
      - opcode field of the packet as received
-   * - ``[127:20]``
+   * - ``[25:20]``
+     - table-valid bit of each lane, bit 20+N for lane N, after the packet's own effect (from release 1.2)
+   * - ``[127:26]``
      - 0
+
+Bits ``[25:20]`` show which lanes hold a valid table once the packet has taken effect. For a CDF load they are read after its rows have been checked, so a lane of the mask shows 1 only if all 32 of its rows are valid, and a lane outside the mask shows its state from before the packet. For a packet that was discarded, and for every other packet, they show the state that the packet found. A core reset clears every bit, so the first acknowledgement after a core reset shows only the tables loaded since. The bits are taken when the acknowledgement enters the queue, and a table changes only through a CDF load, which is acknowledged only after every lane has finished its rows, so no later table change can reach an earlier acknowledgement. Releases 1.0 and 1.1 leave these bits 0. Status 8 and 9 are unchanged, so a host that reads only the status works as before.
 
 Decoding a substream
 ^^^^^^^^^^^^^^^^^^^^

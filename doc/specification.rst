@@ -88,7 +88,7 @@ Ingress
 
 ``npu_valid``, ``npu_data`` and ``npu_last`` are registered at the pins. The input register writes a four-entry ingress FIFO. ``npu_ready`` comes from a register, so the parser cannot stop a beat already on the pins, and the FIFO keeps room for it. The parser takes at most one beat from the FIFO head each cycle.
 
-The parser decodes a header in the cycle in which it takes it. The outcome of each packet is given in the interface document. A parameter packet's payload beats go to the lanes in raster order. Beat b of a position (0 to 23) goes to lane b/4 and needs a credit of that lane. Configuration packets wait until every lane is idle (the drain), then pass to the lanes named by the mask and are acknowledged. Acknowledgements enter an eight-entry queue to the merger, and the parser waits when the queue is full.
+The parser decodes a header in the cycle in which it takes it. The outcome of each packet is given in the interface document. A parameter packet's payload beats go to the lanes in raster order. Beat b of a position (0 to 23) goes to lane b/4 and needs a credit of that lane. Configuration packets wait until every lane is idle (the drain), then pass to the lanes named by the mask and are acknowledged. Acknowledgements enter an eight-entry queue to the merger, and the parser waits when the queue is full. An entry holds the packet's sequence number, status and opcode and, from release 1.2, the six table-valid bits that the dispatch registers from the lanes (22 bits, 16 before). The bits are those of the cycle in which the entry is written. A lane's bit settles two cycles after the lane writes its last row, and the drain that precedes a CDF load's acknowledgement ends a cycle later at the earliest, so an acknowledgement shows the outcome of its own load. The merger carries the six bits with the entry through its return path into bits 25:20 of the acknowledgement word.
 
 Dispatch
 ^^^^^^^^
