@@ -1,7 +1,9 @@
 # testbench runs in poppy: four states after reset, and the reset cases from a random
 # two-state start of the design. Usable alone with make -f tools/bench.mk TARGET.
 BENCH_TOP := entropy_encoder_tb
-BENCH_DIR := build/bench/sim
+BENCH_DESIGN ?= design.json
+BENCH_DIR ?= build/bench/sim
+BENCH_PLUSARGS ?=
 BENCH_PERIOD := +period_ns=1.25
 BENCH_SEEDS ?= 1 2 3
 BENCH_RESET_TESTS ?= resets reset_sweep_core reset_sweep_fabric
@@ -10,14 +12,14 @@ BENCH_THREADS ?= 2
 .PHONY: bench-xcheck bench-random bench-sim
 
 # macro and clock gate models first, then the design and bench files of design.json
-$(BENCH_DIR)/bench.f: design.json $(wildcard tb/models/*.v)
+$(BENCH_DIR)/bench.f: $(BENCH_DESIGN) $(wildcard tb/models/*.v)
 	mkdir -p $(@D)
 	python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print("\n".join(sorted(glob.glob("tb/models/*.v")) + d["files"] + d["bench"]["files"]))' $< > $@
 
 # $(1) test, $(2) log name, $(3) more options
 define bench_sim
 	poppy sim -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) $(3) \
-		+test=$(1) $(BENCH_PERIOD) > $(BENCH_DIR)/$(2).log 2>&1; \
+		+test=$(1) $(BENCH_PLUSARGS) $(BENCH_PERIOD) > $(BENCH_DIR)/$(2).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$(2).log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(2).log; then \
 		echo "$(2): pass"; \

@@ -15,6 +15,15 @@ build/synth/%/synth.v: build/synth/%/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) 
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/cell_count.txt
 
+# synthesis of a level from another source list, such as an ECO's patched copy: $(1) level, $(2) folder,
+# $(3) source list
+define synthesize
+	mkdir -p $(2)
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) rtl $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@if grep -n "SDC-002" $(2)/synth.log; then echo "synthesis: a constraint of $(1) was not applied"; exit 1; fi
+	@cat $(2)/cell_count.txt
+endef
+
 # trial synthesis of the lane at one substream FIFO depth
 build/synth/depth/%/cell_count.txt: build/synth/encoder_lane/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
 	mkdir -p $(@D)
