@@ -21,6 +21,7 @@ endif
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/census.mk
+include eco/ack_table_state/eco.mk
 
 # netlists and layouts that later steps read; the layout include may name its own
 LANE_PLACED_NETLIST ?= build/lane/3_place.v
@@ -32,7 +33,8 @@ LANE_PLACED_DEF ?= build/lane/3_place.def
 
 help:
 	@echo "make ci              model tests, bench, lane to global placement, equivalence, early sign-off"
-	@echo "make signoff         every level to GDS, then sign-off of each and the project's checks"
+	@echo "make signoff         every level to GDS and ECO 1 on the top, then sign-off of each and the project's checks"
+	@echo "make eco1-layout     ECO 1 on the routed top of release 1.1, into build/eco1/top"
 	@echo "make handoff         hand-off views of the signed levels into build/handoff, with a manifest"
 	@echo "make handoff-check   each hand-off abstract and Liberty view read once by the layout tool and the timer"
 	@echo "make synth           synthesis of both levels into build/synth"
@@ -126,11 +128,12 @@ signoff-lane: $(SIGNOFF_LANE_FILES)
 signoff-top: $(SIGNOFF_TOP_FILES)
 	signoff run signoff/entropy_encoder.toml $(SIGNOFF_OPTIONS)
 
-signoff: signoff-lane signoff-top
+signoff: signoff-lane signoff-top signoff-eco1
 
 # the test command
 CI_STEPS := model-test macros synth-lane synth-top bench-lane bench-top bench-xcheck bench-random \
-	lane-place check-macros equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan
+	lane-place check-macros equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan \
+	eco1-model-test bench-eco1 early-eco1
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -1,14 +1,16 @@
 include tools/checks.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 SIGNOFF_OUT := build/signoff
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
 
 # levels as sign-off wrote and extracted them once both have run, else the layout databases of
 # CHECK_STAGE, with wires extracted once routed and estimated before
+# the top's sign-off configuration: release 1.1's top, or an ECO's
+TOP_SIGNOFF_NAME ?= entropy_encoder
 ROUTED_LANE := $(SIGNOFF_OUT)/encoder_lane/layout/final.v
-ROUTED_TOP := $(SIGNOFF_OUT)/entropy_encoder/layout/final.v
+ROUTED_TOP := $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v
 CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),signoff,layout)
 CHECK_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
 
@@ -18,7 +20,7 @@ ifeq ($(CHECK_FROM),signoff)
 CHECK_LANE_NETLIST = $(ROUTED_LANE)
 CHECK_TOP_NETLIST = $(ROUTED_TOP)
 # sign-off names its extracted wires by corner: SS for the slow one, FF for the fast one
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef = $(SIGNOFF_OUT)/$(if $(filter entropy_encoder,$(1)),$(TOP_SIGNOFF_NAME),$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_CLOCKS = propagated
 CHECK_INPUTS =
 else
@@ -49,10 +51,14 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# after sign-off of both levels, in a new make so that it finds their results
+# after sign-off of every configuration, in a new make so that it finds their results: the checks
+# of release 1.1's top, then those of the ECO's top
 signoff: signoff-checks
-signoff-checks: signoff-lane signoff-top
-	$(MAKE) --no-print-directory checks
+signoff-checks: signoff-lane signoff-top signoff-eco1
+	@failed=0; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory checks-eco1 || failed=1; \
+	exit $$failed
 
 # netlist and wires of each level from its database, redone only when the database is newer
 check-netlists: $(LANE_DIR)/$(CHECK_STAGE).odb $(TOP_DIR)/$(CHECK_STAGE).odb
@@ -119,10 +125,11 @@ check-targets: $(CHECK_INPUTS)
 		--clock-report $(FLAT_DIR)/slow/clock_arrival.tsv
 
 # the floorplan check again on the routed levels, which adds the routing layers
+CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
 check-floorplan-final: $(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/final.def $(TOP_DIR)/1_floorplan.odb \
-		$(TOP_DIR)/final.def $(LANE_DIR)/encoder_lane.lef
+		$(CHECK_TOP_DEF) $(LANE_DIR)/encoder_lane.lef
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/final.def
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
-		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/final.def
+		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(CHECK_TOP_DEF)
