@@ -263,7 +263,241 @@ Synthesis and every repair bar the kit's ``*xp*`` and ``*x1p*`` cells. One lane 
 
 Pin access gave the router no trouble and routing demand fell 6%, but the lane took 1,679 more cells at synthesis and 2,256 more when routed, some 13,500 over the block against the release's target of 165,000 routed cells, and the floorplan, which sizes the die from the netlist's area, would shrink the lane's outline, which this release keeps. The cells stay barred.
 
+Scan link prices measured on 1.1
+--------------------------------
+
+The price table was set from a count whose script was not kept. ``scripts/scan_links.tcl`` now makes that count. ``make cell-counts`` runs it in the place-and-route tool on the global route and routed databases of each level, and it writes one table per level and database (``build/census/lane_scan_links_global_route.tsv`` and the like). ``scripts/scan_links.py`` gathers the four into ``build/census/scan_links.rst``. Each flop's SI is followed back through buffers and inverters to the flop whose QN drives it, with the procedures of ``flow/scan_order.tcl`` (``scan_source``, ``scan_clock_path`` and ``scan_unshared``), so every link gets the count of unshared levels that the order gave it. A hold cell is a cell of the census kind ``hold`` that serves that link alone. The script stops with an error on a link that starts at neither a flop nor a ``scan_in`` port, a clock path that does not reach a port, a flop that drives two links, chain heads and tails that do not pair up, and a database of the other level. A copy of the lane's global route database in which one SI had been moved to a NAND2 output stopped it with exit status 1::
+
+   Error: scan_links.tcl, 62 scan order: busy$_SDFF_PP0_/SI is driven by _20526_, neither a flop, a buffer nor an inverter
+
+The counts agree with the census's hold classes. Both find 8,325 links between flops in the lane and 5,970 in the top. On the routed databases 198 and 831 hold cells sit on links, exactly the number of hold cells whose worst shift path at FF runs from a flop to SI.
+
+The figures below are from the working build of release 1.1 (commit b4631aa). Links do not change after the clock tree, so the two stages differ only in hold cells. Levels without links are left out, and links of seven levels or more, which are priced at 20 um by rule, are counted together.
+
+.. list-table:: Scan links of the lane, release 1.1
+   :header-rows: 1
+
+   * - unshared levels
+     - links
+     - hold cells, global route
+     - cells a link
+     - hold cells, routed
+     - cells a link
+   * - 0
+     - 4,947
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 1
+     - 468
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 2
+     - 85
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 3
+     - 466
+     - 2
+     - 0.00
+     - 5
+     - 0.01
+   * - 4
+     - 2,051
+     - 69
+     - 0.03
+     - 98
+     - 0.05
+   * - 5
+     - 243
+     - 58
+     - 0.24
+     - 69
+     - 0.28
+   * - 6
+     - 36
+     - 16
+     - 0.44
+     - 19
+     - 0.53
+   * - 7 and more
+     - 29
+     - 7
+     - 0.24
+     - 7
+     - 0.24
+   * - all
+     - 8,325
+     - 152
+     - 0.02
+     - 198
+     - 0.02
+
+.. list-table:: Scan links of the top, release 1.1
+   :header-rows: 1
+
+   * - unshared levels
+     - links
+     - hold cells, global route
+     - cells a link
+     - hold cells, routed
+     - cells a link
+   * - 0
+     - 4,449
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 1
+     - 295
+     - 5
+     - 0.02
+     - 5
+     - 0.02
+   * - 2
+     - 3
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 3
+     - 1,062
+     - 602
+     - 0.57
+     - 762
+     - 0.72
+   * - 4
+     - 81
+     - 19
+     - 0.23
+     - 29
+     - 0.36
+   * - 5
+     - 54
+     - 22
+     - 0.41
+     - 26
+     - 0.48
+   * - 6
+     - 1
+     - 0
+     - 0.00
+     - 0
+     - 0.00
+   * - 7 and more
+     - 25
+     - 8
+     - 0.32
+     - 9
+     - 0.36
+   * - all
+     - 5,970
+     - 656
+     - 0.11
+     - 831
+     - 0.14
+
+The script prices each level as the committed table was priced: 20 um times the rate to two decimals, as the table of the first price table's run above gives it, and 20 um from seven levels on. From the first table's counts this rule gives the committed prices at 1, 4 and 5 levels, but 1.4 um at 3 levels, where 1.3 um was committed (233 cells on 3,561 links is 0.065 a link). The committed prices at 2 and 6 levels cannot be checked, since the record gives those levels only together.
+
+.. list-table:: Price of a link (um) from each database's rates, against the committed table
+   :header-rows: 1
+
+   * - unshared levels
+     - committed
+     - lane, global route
+     - lane, routed
+     - top, global route
+     - top, routed
+   * - 1
+     - 0.4
+     - 0
+     - 0
+     - 0.4
+     - 0.4
+   * - 2
+     - 1
+     - 0
+     - 0
+     - 0 (3 links)
+     - 0 (3 links)
+   * - 3
+     - 1.3
+     - 0
+     - 0.2
+     - 11.4
+     - 14.4
+   * - 4
+     - 4
+     - 0.6
+     - 1
+     - 4.6
+     - 7.2
+   * - 5
+     - 10.4
+     - 4.8
+     - 5.6
+     - 8.2
+     - 9.6
+   * - 6
+     - 16
+     - 8.8
+     - 10.6
+     - 0 (1 link)
+     - 0 (1 link)
+   * - 7 and more
+     - 20
+     - 20
+     - 20
+     - 20
+     - 20
+
+The top's own table would differ from the lane's, and mostly at 3 levels, where it would price a link at 11.4 um from the global route (14.4 um from the routed top) against the committed 1.3 um. At both levels nearly every link of three or more levels joins flops behind different clock gates (2,809 of the lane's 2,825 and 1,185 of the top's 1,223). In the lane most of them have 4 unshared levels and needed 0.03 hold cells each, while in the top most have 3 and needed 0.57. Of the top's 1,062 links at 3 levels, 1,016 join entries of the egress FIFO's storage, and they carry 593 of the 602 hold cells. At 4 and 5 levels the top's prices lie within 2.2 um of the committed ones at global route. The top has too few links at 2 and 6 levels to price them. The lane's own table would also be lower than the committed one at every level from 1 to 6, since its links carry 152 hold cells at global route against the 865 counted in the run that set the table.
+
+To see what this would mean for the top's order, the order of ``flow/scan_order.tcl`` was run again in a scratch session on the top's ``7_cts.odb``, once with each table, and each new link was given the hold cells a link of its level at the top's global route. With the committed table the model comes close to the built order and foretells 663 hold cells on links, against the 656 counted. With the top's own table (``1 0.4 2 0 3 11.4 4 4.6 5 8.2 6 0 7 20``) it keeps 97 links at 3 levels and moves most of the rest to flops on one leaf buffer (0 levels):
+
+.. list-table:: Top's scan order with each table, model on the clock tree database
+   :header-rows: 1
+
+   * - figure
+     - built order
+     - model, committed table
+     - model, top's own table
+   * - links at 0 levels
+     - 4,449
+     - 4,442
+     - 5,208
+   * - links at 3 levels
+     - 1,062
+     - 1,073
+     - 97
+   * - links at 5 levels
+     - 54
+     - 54
+     - 169
+   * - scan wire (mm)
+     - 12.8
+     - 12.8
+     - 15.5
+   * - hold cells on links at global route
+     - 656 (counted)
+     - 663
+     - 162
+
+The core clock's lines from the built order and from the model with the top's own table::
+
+   scan order: core_clk, 12 chains, scan wire 16939 um to 11206 um, price 15280 um to 2824 um
+   scan order: core_clk, 12 chains, scan wire 11222 um to 13878 um, price 13405 um to 3546 um
+
+The top's own table would therefore take some 500 of the top's 1,610 hold cells at global route off its scan links, for 2.7 mm more scan wire. This is an estimate, since the rates are those of the built order's links, and an order made with another table leaves other links at each level. The flow of 1.1 is frozen, and its top keeps the lane's table.
+
+The model was run on the top alone, and with the global route's rates. The lane's own table was not modelled, and the count is not part of CI.
+
 Not done
 --------
 
-The models of scan order were run on one lane's tree. The top's price table is the lane's. The lane's skew was not tried with clock nets held to the upper layers, where the tree's estimate and the routed wires would agree better.
+The models of scan order were run on one lane's tree, and the top's order with its own prices only as the model above. The top's price table is the lane's. The lane's skew was tried with its clock nets held to M4 and M5 (the fourth try above) and was no narrower. Clock nets on M6 and M7, which the lane leaves to the top, were not tried.

@@ -25,6 +25,14 @@ define census_hold
 	@grep -h "^hold classes" $(CENSUS_DIR)/$(2)_hold_$(3).log
 endef
 
+# $(1) environment, $(2) level, $(3) database, $(4) stage
+define census_scan_links
+	@$(1) SCAN_LINKS_INPUT=$(3) SCAN_LINKS_OUT=$(CENSUS_DIR)/$(2)_scan_links_$(4).tsv $(CHECK_PNR) \
+		scripts/scan_links.tcl > $(CENSUS_DIR)/$(2)_scan_links_$(4).log 2>&1 \
+		|| { tail -5 $(CENSUS_DIR)/$(2)_scan_links_$(4).log; exit 1; }
+	@tail -1 $(CENSUS_DIR)/$(2)_scan_links_$(4).log
+endef
+
 # The layouts are read as they stand and are named as no prerequisite, since make would otherwise
 # run the layout stages again wherever a flow script is newer than a database.
 .PHONY: cell-counts
@@ -48,6 +56,11 @@ cell-counts:
 	$(call census_hold,$(HOLD_LANE_ENV),lane,fast)
 	$(call census_hold,$(HOLD_TOP_ENV),top,slow)
 	$(call census_hold,$(HOLD_TOP_ENV),top,fast)
+	$(call census_scan_links,$(CENSUS_LANE_ENV),lane,$(LANE_DIR)/8_route_global.odb,global_route)
+	$(call census_scan_links,$(CENSUS_LANE_ENV),lane,$(LANE_DIR)/final.odb,routed)
+	$(call census_scan_links,$(CENSUS_TOP_ENV),top,$(TOP_DIR)/8_route_global.odb,global_route)
+	$(call census_scan_links,$(CENSUS_TOP_ENV),top,$(TOP_DIR)/final.odb,routed)
+	@python3 scripts/scan_links.py --dir $(CENSUS_DIR) --out $(CENSUS_DIR)/scan_links.rst
 	@python3 scripts/cell_census.py --dir $(CENSUS_DIR) --estimates $(CENSUS_ESTIMATES) \
 		--synthesis build/synth/encoder_lane/cell_count.txt build/synth/entropy_encoder/cell_count.txt \
 		--out $(CENSUS_DIR)/cell_census.rst
