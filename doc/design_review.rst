@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1 once more before the ECO was written. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
 
 First review
 ------------
@@ -108,3 +108,43 @@ Second review
      - medium
      - a discarded parameter packet puts the parser in resynchronizing state, which discards parameter data until a geometry packet completes the open tile with pad entries and restarts the raster
      - testbench run ``malformed``: the resynchronizing case and the output after the geometry packet
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (table state in every acknowledgement) was reviewed by one reviewer, by reading, before the patches and the ECO stage were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - ECO-1
+     - the locked testbench compares whole egress words with ``words.hex`` of ``tests/cases``, so the ECO's top, which acknowledges the first full load of ``workload`` with ``0x3F20001``, fails every bench, gate-level, coverage, mutant and power run, or passes them only against the frozen top
+     - high
+     - the test patch changes the model and the case generator, which write every case again in the ECO's copy, and the testbench takes its case folder from ``+cases``, with ``tests/cases/`` as the default. The ECO's design file names the patched RTL, the patched testbench and the copy's cases
+     - the bench, gate-level, coverage and mutant checks of ``entropy_encoder_eco1`` in its release run, and ``bench-eco1`` in CI
+   * - ECO-2
+     - the top already has 12 bench runs, the most that sign-off's design check allows, so a new case fails it
+     - medium
+     - the new stimulus joins the copy's ``config`` (loads lane by lane, a failed row in one lane and in two lanes of a mask, parameters while some lanes have no table) and ``resets`` (a core reset between loads, and a header fault acknowledged in the first cycle ``npu_ready`` is high after it)
+     - the design check of ``entropy_encoder_eco1``, and the acknowledgements of ``config`` and ``resets`` compared word by word, which fail on the frozen RTL
+   * - ECO-3
+     - a new queue bit hooked to the gated clock of a neighbouring register (the ingress FIFO entries, the dispatch head, the egress FIFO storage) is not written when a header fault pushes its acknowledgement, and carries the entry's previous bits or X
+     - high
+     - each new flop takes the clock net of the nearest bit of the register that it widens, which the ECO stage traces to ``core_clk`` through buffers alone, and stops on a clock gate. Where that leaf net already has the constraints' fanout limit of 32 sinks, the flop takes a copy of the leaf's buffer on the same parent net
+     - sign-off's equiv and rtl against the patched RTL, gate-level simulation of ``malformed``, and the clock line of each new flop in the ECO's run record
+   * - ECO-4
+     - 78 new flops add 78 ``scan_en`` and 78 clock loads, ``scan_en`` is constant under case analysis so repair gives it no slew, and extra clock loads move hold on paths that the ECO does not touch, with the top at +11.1 ps against its 10 ps margin
+     - high
+     - after the change is routed, the flow's all-net repair with the case analysis lifted, and hold repair at the flow's ECO margin of 13 ps, with every start cell held in place and size
+     - sign-off's electrical check and hold at FF of ``entropy_encoder_eco1``, with the figures before and after in the ECO's run record
+   * - ECO-5
+     - the ECO's configuration ran only in ``make signoff``, outside CI, so an error in either patch would land unseen
+     - medium
+     - CI applies both patches, runs the patched model's tests, the ECO configuration's lock, design and bench checks, and early sign-off on the patched synthesized netlist
+     - the CI steps ``eco1-model-test``, ``bench-eco1`` and ``early-eco1``, seen to fail on a broken RTL patch in the ECO's run record
