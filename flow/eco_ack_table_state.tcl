@@ -259,11 +259,15 @@ foreach inst $new_cells {
         [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]]
 }
 
-# Each new flop takes the clock net of the nearest bit of the register that it widens. Those
-# registers are plain enable registers, so the net must come from the clock port through buffers
-# alone, never from a clock gate. A leaf net already at the constraints' fanout limit passes the
-# flop to a copy of its leaf buffer on the same parent net, which the later flops of that leaf share.
+# Each new flop takes the clock net of a bit of the register that it widens. Those registers are
+# plain enable registers, so the net must come from the clock port through buffers alone, never
+# from a clock gate. A leaf net is shared only where it has room under the constraints' fanout
+# limit and the flop stands within its sinks' box, so that no leaf grows in extent; the nearest
+# such bit within 20 um of the nearest bit gives the net. Otherwise the flop takes a copy of the
+# nearest bit's leaf buffer on the same parent net, which the later flops of that leaf share.
 set leaf_fanout_limit 32
+set leaf_margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set bit_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -273,31 +277,67 @@ proc sink_count {net} {
     }
     return $count
 }
+proc sink_box {net} {
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [cell_centre [$iterm getInst]] x y
+            if {![llength $box]} {
+                set box [list $x $y $x $y]
+            } else {
+                lassign $box x_min y_min x_max y_max
+                set box [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]]
+            }
+        }
+    }
+    return $box
+}
+proc clock_branch {inst} {
+    set path [scan_clock_path $inst]
+    if {[lindex $path 0] ne "core_clk"} {
+        error "eco: [$inst getName] is not clocked from core_clk"
+    }
+    foreach cell [lrange $path 1 end] {
+        if {[regexp {^ICG} [[[$::block findInst $cell] getMaster] getName]]} {
+            error "eco: [$inst getName] is clocked through the clock gate $cell"
+        }
+    }
+    return $path
+}
+set leaf_boxes {}
 set clock_copies {}
 foreach flop $eco_flops {
     set inst [$block findInst [db_name [lindex $flop 0]]]
     lassign [cell_centre $inst] x y
-    set nearest ""
+    set bits {}
     foreach bit [widened_bits [lindex $flop 0]] {
         lassign [cell_centre $bit] bit_x bit_y
-        set distance [expr {abs($bit_x - $x) + abs($bit_y - $y)}]
-        if {$nearest eq "" || $distance < $best} {
+        lappend bits [list [expr {abs($bit_x - $x) + abs($bit_y - $y)}] $bit]
+    }
+    set bits [lsort -integer -index 0 $bits]
+    set nearest [lindex $bits 0 1]
+    set clock_net ""
+    foreach entry $bits {
+        lassign $entry distance bit
+        if {$distance > [lindex $bits 0 0] + $bit_reach} {
+            break
+        }
+        clock_branch $bit
+        set net [[$bit findITerm CLK] getNet]
+        if {![dict exists $leaf_boxes $net]} {
+            dict set leaf_boxes $net [sink_box $net]
+        }
+        lassign [dict get $leaf_boxes $net] x_min y_min x_max y_max
+        if {[sink_count $net] < $leaf_fanout_limit && $x >= $x_min - $leaf_margin && $x <= $x_max + $leaf_margin \
+                && $y >= $y_min - $leaf_margin && $y <= $y_max + $leaf_margin} {
+            set clock_net $net
+            set how "shared with [$bit getName]"
             set nearest $bit
-            set best $distance
+            break
         }
     }
-    set path [scan_clock_path $nearest]
-    if {[lindex $path 0] ne "core_clk"} {
-        error "eco: [$nearest getName] is not clocked from core_clk"
-    }
-    foreach cell [lrange $path 1 end] {
-        if {[regexp {^ICG} [[[$block findInst $cell] getMaster] getName]]} {
-            error "eco: [$nearest getName] is clocked through the clock gate $cell"
-        }
-    }
-    set clock_net [[$nearest findITerm CLK] getNet]
-    set how "shared with [$nearest getName]"
-    if {[sink_count $clock_net] >= $leaf_fanout_limit} {
+    if {$clock_net eq ""} {
+        set path [clock_branch $nearest]
         set leaf [$block findInst [lindex $path end]]
         if {![dict exists $clock_copies $leaf] || [sink_count [dict get $clock_copies $leaf]] >= $leaf_fanout_limit} {
             set copy [odb::dbInst_create $block [$leaf getMaster] eco1_clock_[dict size $clock_copies]]

@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two synthesized netlists of one top.
+"""Functional ECO patch from the netlist of a routed start and a synthesized patched netlist.
 
-Both netlists come from the same synthesis script, the frozen one from the design's RTL and the
-patched one from the RTL with the ECO's patch. The mapper restructures logic far from the change,
-so nets are paired by function: both netlists are simulated on the same random values of ports,
-registers (by name) and block pins, and a patched net pairs with a frozen net whose values it
-shares over every pattern. Nets of equal structure pair too; nets that are nearly constant over the
-patterns pair only by structure. A patched net with a pair is logic that the routed database already
-holds, and the patch takes it from the driver of that frozen net, which keeps its instance name
-through the layout. Every other gate that a new register or a changed register input needs is
-copied, with names of its own. The frozen gates that only the changed inputs used are listed as the
-estimate of what the layout loses. A wrong pairing makes the patched layout differ from the patched
-netlist, which equivalence then shows.
+The start is the netlist that the routed database writes, and the patched netlist comes from the
+RTL with the ECO's patch through the synthesis script that made the start. The mapper restructures
+logic far from the change, and the layout's repairs rebuffer it, sometimes through inverters that
+leave a cell's output with the other polarity, so nets are paired by function: both netlists are
+simulated on the same random values of ports, registers (by name) and block pins, and a patched
+net pairs with a start net whose values it shares over every pattern. Nets of equal structure pair
+too, and nets that are nearly constant over the patterns pair only through a decision diagram of
+both cones. A patched net with a pair is logic that the routed database already holds, and the
+patch takes it from the driver of that net. Every other gate that a new register or a changed
+register input needs is copied, with names of its own. The start cells that only the changed
+inputs used are listed as the estimate of what the layout loses. A wrong pairing makes the
+patched layout differ from the patched netlist, which equivalence then shows.
 """
 
 import argparse
@@ -23,8 +24,11 @@ import re
 import sys
 
 STD_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+
+# inputs that the clock tree and the scan chains rewire in the layout, left out of the comparison
+CLOCK_AND_SCAN_PINS = {"CLK", "SE", "SI", "core_clk", "scan_en", "scan_in"}
 SYMMETRIC = re.compile(r"^(AND|NAND|OR|NOR|XOR|XNOR)\d")
-BUFFER = re.compile(r"^(BUF|HB)")
+BUFFER = re.compile(r"^(BUF|HB|ASSIGN)")
 INVERTER = re.compile(r"^INV")
 FLOP = re.compile(r"^(DFF|SDF)")
 
@@ -57,9 +61,21 @@ class Netlist:
             elif kind == "wire":
                 continue
             elif kind == "assign":
-                raise SystemExit(f"{self.path}: assign statements are not handled: {statement[:80]}")
+                match = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", statement)
+                if not match:
+                    raise SystemExit(f"{self.path}: cannot read {statement[:80]}")
+                target, source = (expression_bits(part, self.path)[0] for part in match.groups())
+                self.add_alias(target, source)
             else:
                 self.add_cell(statement, block_pins)
+
+    def add_alias(self, target, source):
+        name = f"assign {target}"
+        self.cells[name] = ("ASSIGN", {"A": source, "Y": target}, {"Y"})
+        if target in self.drivers and self.drivers[target][0] != "port":
+            raise SystemExit(f"{self.path}: net {target} has two drivers")
+        self.drivers[target] = ("cell", name, "Y")
+        self.loads[source].append(("cell", name, "A"))
 
     def add_cell(self, statement, block_pins):
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
@@ -252,6 +268,10 @@ def simulate(netlist, functions, blocks):
             if missing:
                 stack.extend(missing)
                 continue
+            if BUFFER.match(master):
+                values[current] = values[next(iter(inputs.values()))]
+                stack.pop()
+                continue
             function = functions.get((master, pin))
             if function is None:
                 raise SystemExit(f"no function for {master}/{pin}")
@@ -327,6 +347,10 @@ def exhaustive_values(netlist, net, functions, blocks, assignment, ones, zero=0)
         missing = [n for n in inputs.values() if n not in values]
         if missing:
             stack.extend(missing)
+            continue
+        if BUFFER.match(master):
+            values[current] = values[next(iter(inputs.values()))]
+            stack.pop()
             continue
         v = {p: values[n] for p, n in inputs.items()}
         values[current] = eval(functions[(master, pin)], {"ONES": ones, "v": v}) & ones
@@ -425,30 +449,30 @@ class Function:
     __rxor__ = __xor__
 
 
-def equal_by_decision_diagram(frozen, frozen_net, patched, patched_net, functions, blocks, limit=160):
+def equal_by_decision_diagram(start, start_net, patched, patched_net, functions, blocks, limit=160):
     """Both cones as decision diagrams over their inputs, where they have limit inputs or fewer."""
-    frozen_support = cone_function(frozen, frozen_net, functions, blocks, limit)
+    start_support = cone_function(start, start_net, functions, blocks, limit)
     patched_support = cone_function(patched, patched_net, functions, blocks, limit)
-    if frozen_support is None or patched_support is None or frozen_support != patched_support:
+    if start_support is None or patched_support is None or start_support != patched_support:
         return False
     manager = Decisions()
     ones = Function(manager, 1)
     try:
-        assignment = {key: Function(manager, manager.variable(index)) for index, key in enumerate(sorted(frozen_support))}
-        first = exhaustive_values(frozen, frozen_net, functions, blocks, assignment, ones, Function(manager, 0))
+        assignment = {key: Function(manager, manager.variable(index)) for index, key in enumerate(sorted(start_support))}
+        first = exhaustive_values(start, start_net, functions, blocks, assignment, ones, Function(manager, 0))
         second = exhaustive_values(patched, patched_net, functions, blocks, assignment, ones, Function(manager, 0))
     except Decisions.Limit:
         return False
     return first.index == second.index
 
 
-def equal_by_enumeration(frozen, frozen_net, patched, patched_net, functions, blocks, limit=20):
+def equal_by_enumeration(start, start_net, patched, patched_net, functions, blocks, limit=20):
     """Both cones over every value of their inputs, where they have limit inputs or fewer."""
-    frozen_support = cone_function(frozen, frozen_net, functions, blocks, limit)
+    start_support = cone_function(start, start_net, functions, blocks, limit)
     patched_support = cone_function(patched, patched_net, functions, blocks, limit)
-    if frozen_support is None or patched_support is None:
+    if start_support is None or patched_support is None:
         return False
-    support = sorted(frozen_support | patched_support)
+    support = sorted(start_support | patched_support)
     if len(support) > limit:
         return False
     count = 1 << len(support)
@@ -460,7 +484,7 @@ def equal_by_enumeration(frozen, frozen_net, patched, patched_net, functions, bl
         for start in range(0, count, 2 * block):
             pattern |= ((1 << block) - 1) << (start + block)
         assignment[key] = pattern
-    return (exhaustive_values(frozen, frozen_net, functions, blocks, assignment, ones)
+    return (exhaustive_values(start, start_net, functions, blocks, assignment, ones)
             == exhaustive_values(patched, patched_net, functions, blocks, assignment, ones))
 
 
@@ -545,7 +569,7 @@ def combinational(master):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--start", required=True, help="netlist of the routed start")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF of the blocks and macros")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the kit's cells")
@@ -555,105 +579,107 @@ def main():
     options = parser.parse_args()
 
     block_pins = block_pin_directions(options.lef)
-    frozen = Netlist(options.frozen, block_pins)
+    start = Netlist(options.start, block_pins)
     patched = Netlist(options.patched, block_pins)
-    if set(frozen.ports) != set(patched.ports):
-        raise SystemExit("the patched netlist has other ports than the frozen one")
+    if set(start.ports) != set(patched.ports):
+        raise SystemExit("the patched netlist has other ports than the start one")
 
     signatures = Signatures(block_pins)
-    frozen_signature = signatures.of_netlist(frozen)
+    start_signature = signatures.of_netlist(start)
     patched_signature = signatures.of_netlist(patched)
 
     functions = cell_functions(options.liberty)
-    frozen_value = simulate(frozen, functions, block_pins)
+    start_value = simulate(start, functions, block_pins)
     patched_value = simulate(patched, functions, block_pins)
 
-    # where the frozen netlist computes each signature and each informative value: the source, not a
+    # where the start netlist computes each signature and each informative value: the source, not a
     # buffer after it
-    frozen_source = {}
-    frozen_by_value = {}
-    for net, signature in frozen_signature.items():
-        driver = frozen.drivers.get(net)
+    start_source = {}
+    start_by_value = {}
+    for net, signature in start_signature.items():
+        driver = start.drivers.get(net)
         if driver is None:
             continue
-        if driver[0] == "cell" and BUFFER.match(frozen.cells[driver[1]][0]):
+        if driver[0] == "cell" and BUFFER.match(start.cells[driver[1]][0]):
             continue
-        frozen_source.setdefault(signature, driver)
-        if informative(frozen_value[net]):
-            frozen_by_value.setdefault(frozen_value[net], driver)
+        start_source.setdefault(signature, driver)
+        if informative(start_value[net]):
+            start_by_value.setdefault(start_value[net], driver)
 
-    frozen_rare = collections.defaultdict(list)
-    for net, value in frozen_value.items():
-        driver = frozen.drivers.get(net)
+    start_rare = collections.defaultdict(list)
+    for net, value in start_value.items():
+        driver = start.drivers.get(net)
         if driver is None or informative(value):
             continue
-        if driver[0] == "cell" and BUFFER.match(frozen.cells[driver[1]][0]):
+        if driver[0] == "cell" and BUFFER.match(start.cells[driver[1]][0]):
             continue
-        frozen_rare[value].append(net)
+        start_rare[value].append(net)
 
-    def frozen_pair(net):
+    def start_pair(net):
         signature = patched_signature[net]
-        if signature in frozen_source:
-            return frozen_source[signature]
+        if signature in start_source:
+            return start_source[signature]
         value = patched_value[net]
         if informative(value):
-            return frozen_by_value.get(value)
+            return start_by_value.get(value)
         support = cone_function(patched, net, functions, block_pins, 160)
         if support is None:
             return None
-        for candidate in frozen_rare.get(value, []):
-            if cone_function(frozen, candidate, functions, block_pins, 160) != support:
+        for candidate in start_rare.get(value, []):
+            if cone_function(start, candidate, functions, block_pins, 160) != support:
                 continue
-            if equal_by_decision_diagram(frozen, candidate, patched, net, functions, block_pins):
-                return frozen.drivers[candidate]
+            if equal_by_decision_diagram(start, candidate, patched, net, functions, block_pins):
+                return start.drivers[candidate]
         return None
 
-    def same_function(patched_net, frozen_net):
-        if patched_signature[patched_net] == frozen_signature[frozen_net]:
+    def same_function(patched_net, start_net):
+        if patched_signature[patched_net] == start_signature[start_net]:
             return True
-        if patched_value[patched_net] != frozen_value[frozen_net]:
+        if patched_value[patched_net] != start_value[start_net]:
             return False
         if informative(patched_value[patched_net]):
             return True
-        return (equal_by_enumeration(frozen, frozen_net, patched, patched_net, functions, block_pins)
-                or equal_by_decision_diagram(frozen, frozen_net, patched, patched_net, functions, block_pins))
+        return (equal_by_enumeration(start, start_net, patched, patched_net, functions, block_pins)
+                or equal_by_decision_diagram(start, start_net, patched, patched_net, functions, block_pins))
 
     # registers and blocks of each netlist
     def state_cells(netlist):
         return {name for name, (master, pins, outputs) in netlist.cells.items()
                 if (not combinational(master) and not master.startswith("TIE")) or master in block_pins}
 
-    frozen_state = state_cells(frozen)
+    start_state = state_cells(start)
     patched_state = state_cells(patched)
-    removed_state = sorted(frozen_state - patched_state)
+    removed_state = sorted(start_state - patched_state)
     if removed_state:
         raise SystemExit(f"the patch removes registers or blocks, which this script does not handle: {removed_state[:5]}")
-    new_flops = sorted(patched_state - frozen_state)
+    new_flops = sorted(patched_state - start_state)
     for name in new_flops:
         if not FLOP.match(patched.cells[name][0]):
             raise SystemExit(f"the patch adds {name}, a {patched.cells[name][0]}, which is not a flop")
 
     # inputs of registers, blocks and output ports whose function changed
     changed_sinks = []
-    for name in sorted(frozen_state):
+    for name in sorted(start_state):
         master, pins, outputs = patched.cells[name]
-        frozen_master, frozen_pins, _ = frozen.cells[name]
+        start_master, start_pins, _ = start.cells[name]
         for pin, net in pins.items():
-            if pin in outputs or net is None:
+            if pin in outputs or net is None or pin in CLOCK_AND_SCAN_PINS or pin.split("[")[0] in CLOCK_AND_SCAN_PINS:
                 continue
-            if not same_function(net, frozen_pins[pin]):
+            if not same_function(net, start_pins[pin]):
                 changed_sinks.append((name, pin, net))
     for port, direction in patched.ports.items():
+        if port.startswith("scan_out"):
+            continue
         if direction == "output" and not same_function(port, port):
             raise SystemExit(f"output port {port} changes, which this script does not handle")
 
-    # copy the cones back to logic that the frozen netlist holds
+    # copy the cones back to logic that the start netlist holds
     copied = {}
     anchors = {}
     order = []
 
     def need(net):
-        pair = frozen_pair(net)
+        pair = start_pair(net)
         if pair is not None:
             anchors[net] = pair
             return
@@ -683,24 +709,24 @@ def main():
     for name, pin, net in changed_sinks:
         need(net)
 
-    # frozen gates that only the changed inputs used, by a sweep of the frozen netlist
+    # start gates that only the changed inputs used, by a sweep of the start netlist
     removed_loads = collections.Counter()
     removable = []
     for name, pin, net in changed_sinks:
-        frozen_net = frozen.cells[name][1][pin]
-        removed_loads[frozen_net] += 1
+        start_net = start.cells[name][1][pin]
+        removed_loads[start_net] += 1
     pending = list(removed_loads)
     while pending:
         net = pending.pop()
-        if removed_loads[net] < len(frozen.loads[net]):
+        if removed_loads[net] < len(start.loads[net]):
             continue
-        driver = frozen.drivers.get(net)
+        driver = start.drivers.get(net)
         if driver is None or driver[0] != "cell":
             continue
-        master, pins, outputs = frozen.cells[driver[1]]
+        master, pins, outputs = start.cells[driver[1]]
         if not combinational(master) or master in block_pins or driver[1] in removable:
             continue
-        if any(removed_loads[out_net] < len(frozen.loads[out_net]) for p, out_net in pins.items() if p in outputs):
+        if any(removed_loads[out_net] < len(start.loads[out_net]) for p, out_net in pins.items() if p in outputs):
             continue
         removable.append(driver[1])
         for input_pin, input_net in pins.items():
@@ -725,7 +751,7 @@ def main():
         return ["new", name_net(net)]
 
     lines = []
-    lines.append(f"# written by scripts/eco_derive.py from {options.patched} against {options.frozen}")
+    lines.append(f"# written by scripts/eco_derive.py from {options.patched} against {options.start}")
     lines.append("set eco_flops {")
     for name in new_flops:
         master, pins, outputs = patched.cells[name]
@@ -760,13 +786,13 @@ def main():
 
     masters = collections.Counter(patched.cells[name][0] for name in order)
     report = [
-        f"frozen netlist: {len(frozen.cells)} cells, {len(frozen_state)} registers and blocks",
+        f"start netlist: {len(start.cells)} cells, {len(start_state)} registers and blocks",
         f"patched netlist: {len(patched.cells)} cells, {len(patched_state)} registers and blocks",
         f"new flops: {len(new_flops)}",
         f"copied gates: {len(order)} ({', '.join(f'{m} {c}' for m, c in sorted(masters.items()))})",
         f"changed register inputs: {len(changed_sinks)} on {len({n for n, p, net in changed_sinks})} cells",
-        f"anchors in the frozen logic: {len(set(map(tuple, anchors.values())))}",
-        f"frozen gates left without loads: {len(removable)}",
+        f"anchors in the start logic: {len(set(map(tuple, anchors.values())))}",
+        f"start gates left without loads: {len(removable)}",
         f"cells added before scan and repair: {len(new_flops) + len(order)}",
     ]
     for name in new_flops:
@@ -774,7 +800,7 @@ def main():
     for name, pin, net in changed_sinks:
         report.append(f"changed input {name}/{pin}")
     for name in removable:
-        report.append(f"removed gate {name} {frozen.cells[name][0]}")
+        report.append(f"removed gate {name} {start.cells[name][0]}")
     with open(options.report, "w") as channel:
         channel.write("\n".join(report) + "\n")
     print("\n".join(report[:8]))

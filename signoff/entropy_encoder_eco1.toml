@@ -3,7 +3,7 @@ design = "eco/ack_table_state/design.json"
 
 # the routed top of release 1.1 as the start; the ECO moves no cell of it
 [frozen]
-start = "build/top/final.odb"
+start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "ECO 1 adds the acknowledgement's table bits to the signed top of release 1.1 and leaves its ports, pins and outline"
 

@@ -41,13 +41,13 @@ $(ECO1_SYNTH): $(ECO1_DIR)/synth/entropy_encoder/sources.f $(ECO1_TREE)/applied 
 		constraints/entropy_encoder.sdc build/macros/macros.json
 	$(call synthesize,entropy_encoder,$(@D),$<)
 
-# the logic that the patched netlist adds or changes, against the frozen top's netlist, with the
-# functions of the kit's combinational cells
+# the logic that the patched netlist adds or changes, against the netlist of the routed top of 1.1,
+# with the functions of the kit's combinational cells
 ECO1_LIBERTY = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,RVT LVT,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
 
-$(ECO1_DIR)/patch.tcl: $(ECO1_SYNTH) build/synth/entropy_encoder/synth.v scripts/eco_derive.py $(TOP_LANE_LEF)
-	python3 scripts/eco_derive.py --frozen build/synth/entropy_encoder/synth.v --patched $(ECO1_SYNTH) \
+$(ECO1_DIR)/patch.tcl: $(ECO1_SYNTH) $(TOP_DIR)/final.v scripts/eco_derive.py $(TOP_LANE_LEF)
+	python3 scripts/eco_derive.py --start $(TOP_DIR)/final.v --patched $(ECO1_SYNTH) \
 		--lef $(TOP_LANE_LEF) --liberty $(ECO1_LIBERTY) --prefix eco1 --out $@ --report $(ECO1_DIR)/patch.txt
 
 # the ECO stage on the routed top of release 1.1
@@ -65,7 +65,7 @@ $(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(TOP_LANE_LEF) $(LANE_DIR)/final.g
 		--out $@ >> $(ECO1_TOP)/final_gds.log 2>&1 || { tail -20 $(ECO1_TOP)/final_gds.log; exit 1; }
 
 # sign-off of the ECO, and the project's checks on its top
-SIGNOFF_ECO1_FILES = $(ECO1_SYNTH) $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds $(TOP_DIR)/final.odb \
+SIGNOFF_ECO1_FILES = $(ECO1_SYNTH) $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds $(TOP_DIR)/final.def \
 	$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/final.gds $(LANE_VIEW_LIBS)
 
 signoff-eco1: $(SIGNOFF_ECO1_FILES)
