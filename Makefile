@@ -35,7 +35,7 @@ help:
 	@echo "make ci              model tests, bench, lane to global placement, equivalence, early sign-off"
 	@echo "make signoff         every level to GDS and ECO 1 on the top, then sign-off of each and the project's checks"
 	@echo "make eco1-layout     ECO 1 on the routed top of release 1.1, into build/eco1/top"
-	@echo "make handoff         hand-off views of the signed levels into build/handoff, with a manifest"
+	@echo "make handoff         hand-off views of the signed lane and ECO 1's top into build/handoff, with a manifest"
 	@echo "make handoff-check   each hand-off abstract and Liberty view read once by the layout tool and the timer"
 	@echo "make synth           synthesis of both levels into build/synth"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"

@@ -5,8 +5,16 @@ include tools/handoff.mk
 # rebuilt from here, so none of them is a prerequisite.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LANE ?= $(LANE_DIR)
-HANDOFF_TOP ?= $(TOP_DIR)
 HANDOFF_SIGNOFF ?= build/signoff
+
+# the top: ECO 1's routed top, judged by its own sign-off configuration into a report folder of that
+# name. Release 1.1 alone goes with HANDOFF_TOP=build/top HANDOFF_TOP_CONFIG=signoff/entropy_encoder.toml
+# HANDOFF_TOP_SIGNOFF=entropy_encoder and a HANDOFF_DIR of its own, such as build/handoff_1_1. The
+# views keep the design's name in either case.
+HANDOFF_TOP ?= $(ECO1_TOP)
+HANDOFF_TOP_CONFIG ?= signoff/entropy_encoder_eco1.toml
+HANDOFF_TOP_SIGNOFF ?= entropy_encoder_eco1
+
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LEVELS = encoder_lane entropy_encoder
 HANDOFF_CORNERS = slow typical fast
@@ -36,7 +44,8 @@ HANDOFF_TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THRE
 HANDOFF_SOURCES = flow/handoff.mk tools/handoff.mk tools/pnr.mk tools/pnr_options.tcl flow/load_corners.tcl \
 	flow/load_top.tcl flow/encoder_lane.tcl flow/entropy_encoder.tcl flow/views.tcl flow/views_top.tcl \
 	flow/handoff_layout.tcl flow/handoff_sdc.tcl $(LANE_SDC) $(TOP_SDC) signoff/encoder_lane.toml \
-	signoff/encoder_lane.limits.toml signoff/entropy_encoder.toml signoff/entropy_encoder.limits.toml \
+	signoff/encoder_lane.limits.toml $(HANDOFF_TOP_CONFIG) signoff/entropy_encoder.limits.toml \
+	signoff/entropy_encoder.common.toml eco/ack_table_state/eco.mk \
 	scripts/macro_set.py scripts/check_macros.py scripts/handoff_manifest.py
 
 # one session: its log in the work folder, and the log's tail on failure
@@ -60,10 +69,18 @@ handoff: $(HANDOFF_LANE_VIEWS) handoff-lane-layout $(HANDOFF_LANE_SDC) $(HANDOFF
 		$(TOP_HANDOFF)/entropy_encoder.v $(TOP_HANDOFF)/entropy_encoder_supply.v $(HANDOFF_TOP)/final.def
 	python3 scripts/handoff_manifest.py check --out $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 		--level encoder_lane=signoff/encoder_lane.toml,$(HANDOFF_LANE) \
-		--level entropy_encoder=signoff/entropy_encoder.toml,$(HANDOFF_TOP) \
+		--level entropy_encoder=$(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF) \
 		--build-macros $(HANDOFF_BUILD_MACROS) --sources $(HANDOFF_SOURCES)
 	rm -f $(LANE_COPY)/final.odb $(LANE_COPY)/final.spef $(LANE_COPY)/database.def \
 		$(TOP_COPY)/final.odb $(TOP_COPY)/database.def
+
+# netlist and extraction of a level from its own sign-off folder
+define handoff_signed_copy
+	cp $(HANDOFF_SIGNOFF)/$(2)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	for spef in $(HANDOFF_SIGNOFF)/$(2)/parasitics/*.spef; do \
+		cp $$spef $(HANDOFF_DIR)/$(1)/$(1)_$$(basename $$spef) || exit 1; \
+	done
+endef
 
 # Every session reads its own copy of the databases, taken once, so that no view can come from a
 # database that changed during the run.
@@ -75,12 +92,8 @@ handoff-prepare:
 	cp $(HANDOFF_TOP)/final.odb $(TOP_COPY)/
 	cp $(HANDOFF_LANE)/final.gds $(LANE_HANDOFF)/encoder_lane.gds
 	cp $(HANDOFF_TOP)/final.gds $(TOP_HANDOFF)/entropy_encoder.gds
-	for level in $(HANDOFF_LEVELS); do \
-		cp $(HANDOFF_SIGNOFF)/$$level/layout/final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
-		for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
-			cp $$spef $(HANDOFF_DIR)/$$level/$${level}_$$(basename $$spef) || exit 1; \
-		done; \
-	done
+	$(call handoff_signed_copy,encoder_lane,encoder_lane)
+	$(call handoff_signed_copy,entropy_encoder,$(HANDOFF_TOP_SIGNOFF))
 
 # lane: the timing views and the abstract as the layout writes them, each corner in a session of its
 # own on the flow's extraction; the slow session also writes the abstract

@@ -242,18 +242,26 @@ def maximal(rects):
             if not any(o != r and o[0] <= r[0] and o[1] <= r[1] and o[2] >= r[2] and o[3] >= r[3] for o in rects)}
 
 
-def load_config(root, path):
+def merge(config, included):
+    for key, value in included.items():
+        if isinstance(value, dict) and isinstance(config.get(key), dict):
+            merge(config[key], value)
+        elif isinstance(value, list) and isinstance(config.get(key), list):
+            config[key] = value + config[key]
+        else:
+            config.setdefault(key, value)
+
+
+def load_config(root, path, files=None):
+    """A configuration with its included files added in, and the list of files read."""
+    files = [] if files is None else files
+    files.append(str(path))
     config = tomllib.loads((root / path).read_text())
-    if "include" in config:
-        included = tomllib.loads((root / config["include"]).read_text())
-        for key, value in included.items():
-            if isinstance(value, dict) and isinstance(config.get(key), dict):
-                config[key] = {**value, **config[key]}
-            elif isinstance(value, list) and isinstance(config.get(key), list):
-                config[key] = value + config[key]
-            else:
-                config.setdefault(key, value)
-    return config
+    includes = config.pop("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        included, _ = load_config(root, include, files)
+        merge(config, included)
+    return config, files
 
 
 def resolve(path, variables):
@@ -271,11 +279,11 @@ def git(root, *words):
 
 
 class Level:
-    def __init__(self, name, config, build, signoff_dir):
+    def __init__(self, name, config, build, signoff_dir, signoff_name=None):
         self.name = name
         self.config = config
         self.build = Path(build)
-        self.signoff = Path(signoff_dir) / name
+        self.signoff = Path(signoff_dir) / (signoff_name or name)
         self.report = None
         self.design = None
         self.netlists = {}
@@ -513,19 +521,27 @@ def check(args):
     work = handoff / "work"
     checks = Checks()
 
-    # committed sources only
-    sources = args.sources
+    # levels as NAME=CONFIG,BUILD or NAME=CONFIG,BUILD,SIGNOFF_NAME
+    levels = {}
+    configs = []
+    for entry in args.level:
+        name, _, fields = entry.partition("=")
+        fields = fields.split(",")
+        if len(fields) not in (2, 3) or not all(fields):
+            checks.fail(f"--level {entry}: give NAME=CONFIG,BUILD or NAME=CONFIG,BUILD,SIGNOFF_NAME")
+            continue
+        config, files = load_config(root, fields[0])
+        configs += files
+        levels[name] = Level(name, config, fields[1], args.signoff, fields[2] if len(fields) == 3 else None)
+
+    # committed sources only, every configuration file read among them
+    sources = list(dict.fromkeys(args.sources + configs))
     untracked = [path for path in sources if git(root, "ls-files", "--error-unmatch", path).returncode]
     changed = git(root, "status", "--porcelain", "--", *sources).stdout.split("\n")
     changed = [line for line in changed if line.strip()]
     checks.expect(not untracked and not changed, f"sources: {len(sources)} files read, each committed and unchanged",
                   f"sources: not committed {untracked}, changed {[line[3:] for line in changed]}")
     commit = git(root, "rev-parse", "--short=12", "HEAD").stdout.strip() or "none"
-
-    levels = {}
-    for entry in args.level:
-        name, config, build = entry.split("=", 1)[0], *entry.split("=", 1)[1].split(",")
-        levels[name] = Level(name, load_config(root, config), build, args.signoff)
 
     rows = []
 
@@ -738,7 +754,8 @@ def main():
     checking.add_argument("--root", default=".")
     checking.add_argument("--out", required=True, help="hand-off folder")
     checking.add_argument("--signoff", required=True, help="folder of the sign-off runs")
-    checking.add_argument("--level", action="append", required=True, help="NAME=CONFIG,BUILD")
+    checking.add_argument("--level", action="append", required=True,
+                          help="NAME=CONFIG,BUILD[,SIGNOFF_NAME], where SIGNOFF_NAME is the report folder when it is not NAME")
     checking.add_argument("--build-macros", required=True, help="macro set that the layouts were made with")
     checking.add_argument("--sources", nargs="+", required=True, help="committed files that the hand-off reads")
 
