@@ -19,6 +19,8 @@ set census_kinds [list \
     port_buffer   {^port_buffer[0-9]+$}      port_buffers  [list pattern $kit_buffer] \
     scan_out      {^scan_out_buffer_[0-9]+$} port_buffers  [list pattern $kit_buffer] \
     bus_repeater  {^bus_repeater_[0-9]+$}    bus_repeaters [list pattern $kit_buffer] \
+    eco_clock     {^eco1_clock_[0-9]+$}      clock_tree    [list pattern $kit_buffer] \
+    eco_logic     {^eco1_gate[0-9]+$}        logic         [list pattern {.}] \
 ]
 
 # The delay cells join the repair only for hold. Besides its own cells, hold repair may resize a data
