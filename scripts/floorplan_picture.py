@@ -26,6 +26,7 @@ STYLES = {
     "spine": (0xD6E4F2, 0xD6E4F2),
     "cell": (0xBEBEBE, 0xBEBEBE),
     "lane": (0xF8F8F8, 0x202020),
+    "added": (0xE0218A, 0xE0218A),
 }
 MEMORY_COLOURS = [0x5B8FC9, 0xE39B4A, 0x7DB46C, 0xB07CC6]
 STAGE_COLOURS = [0xC0392B, 0x7D3C98, 0x1E8449, 0xB9770E]
@@ -247,10 +248,21 @@ def find_objects(arguments):
     stage_names = {item["name"] for item in top["components"]
                    if any(item["name"].startswith(prefix + "[") for prefix, _ in stages)}
 
-    # the top's own cells, without fillers, taps and the bus stages
-    cells = [shape(item) for item in top["components"]
-             if item["name"] not in stage_names and master_of(item)["class"].startswith("CORE")
-             and master_of(item)["class"] not in SKIPPED_CLASSES]
+    # the top's own cells, without fillers, taps and the bus stages, and apart those that a start
+    # layout lacks, such as an ECO's
+    start_names = None
+    if arguments.start:
+        start_names = {item["name"] for item in read_def(arguments.start)["components"]}
+    cells = []
+    added = []
+    for item in top["components"]:
+        if item["name"] in stage_names or not master_of(item)["class"].startswith("CORE") \
+                or master_of(item)["class"] in SKIPPED_CLASSES:
+            continue
+        if start_names is not None and item["name"] not in start_names:
+            added.append(shape(item))
+        else:
+            cells.append(shape(item))
 
     # strips, spine and channels: the die less the lane rows and columns
     die = top["die"]
@@ -286,7 +298,7 @@ def find_objects(arguments):
     return {
         "units": units, "die": die, "lanes": lanes, "lane_band": pin_band(lane_macro, units),
         "label_point": label_point, "memories": memories, "roles": roles, "stages": stages,
-        "cells": cells, "strips": strips, "channels": channels, "spines": spines,
+        "cells": cells, "added": added, "start": arguments.start, "strips": strips, "channels": channels, "spines": spines,
         "memory_count": len(lane_memories),
     }
 
@@ -398,6 +410,10 @@ def draw(found):
             group += box
         picture.box(layer["outline"], group.enlarged(round(0.5 * units)))
 
+    # cells that the start lacks, over everything, each enlarged to stay visible
+    for box in found["added"]:
+        picture.box(layer["added"], box.enlarged(round(0.4 * units)))
+
     # labels
     for item in found["lanes"]:
         picture.text(layer["text"], item["name"], item["trans"] * found["label_point"], LANE_LABEL)
@@ -412,6 +428,8 @@ def draw(found):
         entries.append((memory_layer[master], f"{master} ({found['roles'].get(master, 'top')})"))
     for index, ((_, flops), stage_layer) in enumerate(zip(found["stages"], stage_layers), 1):
         entries.append((stage_layer, f"bus stage {index} ({len(flops)} flops)"))
+    if found["start"]:
+        entries.append((layer["added"], f"added cells ({len(found['added'])})"))
     entries += [(layer["cell"], "top cells"), (layer["spine"], "spine"),
                 (layer["channel"], "channel"), (layer["strip"], "strip")]
     swatch = round(LABEL * units)
@@ -439,6 +457,7 @@ def main():
     parser.add_argument("--lane", required=True, help="routed DEF of the lane")
     parser.add_argument("--lef", nargs="+", required=True, help="kit, memory and lane abstract LEFs")
     parser.add_argument("--settings", required=True, help="top flow settings that name the bus stages")
+    parser.add_argument("--start", help="DEF of the top before an ECO; the cells it lacks are marked")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -457,6 +476,8 @@ def main():
     for prefix, flops in found["stages"]:
         print(f"bus stage {prefix}: {len(flops)} flops")
     print(f"top cells: {len(found['cells'])}, channels: {len(found['channels'])}, spines: {len(found['spines'])}")
+    if found["start"]:
+        print(f"cells added to {found['start']}: {len(found['added'])}")
     print(f"picture: {arguments.out}")
 
 
