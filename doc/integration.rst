@@ -3,7 +3,39 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-Every figure below comes from one clean build of commit 1b16b38 (release 1.1), which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
+Every figure below comes from one clean build of commit d3299e5 (release 1.2), which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
+
+The top of release 1.2 is the routed top of release 1.1 with ECO 1 applied to it, and the lane is that of release 1.1. The ECO puts the table-valid bit of each lane into bits [25:20] of every acknowledgement word, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). It changes no port, pin, pin order, outline or bump, and no lane. The top's sign-off compares the ports, pins, pin order and outline with those of the routed top of release 1.1 and finds no change. The ECO adds 220 cells and removes 20, fill apart, and every other cell of that top keeps its place and size. The top therefore holds 19,468 cells (lanes, taps and fill apart) in place of 19,268, and their area grows from 3,494.9 um2 to 3,538.0 um2.
+
+.. list-table:: Cells that ECO 1 adds to the top and removes from it
+   :header-rows: 1
+
+   * - cells
+     - added
+     - removed
+     - purpose
+   * - SDFHx1_ASAP7_75t_R
+     - 78
+     -
+     - the table-valid bits of the eight acknowledgement queue entries (48) and of the merger's return path (30), on the top's ``core_clk`` scan chains
+   * - OAI22x1 (48), INVx1 (24), OA332x1 (12), OAI21x1 (7), AO32x1 (6), NAND2x1 (5), OA331x1 (5), OA211x2 (1)
+     - 108
+     -
+     - the input logic of the new flops and of bits [25:20] of the 16 egress FIFO entries
+   * - BUFx8_ASAP7_75t_L
+     - 9
+     -
+     - copies of ``core_clk`` leaf buffers, for new flops that no leaf could take within its fanout limit of 32 and its extent
+   * - BUFx2_ASAP7_75t_R
+     - 25
+     -
+     - repair buffers on the changed nets, 3 of them for hold
+   * - BUFx2 (7), BUFx3 (5), BUFx4 (2), INVx1 (2), INVx2 (4)
+     -
+     - 20
+     - buffers and inverters that the changed logic left without loads
+
+The counts are those of the top sign-off, and the kinds of cell are read from the ECO's DEF against that of release 1.1.
 
 Placement and orientation
 -------------------------
@@ -21,13 +53,13 @@ The block is signed off in orientation R0 only, with the NPU on its west edge an
      - top sign-off, derived in the floorplan document (Top)
    * - rows
      - y = 0.27 um to 240.57 um, one row short of the south and north edges
-     - ``build/top/final.def``
+     - ``build/eco1/top/final.def``
    * - lanes, south row (R0)
      - ``u_lane0``, ``u_lane1``, ``u_lane2`` at x = 9.936, 124.848, 239.760 um, y = 0
-     - ``build/top/final.def``
+     - ``build/eco1/top/final.def``
    * - lanes, north row (MX)
      - ``u_lane3``, ``u_lane4``, ``u_lane5`` at the same x, y = 123.390 um
-     - ``build/top/final.def``
+     - ``build/eco1/top/final.def``
    * - lane outline
      - 106.704 x 113.400 um
      - lane sign-off
@@ -35,19 +67,19 @@ The block is signed off in orientation R0 only, with the NPU on its west edge an
      - y = 0.27 um to 113.13 um, one row short of the lane's south and north edges
      - ``build/lane/final.def``
 
-The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of ``build/top/final.def``.
+The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of ``build/eco1/top/final.def``.
 
 Keep-outs
 ^^^^^^^^^
 
 The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails run to the west and east edges, its M5 to M9 straps and its signal pins to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
 
-The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. Both layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds`` span (0, 0) to (356.400, 240.840) um and those of ``build/lane/final.gds`` (0, 0) to (106.704, 113.400) um. The top was placed and signed off with the lane's own abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
+The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. Both layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/eco1/top/final.gds`` span (0, 0) to (356.400, 240.840) um and those of ``build/lane/final.gds`` (0, 0) to (106.704, 113.400) um. The top was placed and signed off with the lane's own abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
 
 Pins
 ----
 
-Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/top/final.def``.
+Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/eco1/top/final.def``.
 
 .. list-table:: West edge (643 pins, M4 and M6, position is y)
    :header-rows: 1
@@ -150,7 +182,7 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
 Supplies
 --------
 
-The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of ``build/top/final.def``.
+The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of ``build/eco1/top/final.def``.
 
 .. list-table:: M9 supply pins
    :header-rows: 1
@@ -249,7 +281,7 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
      - value
      - run
    * - block, lanes included
-     - 173.1 mW
+     - 173.2 mW
      - top sign-off
    * - each lane
      - 26.9 mW, of which 23.5 mW in the memories
@@ -275,21 +307,21 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - spread of the port registers from the mean at SS
      - run
    * - ``core_clk``
-     - 459.5
-     - 342.3
-     - 275.2
-     - 17.4 (153 registers, sign-off allows 62.5)
+     - 461.2
+     - 343.5
+     - 276.1
+     - 17.5 (153 registers, sign-off allows 62.5)
      - top sign-off
    * - ``fabric_clk``
-     - 231.9
-     - 175.7
-     - 144.2
-     - 5.7 (1,341 registers, sign-off allows 83.3)
+     - 232.0
+     - 175.8
+     - 144.3
+     - 5.4 (1,341 registers, sign-off allows 83.3)
      - top sign-off
 
 The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The chip sees none of this at the ports.
 
-Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 9.7 ps before and 5.8 ps after the top's at SS, and between 16.0 ps and 0.5 ps before them at FF. That is within the 30 ps that the lanes' port budgets assume.
+Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 10.6 ps before and 4.6 ps after the top's at SS, and between 16.6 ps and 1.1 ps before them at FF. That is within the 30 ps that the lanes' port budgets assume.
 
 .. list-table:: Late clock arrival in flat timing (ps)
    :header-rows: 1
@@ -302,25 +334,25 @@ Flat timing links both routed levels and reads the late arrival at every registe
      - FF, mean
      - run
    * - ``core_clk``
-     - top registers (4,612)
-     - 467.7 to 505.0
-     - 492.1
-     - 275.7 to 307.5
-     - 293.6
+     - top registers (4,690)
+     - 469.4 to 517.0
+     - 493.9
+     - 276.7 to 324.4
+     - 294.6
      - flat timing
    * - ``core_clk``
      - each lane, registers and memories (8,350)
-     - 471.0 to 538.6
-     - 482.4 to 497.9
-     - 269.7 to 316.4
-     - 277.6 to 293.1
+     - 471.9 to 539.1
+     - 483.3 to 498.5
+     - 270.1 to 316.7
+     - 278.0 to 293.5
      - flat timing
    * - ``fabric_clk``
      - top registers (1,374)
-     - 242.9 to 253.9
-     - 249.1
-     - 150.1 to 159.1
-     - 154.3
+     - 243.2 to 254.0
+     - 249.2
+     - 150.3 to 159.1
+     - 154.4
      - flat timing
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
@@ -332,30 +364,30 @@ Flat timing links both routed levels and reads the late arrival at every registe
      - FF
    * - ``u_lane0``
      - BUFx2_ASAP7_75t_R
-     - -5.6
-     - -9.2
+     - -6.2
+     - -9.4
    * - ``u_lane1``
      - BUFx2_ASAP7_75t_R
-     - -9.7
-     - -16.0
+     - -10.6
+     - -16.5
    * - ``u_lane2``
      - BUFx4_ASAP7_75t_R
-     - +3.3
-     - -0.5
+     - +2.1
+     - -1.1
    * - ``u_lane3``
      - BUFx2_ASAP7_75t_R
-     - -5.8
-     - -9.3
+     - -6.4
+     - -9.6
    * - ``u_lane4``
      - BUFx2_ASAP7_75t_R
-     - -9.7
-     - -16.0
+     - -10.6
+     - -16.6
    * - ``u_lane5``
      - BUFx2_ASAP7_75t_R
-     - +5.8
-     - -1.3
+     - +4.6
+     - -2.0
 
-The buffers are the drivers of the lanes' ``core_clk`` pins in ``build/top/final.def``.
+The buffers are the drivers of the lanes' ``core_clk`` pins in ``build/eco1/top/final.def``.
 
 Resets
 ------
@@ -398,7 +430,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/top/final.def``, with the buffers and inverter pairs between them. The scan shift check moved a pattern through every chain of both levels and found the same lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/eco1/top/final.def``, with the buffers and inverter pairs between them. The scan shift check moved a pattern through every chain of both levels and found the same lengths. ECO 1 stitched each of its 78 flops into a ``core_clk`` chain of the top, just ahead of a flop of the register that it widens. The chains of ``scan_in[124]``, ``scan_in[125]`` and ``scan_in[126]`` therefore grew by 18, 39 and 21 flops, and the last two no longer invert, so test patterns of release 1.1 do not fit release 1.2. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -418,7 +450,27 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - ``core_clk``
      - 403
      - yes
-   * - ``scan_in[130:120]`` to ``scan_out[130:120]``
+   * - ``scan_in[123:120]`` to ``scan_out[123:120]``
+     - top
+     - ``core_clk``
+     - 385
+     - yes
+   * - ``scan_in[124]`` to ``scan_out[124]``
+     - top
+     - ``core_clk``
+     - 403
+     - yes
+   * - ``scan_in[125]`` to ``scan_out[125]``
+     - top
+     - ``core_clk``
+     - 424
+     - no
+   * - ``scan_in[126]`` to ``scan_out[126]``
+     - top
+     - ``core_clk``
+     - 406
+     - no
+   * - ``scan_in[130:127]`` to ``scan_out[130:127]``
      - top
      - ``core_clk``
      - 385
@@ -439,7 +491,7 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - 342
      - no
 
-The chains hold 56,056 flops in all (8,345 in each lane, 4,612 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
+The chains hold 56,134 flops in all (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 424 shift cycles, 4.24 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
 
 ``scan_en`` is one port and drives the scan enable of every flop and the test enable of every clock gate through a buffer tree of fanout 32 at most. It must be 0 in functional mode. Each mode holds ``scan_en`` constant, so its paths to the flops are not timed and it must change only while both clocks are stopped.
 
@@ -458,21 +510,21 @@ Pass-through bus
      - run
    * - ``bus_in`` pin to stage 1
      - 220 um
-     - 346 ps
+     - 368 ps
      - 867 ps
      - top sign-off
    * - stage 1 to stage 2
      - 310 um
-     - 790 ps
+     - 702 ps
      - 1,617 ps
      - top sign-off
    * - stage 2 to ``bus_out`` pin
      - 220 um
-     - 533 ps
+     - 538 ps
      - 867 ps
      - top sign-off
 
-This table alone keeps the figures of the release 1.0 clean build (commit 18e96d7): the bus stages' paths were not read again for release 1.1, whose layout of the spine is the same but for its repair buffers and hold cells, and whose worst bus hold and setup paths were not compared. The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS, read from the top sign-off's timing of the routed top (520.8 ps at ``bus_in[500]``, 826.8 ps at ``u_bus_pipe.bus_out[28]``, 333.3 ps at ``bus_out[40]``). The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks were read from the endpoint slacks of the top sign-off's timing of the routed top (498.9 ps at ``u_bus_pipe.west_stage[502]`` from ``bus_in[502]``, 914.7 ps at ``u_bus_pipe.bus_out[501]``, 329.2 ps at ``bus_out[67]``). In the same timing the worst hold slack of the bus is 13.9 ps at FF, from ``bus_in[322]`` to its stage 1 flop with the minimum input delay of 0. The data paths between the stages hold by at least 129.2 ps at FF. The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -568,12 +620,12 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - M8, M9
      - run
    * - 0
-     - 40.6
-     - 59.3
-     - 67.2
-     - 59.2
-     - 231.8
-     - 179.1
+     - 42.4
+     - 60.3
+     - 67.9
+     - 59.6
+     - 232.9
+     - 179.5
      - 0
      - top sign-off
 
@@ -598,7 +650,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 216,286 in 13 rules in the top) are not judged
+     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 217,239 in 13 rules in the top) are not judged
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top run did not trace inside the lanes
@@ -646,7 +698,7 @@ Hand-off views
 Runs
 ----
 
-Every figure above comes from one clean build. A fresh clone of commit 1b16b38 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels, took them to GDS, signed off the lane and the top, and then ran the project's checks. Both runs gave SIGNOFF PASS and all seven checks passed. The run record is Clean build (Fourth clean build, release 1.1, commit 1b16b38).
+Every figure above comes from one clean build. A fresh clone of commit d3299e5 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels and the patched top, took both levels to GDS, applied ECO 1 to the routed top of release 1.1, signed off the lane, the top of release 1.1 and the ECO's top, and then ran the project's checks on each of the two tops. All three runs gave SIGNOFF PASS, and all seven checks passed on each top. The sign-off and the checks of the top of release 1.1 give no figure here, and its routed layout serves only as the ECO's start. The run record is Clean build (Fifth clean build, release 1.2, commit d3299e5).
 
 .. list-table::
    :header-rows: 1
@@ -658,18 +710,21 @@ Every figure above comes from one clean build. A fresh clone of commit 1b16b38 r
      - ``signoff run signoff/encoder_lane.toml --release``
      - ``build/signoff/encoder_lane/report.json``
    * - top sign-off
-     - ``signoff run signoff/entropy_encoder.toml --release``
-     - ``build/signoff/entropy_encoder/report.json``, and its setup timing in mode ``func`` at SS for the bus segments
+     - ``signoff run signoff/entropy_encoder_eco1.toml --release``
+     - ``build/signoff/entropy_encoder_eco1/report.json``, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
    * - flat timing
-     - ``make flat-timing`` within ``make checks``
-     - ``build/checks/flat/slow/`` and ``build/checks/flat/fast/``
+     - ``make flat-timing`` within ``make checks-eco1``
+     - ``build/checks_eco1/flat/slow/`` and ``build/checks_eco1/flat/fast/``
    * - scan shift
-     - ``make scan-shift`` within ``make checks``
-     - ``build/checks/scan_shift/``
-   * - ``build/top/final.def``, ``build/lane/final.def``
+     - ``make scan-shift`` within ``make checks-eco1``
+     - ``build/checks_eco1/scan_shift/``
+   * - ``build/eco1/top/final.def``, ``build/lane/final.def``
      - the routed layouts that the sign-off runs read
      - rows, tracks, lane placements, pins, supply straps, scan chains and lane clock buffers
-   * - ``build/top/final.gds``, ``build/lane/final.gds``
+   * - ``build/top/final.def``
+     - the routed top of release 1.1, from which the ECO started
+     - the kinds of cell that the ECO added and removed
+   * - ``build/eco1/top/final.gds``, ``build/lane/final.gds``
      - the streamed layouts that the sign-off runs read
      - layout extents
 

@@ -380,3 +380,91 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`handoff_views`
+   * - ECO 1, first layout (leaves shared, patch against the synthesized netlist)
+     - ``entropy_encoder_eco1``
+     - eb64cf0
+     - GDS, SIGNOFF FAIL: equiv, rtl, clock slew, frozen
+     - +118.1
+     - 0
+     - +11.1
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`eco_ack_table_state`
+   * - ECO 1, working build
+     - ``entropy_encoder_eco1``
+     - 3b8a4c5
+     - GDS, SIGNOFF PASS, checks pass
+     - +118.1
+     - 0
+     - +11.1
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`eco_ack_table_state`
+   * - CI step on a broken RTL patch
+     - ``entropy_encoder_eco1``
+     - d3299e5 with one line of the patch changed
+     - bench: 0 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco_ack_table_state`
+   * - fifth clean build (release 1.2), lane
+     - ``encoder_lane``
+     - d3299e5
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +55.1
+     - 0
+     - +7.6
+     - 787
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - fifth clean build (release 1.2), frozen top
+     - ``entropy_encoder``
+     - d3299e5
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +118.1
+     - 0
+     - +11.1
+     - 55
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - fifth clean build (release 1.2), ECO 1 on the top
+     - ``entropy_encoder_eco1``
+     - d3299e5
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +118.1
+     - 0
+     - +11.1
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`eco_ack_table_state`
+   * - cell census of the fifth clean build
+     - both levels and the ECO's top
+     - d3299e5, census of 8531239
+     - counts and hold classes
+     -
+     -
+     -
+     -
+     -
+     - 160,240 cells routed, 5,144 hold cells
+     - :doc:`cell_census`
+   * - hand-off views of the fifth clean build
+     - lane and the ECO's top
+     - d3299e5
+     - 76 views, load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_views`

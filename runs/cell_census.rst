@@ -1,6 +1,47 @@
 Cell census and hold cells
 ==========================
 
+Release 1.2, clean build of commit d3299e5
+------------------------------------------
+
+The lane and the frozen top of release 1.2 are those of 1.1, and ``make cell-counts`` in the clean build of commit d3299e5 gave the tables of the 1.1 section below line for line. ECO 1's routed top was counted by the census of commit 8531239, pulled into the same clone, which adds two kinds: ``eco_logic`` for the gates that the ECO copies from the patched netlist (``eco1_gateN``) and ``eco_clock`` for its copies of clock leaf buffers (``eco1_clock_N``). The ECO's new flops are registers and its repair buffers keep the repair's own names.
+
+.. list-table:: The top before and after ECO 1, routed, without lanes, taps and fill
+   :header-rows: 1
+
+   * - class
+     - 1.1 top
+     - ECO's top
+   * - logic
+     - 6,890
+     - 6,992 (108 ``eco_logic``, 6 inverters fewer)
+   * - flops
+     - 5,986
+     - 6,064
+   * - clock tree
+     - 346
+     - 355 (9 ``eco_clock``)
+   * - clock gates
+     - 24
+     - 24
+   * - repair
+     - 3,479
+     - 3,487 (22 buffers added, 14 slew buffers removed)
+   * - port buffers
+     - 238
+     - 238
+   * - bus repeaters
+     - 512
+     - 512
+   * - hold
+     - 1,793
+     - 1,796
+   * - all
+     - 19,268
+     - 19,468
+
+The ECO removed 20 start cells: six inverters of the old word select of bits 25:20 and the 14 slew buffers on their nets. Its repair added 22 buffers on the changed nets and 3 hold cells, and the three hold cells sit on scan links between start flops (``pull_ack_entry[5]`` to ``pull_ack_entry[1]``, ``column_data[251]`` to ``pull_lane[0]``, ``storage[9].word[47]`` to ``storage[10].word[47]``), whose clock arrivals moved by the new loads and copies. The block comes to 160,240 routed cells and 5,144 hold cells.
+
 Release 1.1, clean build of commit 1b16b38
 ------------------------------------------
 

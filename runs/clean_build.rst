@@ -1,7 +1,75 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run.
+
+Fifth clean build, release 1.2, commit d3299e5
+----------------------------------------------
+
+A fresh clone of commit d3299e5, with ``build/`` a link to an empty folder, ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 23:09:55 to 23:56:47, 46 min 52 s, and ended with exit 0. ``make cell-counts`` (28 s), ``make handoff`` (51 s) and ``make handoff-check`` (3 s) followed in the same clone, each with exit 0. The lane reached GDS at 23:12:54 and its release run ended at 23:22:06, the frozen top reached GDS at 23:25:01 and its release run ended at 23:38:35, and the ECO's top reached GDS at 23:40:06 and its release run ended at 23:54:19. The project's checks then ran on the frozen top and on the ECO's top. ``signoff/pending`` held the lane's skew row, as in 1.1. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS entropy_encoder_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   checks: 7 passed, 0 failed
+   make --no-print-directory checks CHECK_FROM=signoff TOP_SIGNOFF_NAME=entropy_encoder_eco1 ...
+   flat timing: slow corner meets setup (54.2 ps) and hold (32.3 ps)
+   flat timing: fast corner meets setup (197.0 ps) and hold (7.6 ps)
+   entropy_encoder: 136 of 136 chains shift their pattern, 342 to 424 flops, 56134 in all
+   core_clk skew from the top's registers to u_lane1: -10.6 ps
+   core_clk skew from the top's registers to u_lane5: +4.6 ps
+   check_targets: every level meets its cell and clock targets
+   checks: 7 passed, 0 failed
+   handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff load: entropy_encoder npu_ready from core_clk 672.8, 481.2, 371.3 ps at slow, typical, fast
+
+The record check passed at all three levels (16, 17 and 17 figures within 2%), and each figure equals that of the working build to the last digit given (the ECO's setup 0.11805 ns, hold 0.011066 ns, power 173.22 mW, wire 642,615 um). The frozen top's figures equal those of the 1.1 clean build, so make builds release 1.1 unchanged. The ECO's frozen check found no change of ports, pins, pin order or outline, and 220 cells added, 20 removed, none resized or moved.
+
+The census at d3299e5 did not count the ECO's top. ``git pull`` brought commit 8531239 into the clone, which adds the ECO's top to ``scripts/census.mk`` and two kinds to the census rules and changes no input of a layout or sign-off target, and ``make cell-counts`` ran again (33 s, exit 0). Its table of the ECO's top equals that of the working build. The ECO's top holds 19,468 cells without lanes, taps and fill, 1,796 of them hold cells, so the block comes to 160,240 routed cells and 5,144 hold cells. The three hold cells more than in 1.1 sit on scan links between start flops, not on the ECO's own links.
+
+.. list-table:: Release 1.2 against release 1.1, clean builds
+   :header-rows: 1
+
+   * - figure
+     - 1.1, 1b16b38
+     - 1.2, d3299e5
+   * - top setup at SS, hold at FF
+     - +118.1 ps, +11.1 ps
+     - +118.1 ps, +11.1 ps (``entropy_encoder_eco1``)
+   * - flat setup at SS, hold at FF
+     - +54.2 ps, +7.6 ps
+     - +54.2 ps, +7.6 ps
+   * - lanes' registers against the top's
+     - -9.7 to +5.8 ps
+     - -10.6 to +4.6 ps
+   * - mean clock latency at SS, top ``core_clk``
+     - 459.5 ps
+     - 461.2 ps
+   * - top ``core_clk`` scan chains
+     - 377 to 385 flops, 4,612 flops
+     - 377 to 424 flops, 4,690 flops
+   * - static IR drop, top (VDD, VSS)
+     - 1.27%, 1.21%
+     - 1.27%, 1.21%
+   * - power at TT, block
+     - 173.06 mW
+     - 173.22 mW
+   * - registers and cells of the top (without lanes, taps and fill)
+     - 5,986 and 19,268
+     - 6,064 and 19,468
+   * - routed cells and hold cells of the block
+     - 160,040 and 5,141
+     - 160,240 and 5,144
+   * - coverage of the top, lines and branches
+     - 99.3%, 96.3%
+     - 99.3%, 96.3%
+   * - mutants caught at the top, all and control
+     - 90%, 95%
+     - 90%, 90%
+
+The lane is the same in both. The second control mutant that survives at the top is described in the ECO's record.
 
 Fourth clean build, release 1.1, commit 1b16b38
 -----------------------------------------------

@@ -71,7 +71,7 @@ The queue and the return path are plain enable registers, so each new flop is cl
      - 0
      - 6 (``eco1_clock_5``, copy of ``clkbuf_leaf_51``)
 
-Each line of ``build/eco1/top/reports/eco_record.txt`` names a flop, its clock net and the bit or leaf buffer that gave it. Every new flop joins the scan chain just ahead of the bit whose leaf it took or copied, so its links in and out share a leaf or a parent net. The top's ``core_clk`` chains then hold 342 to 424 flops (385 at most in 1.1), and all 136 chains of the block shift their pattern (``make checks-eco1``).
+Each line of ``build/eco1/top/reports/eco_record.txt`` names a flop, its clock net and the bit or leaf buffer that gave it. Every new flop joins the scan chain just ahead of the bit whose leaf it took or copied, so its links in and out share a leaf or a parent net. The top's ``core_clk`` chains then hold 377 to 424 flops (377 to 385 in 1.1, chains 124 to 126 took the 78 flops), and all 136 chains of the block shift their pattern (``make checks-eco1``).
 
 Routing and repair
 ------------------

@@ -1,6 +1,17 @@
 Hand-off views
 ==============
 
+Release 1.2. In the clean build of commit d3299e5 (``runs/clean_build.rst``), ``make handoff`` took 51 s and ``make handoff-check`` 3 s, both with exit 0 at the first attempt, after the release runs of all three configurations had passed in the same clone. The top is now the ECO's: ``make handoff`` reads ``build/eco1/top`` (``final.odb``, ``final.def`` and ``final.gds``), judged by ``signoff/entropy_encoder_eco1.toml``, and takes the top's netlist and its SS, TT and FF extraction from ``build/signoff/entropy_encoder_eco1``. The lane is read as before. The views keep the block's names (``build/handoff/entropy_encoder/entropy_encoder.*``). The manifest script now reads a configuration's includes as a list, takes a level's sign-off folder apart from its design name, and holds every configuration file that it reads to the commit. Lines of the two targets::
+
+   ok   sources: 23 files read, each committed and unchanged
+   ok   entropy_encoder: sign-off verdict SIGNOFF PASS, 32 inputs recorded
+   handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files of the manifest checked, 0 changed
+   handoff load: entropy_encoder abstract 356.400 x 240.840 um, 1591 signal pins, equal to the views at slow, typical, fast
+   handoff load: entropy_encoder npu_ready from core_clk 672.8, 481.2, 371.3 ps at slow, typical, fast
+
+In a trial of the working build, the hand-off of 1.1 alone, made by variables (``HANDOFF_TOP=build/top HANDOFF_TOP_CONFIG=signoff/entropy_encoder.toml HANDOFF_TOP_SIGNOFF=entropy_encoder`` into ``build/handoff_1_1``), wrote 76 files and passed the load check with the figures of 1.1. Against it, 11 files of the top differ in 1.2: the GDS, the three Liberty views, both netlists, the three SPEF files and both SDC files. The top's abstract is equal byte for byte, since the ECO keeps the ports, pins and outline. The handed-over netlist holds 19,474 instances (19,274 in 1.1), and ``npu_ready`` from ``core_clk`` takes 672.8 ps at slow (671.4 ps in 1.1). The SDC files name other reference registers for the port budgets, which the timer takes again from the new database, and their clock arrivals were not compared. The ECO's frozen start is not compared with the handed-over top here. Sign-off's frozen check does that.
+
 Release 1.1. In the clean build of commit 1b16b38 (``runs/clean_build.rst``), ``make handoff`` took 86 s and ``make handoff-check`` 7 s, both with exit 0 at the first attempt, after the release runs of both levels had passed in the same clone. The target wrote the same 76 files (``handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged``), and the load check read the views at three corners (``handoff load: 2 blocks linked in the timer, 6 views read``; the top's ``egress_tvalid`` from ``fabric_clk`` at 478.9, 341.8 and 263.6 ps at slow, typical and fast, and the lane's ``busy`` from ``core_clk`` at 465.9, 324.1 and 244.3 ps). The rest of this record describes the hand-off of release 1.0.
 
 Release 1.0. The hand-off views of both levels were written by ``make handoff`` in a fresh clone of the repository at commit 18e96d7. This is the clean build whose ``make signoff`` took both levels to GDS and gave SIGNOFF PASS for the lane and for the top. The views come from the databases that those two runs judged, as they stand in the clone's ``build/lane`` and ``build/top``. The hand-off scripts are those of the same commit, so nothing was pulled into the clone. ``make handoff`` took 68 s of wall time, with its sessions one after another on four threads each, and ``make handoff-check`` took 5 s. Both ended with exit 0 at the first attempt. No file in ``build/lane``, ``build/top``, ``build/signoff`` or ``build/macros`` was newer than the start of the run when it ended, and the clone had no uncommitted change.
