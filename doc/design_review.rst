@@ -64,7 +64,7 @@ First review
      - both bus stages in the spine leave up to 230 um from each bus pin to its stage, so the pins cannot be registered
      - low
      - the bus ports are exempt from pin registers, the segments are budgeted at 867 ps and repeater rows are kept free
-     - the top's routed timing in the clean build, at SS in ``func``: ``bus_in`` to stage 1 +516.5 ps, stage 1 to stage 2 +831.6 ps, stage 2 to ``bus_out`` +299.8 ps, and hold +21.2 ps at least; both sign-off runs and flat timing pass
+     - the top's routed timing in the clean build of release 1.2, at SS in ``func``: ``bus_in`` to stage 1 +498.9 ps, stage 1 to stage 2 +914.7 ps, stage 2 to ``bus_out`` +329.2 ps, and hold +13.9 ps at least at FF; every sign-off run and flat timing pass
 
 Second review
 -------------
