@@ -1,13 +1,13 @@
 # ECO 1 on the routed top of release 1.1: every acknowledgement carries the lanes' table-valid bits.
 #
-# The patch (ECO_PATCH) is written by scripts/eco_derive.py from two netlists of the frozen synthesis
-# script, one of the frozen RTL and one of the patched copy. It pairs the patched netlist's nets by
-# function with nets that the frozen netlist already computes, and lists what is left: the new flops
-# under their synthesized names, the gates of their input cones and of every register input whose
-# function changed, each joined to a new net, a port, or the output pin of a frozen cell that the
-# layout still holds under its synthesized name. Here the new cells join the routed database in free
+# The patch (ECO_PATCH) is written by scripts/eco_derive.py from the patched top's synthesized
+# netlist and the netlist of this routed start. It pairs the patched nets by function with nets
+# that the start already computes, found by simulation on common random values of ports, registers
+# and lane pins, and lists what is left: the new flops under their synthesized names, the gates of
+# their input cones and of every register input whose function changed, each joined to a new net, a
+# port, or the output pin of a start cell. Here the new cells join the routed database in free
 # sites beside their logic with every start cell held in place, the new flops join the scan chains
-# and the clock nets of the registers they widen, and the changed nets are routed and repaired.
+# and the clock branches of the registers they widen, and the changed nets are routed and repaired.
 source $::env(FLOW_DIR)/load_top.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 read_db $::env(START)
