@@ -170,6 +170,7 @@ What failed or went unchecked
 
 - The first sign-off of the ECO failed equiv and rtl (the rebuffered inverter above), the clock slew at TT (the stretched leaf above), and the frozen check, whose reader refused the layout tool's database; the start is now given as DEF.
 - 57 of the 78 new flops are on copies of their register's leaf buffer, on the same parent net, and not on the register's own leaf net, since the leaves were full or the flops stood outside them. One copy (``eco1_clock_8``) serves a single flop, where a bit of the same register on a leaf with room lay farther than the 20 um reach.
+- Before the first ECO run the estimate from the patched netlist was 186 cells added (78 flops and 108 gates) and 6 removed, gates only. The goals of ``signoff/entropy_encoder_eco1.toml`` (at most 230 added and 24 removed) were set after the first layouts had shown the layout's own share: copies of clock leaf buffers, repair and hold buffers, and the slew buffers on the nets that the word select gave up.
 - The pairing of nets rests on random simulation and decision diagrams of small cones, and only equivalence in sign-off proves the result.
 - Nine new cells stand more than 30 um from their estimate. Setup is unchanged, but their wires are longer than a placement with free sites beside the merger would give.
 - ``u_merger.decide`` stuck at 1 survives as a mutant that changes no output, and mutant 97, proved equivalent in 1.1, survives undecided.
