@@ -56,6 +56,11 @@ class Ack:
     seq: int
     status: int
     opcode: int
+    tables: int
+
+    @property
+    def word(self):
+        return self.seq & 0xFF | (self.status & 0xFF) << 8 | (self.opcode & 0xF) << 16 | (self.tables & 0x3F) << 20
 
 
 @dataclass
@@ -307,7 +312,7 @@ class Parser:
         return self.raster != 0 or self.beat != 0
 
     def acknowledge(self, status):
-        self.port.ack(Ack(self.packet.seq, status, self.packet.opcode))
+        self.port.ack(Ack(self.packet.seq, status, self.packet.opcode, self.port.table_bits()))
 
     def discard_then(self, after, last):
         if last:
@@ -460,7 +465,7 @@ class Parser:
         return True
 
     def on_load_end(self):
-        # a second drain lets every lane finish its row checks before the status is read
+        # a second drain lets every lane finish its row checks before the status and table bits are read
         if not self.port.drained():
             return False
         status = self.status
@@ -498,6 +503,10 @@ def lanes_of(mask):
     return [lane for lane in range(LANES) if mask >> lane & 1]
 
 
+def table_bits(lanes):
+    return sum(lane.table_valid << number for number, lane in enumerate(lanes))
+
+
 class FunctionalPort:
     """Parser surroundings without timing: every credit is there and every drain is over."""
 
@@ -526,6 +535,9 @@ class FunctionalPort:
 
     def tables_valid(self):
         return all(lane.table_valid for lane in self.lanes)
+
+    def table_bits(self):
+        return table_bits(self.lanes)
 
     def load_fault(self, mask):
         return any(self.lanes[lane].load_fault for lane in lanes_of(mask))
@@ -798,6 +810,9 @@ class CycleModel:
 
     def tables_valid(self):
         return all(lane.table_valid for lane in self.lanes)
+
+    def table_bits(self):
+        return table_bits(self.lanes)
 
     def load_fault(self, mask):
         return any(self.lanes[lane].load_fault for lane in lanes_of(mask))

@@ -290,13 +290,13 @@ module entropy_encoder_tb;
 
   function automatic string describe(logic [159:0] word, int tag);
     if (tag == ACK_TAG)
-      return $sformatf("ack seq %0d status %0d opcode %0d", word[7:0], word[15:8], word[19:16]);
+      return $sformatf("ack seq %0d status %0d opcode %0d tables %b", word[7:0], word[15:8], word[19:16], word[25:20]);
     return $sformatf("tile %0d count %0d start %b end %b data %h", word[141:136], word[132:128], word[133], word[134], word[127:0]);
   endfunction
 
   function automatic string describe_port(logic [127:0] data, logic [15:0] keep, logic [7:0] user, logic last, int tag);
     if (tag == ACK_TAG)
-      return $sformatf("ack seq %0d status %0d opcode %0d (upper %h) tkeep %h tuser %h tlast %b", data[7:0], data[15:8], data[19:16], data[127:20], keep, user, last);
+      return $sformatf("ack seq %0d status %0d opcode %0d tables %b (upper %h) tkeep %h tuser %h tlast %b", data[7:0], data[15:8], data[19:16], data[25:20], data[127:26], keep, user, last);
     return $sformatf("tile %0d tkeep %h start %b end %b tlast %b data %h", user[7:2], keep, user[1], user[0], last, data);
   endfunction
 
@@ -760,12 +760,17 @@ module entropy_encoder_tb;
   endfunction
 
   function automatic bit load_case();
+    string cases;
     string folder;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
       return 1'b0;
     end
-    folder = {"tests/cases/", test_name, "/"};
+    cases = "tests/cases/";
+    void'($value$plusargs("cases=%s", cases));
+    if (cases.len() > 0 && cases.getc(cases.len() - 1) != "/")
+      cases = {cases, "/"};
+    folder = {cases, test_name, "/"};
     if (!readable({folder, "script.hex"}) || !readable({folder, "words.hex"}) || !readable({folder, "params.hex"})) begin
       fail($sformatf("case files missing in %s", folder));
       return 1'b0;

@@ -226,7 +226,7 @@ class Case:
 
 class AckWord:
     def __init__(self, ack):
-        self.data = ack.seq & 0xFF | (ack.status & 0xFF) << 8 | (ack.opcode & 0xF) << 16
+        self.data = ack.word
         self.count = 16
         self.start = False
         self.end = False
@@ -587,6 +587,35 @@ def config():
     case.send(packets.cdf_load_packet([table[30], table[31]], 30, 0x02, case.seq()))
     case.send(packets.cdf_load_packet([other[30], other[31]], 30, 0x01, case.seq()))
     row_packets(case, realistic_tile(rng, 2))
+
+    # a bad first row in every lane, then the good row one lane at a time, out of lane order
+    case.send(packets.cdf_load_packet([wrong_start], 0, 0x3F, case.seq()))
+    positions_packet(case, flat(realistic_tile(rng, 2))[:1])
+    case.send(packets.geometry_packet(2, case.seq()))
+    for mask in (0x04, 0x01, 0x20, 0x02, 0x10, 0x08):
+        case.send(packets.cdf_load_packet([(other if mask & 0x15 else table)[0]], 0, mask, case.seq()))
+        if mask == 0x20:
+            positions_packet(case, flat(realistic_tile(rng, 2))[:1])
+            case.send(packets.geometry_packet(2, case.seq()))
+
+    # a bad row in lane 4 alone and one over lanes 1 and 3, then good rows over masks that
+    # repair some of their lanes and leave others without a table
+    case.send(packets.cdf_load_packet([wrong_end], 22, 0x10, case.seq()))
+    case.send(packets.cdf_load_packet([overlap], 2, 0x0A, case.seq()))
+    case.send(packets.cdf_load_packet([table[2]], 2, 0x28, case.seq()))
+    positions_packet(case, flat(realistic_tile(rng, 2))[:1])
+    case.send(packets.geometry_packet(2, case.seq()))
+    case.send(packets.cdf_load_packet([table[22]], 22, 0x12, case.seq()))
+    positions_packet(case, flat(realistic_tile(rng, 2))[:1])
+    case.send(packets.geometry_packet(2, case.seq()))
+    case.send(packets.cdf_load_packet([table[2]], 2, 0x02, case.seq()))
+
+    # a bad row and a faulty header inside a tile are discarded and leave every table valid
+    tile = flat(realistic_tile(rng, 2))
+    positions_packet(case, tile[:20])
+    case.send(packets.cdf_load_packet([reversed_pair], 6, 0x3F, case.seq()))
+    header_only(case, 2, 0x3F, 16, first_scale=31, payload=16, rng=rng)
+    positions_packet(case, tile[20:])
     case.end()
     return case
 
@@ -760,6 +789,9 @@ def resets():
 
     # fabric reset alone, a whole tile, then both resets together
     case.new_block(min_tiles=1)
+
+    # a header fault first, acknowledged as early as ingress allows and with every table bit clear
+    header_only(case, 0, 0x3F, 0)
     case.send(load)
     tile = wide_tile(rng, 2)
     beats = []
@@ -778,6 +810,7 @@ def resets():
     # fabric reset after egress_tready has been low long enough to fill the egress FIFO, so a
     # word waits on egress and must be lost with the rest of its packet, then a clean tile
     case.new_block(min_tiles=1)
+    header_only(case, 2, 0x00, 0)
     case.send(load)
     tile = wide_tile(rng, 2)
     beats = []
@@ -787,6 +820,19 @@ def resets():
     case.egress(READY_LOW_THEN_HIGH, low=300)
     case.reset(FABRIC, 200)
     case.send(beats[1000:])
+    row_packets(case, wide_tile(rng, 2))
+
+    # a core reset between table loads, lanes 0 to 2 before it and 3 to 5 after it
+    case.send(packets.cdf_load_packet(table, 0, 0x07, case.seq()))
+    case.idle(1500)
+    case.reset(CORE, 10)
+    case.resume()
+    case.new_block(min_tiles=1)
+    header_only(case, 0, 0x3F, 0)
+    case.send(packets.cdf_load_packet(table, 0, 0x38, case.seq()))
+    positions_packet(case, flat(wide_tile(rng, 2))[:1])
+    case.send(packets.geometry_packet(2, case.seq()))
+    case.send(packets.cdf_load_packet(table, 0, 0x07, case.seq()))
     row_packets(case, wide_tile(rng, 2))
     case.end()
     return case

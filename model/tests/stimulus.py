@@ -59,3 +59,7 @@ def pad_positions(count):
 
 def statuses(result):
     return [(ack.seq, ack.status) for ack in result.acks]
+
+
+def tables(result):
+    return [ack.tables for ack in result.acks]

@@ -9,7 +9,7 @@ from model.encoder import (
 )
 from model.packets import Beat, geometry_packet, header, param_packet
 from model.tests.stimulus import (
-    TABLE, check_tiles, load, pad_positions, rows, setup, statuses,
+    TABLE, check_tiles, load, pad_positions, rows, setup, statuses, tables,
 )
 
 
@@ -129,6 +129,7 @@ def test_short_load_leaves_table_invalid():
     beats = setup() + short + param_packet(rows(1), 3)
     result = run(beats)
     assert statuses(result)[2:] == [(2, SHORT), (3, NO_TABLE)]
+    assert tables(result) == [0x3F, 0x3F, 0, 0]
     assert result.symbols == 0
 
 
@@ -148,6 +149,7 @@ def test_parameters_before_any_load():
     beats += load(4) + param_packet(tile, 5) + geometry_packet(2, 6) + param_packet(tile, 7)
     result = run(beats)
     assert statuses(result) == [(0, NO_TABLE), (1, RESYNC), (2, OK), (3, NO_TABLE), (4, OK), (5, RESYNC), (6, OK)]
+    assert tables(result) == [0, 0, 0, 0, 0x3F, 0x3F, 0x3F]
     check_tiles(result, [(2, tile)])
 
 
@@ -155,12 +157,15 @@ def test_partial_load_after_reset():
     beats = packets.cdf_load_packet(TABLE[:1], 0, packets.ALL_LANES, 0) + param_packet(rows(2), 1)
     result = run(beats)
     assert statuses(result) == [(0, OK), (1, NO_TABLE)]
+    assert tables(result) == [0, 0]
     assert result.symbols == 0
 
 
 def test_load_with_one_lane_missing():
     beats = load(0, mask=0x1F) + param_packet(rows(2), 1)
-    assert statuses(run(beats)) == [(0, OK), (1, NO_TABLE)]
+    result = run(beats)
+    assert statuses(result) == [(0, OK), (1, NO_TABLE)]
+    assert tables(result) == [0x1F, 0x1F]
 
 
 def damaged(kind):
@@ -185,7 +190,76 @@ def test_bad_rows(kind):
     beats += param_packet(tile, 4)
     result = run(beats)
     assert statuses(result) == [(0, TABLE_FAULT), (1, NO_TABLE), (2, OK), (3, OK)]
+    assert tables(result) == [0, 0, 0x3F, 0x3F]
     check_tiles(result, [(2, tile)])
+
+
+def test_table_state_lane_by_lane():
+    beats = []
+    for seq, lane in enumerate((2, 0, 5)):
+        beats += load(seq, mask=1 << lane)
+    beats += param_packet(rows(1), 3) + geometry_packet(2, 4)
+    for seq, lane in enumerate((1, 4, 3), start=5):
+        beats += load(seq, mask=1 << lane)
+    tile = rows(2, seed=19)
+    result = run(beats + param_packet(tile, 8))
+    assert statuses(result) == [(0, OK), (1, OK), (2, OK), (3, NO_TABLE), (4, OK), (5, OK), (6, OK), (7, OK)]
+    assert tables(result) == [0x04, 0x05, 0x25, 0x25, 0x25, 0x27, 0x37, 0x3F]
+    check_tiles(result, [(2, tile)])
+
+
+def wrong_end(scale):
+    row = list(TABLE[scale])
+    row[31] = (row[31][0], 32766)
+    assert not packets.row_ok(row)
+    return row
+
+
+def test_table_state_after_failed_rows():
+    beats = setup()
+    beats += packets.cdf_load_packet([wrong_end(22)], 22, 0x10, 2)
+    beats += packets.cdf_load_packet([wrong_end(2)], 2, 0x0A, 3)
+    beats += packets.cdf_load_packet([TABLE[2]], 2, 0x28, 4)
+    beats += param_packet(rows(1), 5) + geometry_packet(2, 6)
+    beats += packets.cdf_load_packet([TABLE[22]], 22, 0x12, 7)
+    beats += packets.cdf_load_packet([TABLE[2]], 2, 0x02, 8)
+    tile = rows(2, seed=20)
+    result = run(beats + param_packet(tile, 9))
+    assert statuses(result)[2:] == [(2, TABLE_FAULT), (3, TABLE_FAULT), (4, OK), (5, NO_TABLE), (6, OK), (7, OK), (8, OK)]
+    assert tables(result) == [0x3F, 0x3F, 0x2F, 0x25, 0x2D, 0x2D, 0x2D, 0x3D, 0x3F]
+    check_tiles(result, [(2, tile)])
+
+
+def test_table_state_of_discarded_and_cut_loads():
+    tile = rows(2, seed=21)
+    beats = setup() + param_packet(tile[:20], 2)
+    beats += packets.cdf_load_packet([wrong_end(5)], 5, 0x3F, 3)
+    beats += bare(packets.CDF_LOAD, 0x3F, 4, 16, first_scale=31, payload=16)
+    beats += param_packet(tile[20:], 5)
+    short = load(6, mask=0x01)[:1 + 8 * 5 + 3]
+    short[-1].last = True
+    beats += short + param_packet(rows(1), 7) + geometry_packet(2, 8)
+    long = load(9, mask=0x01)
+    long[-1].last = False
+    long += [Beat(0, False), Beat(0, True)]
+    result = run(beats + long)
+    assert statuses(result)[2:] == [(3, INSIDE_TILE), (4, LENGTH_FAULT), (6, SHORT), (7, NO_TABLE), (8, OK), (9, LONG)]
+    assert tables(result) == [0x3F, 0x3F, 0x3F, 0x3F, 0x3E, 0x3E, 0x3E, 0x3F]
+    check_tiles(result, [(2, tile)])
+
+
+def test_first_acknowledgement_after_reset():
+    result = run(bare(0, 0, 1, 0) + load(2, mask=0x38) + geometry_packet(2, 3))
+    assert statuses(result) == [(1, OPCODE_FAULT), (2, OK), (3, OK)]
+    assert tables(result) == [0, 0x38, 0x38]
+
+
+def test_acknowledgement_word():
+    ack = encoder.Ack(0xA5, TABLE_FAULT, packets.CDF_LOAD, 0x2B)
+    assert ack.word == 0x2B << 20 | packets.CDF_LOAD << 16 | TABLE_FAULT << 8 | 0xA5
+    result = run(setup() + bare(15, 0, 0xFF, 0))
+    assert [ack.word for ack in result.acks] == [0x3F20000, 0x3F30001, 0x3FF01FF]
+    assert all(ack.word >> 26 == 0 for ack in result.acks)
 
 
 def test_row_check():

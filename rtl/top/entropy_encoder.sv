@@ -52,12 +52,13 @@ module entropy_encoder (
   logic [5:0]        credit_ok;
   logic              lanes_idle;
   logic              tables_valid;
+  logic [5:0]        table_valid;
   logic [5:0]        load_fault;
   logic [5:0]        issue_valid;
   logic [1:0]        issue_kind;
   logic [127:0]      issue_data;
   logic              ack_valid;
-  logic [15:0]       ack_entry;
+  logic [21:0]       ack_entry;
   logic              ack_pop;
   logic              ingress_open;
 
@@ -74,6 +75,7 @@ module entropy_encoder (
     .credit_ok(credit_ok),
     .lanes_idle(lanes_idle),
     .tables_valid(tables_valid),
+    .table_valid(table_valid),
     .load_fault(load_fault),
     .issue_valid(issue_valid),
     .issue_kind(issue_kind),
@@ -101,6 +103,7 @@ module entropy_encoder (
     .credit_ok(credit_ok),
     .lanes_idle(lanes_idle),
     .tables_valid(tables_valid),
+    .table_valid(table_valid),
     .load_fault(load_fault),
     .lane_in_valid(lane_in_valid),
     .lane_in_kind(lane_in_kind),

@@ -14,13 +14,14 @@ module ingress_parser (
   input  logic [5:0]   credit_ok,
   input  logic         lanes_idle,
   input  logic         tables_valid,
+  input  logic [5:0]   table_valid,
   input  logic [5:0]   load_fault,
   output logic [5:0]   issue_valid,
   output logic [1:0]   issue_kind,
   output logic [127:0] issue_data,
 
   output logic         ack_valid,
-  output logic [15:0]  ack_entry,
+  output logic [21:0]  ack_entry,
   input  logic         ack_pop
 );
 
@@ -204,13 +205,13 @@ module ingress_parser (
   assign head_opcode = head_data[3:0];
 
   // acknowledgement queue
-  logic [15:0] ack_store [8];
+  logic [21:0] ack_store [8];
   logic [2:0]  ack_write_pointer;
   logic [2:0]  ack_read_pointer;
   logic [3:0]  ack_count;
   logic        ack_room;
   logic        ack_push;
-  logic [15:0] ack_push_entry;
+  logic [21:0] ack_push_entry;
 
   assign ack_room = !ack_count[3];
   assign ack_valid = ack_count != 4'd0;
@@ -549,11 +550,13 @@ module ingress_parser (
     endcase
   end
 
+  // the table bits are taken from the dispatch register, a cycle behind the lanes,
+  // because a load is acknowledged only after a drain that outlasts that cycle
   always_comb begin
     if (ack_for_head) begin
-      ack_push_entry = {head_opcode, ack_status, head_data[23:16]};
+      ack_push_entry = {table_valid, head_opcode, ack_status, head_data[23:16]};
     end else begin
-      ack_push_entry = {packet_opcode, ack_status, packet_sequence};
+      ack_push_entry = {table_valid, packet_opcode, ack_status, packet_sequence};
     end
   end
 

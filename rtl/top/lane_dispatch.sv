@@ -9,6 +9,7 @@ module lane_dispatch (
   output logic [5:0]       credit_ok,
   output logic             lanes_idle,
   output logic             tables_valid,
+  output logic [5:0]       table_valid,
   output logic [5:0]       load_fault,
 
   output logic [5:0]       lane_in_valid,
@@ -130,6 +131,7 @@ module lane_dispatch (
 
   assign lanes_idle = (&credit_full) && (busy_q == 6'd0);
   assign tables_valid = &table_valid_q;
+  assign table_valid = table_valid_q;
   assign load_fault = load_fault_q;
 
   // assertions

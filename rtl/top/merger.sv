@@ -15,7 +15,7 @@ module merger (
   input  logic [5:0]        lane_word_stream,
 
   input  logic              ack_valid,
-  input  logic [15:0]       ack_entry,
+  input  logic [21:0]       ack_entry,
   output logic              ack_pop,
 
   input  logic              grant_enable,
@@ -124,7 +124,7 @@ module merger (
   logic        pull_ack;
   logic [3:0]  pull_tag;
   logic        pull_last;
-  logic [15:0] pull_ack_entry;
+  logic [21:0] pull_ack_entry;
   logic [5:0]  pull_lane;
 
   always_ff @(posedge clk) begin
@@ -167,17 +167,19 @@ module merger (
     lane_pull_stream <= {6{pull_tag[0]}};
   end
 
-  // packet control, carried alongside the return path
+  // packet control, carried alongside the return path. The table bits of the stages stand in a
+  // register of their own, so that the stage flops of release 1.1 keep their names and places.
   logic [4:2]        stage_valid;
   logic [4:2]        stage_ack;
   logic [4:2]        stage_last;
   logic [4:2][3:0]   stage_tag;
   logic [4:2][15:0]  stage_ack_entry;
+  logic [4:2][5:0]   stage_ack_table;
   logic              final_valid;
   logic              final_ack;
   logic              final_last;
   logic [3:0]        final_tag;
-  logic [15:0]       final_ack_entry;
+  logic [21:0]       final_ack_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,11 +195,12 @@ module merger (
     stage_ack <= {stage_ack[3:2], pull_ack};
     stage_last <= {stage_last[3:2], pull_last};
     stage_tag <= {stage_tag[3:2], pull_tag};
-    stage_ack_entry <= {stage_ack_entry[3:2], pull_ack_entry};
+    stage_ack_entry <= {stage_ack_entry[3:2], pull_ack_entry[15:0]};
+    stage_ack_table <= {stage_ack_table[3:2], pull_ack_entry[21:16]};
     final_ack <= stage_ack[4];
     final_last <= stage_last[4];
     final_tag <= stage_tag[4];
-    final_ack_entry <= stage_ack_entry[4];
+    final_ack_entry <= {stage_ack_table[4], stage_ack_entry[4]};
   end
 
   // return path, where the lanes drive zero while idle, so an OR per column
@@ -242,6 +245,7 @@ module merger (
     ack_word[7:0] = final_ack_entry[7:0];
     ack_word[11:8] = final_ack_entry[11:8];
     ack_word[19:16] = final_ack_entry[15:12];
+    ack_word[25:20] = final_ack_entry[21:16];
   end
 
   assign write_valid = final_valid;
