@@ -1,10 +1,9 @@
 # testbench runs in poppy: four states after reset, and the reset cases from a random
-# two-state start of the design. Usable alone with make -f tools/bench.mk TARGET.
+# two-state start of the design.
 BENCH_TOP := entropy_encoder_tb
 BENCH_DESIGN ?= design.json
-BENCH_DIR ?= build/bench/sim
 BENCH_PLUSARGS ?=
-BENCH_PERIOD := +period_ns=1.25
+BENCH_PERIOD = +period_ns=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
 BENCH_SEEDS ?= 1 2 3
 BENCH_RESET_TESTS ?= resets reset_sweep_core reset_sweep_fabric
 BENCH_THREADS ?= 2

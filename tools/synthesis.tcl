@@ -7,10 +7,20 @@ if {$top ni {encoder_lane entropy_encoder}} {
 }
 file mkdir $out
 
-# libraries: slow corner LVT and RVT, memories last since the first library sets the units
+# the speed grade, from the environment (constraints/grade.tcl), and the thresholds it offers: LVT and
+# RVT in both grades, SLVT in the 1 GHz grade too, where gatesyn takes the leakier twin only on paths
+# that need it (its leak_price). SYNTH_VTS overrides the list for trial runs.
+source constraints/grade.tcl
+set vts [dict get {800mhz {LVT RVT} 1ghz {LVT RVT SLVT}} $grade]
+if {[info exists ::env(SYNTH_VTS)]} {
+    set vts $::env(SYNTH_VTS)
+}
+puts "synthesis: grade $grade, core_clk $grade_core_period ps, thresholds $vts"
+
+# libraries: slow corner, the first threshold first, memories last since the first library sets the units
 set kit $::env(FLOW_HOME)/platforms/asap7
 set cell_libraries {}
-foreach vt {LVT RVT} {
+foreach vt $vts {
     lappend cell_libraries \
         $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
         $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \

@@ -8,31 +8,31 @@ EQUIVALENCE_SCRIPT := tools/equivalence.py
 EQUIVALENCE_WALL_S := 1800
 TOOL_THREADS := 4
 
-# synthesis of one level, with the RTL's own parameters
-build/synth/%/synth.v: build/synth/%/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/%.sdc build/macros/macros.json
-	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $* $(@D) rtl $< > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@if grep -n "SDC-002" $(@D)/synth.log; then echo "synthesis: a constraint of $* was not applied"; exit 1; fi
-	@grep -h "FLOW-040" $(@D)/synth.log
-	@cat $(@D)/cell_count.txt
-
-# synthesis of a level from another source list, such as an ECO's patched copy: $(1) level, $(2) folder,
-# $(3) source list
-define synthesize
-	mkdir -p $(2)
-	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) rtl $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-	@if grep -n "SDC-002" $(2)/synth.log; then echo "synthesis: a constraint of $(1) was not applied"; exit 1; fi
-	@cat $(2)/cell_count.txt
+# synthesis of one level of the grade, with the RTL's own parameters: $(1) level, $(2) folder. The
+# grade's stamp is a prerequisite, and the script reads GRADE from the environment.
+define synthesis_rule
+$(2)/synth.v: $(2)/sources.f $(2)/grade.stamp $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/$(1).sdc constraints/grade.tcl \
+		build/macros/macros.json
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $$(@D) rtl $$< > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@if grep -n "SDC-002" $$(@D)/synth.log; then echo "synthesis: a constraint of $(1) was not applied"; exit 1; fi
+	@grep -q "^synthesis: grade $(GRADE), core_clk $(GRADE_PERIOD) ps" $$(@D)/synth.log || \
+		{ echo "synthesis: $$@ was not made at the $(GRADE) grade's period"; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log
+	@cat $$(@D)/cell_count.txt
 endef
+$(eval $(call synthesis_rule,encoder_lane,$(LANE_SYNTH_DIR)))
+$(eval $(call synthesis_rule,entropy_encoder,$(TOP_SYNTH_DIR)))
 
 # trial synthesis of the lane at one substream FIFO depth
-build/synth/depth/%/cell_count.txt: build/synth/encoder_lane/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
+build/synth/depth_$(GRADE)/%/cell_count.txt: $(LANE_SYNTH_DIR)/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
 	mkdir -p $(@D)
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) encoder_lane $(@D) $* $< > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-# equivalence of a netlist with the RTL of its level
+# equivalence of a netlist with the RTL of its level: $(1) level, $(2) netlist, $(3) output, $(4) the
+# level's synthesis folder
 define prove_equal
-	python3 $(EQUIVALENCE_SCRIPT) $(1) $(2) build/synth/$(1)/sources.f $(3) --stages build/synth/$(1)/stages \
+	python3 $(EQUIVALENCE_SCRIPT) $(1) $(2) $(4)/sources.f $(3) --stages $(4)/stages \
 		--wall $(EQUIVALENCE_WALL_S) --threads $(TOOL_THREADS) > $(3).log 2>&1; \
 	status=$$?; tail -3 $(3).log; exit $$status
 endef
