@@ -7,6 +7,7 @@ RTL_FILES := $(wildcard rtl/*/*.sv)
 
 STAGES := floorplan place cts route final views
 
+include grade.mk
 include tools/tools.mk
 ifneq ($(wildcard tools/bench.mk),)
 include tools/bench.mk
@@ -21,24 +22,20 @@ endif
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/census.mk
-include eco/ack_table_state/eco.mk
 
-# netlists and layouts that later steps read; the layout include may name its own
-LANE_PLACED_NETLIST ?= build/lane/3_place.v
-LANE_PLACED_DEF ?= build/lane/3_place.def
 
 .PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial equivalence-lane equivalence-lane-placed \
 	model-test bench bench-lane bench-top mutants early early-lane early-top signoff signoff-lane signoff-top \
 	ci clean
 
 help:
-	@echo "make ci              model tests, bench, lane to global placement, equivalence, early sign-off"
-	@echo "make signoff         every level to GDS and ECO 1 on the top, then sign-off of each and the project's checks"
-	@echo "make eco1-layout     ECO 1 on the routed top of release 1.1, into build/eco1/top"
-	@echo "make handoff         hand-off views of the signed lane and ECO 1's top into build/handoff, with a manifest"
-	@echo "make handoff-check   each hand-off abstract and Liberty view read once by the layout tool and the timer"
-	@echo "make synth           synthesis of both levels into build/synth"
+	@echo "make ci              model tests, bench, each grade's lane to global placement, equivalence, early sign-off"
+	@echo "make signoff         both grades, every level to GDS, sign-off of each and the project's checks"
+	@echo "make handoff         hand-off views of both grades' signed levels, with a manifest"
+	@echo "make handoff-check   each grade's hand-off abstracts and Liberty views read by the layout tool and the timer"
+	@echo "make synth           synthesis of both levels of the grade into build/synth/LEVEL[_1ghz]"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"
+	@echo "GRADE=1ghz           the 1 GHz grade for any target of one grade (default 800mhz)"
 
 # macro set
 macros: build/macros/macros.json
@@ -48,66 +45,89 @@ build/macros/macros.json: scripts/macro_set.py
 
 check-macros: macros
 	python3 scripts/check_macros.py build/macros/lef build/macros/lib build/macros/verilog \
-		$(wildcard build/synth/*/synth.v) $(wildcard build/lane/*.def build/top/*.def)
+		$(wildcard build/synth/*/synth.v) $(wildcard build/lane*/*.def build/top*/*.def)
+
+# design files of the grade: the committed ones in the 800 MHz grade, with the core period of the
+# grade otherwise
+ifeq ($(GRADE),800mhz)
+LANE_DESIGN := designs/encoder_lane.json
+TOP_DESIGN := design.json
+else
+LANE_DESIGN := $(GRADE_DESIGN_DIR)/encoder_lane.json
+TOP_DESIGN := $(GRADE_DESIGN_DIR)/design.json
+$(GRADE_DESIGN_DIR)/encoder_lane.json: designs/encoder_lane.json scripts/grade_design.py constraints/grade.tcl
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --out $@
+$(GRADE_DESIGN_DIR)/design.json: design.json scripts/grade_design.py constraints/grade.tcl
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --out $@
+endif
+.PHONY: designs
+designs: $(LANE_DESIGN) $(TOP_DESIGN)
 
 # synthesis
-build/synth/entropy_encoder/sources.f: design.json
+$(TOP_SYNTH_DIR)/sources.f: design.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-build/synth/encoder_lane/sources.f: designs/encoder_lane.json
+$(LANE_SYNTH_DIR)/sources.f: designs/encoder_lane.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-synth-lane: build/synth/encoder_lane/synth.v
-synth-top: build/synth/entropy_encoder/synth.v
+synth-lane: $(LANE_SYNTH)
+synth-top: $(TOP_SYNTH)
 synth: synth-lane synth-top
 
-depth-trial: $(foreach depth,$(DEPTHS),build/synth/depth/$(depth)/cell_count.txt)
-	@for depth in $(DEPTHS); do echo "depth $$depth: $$(grep '^cells' build/synth/depth/$$depth/cell_count.txt)"; done
+depth-trial: $(foreach depth,$(DEPTHS),build/synth/depth_$(GRADE)/$(depth)/cell_count.txt)
+	@for depth in $(DEPTHS); do echo "depth $$depth: $$(grep '^cells' build/synth/depth_$(GRADE)/$$depth/cell_count.txt)"; done
 
 # equivalence with the RTL
-equivalence-lane: build/synth/encoder_lane/synth.v
-	@mkdir -p build/equivalence
-	$(call prove_equal,encoder_lane,$<,build/equivalence/encoder_lane)
+equivalence-lane: $(LANE_SYNTH)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	$(call prove_equal,encoder_lane,$<,$(EQUIVALENCE_DIR)/encoder_lane,$(LANE_SYNTH_DIR))
 
-equivalence-lane-placed: build/synth/encoder_lane/synth.v
-	@mkdir -p build/equivalence
+equivalence-lane-placed: $(LANE_SYNTH)
+	@mkdir -p $(EQUIVALENCE_DIR)
 	@test -f $(LANE_PLACED_NETLIST) || { echo "no placed lane netlist $(LANE_PLACED_NETLIST)"; exit 1; }
-	$(call prove_equal,encoder_lane,$(LANE_PLACED_NETLIST),build/equivalence/encoder_lane_placed)
+	$(call prove_equal,encoder_lane,$(LANE_PLACED_NETLIST),$(EQUIVALENCE_DIR)/encoder_lane_placed,$(LANE_SYNTH_DIR))
 
 # model and testbench
 model-test:
 	python3 -m pytest -q model/tests
 
-bench-lane:
-	signoff run signoff/encoder_lane.toml --only lock,design,bench,coverage
+# the bench at the RTL, at the grade's core period; the early runs go to folders of their own, since a
+# whole run of the same configuration empties its folder
+EARLY_OUT := build/signoff_early
 
-bench-top:
-	signoff run signoff/entropy_encoder.toml --only lock,design,bench,coverage,mutants
+bench-lane: $(LANE_DESIGN)
+	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench,coverage --out $(EARLY_OUT)/$(LANE_NAME)_bench
+
+bench-top: $(TOP_DESIGN)
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants --out $(EARLY_OUT)/$(TOP_NAME)_bench
 
 bench: bench-lane bench-top
 
-mutants:
-	signoff run signoff/entropy_encoder.toml --only lock,design,bench,mutants
+mutants: $(TOP_DESIGN)
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,mutants --out $(EARLY_OUT)/$(TOP_NAME)_mutants
 
 # early sign-off: constraints on the placed lane and on the synthesized top
-early-lane: build/synth/encoder_lane/synth.v
+early-lane: $(LANE_SYNTH) $(LANE_DESIGN)
 	if [ -f $(LANE_PLACED_DEF) ]; then \
-		signoff run signoff/encoder_lane.toml --early $(LANE_PLACED_DEF); \
+		signoff run signoff/$(LANE_NAME).toml --early $(LANE_PLACED_DEF) --out $(EARLY_OUT)/$(LANE_NAME); \
 	else \
-		signoff run signoff/encoder_lane.toml --early build/synth/encoder_lane/synth.v; \
+		signoff run signoff/$(LANE_NAME).toml --early $(LANE_SYNTH) --out $(EARLY_OUT)/$(LANE_NAME); \
 	fi
 
-LANE_VIEWS_ALL := $(foreach corner,slow typical fast,build/lane/encoder_lane_$(corner).lib)
+LANE_VIEWS_ALL = $(foreach corner,slow typical fast,$(LANE_DIR)/encoder_lane_$(corner).lib)
 
 # without a view of the lane at every corner, the top's paths into the lanes are left unjudged
-early-top: build/synth/entropy_encoder/synth.v
+early-top: $(TOP_SYNTH) $(TOP_DESIGN)
 	if ls $(LANE_VIEWS_ALL) > /dev/null 2>&1; then \
-		signoff run signoff/entropy_encoder.toml --early build/synth/entropy_encoder/synth.v; \
+		signoff run signoff/$(TOP_NAME).toml --early $(TOP_SYNTH) --out $(EARLY_OUT)/$(TOP_NAME); \
 	else \
 		echo "early-top: the lane has no timing view at every corner, so the top is judged without them"; \
-		signoff run signoff/entropy_encoder.toml --early build/synth/entropy_encoder/synth.v -D lane_views=build/lane/missing; \
+		signoff run signoff/$(TOP_NAME).toml --early $(TOP_SYNTH) -D lane_views=$(LANE_DIR)/missing \
+			--out $(EARLY_OUT)/$(TOP_NAME); \
 	fi
 
 early: early-lane early-top
@@ -115,31 +135,63 @@ early: early-lane early-top
 # layout stages, from the layout include
 $(STAGES): %: lane-% top-%
 
-# sign-off of every level, the lane first since the top reads its views. Each run's prerequisites
-# are the files that its configuration reads.
+# sign-off of every level of the grade, the lane first since the top reads its views and its report.
+# Each run's prerequisites are the files that its configuration reads.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LANE_FILES = build/synth/encoder_lane/synth.v $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
-SIGNOFF_TOP_FILES = build/synth/entropy_encoder/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
+SIGNOFF_LANE_FILES = $(LANE_SYNTH) $(LANE_DESIGN) $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+SIGNOFF_TOP_FILES = $(TOP_SYNTH) $(TOP_DESIGN) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
 	$(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/final.gds $(LANE_VIEW_LIBS)
 
+.PHONY: layouts signoff-inputs signoff-grade
+
 signoff-lane: $(SIGNOFF_LANE_FILES)
-	signoff run signoff/encoder_lane.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(LANE_NAME).toml $(SIGNOFF_OPTIONS)
 
 signoff-top: $(SIGNOFF_TOP_FILES)
-	signoff run signoff/entropy_encoder.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_OPTIONS)
 
-signoff: signoff-lane signoff-top signoff-eco1
+# everything that the grade's sign-off reads
+signoff-inputs: $(SIGNOFF_LANE_FILES) $(SIGNOFF_TOP_FILES)
 
-# the test command
-CI_STEPS := model-test macros synth-lane synth-top bench-lane bench-top bench-xcheck bench-random \
-	lane-place check-macros equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan \
-	eco1-model-test bench-eco1 early-eco1
+# Both grades' layouts side by side, then each grade's sign-off runs and project checks, one grade
+# after the other, since only one whole sign-off run fits the machine at a time. The second grade
+# runs even when the first fails.
+layouts:
+	@failed=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory signoff-inputs GRADE=$$grade > build/layouts_$$grade.log 2>&1 & \
+	done; \
+	for grade in $(GRADES); do \
+		wait -n || failed=1; \
+	done; \
+	for grade in $(GRADES); do echo "== layout of the $$grade grade"; tail -5 build/layouts_$$grade.log; done; \
+	exit $$failed
+
+signoff:
+	@mkdir -p build
+	@failed=0; \
+	$(MAKE) --no-print-directory layouts || failed=1; \
+	for grade in $(GRADES); do \
+		echo "== sign-off of the $$grade grade"; \
+		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed=1; \
+	done; \
+	exit $$failed
+
+# the test command: the model, then each grade's synthesis, lane to global placement, equivalence,
+# early sign-off, floorplan and bound checks; the bench runs fully at 800 MHz and once at the 1 GHz
+# period, without the mutants, which take five minutes and do not depend on the period
+CI_COMMON_STEPS := model-test macros
+CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xcheck bench-random lane-place check-macros \
+	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-bounds
+CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
+	early-lane early-top check-floorplan check-bounds check-bounds-fault
+CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS))
 
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory $${step%@*} $$(case $$step in *@*) echo GRADE=$${step#*@};; esac); then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); missed="$$missed $$step"; \
@@ -150,4 +202,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/macros build/equivalence build/signoff
+	rm -rf build/synth build/designs build/macros build/equivalence build/signoff build/signoff_early

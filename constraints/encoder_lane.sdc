@@ -13,11 +13,14 @@ if {$mode ni {func shift}} {
 }
 set views [expr {[info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS)}]
 
+# speed grade: the core clock's period in func, grade_core_period
+source constraints/grade.tcl
+
 # clock
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1250
+    set core_period $grade_core_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
@@ -65,12 +68,16 @@ if {!$views} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# port budgets of the grade, derived from the spine's wire in the constraints document
+set port_budgets {800mhz {350 550} 1ghz {300 450}}
+lassign [dict get $port_budgets $grade] input_budget output_budget
+
 # core_clk: dispatch, credits, reset and merger pulls from the spine
-set_input_delay {*}$outside -max 350 $lane_inputs
+set_input_delay {*}$outside -max $input_budget $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 
 # core_clk: status and words to the spine and the merger
-set_output_delay {*}$outside -max 550 $lane_outputs
+set_output_delay {*}$outside -max $output_budget $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 # scan chains to the top's north edge

@@ -13,12 +13,15 @@ if {$mode ni {func shift}} {
 }
 set views [expr {[info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS)}]
 
+# speed grade: the core clock's period in func, grade_core_period
+source constraints/grade.tcl
+
 # clocks
 if {$mode eq "shift"} {
     set core_period 10000
     set fabric_period 10000
 } else {
-    set core_period 1250
+    set core_period $grade_core_period
     set fabric_period 1666.7
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -114,21 +117,21 @@ set reset_pins [get_ports {core_rst_n fabric_rst_n}]
 # each reset pin gets its synchronizer's clock only as a start point for the timer, which otherwise leaves the first stage unconstrained. The bound below replaces the clock relation
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
-# the reset pins are asynchronous and meet three-flop synchronizers, so they are bounded like a crossing
-set_max_delay 1250 -ignore_clock_latency -from $reset_pins
+# the reset pins are asynchronous and meet three-flop synchronizers, so they are bounded like a crossing, by one core period of the grade in both modes
+set_max_delay $grade_core_period -ignore_clock_latency -from $reset_pins
 # the reset pins have no hold relation to either clock
 set_false_path -hold -from $reset_pins
 # npu_ready must fall with core_rst_n in the same core cycle, so the pin-to-port path gets one core period with the outside 500 ps in it
-set_max_delay 1250 -from [get_ports core_rst_n] -to [get_ports npu_ready]
-# egress_tvalid must fall with fabric_rst_n in the same fabric cycle, and 1250 ps keeps within the longest bound allowed on an asynchronous input
+set_max_delay $grade_core_period -from [get_ports core_rst_n] -to [get_ports npu_ready]
+# egress_tvalid must fall with fabric_rst_n in the same fabric cycle. The outside 900 ps count in this bound and the pin-to-port path takes about 180 ps, so it stays 1250 ps in both grades, the longest bound allowed on an asynchronous input; it ends at a port, not at a register
 set_max_delay 1250 -from [get_ports fabric_rst_n] -to [get_ports egress_tvalid]
 
 # crossings between the asynchronous clocks
-# core to fabric: Gray pointers, reset requests and egress FIFO words are held stable for a core period before use
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# core to fabric: Gray pointers, reset requests and egress FIFO words are held stable for a core period before use, so the bound is one core period of the grade
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # core to fabric: the clocks have no phase relation, so no hold check applies
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# fabric to core: read pointer and acknowledge cross through synchronizers within a core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# fabric to core: read pointer and acknowledge cross through synchronizers within a core period of the grade
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # fabric to core: the clocks have no phase relation, so no hold check applies
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

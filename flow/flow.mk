@@ -9,9 +9,8 @@ MEMORY_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(MACRO_DIR)/lef/fakeram_256x
 MEMORY_LIBS = $(MACRO_DIR)/lib/fakeram7_256x32.lib $(MACRO_DIR)/lib/fakeram_256x128.lib
 
 # lane
-LANE_NETLIST ?= build/synth/encoder_lane/synth.v
+LANE_NETLIST ?= $(LANE_SYNTH)
 LANE_SDC ?= constraints/encoder_lane.sdc
-LANE_DIR = build/lane
 LANE_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=encoder_lane \
 	OUT=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) TIMING_MODE=func \
 	MACRO_LEFS="$(MEMORY_LEFS)" MACRO_LIBS="$(MEMORY_LIBS)"
@@ -20,9 +19,8 @@ LANE_PLACED_NETLIST = $(LANE_DIR)/6_place_detail.v
 LANE_PLACED_DEF = $(LANE_DIR)/6_place_detail.def
 
 # top, with the lanes as blocks from the routed lane's abstract
-TOP_NETLIST ?= build/synth/entropy_encoder/synth.v
+TOP_NETLIST ?= $(TOP_SYNTH)
 TOP_SDC ?= constraints/entropy_encoder.sdc
-TOP_DIR = build/top
 LANE_VIEWS = $(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib
 TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=entropy_encoder \
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODE=func \
@@ -45,10 +43,10 @@ lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-place: $(LANE_DIR)/reports/placed_timing.rpt
 lane-abstract: $(LANE_VIEWS)
 lane-route-trial: $(LANE_DIR)/route_trial.odb
-lane-picture: runs/encoder_lane_routed.png
+lane-picture: runs/$(LANE_NAME)_routed.png
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/reports/placed_timing.rpt
-top-picture: runs/entropy_encoder_placed.png runs/entropy_encoder_routed.png
+top-picture: runs/$(TOP_NAME)_placed.png runs/$(TOP_NAME)_routed.png
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
@@ -78,26 +76,28 @@ $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl
 
 # pictures of the routed lane and the placed top for the run records, from the DEF in OpenROAD's
 # viewer, which needs no display. Below about 450 pixels across the lane it leaves out the cells.
-runs/encoder_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+runs/$(LANE_NAME)_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/final.def \
 		PICTURE_PNG=$@ PICTURE_WIDTH=460 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
-runs/entropy_encoder_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
+runs/$(TOP_NAME)_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
 		PICTURE_DEF=$(TOP_DIR)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
-runs/entropy_encoder_routed.png: $(TOP_DIR)/final.def $(TOP_LANE_LEF) flow/picture.tcl
+runs/$(TOP_NAME)_routed.png: $(TOP_DIR)/final.def $(TOP_LANE_LEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
 		PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # floorplan and scan targets of the placed levels
+# the kit's cells of the thresholds that the grade uses: SLVT in the 1 GHz grade only
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(if $(filter 1ghz,$(GRADE)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
 
 check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
@@ -139,7 +139,8 @@ $(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/fina
 	$(call stage,$(LANE_LAYOUT_ENV),finish,$(PNR_LAYOUT))
 
 # the kit's cells are merged from its GDS; the memories have none in the kit and keep their LEF view
-KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(if $(filter 1ghz,$(GRADE)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/gds_merge.py
 	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -193,7 +194,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
 
 # the top streamed with the kit's cells, the lanes keeping their abstract, which then gives way to
 # the lane's own GDS
-TOP_KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_KIT_GDS = $(KIT_GDS)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_LANE_LEF) $(LANE_DIR)/final.gds scripts/gds_merge.py scripts/gds_blocks.py
 	python3 scripts/gds_merge.py --def $(TOP_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -1,19 +1,17 @@
 include tools/handoff.mk
 
-# Hand-off views of both levels, written afresh from the databases that each level's passing
-# sign-off judged and from committed files. The layouts and sign-off runs are read and never
-# rebuilt from here, so none of them is a prerequisite.
-HANDOFF_DIR ?= build/handoff
+# Hand-off views of both levels of a grade, written afresh from the databases that each level's
+# passing sign-off judged and from committed files. The layouts and sign-off runs are read and never
+# rebuilt from here, so none of them is a prerequisite. make handoff and make handoff-check run each
+# grade in a make of its own, into build/handoff and build/handoff_1ghz; the views keep the design's
+# names in both.
 HANDOFF_LANE ?= $(LANE_DIR)
 HANDOFF_SIGNOFF ?= build/signoff
-
-# the top: ECO 1's routed top, judged by its own sign-off configuration into a report folder of that
-# name. Release 1.1 alone goes with HANDOFF_TOP=build/top HANDOFF_TOP_CONFIG=signoff/entropy_encoder.toml
-# HANDOFF_TOP_SIGNOFF=entropy_encoder and a HANDOFF_DIR of its own, such as build/handoff_1_1. The
-# views keep the design's name in either case.
-HANDOFF_TOP ?= $(ECO1_TOP)
-HANDOFF_TOP_CONFIG ?= signoff/entropy_encoder_eco1.toml
-HANDOFF_TOP_SIGNOFF ?= entropy_encoder_eco1
+HANDOFF_TOP ?= $(TOP_DIR)
+HANDOFF_LANE_CONFIG ?= signoff/$(LANE_NAME).toml
+HANDOFF_TOP_CONFIG ?= signoff/$(TOP_NAME).toml
+HANDOFF_LANE_SIGNOFF ?= $(LANE_NAME)
+HANDOFF_TOP_SIGNOFF ?= $(TOP_NAME)
 
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LEVELS = encoder_lane entropy_encoder
@@ -43,10 +41,9 @@ HANDOFF_TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THRE
 # committed files that the hand-off reads, which must match the last commit
 HANDOFF_SOURCES = flow/handoff.mk tools/handoff.mk tools/pnr.mk tools/pnr_options.tcl flow/load_corners.tcl \
 	flow/load_top.tcl flow/encoder_lane.tcl flow/entropy_encoder.tcl flow/views.tcl flow/views_top.tcl \
-	flow/handoff_layout.tcl flow/handoff_sdc.tcl $(LANE_SDC) $(TOP_SDC) signoff/encoder_lane.toml \
-	signoff/encoder_lane.limits.toml $(HANDOFF_TOP_CONFIG) signoff/entropy_encoder.limits.toml \
-	signoff/entropy_encoder.common.toml eco/ack_table_state/eco.mk \
-	scripts/macro_set.py scripts/check_macros.py scripts/handoff_manifest.py
+	flow/handoff_layout.tcl flow/handoff_sdc.tcl grade.mk constraints/grade.tcl $(LANE_SDC) $(TOP_SDC) \
+	$(HANDOFF_LANE_CONFIG) signoff/$(LANE_NAME).limits.toml $(HANDOFF_TOP_CONFIG) signoff/$(TOP_NAME).limits.toml \
+	signoff/entropy_encoder.common.toml scripts/macro_set.py scripts/check_macros.py scripts/handoff_manifest.py
 
 # one session: its log in the work folder, and the log's tail on failure
 define handoff_session
@@ -59,16 +56,25 @@ HANDOFF_TOP_VIEWS = $(addprefix handoff-top-view-,$(HANDOFF_CORNERS))
 HANDOFF_LANE_SDC = $(addprefix handoff-lane-sdc-,$(HANDOFF_MODES))
 HANDOFF_TOP_SDC = $(addprefix handoff-top-sdc-,$(HANDOFF_MODES))
 
-.PHONY: handoff handoff-check handoff-prepare handoff-lane-layout handoff-top-layout \
-	$(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
+.PHONY: handoff handoff-check handoff-grade handoff-check-grade handoff-prepare handoff-lane-layout \
+	handoff-top-layout $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 
-handoff: $(HANDOFF_LANE_VIEWS) handoff-lane-layout $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_VIEWS) \
+# both grades, one after the other, the second even when the first fails
+handoff handoff-check:
+	@failed=0; \
+	for grade in $(GRADES); do \
+		echo "== $@ of the $$grade grade"; \
+		$(MAKE) --no-print-directory $@-grade GRADE=$$grade || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-grade: $(HANDOFF_LANE_VIEWS) handoff-lane-layout $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_VIEWS) \
 		handoff-top-layout $(HANDOFF_TOP_SDC)
 	python3 scripts/check_macros.py $(HANDOFF_MACROS)/lef $(HANDOFF_MACROS)/lib $(HANDOFF_MACROS)/verilog \
 		$(LANE_HANDOFF)/encoder_lane.v $(LANE_HANDOFF)/encoder_lane_supply.v $(HANDOFF_LANE)/final.def \
 		$(TOP_HANDOFF)/entropy_encoder.v $(TOP_HANDOFF)/entropy_encoder_supply.v $(HANDOFF_TOP)/final.def
 	python3 scripts/handoff_manifest.py check --out $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-		--level encoder_lane=signoff/encoder_lane.toml,$(HANDOFF_LANE) \
+		--level encoder_lane=$(HANDOFF_LANE_CONFIG),$(HANDOFF_LANE),$(HANDOFF_LANE_SIGNOFF) \
 		--level entropy_encoder=$(HANDOFF_TOP_CONFIG),$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF) \
 		--build-macros $(HANDOFF_BUILD_MACROS) --sources $(HANDOFF_SOURCES)
 	rm -f $(LANE_COPY)/final.odb $(LANE_COPY)/final.spef $(LANE_COPY)/database.def \
@@ -92,7 +98,7 @@ handoff-prepare:
 	cp $(HANDOFF_TOP)/final.odb $(TOP_COPY)/
 	cp $(HANDOFF_LANE)/final.gds $(LANE_HANDOFF)/encoder_lane.gds
 	cp $(HANDOFF_TOP)/final.gds $(TOP_HANDOFF)/entropy_encoder.gds
-	$(call handoff_signed_copy,encoder_lane,encoder_lane)
+	$(call handoff_signed_copy,encoder_lane,$(HANDOFF_LANE_SIGNOFF))
 	$(call handoff_signed_copy,entropy_encoder,$(HANDOFF_TOP_SIGNOFF))
 
 # lane: the timing views and the abstract as the layout writes them, each corner in a session of its
@@ -131,7 +137,7 @@ HANDOFF_TEST = $(HANDOFF_WORK)/handoff_test.v
 HANDOFF_LOAD_ENV = HANDOFF_DIR=$(HANDOFF_DIR) LEVELS="$(HANDOFF_LEVELS)" CORNERS="$(HANDOFF_CORNERS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) TEST_NETLIST=$(HANDOFF_TEST)
 
-handoff-check:
+handoff-check-grade:
 	python3 scripts/handoff_manifest.py verify --out $(HANDOFF_DIR)
 	python3 scripts/handoff_manifest.py test-netlist --lef $(TOP_HANDOFF)/entropy_encoder.lef \
 		$(LANE_HANDOFF)/encoder_lane.lef --out $(HANDOFF_TEST)

@@ -1,5 +1,3 @@
-CENSUS_DIR := build/census
-
 # the specification's Sizing section: cells per lane and in the top
 CENSUS_ESTIMATES := 22000 15000
 
@@ -9,8 +7,6 @@ HOLD_LANE_ENV = $(LANE_LAYOUT_ENV) THREADS=$(CHECK_THREADS) HOLD_LOAD=load_corne
 	HOLD_DB=$(LANE_DIR)/final.odb HOLD_SPEF=$(LANE_DIR)/final.spef
 HOLD_TOP_ENV = $(TOP_LAYOUT_ENV) THREADS=$(CHECK_THREADS) HOLD_LOAD=load_top.tcl \
 	HOLD_DB=$(TOP_DIR)/final.odb HOLD_SPEF=$(TOP_DIR)/final.spef
-HOLD_ECO1_ENV = $(TOP_LAYOUT_ENV) THREADS=$(CHECK_THREADS) HOLD_LOAD=load_top.tcl \
-	HOLD_DB=$(ECO1_TOP)/final.odb HOLD_SPEF=$(ECO1_TOP)/final.spef
 
 # $(1) environment, $(2) input, $(3) name of the table
 define census_count
@@ -42,13 +38,13 @@ endef
 cell-counts:
 	@rm -rf $(CENSUS_DIR)
 	@mkdir -p $(CENSUS_DIR)
-	$(call census_count,$(CENSUS_LANE_ENV),build/synth/encoder_lane/synth.v,lane_synthesized)
+	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_SYNTH),lane_synthesized)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/6_place_detail.odb,lane_placed)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/7_cts.odb,lane_clock_tree)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/8_route_global.odb,lane_global_route)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/10_eco.odb,lane_eco)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_DIR)/final.odb,lane_routed)
-	$(call census_count,$(CENSUS_TOP_ENV),build/synth/entropy_encoder/synth.v,top_synthesized)
+	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_SYNTH),top_synthesized)
 	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/6_place_detail.odb,top_placed)
 	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/7_cts.odb,top_clock_tree)
 	$(call census_count,$(CENSUS_TOP_ENV),$(TOP_DIR)/8_route_global.odb,top_global_route)
@@ -58,15 +54,11 @@ cell-counts:
 	$(call census_hold,$(HOLD_LANE_ENV),lane,fast)
 	$(call census_hold,$(HOLD_TOP_ENV),top,slow)
 	$(call census_hold,$(HOLD_TOP_ENV),top,fast)
-	$(call census_count,$(CENSUS_TOP_ENV),$(ECO1_TOP)/final.odb,top_eco1_routed)
-	$(call census_hold,$(HOLD_ECO1_ENV),top_eco1,slow)
-	$(call census_hold,$(HOLD_ECO1_ENV),top_eco1,fast)
 	$(call census_scan_links,$(CENSUS_LANE_ENV),lane,$(LANE_DIR)/8_route_global.odb,global_route)
 	$(call census_scan_links,$(CENSUS_LANE_ENV),lane,$(LANE_DIR)/final.odb,routed)
 	$(call census_scan_links,$(CENSUS_TOP_ENV),top,$(TOP_DIR)/8_route_global.odb,global_route)
 	$(call census_scan_links,$(CENSUS_TOP_ENV),top,$(TOP_DIR)/final.odb,routed)
-	$(call census_scan_links,$(CENSUS_TOP_ENV),top_eco1,$(ECO1_TOP)/final.odb,routed)
 	@python3 scripts/scan_links.py --dir $(CENSUS_DIR) --out $(CENSUS_DIR)/scan_links.rst
 	@python3 scripts/cell_census.py --dir $(CENSUS_DIR) --estimates $(CENSUS_ESTIMATES) \
-		--synthesis build/synth/encoder_lane/cell_count.txt build/synth/entropy_encoder/cell_count.txt \
+		--synthesis $(LANE_SYNTH_DIR)/cell_count.txt $(TOP_SYNTH_DIR)/cell_count.txt \
 		--out $(CENSUS_DIR)/cell_census.rst

@@ -1,16 +1,13 @@
 include tools/checks.mk
 
-CHECK_DIR ?= build/checks
 SIGNOFF_OUT := build/signoff
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
 
-# levels as sign-off wrote and extracted them once both have run, else the layout databases of
-# CHECK_STAGE, with wires extracted once routed and estimated before
-# the top's sign-off configuration: release 1.1's top, or an ECO's
-TOP_SIGNOFF_NAME ?= entropy_encoder
-ROUTED_LANE := $(SIGNOFF_OUT)/encoder_lane/layout/final.v
-ROUTED_TOP := $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v
+# levels of the grade as sign-off wrote and extracted them once both have run, else the layout
+# databases of CHECK_STAGE, with wires extracted once routed and estimated before
+ROUTED_LANE := $(SIGNOFF_OUT)/$(LANE_NAME)/layout/final.v
+ROUTED_TOP := $(SIGNOFF_OUT)/$(TOP_NAME)/layout/final.v
 CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),signoff,layout)
 CHECK_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
 
@@ -20,7 +17,7 @@ ifeq ($(CHECK_FROM),signoff)
 CHECK_LANE_NETLIST = $(ROUTED_LANE)
 CHECK_TOP_NETLIST = $(ROUTED_TOP)
 # sign-off names its extracted wires by corner: SS for the slow one, FF for the fast one
-flat_spef = $(SIGNOFF_OUT)/$(if $(filter entropy_encoder,$(1)),$(TOP_SIGNOFF_NAME),$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef = $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_CLOCKS = propagated
 CHECK_INPUTS =
 else
@@ -32,10 +29,11 @@ CHECK_INPUTS = check-netlists
 endif
 
 .PHONY: checks signoff-checks check-netlists flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) \
-	scan-shift scan-shift-lane scan-shift-top check-targets check-floorplan-final
+	scan-shift scan-shift-lane scan-shift-top check-targets check-bounds check-bounds-fault \
+	check-floorplan-final
 
 # every script, each run even when an earlier one fails
-CHECK_STEPS := flat-timing scan-shift check-targets check-floorplan-final check-macros bench-xcheck bench-random
+CHECK_STEPS := flat-timing scan-shift check-targets check-bounds check-floorplan-final check-macros bench-xcheck bench-random
 
 checks:
 	@passed=0; failed=0; missed=""; \
@@ -51,14 +49,10 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# after sign-off of every configuration, in a new make so that it finds their results: the checks
-# of release 1.1's top, then those of the ECO's top
-signoff: signoff-checks
-signoff-checks: signoff-lane signoff-top signoff-eco1
-	@failed=0; \
-	$(MAKE) --no-print-directory checks || failed=1; \
-	$(MAKE) --no-print-directory checks-eco1 || failed=1; \
-	exit $$failed
+# after sign-off of both levels of the grade, in a new make so that it finds their results
+signoff-grade: signoff-checks
+signoff-checks: signoff-lane signoff-top
+	$(MAKE) --no-print-directory checks
 
 # netlist and wires of each level from its database, redone only when the database is newer
 check-netlists: $(LANE_DIR)/$(CHECK_STAGE).odb $(TOP_DIR)/$(CHECK_STAGE).odb
@@ -119,10 +113,40 @@ scan-shift-top: $(CHECK_INPUTS)
 	@$(call scan_shift_sim,$(SCAN_DIR)/top,scan_shift_top)
 	@python3 scripts/scan_shift/scan_shift.py judge --top entropy_encoder --out $(SCAN_DIR)/top --log $(SCAN_DIR)/top/sim.log
 
-# threshold share of each level and the top's clock skew, from the last flat timing at the slow corner
+# threshold share of each level and the top's clock skew, from the last flat timing at the slow corner,
+# and the bounds of the grade's constraints
 check-targets: $(CHECK_INPUTS)
-	python3 scripts/check_targets.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-		--clock-report $(FLAT_DIR)/slow/clock_arrival.tsv
+	python3 scripts/check_targets.py --grade $(GRADE) --lane-netlist $(CHECK_LANE_NETLIST) \
+		--top-netlist $(CHECK_TOP_NETLIST) --clock-report $(FLAT_DIR)/slow/clock_arrival.tsv --sdc $(TOP_SDC)
+
+# the bounds alone, which need no layout: no bound between the clocks or from a reset pin to a
+# register above the grade's core period
+check-bounds:
+	python3 scripts/check_targets.py --grade $(GRADE) --sdc $(TOP_SDC)
+
+# the bound check seen to fail: a copy with the core to fabric bound at 1250 ps, in the 1 GHz grade.
+# The copy sources constraints/grade.tcl by a relative path, so the check evaluates it from the
+# project root.
+BOUNDS_FAULT_DIR = $(CHECK_DIR)/bounds_fault
+BOUNDS_FAULT_SDC = $(BOUNDS_FAULT_DIR)/$(notdir $(TOP_SDC))
+CROSSING_BOUND = -from \[get_clocks core_clk\] -to \[get_clocks fabric_clk\]
+
+check-bounds-fault:
+	@mkdir -p $(BOUNDS_FAULT_DIR)
+	@sed '/^set_max_delay .*$(CROSSING_BOUND)/s/^set_max_delay [^ ]*/set_max_delay 1250/' $(TOP_SDC) > $(BOUNDS_FAULT_SDC)
+	@changed=$$(diff $(TOP_SDC) $(BOUNDS_FAULT_SDC) | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then \
+		echo "check-bounds-fault: $$changed lines of the copy changed, not the one core to fabric bound"; exit 1; \
+	fi
+	@if python3 scripts/check_targets.py --grade 1ghz --sdc $(BOUNDS_FAULT_SDC) > $(BOUNDS_FAULT_DIR)/check.log 2>&1; then \
+		cat $(BOUNDS_FAULT_DIR)/check.log; echo "check-bounds-fault: the check passed a crossing bound of 1250 ps"; exit 1; \
+	fi
+	@grep '^MISS' $(BOUNDS_FAULT_DIR)/check.log || cat $(BOUNDS_FAULT_DIR)/check.log
+	@if grep -q '^MISS .* 1250 ps from clock core_clk to clock fabric_clk (crossing), over' $(BOUNDS_FAULT_DIR)/check.log; then \
+		echo "check-bounds-fault: the check fails on the crossing bound of 1250 ps, as it must"; \
+	else \
+		echo "check-bounds-fault: the check failed without naming the core to fabric bound"; exit 1; \
+	fi
 
 # the floorplan check again on the routed levels, which adds the routing layers
 CHECK_TOP_DEF ?= $(TOP_DIR)/final.def

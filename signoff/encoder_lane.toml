@@ -1,15 +1,17 @@
 include = "signoff/encoder_lane.limits.toml"
 design = "designs/encoder_lane.json"
 
+# the 800mhz grade: the constraints read GRADE (constraints/grade.tcl)
+
 [[mode]]
 name = "func"
 sdc = ["constraints/encoder_lane.sdc"]
-vars = { TIMING_MODE = "func" }
+vars = { TIMING_MODE = "func", GRADE = "800mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/encoder_lane.sdc"]
-vars = { TIMING_MODE = "shift" }
+vars = { TIMING_MODE = "shift", GRADE = "800mhz" }
 
 # port budgets of the lane, derived from the top's floorplan in the constraints document
 [[timing.port]]

@@ -1,16 +1,4 @@
-# the lane's timing views, one per corner, from the lane's layout
-[vars]
-lane_views = "build/lane"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/entropy_encoder.sdc"]
-vars = { TIMING_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/entropy_encoder.sdc"]
-vars = { TIMING_MODE = "shift" }
+# settings of the top that both speed grades share; each grade's configuration adds its modes, its lane and its files
 
 # port budgets in shift mode, the same as in func, and drivers and loads of every port
 [[timing.port]]
@@ -66,12 +54,6 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x128"
-
-[[macro]]
-name = "encoder_lane"
-lef = "build/lane/encoder_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "$lane_views/encoder_lane_slow.lib", typical = "$lane_views/encoder_lane_typical.lib", fast = "$lane_views/encoder_lane_fast.lib" }
 
 # reset pins
 [[crossing]]
