@@ -81,6 +81,21 @@ synth: synth-lane synth-top
 depth-trial: $(foreach depth,$(DEPTHS),build/synth/depth_$(GRADE)/$(depth)/cell_count.txt)
 	@for depth in $(DEPTHS); do echo "depth $$depth: $$(grep '^cells' build/synth/depth_$(GRADE)/$$depth/cell_count.txt)"; done
 
+# trial synthesis of both levels at the grade's period, with and without SLVT, and the worst setup
+# slack of each unit at the slow corner without wires; the top reads the grade's lane view
+TRIAL_NAMES := encoder_lane_lvt_rvt encoder_lane_lvt_rvt_slvt entropy_encoder_lvt_rvt entropy_encoder_lvt_rvt_slvt
+.PHONY: trial-synthesis
+trial-synthesis: $(foreach name,$(TRIAL_NAMES),$(TRIAL_DIR)/$(name)/synth.v) $(LANE_DIR)/encoder_lane_slow.lib
+	@for name in $(TRIAL_NAMES); do \
+		design=$${name%_lvt*}; \
+		PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) DESIGN=$$design NETLIST=$(TRIAL_DIR)/$$name/synth.v \
+			SDC=constraints/$$design.sdc OUT=$(TRIAL_DIR)/$$name/unit_slack.tsv \
+			MACRO_LIBS="$(MEMORY_LIBS) $(LANE_DIR)/encoder_lane_slow.lib" $(CHECK_PNR) scripts/unit_slack.tcl \
+			> $(TRIAL_DIR)/$$name/unit_slack.log 2>&1 || { tail -5 $(TRIAL_DIR)/$$name/unit_slack.log; exit 1; }; \
+		echo "== $$name: $$(grep -h '^cells\|^worst slack' $(TRIAL_DIR)/$$name/results.txt | tr '\n' ' ')"; \
+		cat $(TRIAL_DIR)/$$name/unit_slack.tsv; \
+	done
+
 # equivalence with the RTL
 equivalence-lane: $(LANE_SYNTH)
 	@mkdir -p $(EQUIVALENCE_DIR)

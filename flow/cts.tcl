@@ -173,10 +173,8 @@ estimate_parasitics -placement
 repair_design_all -slew_margin $slew_margin
 
 # setup at the slow corner, hold at both, in every mode
-repair_timing -setup -skip_pin_swap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+with_slvt {repair_timing -setup -skip_pin_swap}
+repair_hold -hold_margin $hold_margin
 repair_design_all -slew_margin $slew_margin
 detailed_placement
 check_placement

@@ -105,7 +105,7 @@ estimate_parasitics -placement
 repair_design {*}$constant_net_options -slew_margin $slew_margin
 
 # setup at the slow corner, hold at both, in every mode
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+with_slvt {repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap}
 detailed_placement
 check_placement
 

@@ -38,10 +38,8 @@ set before [net_pins]
 # the last slew, load, setup and hold misses
 global_route -start_incremental
 repair_design_all
-repair_timing -setup -skip_pin_swap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
-set_dont_use $hold_cells
+with_slvt {repair_timing -setup -skip_pin_swap}
+repair_hold -hold_margin $eco_hold_margin {*}$hold_options
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again

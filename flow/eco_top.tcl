@@ -24,7 +24,7 @@ report_scenes routed $report
 # one round of repair on the extracted wires; the changed nets are routed again, the rest stays
 global_route -start_incremental
 repair_design_all_nets {*}$constant_net_options
-repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap {*}$hold_options
+with_slvt {repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap {*}$hold_options}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt

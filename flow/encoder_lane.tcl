@@ -88,6 +88,13 @@ set constant_ports scan_en
 # delay for its area. Hold repair alone may use them, since they drive too weakly to buffer a net.
 set hold_cells {HB*xp67_ASAP7*}
 
+# In the 1 GHz grade the CDF memory's address takes its hold cells on the write branch only: the
+# read from the reorder banks is the lane's longest path, and the memory's 50 ps hold at every pin
+# rules out a later clock there.
+set read_segment_grades {1ghz}
+set read_segment_starts {u_reorder.g_bank*.u_bank.*/rd_out*}
+set read_segment_ends {u_cdf.u_ram/addr_in*}
+
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set netlist_skip_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

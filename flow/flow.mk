@@ -154,6 +154,16 @@ $(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib $(LANE_DIR)/encod
 		flow/views.tcl $(LANE_LAYOUT_COMMON)
 	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow TIMING_VIEWS=1,views,$(PNR_LAYOUT))
 
+# the CDF memory's address at SS: the longest path to each bit and where its hold cells stand
+.PHONY: lane-cdf-report
+lane-cdf-report: $(LANE_DIR)/reports/cdf_address.rpt
+
+$(LANE_DIR)/reports/cdf_address.rpt: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/report_cdf_address.tcl \
+		$(LANE_LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow,report_cdf_address,$(PNR_LAYOUT))
+	@grep -h "^cdf address" $(LANE_DIR)/reports/cdf_address.log
+
 $(LANE_DIR)/encoder_lane_typical.lib $(LANE_DIR)/encoder_lane_fast.lib: $(LANE_DIR)/encoder_lane_%.lib: \
 		$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/views.tcl $(LANE_LAYOUT_COMMON)
 	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=$* TIMING_VIEWS=1,views,$(PNR_LAYOUT))

@@ -5,7 +5,7 @@ source $platform/setRC.tcl
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+with_slvt {repair_timing -setup -skip_pin_swap}
 detailed_placement
 check_placement
 

@@ -13,10 +13,8 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all -slew_margin $slew_margin
-repair_timing -setup -skip_pin_swap
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_dont_use $hold_cells
+with_slvt {repair_timing -setup -skip_pin_swap}
+repair_hold -hold_margin $hold_margin {*}$hold_options
 repair_design_all -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental

@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
+with_slvt {repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 check_placement
