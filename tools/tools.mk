@@ -36,3 +36,17 @@ define prove_equal
 		--wall $(EQUIVALENCE_WALL_S) --threads $(TOOL_THREADS) > $(3).log 2>&1; \
 	status=$$?; tail -3 $(3).log; exit $$status
 endef
+
+# trial synthesis of a level of the grade with a list of thresholds of its own: $(1) level, $(2)
+# folder, $(3) sources, $(4) thresholds
+define trial_synthesis_rule
+$(2)/synth.v: $(3) $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/$(1).sdc constraints/grade.tcl build/macros/macros.json
+	mkdir -p $$(@D)
+	SYNTH_VTS="$(4)" $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $$(@D) rtl $(3) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log
+endef
+TRIAL_DIR := build/synth/trial_$(GRADE)
+$(eval $(call trial_synthesis_rule,encoder_lane,$(TRIAL_DIR)/encoder_lane_lvt_rvt,$(LANE_SYNTH_DIR)/sources.f,LVT RVT))
+$(eval $(call trial_synthesis_rule,encoder_lane,$(TRIAL_DIR)/encoder_lane_lvt_rvt_slvt,$(LANE_SYNTH_DIR)/sources.f,LVT RVT SLVT))
+$(eval $(call trial_synthesis_rule,entropy_encoder,$(TRIAL_DIR)/entropy_encoder_lvt_rvt,$(TOP_SYNTH_DIR)/sources.f,LVT RVT))
+$(eval $(call trial_synthesis_rule,entropy_encoder,$(TRIAL_DIR)/entropy_encoder_lvt_rvt_slvt,$(TOP_SYNTH_DIR)/sources.f,LVT RVT SLVT))
