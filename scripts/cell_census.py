@@ -36,6 +36,9 @@ HOLD_CLASSES = {
 }
 CORNERS = ["slow", "fast"]
 MODES = ["func", "shift"]
+VT_STAGES = ["synthesized"] + LAYOUT_STAGES
+# master suffixes of the threshold voltages
+VT_SUFFIXES = {"SLVT": "_ASAP7_75t_SL", "LVT": "_ASAP7_75t_L", "RVT": "_ASAP7_75t_R"}
 
 
 class CensusError(Exception):
@@ -196,6 +199,59 @@ def stage_table(census):
     return list_table("Cells after each layout stage", header, rows)
 
 
+def read_stamp(path, grade, period):
+    path = Path(path)
+    if not path.is_file():
+        raise CensusError(f"no {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    words = lines[0].split() if len(lines) == 1 else []
+    if len(words) != 5 or words[0] != "grade" or words[2] != "core_clk" or words[4] != "ps" \
+            or not words[3].isdigit():
+        raise CensusError(f"{path}: cannot read the stamp, expected 'grade NAME core_clk PERIOD ps'")
+    if words[1] != grade:
+        raise CensusError(f"{path}: grade {words[1]}, not {grade}")
+    if int(words[3]) != period:
+        raise CensusError(f"{path}: core_clk {words[3]} ps, not {period} ps")
+    return words[1], int(words[3])
+
+
+def threshold(master):
+    for name, suffix in VT_SUFFIXES.items():
+        if master.endswith(suffix):
+            return name
+    return None
+
+
+def vt_counts(kinds, where):
+    counts = Counter()
+    for (name, kind), masters in kinds.items():
+        if name in NOT_CELLS:
+            continue
+        for master, count in masters.items():
+            vt = threshold(master)
+            if vt is None:
+                raise CensusError(f"{where}: no threshold voltage in the master {master} ({CLASSES[name]})")
+            counts[vt] += count
+    return counts
+
+
+def vt_table(level, census, grade, period):
+    header = ["stage", "cells", "SLVT", "SLVT share", "LVT", "RVT"]
+    rows = []
+    shares = {}
+    for stage in VT_STAGES:
+        counts, kinds = census[level][stage]
+        total = cells(counts)
+        found = vt_counts(kinds, f"{level} {stage}")
+        if total == 0 or sum(found.values()) != total:
+            raise CensusError(f"{level} {stage}: {sum(found.values())} cells by threshold voltage, {total} by class")
+        shares[stage] = (found["SLVT"], 100.0 * found["SLVT"] / total)
+        rows.append([stage.replace("_", " "), number(total), number(found["SLVT"]), f"{shares[stage][1]:.1f}%",
+                     number(found["LVT"]), number(found["RVT"])])
+    title = f"Threshold voltages of the {level}, grade {grade}, core_clk {period} ps"
+    return list_table(title, header, rows), shares
+
+
 def read_holds(level, directory):
     cells_by_name = {}
     margins = set()
@@ -291,8 +347,14 @@ def main():
     parser.add_argument("--synthesis", nargs=2, required=True, metavar=("LANE", "TOP"),
                         help="cell_count.txt of the lane and of the top")
     parser.add_argument("--estimates", nargs=2, required=True, type=int, metavar=("LANE", "TOP"))
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--stamp", nargs=2, required=True, metavar=("LANE", "TOP"),
+                        help="grade.stamp of the lane's and of the top's synthesis")
+    parser.add_argument("--expect-period", required=True, type=int, metavar="PS")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
+
+    stamps = {level: read_stamp(path, args.grade, args.expect_period) for level, path in zip(LEVELS, args.stamp)}
 
     census = {}
     for level in LEVELS:
@@ -307,14 +369,24 @@ def main():
 
     sections, totals, block_estimate = count_tables(census, lanes, estimates)
     sections.append(stage_table(census))
+    counted = [label for name, label in CLASSES.items() if name not in NOT_CELLS]
+    sections.append(f"The threshold voltages are counted over the same cells as the totals above, which are the "
+                    f"{', '.join(counted[:-1])} and {counted[-1]}.\n")
     notes = []
+    for level in LEVELS:
+        table, shares = vt_table(level, census, *stamps[level])
+        sections.append(table)
+        slvt, share = shares["routed"]
+        notes.append(f"{level}: grade {stamps[level][0]}, core_clk {stamps[level][1]} ps, "
+                     f"{slvt:,} SLVT cells routed ({share:.1f}%)")
     for level in LEVELS:
         holds, margin = read_holds(level, args.dir)
         tables, note = hold_tables(level, holds, census[level]["routed"][0]["hold"], margin)
         sections.extend(tables)
         notes.append(note)
 
-    args.out.write_text("\n".join(sections))
+    title = f"Cell census of grade {args.grade}"
+    args.out.write_text("\n".join([f"{title}\n{'=' * len(title)}\n"] + sections))
     for stage, total in zip(STAGES, totals):
         print(f"cell census: block {stage} {total:,} cells without memories, taps and fill, "
               f"{signed_share(total, block_estimate)} against {block_estimate:,}")

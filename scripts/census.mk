@@ -33,6 +33,8 @@ endef
 
 # The layouts are read as they stand and are named as no prerequisite, since make would otherwise
 # run the layout stages again wherever a flow script is newer than a database.
+# The grade stamps are read as they stand too, since the rule that writes them would hide a
+# synthesis left from another period.
 .PHONY: cell-counts
 
 cell-counts:
@@ -61,4 +63,6 @@ cell-counts:
 	@python3 scripts/scan_links.py --dir $(CENSUS_DIR) --out $(CENSUS_DIR)/scan_links.rst
 	@python3 scripts/cell_census.py --dir $(CENSUS_DIR) --estimates $(CENSUS_ESTIMATES) \
 		--synthesis $(LANE_SYNTH_DIR)/cell_count.txt $(TOP_SYNTH_DIR)/cell_count.txt \
+		--grade $(GRADE) --expect-period $(GRADE_PERIOD) \
+		--stamp $(LANE_SYNTH_DIR)/grade.stamp $(TOP_SYNTH_DIR)/grade.stamp \
 		--out $(CENSUS_DIR)/cell_census.rst
