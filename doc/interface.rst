@@ -19,7 +19,7 @@ Ports
      - in
      -
      - north
-     - core clock, 800 MHz
+     - core clock, 800 MHz or 1 GHz by speed grade
    * - ``fabric_clk``
      - in
      -

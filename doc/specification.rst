@@ -3,7 +3,7 @@ Puffin-EC latent entropy encoder
 
 The encoder takes the context parameters that the NPU computes for a latent tile, reorders them into the order in which a parallel decoder consumes them, and range-codes them in six identical lanes of 32 channels each. Each lane runs two interleaved coder states, and each state fills one substream. The merger interleaves the 12 substreams into tagged packets and sends them through an asynchronous FIFO to a 128-bit AXI4-Stream egress on the fabric clock. A 512-bit NPU-to-NoC bus crosses the block west to east through two flop stages on the fabric clock.
 
-The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``. The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
+The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``, in two speed grades from one RTL. The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
 
 Levels
 ------
@@ -14,15 +14,12 @@ Levels
    * - level
      - module
      - instances
-     - configuration
    * - top
      - ``entropy_encoder``
      - one
-     - ``signoff/entropy_encoder.toml``
    * - partition
      - ``encoder_lane``
      - ``u_lane0`` to ``u_lane5``
-     - ``signoff/encoder_lane.toml``
 
 Lane ``u_laneN`` codes channels 32N to 32N+31 and fills substreams 2N and 2N+1. The lane's RTL has no parameter that differs between copies, and a lane does not know its index. The merger adds the tag.
 
@@ -88,7 +85,7 @@ Ingress
 
 ``npu_valid``, ``npu_data`` and ``npu_last`` are registered at the pins. The input register writes a four-entry ingress FIFO. ``npu_ready`` comes from a register, so the parser cannot stop a beat already on the pins, and the FIFO keeps room for it. The parser takes at most one beat from the FIFO head each cycle.
 
-The parser decodes a header in the cycle in which it takes it. The outcome of each packet is given in the interface document. A parameter packet's payload beats go to the lanes in raster order. Beat b of a position (0 to 23) goes to lane b/4 and needs a credit of that lane. Configuration packets wait until every lane is idle (the drain), then pass to the lanes named by the mask and are acknowledged. Acknowledgements enter an eight-entry queue to the merger, and the parser waits when the queue is full. An entry holds the packet's sequence number, status and opcode and, from release 1.2, the six table-valid bits that the dispatch registers from the lanes (22 bits, 16 before). The bits are those of the cycle in which the entry is written. A lane's bit settles two cycles after the lane writes its last row, and the drain that precedes a CDF load's acknowledgement ends a cycle later at the earliest, so an acknowledgement shows the outcome of its own load. The merger carries the six bits with the entry through its return path into bits 25:20 of the acknowledgement word.
+The parser decodes a header in the cycle in which it takes it. The outcome of each packet is given in the interface document. A parameter packet's payload beats go to the lanes in raster order. Beat b of a position (0 to 23) goes to lane b/4 and needs a credit of that lane. Configuration packets wait until every lane is idle (the drain), then pass to the lanes named by the mask and are acknowledged. Acknowledgements enter an eight-entry queue to the merger, and the parser waits when the queue is full. An entry holds the packet's sequence number, status and opcode and, from release 1.2, the six table-valid bits that the dispatch registers from the lanes (22 bits). The bits are those of the cycle in which the entry is written. A lane's bit settles two cycles after the lane writes its last row, and the drain that precedes a CDF load's acknowledgement ends a cycle later at the earliest, so an acknowledgement shows the outcome of its own load. The merger carries the six bits with the entry through its return path into bits 25:20 of the acknowledgement word.
 
 Dispatch
 ^^^^^^^^
@@ -302,7 +299,7 @@ Clocks and modes
      - contents
    * - ``core_clk``
      - ``core_clk``
-     - 1.25 ns (800 MHz)
+     - by speed grade
      - 10 ns
      - ingress, dispatch, lanes, merger, write side and storage of the egress FIFO
    * - ``fabric_clk``
@@ -311,7 +308,25 @@ Clocks and modes
      - 10 ns
      - read side of the egress FIFO, egress slice, pass-through bus
 
-The two clocks are asynchronous. In mode ``func``, ``scan_en`` is 0 by case analysis. In mode ``shift``, the tester drives both clocks at 100 MHz and ``scan_en`` is 1. Every chain stays in one clock domain, so no chain needs a lockup latch. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of 1.25 ns with ``set_false_path -hold``, not by clock groups.
+The block is built in two speed grades from the same RTL, with the same module and instance names. They differ in the period of ``core_clk`` in mode ``func`` and in what follows from it: the bounds on crossings and reset pins, the lane port budgets, the use of SLVT cells, and the power and IR drop shares. Each grade has its own sign-off configurations (``signoff/NAME.toml``) and build folders. The grade is chosen with the variable ``GRADE`` (constraints document, section Modes and grades).
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk`` in ``func``
+     - configurations
+     - build folders
+   * - 800 MHz (``800mhz``)
+     - 1.25 ns
+     - ``encoder_lane``, ``entropy_encoder``
+     - ``build/lane``, ``build/top``
+   * - 1 GHz (``1ghz``)
+     - 1.0 ns
+     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
+     - ``build/lane_1ghz``, ``build/top_1ghz``
+
+The two clocks are asynchronous. In mode ``func``, ``scan_en`` is 0 by case analysis. In mode ``shift``, the tester drives both clocks at 100 MHz and ``scan_en`` is 1. Every chain stays in one clock domain, so no chain needs a lockup latch. Crossings, and each reset pin to its synchronizer, are bounded by ``set_max_delay -ignore_clock_latency`` of one core period of the grade with ``set_false_path -hold``, not by clock groups. The Gray count of committed packets can step at every core edge, so a longer bound would let two of its bits arrive in the wrong order.
 
 Setup uncertainty is 40 ps on ``core_clk`` and 50 ps on ``fabric_clk``, hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 
@@ -365,11 +380,34 @@ All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizont
 Power, scan and cells
 ---------------------
 
-Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total, shared as 1.0% inside a lane and 1.5% in the top. Each ``fakeram7_256x32`` counts 2 mW and the ``fakeram_256x128`` 4 mW.
+Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total. The drops of the two levels add, so the limit is shared between them as in the table below. The lanes draw 93% of the block's power, so both drops grow together at 1 GHz, and the 1 GHz shares are in proportion to the worst drops of the 800 MHz grade (0.32% in the lane and 1.27% in the top). Memory power is scaled with the clock.
+
+.. list-table:: IR drop shares and memory power
+   :header-rows: 1
+
+   * - grade
+     - lane share
+     - top share
+     - ``fakeram7_256x32``
+     - ``fakeram_256x128``
+   * - 800 MHz
+     - 1.0%
+     - 1.5%
+     - 2 mW
+     - 4 mW
+   * - 1 GHz
+     - 0.5%
+     - 2.0%
+     - 2.5 mW
+     - 5 mW
 
 Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement and ordered again once the clock tree stands. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
 
-Synthesis and repair use LVT and RVT cells, and SLVT stays below 25% of the cells at each level. The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. Flat timing across the hierarchy is a project script.
+Synthesis and repair use LVT and RVT cells, and the 800 MHz grade has no SLVT cell. In the 1 GHz grade synthesis may take an SLVT cell where a path needs it, weighing the leakier cell as a larger one, and layout allows SLVT in setup repair only, not in electrical or hold repair. SLVT stays within 25% of the cells of each level, which the project's target check counts for each level and grade, and its leakage counts in power.
+
+Hold is repaired at FF to a margin of 6 ps in the lane and 10 ps in the top in both grades, and the block may contain at most 8,000 hold cells. The CDF memory's 50 ps hold applies at every one of its input pins, so its clock gets no useful skew, and its address takes its hold cells on the write branch (``load_pointer`` into the select by ``read_enable``), not on the segment that the read path shares.
+
+The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. This keeps the lanes' registers within 30 ps of the top's in both grades, as the lane port budgets assume. Flat timing across the hierarchy is a project script.
 
 Sizing
 ------
@@ -392,4 +430,4 @@ Sizing
 Throughput
 ----------
 
-A lane codes one symbol per cycle once its first row pair can start. Six lanes then code six symbols per cycle, and the specification's floor is 5.5, which leaves 8.3% for the start of the stream, the tile-end flushes and escape tails. Ingress carries eight entries per beat, so it needs 75% of its beats to feed six lanes. Egress carries 96 bits per core cycle, far above the coded rate, so the measured workload holds ``egress_tready`` high and back-pressure has no share of the budget.
+A lane codes one symbol per cycle once its first row pair can start. Six lanes then code six symbols per cycle, and the specification's floor is 5.5, which leaves 8.3% for the start of the stream, the tile-end flushes and escape tails. Ingress carries eight entries per beat, so it needs 75% of its beats to feed six lanes. Egress carries 96 bits per core cycle at 800 MHz and 76.8 at 1 GHz, far above the coded rate, so the measured workload holds ``egress_tready`` high and back-pressure has no share of the budget.
