@@ -16,7 +16,7 @@ LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 def libraries():
     kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
     files = []
-    for vt in ("LVT", "RVT"):
+    for vt in ("LVT", "RVT", "SLVT"):
         files += [
             kit / "lib/NLDM" / f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib",
             kit / "lib/NLDM" / f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz",
