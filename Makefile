@@ -171,7 +171,7 @@ signoff-inputs: $(SIGNOFF_LANE_FILES) $(SIGNOFF_TOP_FILES)
 # Both grades' layouts side by side, then each grade's sign-off runs and project checks, one grade
 # after the other, since only one whole sign-off run fits the machine at a time. The second grade
 # runs even when the first fails.
-layouts:
+layouts: macros
 	@failed=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory signoff-inputs GRADE=$$grade > build/layouts_$$grade.log 2>&1 & \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1 once more before the ECO was written. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1 and release 2.0 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
 
 First review
 ------------
@@ -148,3 +148,45 @@ The plan of ECO 1 (table state in every acknowledgement) was reviewed by one rev
      - medium
      - CI applies both patches, runs the patched model's tests, the ECO configuration's lock, design and bench checks, and early sign-off on the patched synthesized netlist
      - the CI steps ``eco1-model-test``, ``bench-eco1`` and ``early-eco1``, seen to fail on a broken RTL patch in the ECO's run record
+
+From release 2.0 the patches are the tree's RTL, model, case generator, cases and testbench, and the ECO's stage, configuration and CI steps are gone with them. ECO-1 and ECO-2 are now covered by the bench, gate-level, coverage and mutant checks of all four configurations of release 2.0. The covers of ECO-3 to ECO-5 ran on release 1.2 and stay in its records at the tag ``v1.2``, since no ECO is made on a routed database any more.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (ECO 1 in the RTL and a 1 GHz grade) was reviewed by one reviewer, by reading, before the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - GR-1
+     - a later clock at the CDF memory, offered to close the reorder read to its address at 1.0 ns, returns as hold at every one of its 138 input pins, so repair puts the buffers back on the read path, and the 128 write-data bits of six lanes need 1,800 to 4,300 hold cells
+     - high
+     - no useful skew at the CDF memory. Its address takes its hold cells on the short branches (the write address and the select), never on the nets that the read from the reorder banks shares, and the read path's cells may be SLVT
+     - the 1 GHz lane's address paths at SS with no hold cell on a net of the read (``make lane-cdf-report``), before and after the change in the closure record of the 1 GHz grade
+   * - GR-2
+     - both grades' synthesis writes ``build/synth/<module>/synth.v``, so the 1 GHz lane is placed from the 1.25 ns netlist or overwrites the netlist that the other grade's sign-off names, and equivalence passes either way
+     - high
+     - every built file of a grade lies under a path named after its configuration, each configuration's ``[files]`` names its own grade's netlist, and a stamp with the grade's period is a prerequisite of its synthesis, whose log must show that period
+     - the clean build of both grades, with each netlist's period and SLVT count in the census of its grade
+   * - GR-3
+     - a crossing bound left at 1,250 ps in the 1 GHz grade passes a locked longest bound of 1.25 ns, and two Gray bits of the committed count, one slow and one fast, arrive out of order, so the fabric side counts 3 packets with 2 stored
+     - high
+     - the constraints write every crossing bound and every bound from a reset pin to a register as the grade's core period, and the target check fails any such bound above the core period. ``fabric_rst_n`` to ``egress_tvalid`` keeps 1.25 ns, because the outside 900 ps count in it
+     - ``check-bounds`` in CI for both grades, ``check-bounds-fault`` in CI, which sees the check fail on a crossing of 1,250 ps at 1 GHz, and the bounds in sign-off's effective constraints of ``entropy_encoder_1ghz`` in the closure record
+   * - GR-4
+     - shared as 0.7% in the lane and 1.8% in the top, the 2.5% of IR drop fails at the top at 1.82% while the lane has room, since the lanes draw most of the power and both drops grow together
+     - medium
+     - shares in proportion to the 800 MHz drops, 0.5% in the lane and 2.0% in the top
+     - sign-off's ir of ``encoder_lane_1ghz`` and ``entropy_encoder_1ghz``
+   * - GR-5
+     - once the tree holds the 2.0 testbench, cases and limits, release 1.2 signed off with the present ones beside it fails its lock check
+     - low
+     - release 1.2 builds from its own commit, which holds its limits, testbench and cases
+     - the README's build instructions for releases 1.2, 1.1 and 1.0
