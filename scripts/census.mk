@@ -35,9 +35,18 @@ endef
 # run the layout stages again wherever a flow script is newer than a database.
 # The grade stamps are read as they stand too, since the rule that writes them would hide a
 # synthesis left from another period.
-.PHONY: cell-counts
+.PHONY: cell-counts cell-counts-grade
 
+# both grades, one after the other, the second even when the first fails
 cell-counts:
+	@failed=0; \
+	for grade in $(GRADES); do \
+		echo "== cell census of the $$grade grade"; \
+		$(MAKE) --no-print-directory cell-counts-grade GRADE=$$grade || failed=1; \
+	done; \
+	exit $$failed
+
+cell-counts-grade:
 	@rm -rf $(CENSUS_DIR)
 	@mkdir -p $(CENSUS_DIR)
 	$(call census_count,$(CENSUS_LANE_ENV),$(LANE_SYNTH),lane_synthesized)

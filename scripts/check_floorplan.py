@@ -458,7 +458,7 @@ def check_chains(target, placed, settings):
                     found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((inst, pin))
-            elif re.match(r"(BUF|HB|INV)", cells.get(inst, "")) and depth < 16:
+            elif re.match(r"(BUF|HB|INV|CKINV)", cells.get(inst, "")) and depth < 16:
                 found += next_scan(net_of.get((inst, "Y")), depth + 1)
         return found
 
