@@ -468,3 +468,58 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`handoff_views`
+   * - trial synthesis at 1.0 ns, LVT and RVT, and with SLVT
+     - ``encoder_lane``
+     - a97a2e2
+     - synthesis
+     - -202.7 and -115.7 (wires by fanout), +15 and +5 (estimate)
+     -
+     -
+     -
+     -
+     - 6,506.0 and 6,479.1
+     - :doc:`trial_synthesis_1ghz`
+   * - trial synthesis at 1.0 ns, LVT and RVT, and with SLVT
+     - ``entropy_encoder``
+     - a97a2e2
+     - synthesis
+     - -29.4 and -17.9 (wires by fanout), +9 and +3 (estimate)
+     -
+     -
+     -
+     -
+     - 2,431.8 and 2,427.2
+     - :doc:`trial_synthesis_1ghz`
+   * - 1 GHz lane, hold repair as at 800 MHz
+     - ``encoder_lane_1ghz``
+     - af93448 without ``repair_hold``
+     - GDS, every sign-off check but the record passed
+     - +47.4
+     - 0
+     - +7.8
+     -
+     - 0
+     - 4,764.9
+     - :doc:`closure_1ghz`
+   * - 1 GHz lane, hold cells off the read into the CDF address
+     - ``encoder_lane_1ghz``
+     - af93448
+     - GDS, SIGNOFF PASS
+     - +52.9
+     - 0
+     - +7.8
+     -
+     - 0
+     - 4,757.5
+     - :doc:`closure_1ghz`
+   * - 1 GHz top
+     - ``entropy_encoder_1ghz``
+     - af93448
+     - GDS, SIGNOFF PASS
+     - +104.2
+     - 0
+     - +10.8
+     -
+     - 0
+     - 3,543.2
+     - :doc:`closure_1ghz`

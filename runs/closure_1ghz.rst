@@ -102,7 +102,19 @@ That is 7.8% of the lane's cells against the limit of 25%. The census of the cle
 Top
 ---
 
-The top's first run, from the 1 GHz lane's views, closed with +90.7 ps of setup and +35.3 ps of hold by the flow's own report at the final stage. Its latest path is the one that the plan named, from the egress FIFO's synchronized read pointer to ``reserve_pointer``. Its SLVT count is 395 of 20,277 routed cells (1.9%).
+The top's first run, from the second lane run's views, closed with +90.7 ps of setup and +35.3 ps of hold by the flow's own report at the final stage, and sign-off passed all 29 checks that apply: setup +104.2 ps at SS, hold +10.8 ps at FF against the margin of 10 ps, IR drop 1.583% against the share of 2.0%, and block power 213.92 mW at TT (201.51 mW of it in the memories at 2.5 and 5 mW each, 0.011 mW of leakage in the top's own cells). Its latest path is the one that the plan named, from the egress FIFO's synchronized read pointer to ``reserve_pointer``. Its SLVT count is 395 of 20,277 routed cells (1.9%).
+
+Sign-off's effective constraints of ``entropy_encoder_1ghz`` in mode ``func`` hold the bounds of the grade:
+
+::
+
+    set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {fabric_clk}] 1.000000
+    set_max_delay -ignore_clock_latency -from [get_clocks {fabric_clk}] -to [get_clocks {core_clk}] 1.000000
+    set_max_delay -from [get_ports {core_rst_n}] -to [get_ports {npu_ready}] 1.000000
+    set_max_delay -from [get_ports {fabric_rst_n}] -to [get_ports {egress_tvalid}] 1.250000
+    set_max_delay -ignore_clock_latency -from [list [get_ports {core_rst_n}] [get_ports {fabric_rst_n}]] 1.000000
+
+Sign-off's figure ``max_delays_ns`` reads 2.25 for this configuration and 1.25 for ``entropy_encoder``; the longest bound is 1.25 ns in both, which its constrained check holds to the locked 1.25 ns.
 
 Not tried
 ---------

@@ -29,19 +29,19 @@ encoder_lane_1ghz,timed_endpoints,34536
 encoder_lane_1ghz,wire_length_um,240663
 entropy_encoder,bench_cycles,17824
 entropy_encoder,bench_symbols_per_thousand_cycles,5521
-entropy_encoder,cell_area_um2,3494.86
+entropy_encoder,cell_area_um2,3500.12
 entropy_encoder,core_area_um2,85642.9
 entropy_encoder,die_area_um2,85835.4
 entropy_encoder,excepted_endpoints,1320
 entropy_encoder,exceptions,10
-entropy_encoder,hold_slack_ns,0.011066
+entropy_encoder,hold_slack_ns,0.011093
 entropy_encoder,max_delays_ns,1.25
 entropy_encoder,period_ns,1.25
-entropy_encoder,power_mw,173.061
-entropy_encoder,setup_slack_ns,0.118052
-entropy_encoder,synth_cells,13072
-entropy_encoder,timed_endpoints,27454
-entropy_encoder,wire_length_um,637200
+entropy_encoder,power_mw,172.898
+entropy_encoder,setup_slack_ns,0.090141
+entropy_encoder,synth_cells,13281
+entropy_encoder,timed_endpoints,27766
+entropy_encoder,wire_length_um,636155
 entropy_encoder_1ghz,bench_cycles,17824
 entropy_encoder_1ghz,bench_symbols_per_thousand_cycles,5521
 entropy_encoder_1ghz,cell_area_um2,3543.2
@@ -57,18 +57,3 @@ entropy_encoder_1ghz,setup_slack_ns,0.104173
 entropy_encoder_1ghz,synth_cells,13250
 entropy_encoder_1ghz,timed_endpoints,27766
 entropy_encoder_1ghz,wire_length_um,638979
-entropy_encoder_eco1,bench_cycles,17824
-entropy_encoder_eco1,bench_symbols_per_thousand_cycles,5521
-entropy_encoder_eco1,cell_area_um2,3537.98
-entropy_encoder_eco1,core_area_um2,85642.9
-entropy_encoder_eco1,die_area_um2,85835.4
-entropy_encoder_eco1,excepted_endpoints,1320
-entropy_encoder_eco1,exceptions,10
-entropy_encoder_eco1,hold_slack_ns,0.011066
-entropy_encoder_eco1,max_delays_ns,1.25
-entropy_encoder_eco1,period_ns,1.25
-entropy_encoder_eco1,power_mw,173.22
-entropy_encoder_eco1,setup_slack_ns,0.118052
-entropy_encoder_eco1,synth_cells,13281
-entropy_encoder_eco1,timed_endpoints,27766
-entropy_encoder_eco1,wire_length_um,642615
