@@ -33,7 +33,10 @@ help:
 	@echo "make signoff         both grades, every level to GDS, sign-off of each and the project's checks"
 	@echo "make handoff         hand-off views of both grades' signed levels, with a manifest"
 	@echo "make handoff-check   each grade's hand-off abstracts and Liberty views read by the layout tool and the timer"
+	@echo "make cell-counts     every cell of both grades' levels counted by stage, class and threshold"
 	@echo "make synth           synthesis of both levels of the grade into build/synth/LEVEL[_1ghz]"
+	@echo "make trial-synthesis both levels of the grade with and without SLVT, and the worst slack by unit"
+	@echo "make lane-cdf-report the CDF memory's address paths of the grade's routed lane and their hold cells"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"
 	@echo "GRADE=1ghz           the 1 GHz grade for any target of one grade (default 800mhz)"
 
