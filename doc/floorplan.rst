@@ -3,6 +3,29 @@ Floorplan
 
 The lane is hardened once and placed six times in the top, in two rows of three. Its outline follows from the synthesized area, and the top's die follows from the lane outline, the spine, the channels and the strips. Every size below is snapped to the grids that both levels share, so that the lane's pins land on the top's routing tracks wherever a lane is placed.
 
+Both speed grades are laid out on this floorplan. They have the same lane outline and die, memories and memory placements, pins, regions, bus stages and power grid, and the routed layouts of the two grades have identical rows, tracks, pins, supply straps and fixed placements. What differs by grade is listed below, and the integration notes give the figures of each grade's layouts.
+
+.. list-table:: Layout settings that differ by grade
+   :header-rows: 1
+
+   * - setting
+     - 800 MHz
+     - 1 GHz
+   * - cell libraries and LEF read
+     - RVT and LVT
+     - RVT, LVT and SLVT
+   * - filler cells
+     - RVT and LVT fillers
+     - RVT, LVT and SLVT fillers (``FILLER_ASAP7_75t_SL``, ``FILLERxp5_ASAP7_75t_SL``)
+   * - SLVT cells
+     - none
+     - from synthesis, and in setup repair only
+   * - hold repair at the CDF memory's address in the lane
+     - anywhere on its fan-in
+     - off the nets of the read from the reorder banks (see Memories)
+
+The layout scripts take the grade from ``constraints/grade.tcl`` when they load the design (``flow/load.tcl``, ``flow/load_corners.tcl``), and the lane's settings name the grades of the last row (``read_segment_grades`` in ``flow/encoder_lane.tcl``).
+
 Lane outline
 ------------
 
@@ -26,6 +49,8 @@ The lane's cells and memories, as synthesized, are divided by the partition util
    * - utilization at the floorplan
      - 54.2% of the rows
 
+The outline was derived from the netlist of the 800 MHz grade and serves the 1 GHz grade too, whose lane the floorplan check also finds at 54.2% of the rows at the floorplan.
+
 The rows stop one row short of the south and north edges, as in the top, because a supply rail on the outline would put half its width and its vias outside the lane. The memories still stand flush with the outline, outside the rows. The scan flops that replace the plain flops after the floorplan add about 600 um2, and repair adds more, so the placed lane stands near 61%. The lane has no ring.
 
 Memories
@@ -36,6 +61,8 @@ The lane has no horizontal routing layer above M4, and M4 is closed over every m
 Bank 0 (two ``fakeram7_256x32`` that share address and enables) stands at the west edge with its pins turned east (MY), and bank 1 at the east edge with its pins facing west (R0). Both stacks stand flush with the spine edge, where the landing buffer and the FIFOs are, and are placed on the M4 track grid. The two memories of a stack are 0.288 um apart, because the pin nearest the join had no room for its access wire when they abutted.
 
 The CDF memory stands between the logic with its pin edge facing west, toward the mapper, flush with the far edge and centred between the stacks. It was first laid on its side along the far edge with its pins toward the spine. The global route of that trial was clean, but the detailed router left 423 violations, every one at the turned memory's pin edge, since a turned M4 pin can only be reached along the edge, between the ends of the memory's own supply stripes. Standing, the same lane routed without a violation (the routing-trial run record has the figures). Global routing alone therefore does not decide this placement.
+
+In the 1 GHz grade a hold cell on the read from the reorder banks to the CDF memory's address would be delay on one of the lane's longest paths, and the memory's 50 ps hold at every one of its pins rules out a later clock there. Hold repair in that grade therefore leaves alone every net that the read reaches on its way to ``addr_in``, and puts its hold cells on the write address, the held address and the select's controls. The 800 MHz lane is repaired without that restriction.
 
 Each memory has a 2 um halo that is kept free of rows. Row pieces shorter than 14 um are dropped, because no tap cell is placed in them.
 
@@ -165,6 +192,26 @@ Power grid
      - 6.000
 
 The memories' M4 supply stripes run across the lane's M5 straps and are joined to each of them. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias one of 0.114 um, since the generator's default arrays break the kit's via spacing there. M8 and M9 carry no signal, so their straps are as wide as the kit allows and leave only the spacing that wide metal needs. With straps of 1.6 um every 21.6 um, the drop from the bumps to the lanes' south edge was 3.5%, more than twice the top's share. Sign-off feeds the top's grid at the chip's bumps, a checkerboard of VDD and VSS bumps 43.2 um apart across the M9 straps and 40 um along them, each feeding every strap of its rail under its 16 um pad.
+
+Both grades use this grid unchanged. The 1 GHz grade draws more power on it, and its shares of the 2.5% limit are 0.5% in the lane and 2.0% in the top (specification, Power, scan and cells). Its drops stay within them, so its M6 and M7 straps and their joins to the lanes' M5 pins were left as in the 800 MHz grade.
+
+.. list-table:: Worst static IR drop of either rail, against each level's share
+   :header-rows: 1
+
+   * - grade
+     - lane
+     - top
+     - run
+   * - 800 MHz
+     - 0.32% of 1.0%
+     - 1.27% of 1.5%
+     - sign-off of ``encoder_lane`` and ``entropy_encoder``
+   * - 1 GHz
+     - 0.35% of 0.5%
+     - 1.58% of 2.0%
+     - sign-off of ``encoder_lane_1ghz`` and ``entropy_encoder_1ghz``
+
+The figures are those of the working build of commit 2d3d3fd (integration notes, Runs), and each rail's drop is given in the integration notes (IR drop).
 
 Scan
 ----

@@ -3,44 +3,34 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-Every figure below comes from one clean build of commit d3299e5 (release 1.2), which is described under Runs. Each table names the part of that build that gave its figures, or the configuration that they were computed from.
+The block is built in two speed grades from one RTL, with the same module and instance names. They differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The outline, pins, supplies, layers, memories and the block's own port budgets are the same in both. Each grade has its own sign-off configurations, layouts and hand-off views, and a chip takes one grade's views only.
 
-The top of release 1.2 is the routed top of release 1.1 with ECO 1 applied to it, and the lane is that of release 1.1. The ECO puts the table-valid bit of each lane into bits [25:20] of every acknowledgement word, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). It changes no port, pin, pin order, outline or bump, and no lane. The top's sign-off compares the ports, pins, pin order and outline with those of the routed top of release 1.1 and finds no change. The ECO adds 220 cells and removes 20, fill apart, and every other cell of that top keeps its place and size. The top therefore holds 19,468 cells (lanes, taps and fill apart) in place of 19,268, and their area grows from 3,494.9 um2 to 3,538.0 um2.
-
-.. list-table:: Cells that ECO 1 adds to the top and removes from it
+.. list-table:: Speed grades
    :header-rows: 1
 
-   * - cells
-     - added
-     - removed
-     - purpose
-   * - SDFHx1_ASAP7_75t_R
-     - 78
-     -
-     - the table-valid bits of the eight acknowledgement queue entries (48) and of the merger's return path (30), on the top's ``core_clk`` scan chains
-   * - OAI22x1 (48), INVx1 (24), OA332x1 (12), OAI21x1 (7), AO32x1 (6), NAND2x1 (5), OA331x1 (5), OA211x2 (1)
-     - 108
-     -
-     - the input logic of the new flops and of bits [25:20] of the 16 egress FIFO entries
-   * - BUFx8_ASAP7_75t_L
-     - 9
-     -
-     - copies of ``core_clk`` leaf buffers, for new flops that no leaf could take within its fanout limit of 32 and its extent
-   * - BUFx2_ASAP7_75t_R
-     - 25
-     -
-     - repair buffers on the changed nets, 3 of them for hold
-   * - BUFx2 (7), BUFx3 (5), BUFx4 (2), INVx1 (2), INVx2 (4)
-     -
-     - 20
-     - buffers and inverters that the changed logic left without loads
+   * - grade
+     - ``core_clk`` in ``func``
+     - sign-off configurations (lane, top)
+     - hand-off views
+   * - 800 MHz
+     - 1.25 ns
+     - ``encoder_lane``, ``entropy_encoder``
+     - ``build/handoff/``
+   * - 1 GHz
+     - 1.0 ns
+     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
+     - ``build/handoff_1ghz/``
 
-The counts are those of the top sign-off, and the kinds of cell are read from the ECO's DEF against that of release 1.1.
+In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The 800 MHz lane is the lane of release 1.1, with the same routed DEF byte for byte, and the 800 MHz top is laid out from the present RTL.
+
+Every figure below comes from the working build of commit 2d3d3fd, which is described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
 
 The block is signed off in orientation R0 only, with the NPU on its west edge and the NoC on its east edge. Mirroring about the y axis would reverse the pass-through bus, and no other orientation has a bump plan or a sign-off run. The south edge has no signal pins.
+
+The routed tops of the two grades have the same die, rows, tracks, lane placements, pins and supply straps, and the routed lanes the same die, rows, pins and supply straps. Each of these sections is identical in the DEFs of the two grades, so this section, Pins and Supplies hold for both.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -50,36 +40,36 @@ The block is signed off in orientation R0 only, with the NPU on its west edge an
      - source
    * - die (width x height)
      - 356.400 x 240.840 um, 85,835.4 um2
-     - top sign-off, derived in the floorplan document (Top)
+     - sign-off of both tops, derived in the floorplan document (Top)
    * - rows
      - y = 0.27 um to 240.57 um, one row short of the south and north edges
-     - ``build/eco1/top/final.def``
+     - routed tops
    * - lanes, south row (R0)
      - ``u_lane0``, ``u_lane1``, ``u_lane2`` at x = 9.936, 124.848, 239.760 um, y = 0
-     - ``build/eco1/top/final.def``
+     - routed tops
    * - lanes, north row (MX)
      - ``u_lane3``, ``u_lane4``, ``u_lane5`` at the same x, y = 123.390 um
-     - ``build/eco1/top/final.def``
+     - routed tops
    * - lane outline
      - 106.704 x 113.400 um
-     - lane sign-off
+     - sign-off of both lanes
    * - lane rows
      - y = 0.27 um to 113.13 um, one row short of the lane's south and north edges
-     - ``build/lane/final.def``
+     - routed lanes
 
-The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of ``build/eco1/top/final.def``.
+The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of the routed tops.
 
 Keep-outs
 ^^^^^^^^^
 
 The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails run to the west and east edges, its M5 to M9 straps and its signal pins to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
 
-The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. Both layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/eco1/top/final.gds`` span (0, 0) to (356.400, 240.840) um and those of ``build/lane/final.gds`` (0, 0) to (106.704, 113.400) um. The top was placed and signed off with the lane's own abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
+The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. All four layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds`` and ``build/top_1ghz/final.gds`` span (0, 0) to (356.400, 240.840) um, and those of ``build/lane/final.gds`` and ``build/lane_1ghz/final.gds`` (0, 0) to (106.704, 113.400) um. Each top was placed and signed off with its own grade's lane abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
 
 Pins
 ----
 
-Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in ``build/eco1/top/final.def``.
+Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in the routed tops.
 
 .. list-table:: West edge (643 pins, M4 and M6, position is y)
    :header-rows: 1
@@ -182,7 +172,7 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
 Supplies
 --------
 
-The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of ``build/eco1/top/final.def``.
+The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of the routed tops.
 
 .. list-table:: M9 supply pins
    :header-rows: 1
@@ -200,7 +190,7 @@ The supply pins are the M9 straps, which run the full height of the die. M8 carr
      - 1 + 6k, k = 0 to 59
      - 2.0
 
-The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources of the top's sign-off configuration). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
+The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources that the sign-off configurations of both tops share). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
 
 .. list-table:: Bump columns and the straps they feed (x, um)
    :header-rows: 1
@@ -241,153 +231,298 @@ A chip that feeds the block differently must run the block's static drop again o
 IR drop
 ^^^^^^^
 
-The specification's limit is 2.5% per rail. Drops add through the hierarchy, so the limit is shared between the levels. The top's analysis runs from the bumps to its own cells and to the lanes' M5 supply pins, where each lane draws the power of its own run as one instance. The lane's analysis runs from its M5 pins to its cells. The worst drop of the block is therefore at most the sum of the two, although the two worst points lie in different places. The percentages are of 0.7 V, the typical supply at which sign-off computes the drop.
+The specification's limit is 2.5% per rail. Drops add through the hierarchy, so the limit is shared between the levels, with shares that depend on the grade (specification, Power, scan and cells). The top's analysis runs from the bumps to its own cells and to the lanes' M5 supply pins, where each lane draws the power of its own run as one instance. The lane's analysis runs from its M5 pins to its cells. The worst drop of the block is therefore at most the sum of the two, although the two worst points lie in different places. The percentages are of 0.7 V, the typical supply at which sign-off computes the drop.
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
 
-   * - level
+   * - grade
+     - level
      - share
      - VDD
      - VSS
      - run
-   * - lane, M5 pins to cells
+   * - 800 MHz
+     - lane, M5 pins to cells
      - 1.0%
      - 0.20% (1.37 mV)
      - 0.32% (2.24 mV)
-     - lane sign-off
-   * - top, bumps to cells and lane pins
+     - sign-off of ``encoder_lane``
+   * - 800 MHz
+     - top, bumps to cells and lane pins
      - 1.5%
      - 1.27% (8.90 mV)
      - 1.21% (8.44 mV)
-     - top sign-off
-   * - sum of the two
+     - sign-off of ``entropy_encoder``
+   * - 800 MHz
+     - sum of the two
      - 2.5%
      - 1.47% (10.27 mV)
      - 1.53% (10.68 mV)
      - computed
-   * - left for the chip in front of the bumps
+   * - 800 MHz
+     - left for the chip in front of the bumps
      -
      - 1.03% (7.23 mV)
      - 0.97% (6.82 mV)
      - computed, 2.5% less the sum
+   * - 1 GHz
+     - lane, M5 pins to cells
+     - 0.5%
+     - 0.21% (1.45 mV)
+     - 0.35% (2.43 mV)
+     - sign-off of ``encoder_lane_1ghz``
+   * - 1 GHz
+     - top, bumps to cells and lane pins
+     - 2.0%
+     - 1.58% (11.08 mV)
+     - 1.50% (10.50 mV)
+     - sign-off of ``entropy_encoder_1ghz``
+   * - 1 GHz
+     - sum of the two
+     - 2.5%
+     - 1.79% (12.53 mV)
+     - 1.85% (12.93 mV)
+     - computed
+   * - 1 GHz
+     - left for the chip in front of the bumps
+     -
+     - 0.71% (4.97 mV)
+     - 0.65% (4.57 mV)
+     - computed, 2.5% less the sum
 
-The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that the lane's configuration gives them (2 mW for each ``fakeram7_256x32`` and 4 mW for the ``fakeram_256x128``) and not a power from their own views.
+The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves less of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each grade's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views.
 
 .. list-table:: Power on the sustained workload at TT (estimates)
    :header-rows: 1
 
    * - figure
-     - value
+     - 800 MHz
+     - 1 GHz
      - run
    * - block, lanes included
-     - 173.2 mW
-     - top sign-off
+     - 172.9 mW
+     - 213.9 mW
+     - sign-off of each grade's top
    * - each lane
      - 26.9 mW, of which 23.5 mW in the memories
-     - lane sign-off
+     - 33.6 mW, of which 29.2 mW in the memories
+     - sign-off of each grade's lane
    * - supply current at 0.7 V
-     - 247 mA, about 9.2 mA for each of the 27 bumps of a rail
+     - 247 mA, about 9.1 mA for each of the 27 bumps of a rail
+     - 306 mA, about 11.3 mA for each of the 27 bumps of a rail
      - computed from the block's power
 
 Clocks
 ------
 
-``core_clk`` (800 MHz) and ``fabric_clk`` (600 MHz) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
+``core_clk`` (800 MHz or 1 GHz by grade) and ``fabric_clk`` (600 MHz in both grades) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
+Each bound below is one core period of the grade, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins).
+
+.. list-table:: Bounds in the effective constraints of each top's sign-off, mode ``func`` (ns)
+   :header-rows: 1
+
+   * - paths
+     - 800 MHz
+     - 1 GHz
+   * - ``core_clk`` to ``fabric_clk`` and ``fabric_clk`` to ``core_clk``
+     - 1.25
+     - 1.0
+   * - each reset pin to its synchronizer
+     - 1.25
+     - 1.0
+   * - ``core_rst_n`` to ``npu_ready``, with the outside 500 ps
+     - 1.25
+     - 1.0
+   * - ``fabric_rst_n`` to ``egress_tvalid``, with the outside 900 ps
+     - 1.25
+     - 1.25
+
+The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks in both grades, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
 
 .. list-table:: Insertion delay to balance, the mean clock arrival at the top's registers (ps)
    :header-rows: 1
 
    * - clock
+     - grade
      - SS
      - TT
      - FF
      - spread of the port registers from the mean at SS
      - run
    * - ``core_clk``
-     - 461.2
-     - 343.5
-     - 276.1
-     - 17.5 (153 registers, sign-off allows 62.5)
-     - top sign-off
+     - 800 MHz
+     - 423.4
+     - 315.8
+     - 255.3
+     - 7.6 (153 registers, sign-off allows 62.5)
+     - sign-off of ``entropy_encoder``
+   * - ``core_clk``
+     - 1 GHz
+     - 450.5
+     - 336.8
+     - 272.8
+     - 7.5 (155 registers, sign-off allows 50.0)
+     - sign-off of ``entropy_encoder_1ghz``
    * - ``fabric_clk``
-     - 232.0
-     - 175.8
-     - 144.3
-     - 5.4 (1,341 registers, sign-off allows 83.3)
-     - top sign-off
+     - 800 MHz
+     - 207.1
+     - 155.2
+     - 126.4
+     - 12.0 (1,341 registers, sign-off allows 83.3)
+     - sign-off of ``entropy_encoder``
+   * - ``fabric_clk``
+     - 1 GHz
+     - 195.7
+     - 148.0
+     - 121.7
+     - 9.2 (1,341 registers, sign-off allows 83.3)
+     - sign-off of ``entropy_encoder_1ghz``
 
-The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The chip sees none of this at the ports.
+The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The two grades' tops chose different buffers (table below). The chip sees none of this at the ports.
 
-Flat timing links both routed levels and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. It shows the lanes' registers clocked between 10.6 ps before and 4.6 ps after the top's at SS, and between 16.6 ps and 1.1 ps before them at FF. That is within the 30 ps that the lanes' port budgets assume.
+Flat timing links both routed levels of a grade and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. The lanes' port budgets allow 30 ps between the lanes' registers and the top's (constraints document, Lane port budgets), and every lane stays within it in both grades.
+
+.. list-table:: Budgets of the lane's functional ports, from the effective constraints of each lane's sign-off in mode ``func`` (ps)
+   :header-rows: 1
+
+   * - grade
+     - input
+     - output
+   * - 800 MHz
+     - 350
+     - 550
+   * - 1 GHz
+     - 300
+     - 450
 
 .. list-table:: Late clock arrival in flat timing (ps)
    :header-rows: 1
 
    * - clock
+     - grade
      - clock pins
      - SS, range
      - SS, mean
      - FF, range
      - FF, mean
-     - run
    * - ``core_clk``
+     - 800 MHz
      - top registers (4,690)
-     - 469.4 to 517.0
-     - 493.9
-     - 276.7 to 324.4
-     - 294.6
-     - flat timing
+     - 441.5 to 468.4
+     - 454.4
+     - 261.7 to 287.3
+     - 272.8
    * - ``core_clk``
+     - 800 MHz
      - each lane, registers and memories (8,350)
-     - 471.9 to 539.1
-     - 483.3 to 498.5
-     - 270.1 to 316.7
-     - 278.0 to 293.5
-     - flat timing
+     - 449.3 to 508.6
+     - 460.7 to 467.9
+     - 258.2 to 301.6
+     - 266.2 to 278.3
    * - ``fabric_clk``
+     - 800 MHz
      - top registers (1,374)
-     - 243.2 to 254.0
-     - 249.2
-     - 150.3 to 159.1
-     - 154.4
-     - flat timing
+     - 208.9 to 234.9
+     - 221.8
+     - 127.1 to 144.9
+     - 134.9
+   * - ``core_clk``
+     - 1 GHz
+     - top registers (4,690)
+     - 466.8 to 493.8
+     - 483.3
+     - 280.1 to 299.1
+     - 291.4
+   * - ``core_clk``
+     - 1 GHz
+     - each lane, registers and memories (8,350)
+     - 472.5 to 548.7
+     - 486.7 to 498.8
+     - 269.6 to 322.3
+     - 280.7 to 294.6
+   * - ``fabric_clk``
+     - 1 GHz
+     - top registers (1,374)
+     - 199.4 to 217.8
+     - 209.7
+     - 122.6 to 135.5
+     - 130.0
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
    :header-rows: 1
 
    * - lane
-     - buffer
+     - 800 MHz, buffer
+     - SS
+     - FF
+     - 1 GHz, buffer
      - SS
      - FF
    * - ``u_lane0``
+     - BUFx3_ASAP7_75t_R
+     - +6.3
+     - -6.6
      - BUFx2_ASAP7_75t_R
-     - -6.2
-     - -9.4
+     - +3.5
+     - -10.7
    * - ``u_lane1``
+     - BUFx12f_ASAP7_75t_R
+     - +6.5
+     - -2.5
      - BUFx2_ASAP7_75t_R
-     - -10.6
-     - -16.5
+     - +8.4
+     - -3.2
    * - ``u_lane2``
+     - BUFx12f_ASAP7_75t_R
+     - +6.9
+     - +5.5
      - BUFx4_ASAP7_75t_R
-     - +2.1
-     - -1.1
+     - +7.0
+     - +1.7
    * - ``u_lane3``
+     - BUFx4_ASAP7_75t_R
+     - +13.5
+     - -1.8
      - BUFx2_ASAP7_75t_R
-     - -6.4
-     - -9.6
+     - +3.4
+     - -10.7
    * - ``u_lane4``
-     - BUFx2_ASAP7_75t_R
-     - -10.6
-     - -16.6
-   * - ``u_lane5``
-     - BUFx2_ASAP7_75t_R
-     - +4.6
+     - BUFx6f_ASAP7_75t_R
+     - +10.3
      - -2.0
+     - BUFx2_ASAP7_75t_R
+     - +8.2
+     - -3.4
+   * - ``u_lane5``
+     - BUFx12f_ASAP7_75t_R
+     - +6.6
+     - +5.3
+     - BUFx2_ASAP7_75t_R
+     - +15.5
+     - +3.2
 
-The buffers are the drivers of the lanes' ``core_clk`` pins in ``build/eco1/top/final.def``.
+The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, and the differences are computed from the means of flat timing.
+
+.. list-table:: Worst slack of flat timing (ps)
+   :header-rows: 1
+
+   * - grade
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - 800 MHz
+     - 54.2
+     - 29.9
+     - 213.7
+     - 7.6
+   * - 1 GHz
+     - 51.8
+     - 17.5
+     - 200.0
+     - 7.8
 
 Resets
 ------
@@ -399,14 +534,17 @@ Resets
 
    * - reset
      - minimum low time
-     - at the functional clock
+     - at the functional clocks, 800 MHz grade
+     - at the functional clocks, 1 GHz grade
      - at the 100 MHz shift clock
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - 10 ns
+     - 8 ns
      - 80 ns
    * - ``fabric_rst_n``
      - 6 ``fabric_clk`` cycles
+     - 10 ns
      - 10 ns
      - 60 ns
 
@@ -425,12 +563,12 @@ A reset of one domain alone runs the exchange between the two halves of the egre
      - the lanes keep coding. The merger finishes the packet it is writing and stops until the exchange ends
      - ``egress_tvalid`` is low while the pin is low. The word on egress and the rest of its packet are lost, and packets not yet started are dropped. A substream may resume inside a tile
 
-``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block, bounded at 1.25 ns with the port's outside budget included (constraints document, Reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
+``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block. Each is bounded with the port's outside budget included, as the bounds under Clocks give for each grade (constraints document, Crossings and reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
 
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so a chain of odd length inverts from its input to its output. The lengths below are traced through the SI pins of ``build/lane/final.def`` and ``build/eco1/top/final.def``, with the buffers and inverter pairs between them. The scan shift check moved a pattern through every chain of both levels and found the same lengths. ECO 1 stitched each of its 78 flops into a ``core_clk`` chain of the top, just ahead of a flop of the register that it widens. The chains of ``scan_in[124]``, ``scan_in[125]`` and ``scan_in[126]`` therefore grew by 18, 39 and 21 flops, and the last two no longer invert, so test patterns of release 1.1 do not fit release 1.2. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but two kinds of chain differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -439,59 +577,52 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - level
      - clock
      - flops per chain
-     - output inverted
-   * - ``scan_in[20N+18:20N]`` to ``scan_out[20N+18:20N]``
+     - output inverted, 800 MHz
+     - output inverted, 1 GHz
+   * - ``scan_in[20N+5:20N]`` and ``scan_in[20N+18:20N+7]`` to the ``scan_out`` of the same index
      - ``u_laneN``
      - ``core_clk``
      - 418
      - no
+     - no
+   * - ``scan_in[20N+6]`` to ``scan_out[20N+6]``
+     - ``u_laneN``
+     - ``core_clk``
+     - 418
+     - no
+     - yes
    * - ``scan_in[20N+19]`` to ``scan_out[20N+19]``
      - ``u_laneN``
      - ``core_clk``
      - 403
      - yes
-   * - ``scan_in[123:120]`` to ``scan_out[123:120]``
-     - top
-     - ``core_clk``
-     - 385
      - yes
-   * - ``scan_in[124]`` to ``scan_out[124]``
+   * - ``scan_in[130:120]`` to ``scan_out[130:120]``
      - top
      - ``core_clk``
-     - 403
+     - 391
      - yes
-   * - ``scan_in[125]`` to ``scan_out[125]``
-     - top
-     - ``core_clk``
-     - 424
-     - no
-   * - ``scan_in[126]`` to ``scan_out[126]``
-     - top
-     - ``core_clk``
-     - 406
-     - no
-   * - ``scan_in[130:127]`` to ``scan_out[130:127]``
-     - top
-     - ``core_clk``
-     - 385
      - yes
    * - ``scan_in[131]`` to ``scan_out[131]``
      - top
      - ``core_clk``
-     - 377
+     - 389
      - yes
+     - no
    * - ``scan_in[134:132]`` to ``scan_out[134:132]``
      - top
      - ``fabric_clk``
      - 344
+     - no
      - no
    * - ``scan_in[135]`` to ``scan_out[135]``
      - top
      - ``fabric_clk``
      - 342
      - no
+     - no
 
-The chains hold 56,134 flops in all (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 424 shift cycles, 4.24 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
+The chains hold 56,134 flops in all (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
 
 ``scan_en`` is one port and drives the scan enable of every flop and the test enable of every clock gate through a buffer tree of fanout 32 at most. It must be 0 in functional mode. Each mode holds ``scan_en`` constant, so its paths to the flops are not timed and it must change only while both clocks are stopped.
 
@@ -500,31 +631,39 @@ Pass-through bus
 
 ``bus_out`` equals ``bus_in`` two ``fabric_clk`` edges earlier, with no reset, no handshake and no valid bit. The neighbours count on exactly these two stages. Both stages are ``fabric_clk`` registers in the top's spine, the first spread over the west third and the second over the east third (floorplan document, Bus stages), and neither port is registered at its pin. The chip's tree must reach the neighbours' bus registers at the block's ``fabric_clk`` mean arrival, as for egress (see Clocks). The bus bits run over the lanes on M6 between the stages, with a repeater in each channel.
 
-.. list-table:: Bus segments at SS
+.. list-table:: Bus segments, time inside the block at SS and worst hold slack at FF (ps)
    :header-rows: 1
 
    * - segment
      - wire (about)
-     - time inside the block
      - budget inside the block
-     - run
+     - time, 800 MHz
+     - time, 1 GHz
+     - hold, 800 MHz
+     - hold, 1 GHz
    * - ``bus_in`` pin to stage 1
      - 220 um
-     - 368 ps
-     - 867 ps
-     - top sign-off
+     - 867
+     - 375
+     - 425
+     - 11.7
+     - 13.4
    * - stage 1 to stage 2
      - 310 um
-     - 702 ps
-     - 1,617 ps
-     - top sign-off
+     - 1,617
+     - 695
+     - 966
+     - 126.4
+     - 129.5
    * - stage 2 to ``bus_out`` pin
      - 220 um
-     - 538 ps
-     - 867 ps
-     - top sign-off
+     - 867
+     - 498
+     - 522
+     - 63.4
+     - 62.8
 
-The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks were read from the endpoint slacks of the top sign-off's timing of the routed top (498.9 ps at ``u_bus_pipe.west_stage[502]`` from ``bus_in[502]``, 914.7 ps at ``u_bus_pipe.bus_out[501]``, 329.2 ps at ``bus_out[67]``). In the same timing the worst hold slack of the bus is 13.9 ps at FF, from ``bus_in[322]`` to its stage 1 flop with the minimum input delay of 0. The data paths between the stages hold by at least 129.2 ps at FF. The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[493]``, ``u_bus_pipe.bus_out[30]`` and ``bus_out[23]`` in the 800 MHz top, and ``u_bus_pipe.west_stage[184]``, ``u_bus_pipe.bus_out[27]`` and ``bus_out[15]`` in the 1 GHz top. The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -595,7 +734,7 @@ These are the budgets that the chip's side of each port must meet, in ps and cou
      - BUFx2_ASAP7_75t_R
      -
 
-The budgets are the same in both modes. The ``npu_*`` ports assume the NPU's port register within about 10 um of the west edge, and the ``egress_*`` and ``bus_*`` ports assume the NoC's repeaters some 40 um from the east and west edges.
+The budgets are the same in both modes and in both grades. The ``npu_*`` ports assume the NPU's port register within about 10 um of the west edge, and the ``egress_*`` and ``bus_*`` ports assume the NoC's repeaters some 40 um from the east and west edges.
 
 Receiving egress after a reset
 ------------------------------
@@ -610,7 +749,8 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
 .. list-table:: Wire by layer in the routed top, lanes apart (mm)
    :header-rows: 1
 
-   * - M1
+   * - grade
+     - M1
      - M2
      - M3
      - M4
@@ -619,15 +759,26 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - M7
      - M8, M9
      - run
-   * - 0
-     - 42.4
-     - 60.3
-     - 67.9
-     - 59.6
-     - 232.9
-     - 179.5
+   * - 800 MHz
      - 0
-     - top sign-off
+     - 40.0
+     - 58.8
+     - 65.8
+     - 58.2
+     - 233.2
+     - 180.1
+     - 0
+     - sign-off of ``entropy_encoder``
+   * - 1 GHz
+     - 0
+     - 44.5
+     - 61.5
+     - 68.1
+     - 63.0
+     - 226.5
+     - 175.3
+     - 0
+     - sign-off of ``entropy_encoder_1ghz``
 
 What the views leave out
 ------------------------
@@ -643,27 +794,27 @@ The views and the sign-off runs rest on models and checks that are not complete 
    * - the memories have typical timing views only
      - paths through a memory carry a 10% derate at SS and FF in place of 5%, in the lane's Liberty views too
      - every lane slack on a path that touches a memory, and the block's Liberty on paths into and out of the lanes
-   * - the memories' power is configured, 2 mW and 4 mW
+   * - the memories' power is configured for each grade (specification, Power, scan and cells)
      - no power or current of the memories comes from their own views
      - all power and IR drop figures
    * - the kit has no layout of the memories
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - the lane ran on 36 of its 132 windows, the top on 180 of its 900. Markers of the rules that stock blocks also break (15,088 in 8 rules in the lane, 217,239 in 13 rules in the top) are not judged
+     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 8 rules, 15,088 in the 800 MHz lane and 14,718 in the 1 GHz lane, and in 13 rules, 217,086 and 220,128 in the tops)
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
-     - LVS traced metal and vias to the cells' pins and extracted no device, and the top run did not trace inside the lanes
+     - LVS traced metal and vias to the cells' pins and extracted no device, and the top runs did not trace inside the lanes
      - the clean LVS result
    * - the kit has no antenna rules
      - antennas were not checked
      -
    * - equivalence compared the netlists with ``scan_en`` at 0 only
-     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers (20 of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
+     - the scan paths are covered by the scan shift check, not by equivalence. In each grade the next states of 20 of the lane's 8,345 registers (20 of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
      -
-   * - the top was signed off on the lanes' Liberty views
+   * - the tops were signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
-     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup by 54.2 ps at SS and hold by 7.6 ps at FF
+     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup and hold in both grades (see Clocks)
    * - activity comes from a run without cell delays
      - glitch power is left out
      - all power figures
@@ -671,9 +822,9 @@ The views and the sign-off runs rest on models and checks that are not complete 
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views in ``build/handoff/``. None of them is committed.
+``make handoff`` collects the hand-off views of each grade from that grade's signed lane and top, those of the 800 MHz grade in ``build/handoff/`` and those of the 1 GHz grade in ``build/handoff_1ghz/``. The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in both grades, so a chip reads one of the two folders only. ``make handoff-check`` reads each grade's abstracts and Liberty views as chip integration would. None of the views is committed.
 
-.. list-table::
+.. list-table:: Views of each grade
    :header-rows: 1
 
    * - view
@@ -689,7 +840,7 @@ Hand-off views
    * - SPEF
      - the extracted wires of both levels at SS, TT and FF
    * - SDC
-     - the block's constraints in mode ``func`` and mode ``shift``
+     - the block's constraints in mode ``func`` and mode ``shift``, with the grade's core period
    * - macro set
      - the script that builds the memory set without the ``fakeram_256x64``
    * - manifest
@@ -698,34 +849,37 @@ Hand-off views
 Runs
 ----
 
-Every figure above comes from one clean build. A fresh clone of commit d3299e5 ran ``make -k signoff SIGNOFF_OPTIONS=--release``, the ``signoff`` target with release sign-off runs. It synthesized both levels and the patched top, took both levels to GDS, applied ECO 1 to the routed top of release 1.1, signed off the lane, the top of release 1.1 and the ECO's top, and then ran the project's checks on each of the two tops. All three runs gave SIGNOFF PASS, and all seven checks passed on each top. The sign-off and the checks of the top of release 1.1 give no figure here, and its routed layout serves only as the ECO's start. The run record is Clean build (Fifth clean build, release 1.2, commit d3299e5).
+The figures above are those of the working build of commit 2d3d3fd. Each level of each grade was judged by its own sign-off configuration, and all four runs gave SIGNOFF PASS. The project's checks then ran on each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz. All eight passed in the 800 MHz grade. In the 1 GHz grade seven passed, and the floorplan check of the top failed on the chains of ``scan_in[120]`` to ``scan_in[122]``, because its script did not yet follow scan links through clock inverters. The script of commit 2d3d3fd, run alone on the same layout, finds that top within its floorplan and scan targets. ``make handoff`` was not run on this build.
 
 .. list-table::
    :header-rows: 1
 
    * - run named in the tables
-     - part of the clean build
+     - run or file
      - read from
-   * - lane sign-off
-     - ``signoff run signoff/encoder_lane.toml --release``
-     - ``build/signoff/encoder_lane/report.json``
-   * - top sign-off
-     - ``signoff run signoff/entropy_encoder_eco1.toml --release``
-     - ``build/signoff/entropy_encoder_eco1/report.json``, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
+   * - sign-off of ``encoder_lane``
+     - ``signoff run signoff/encoder_lane.toml``
+     - ``build/signoff/encoder_lane/report.json`` and its effective constraints
+   * - sign-off of ``entropy_encoder``
+     - ``signoff run signoff/entropy_encoder.toml --record``
+     - ``build/signoff/entropy_encoder/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
+   * - sign-off of ``encoder_lane_1ghz``
+     - ``signoff run signoff/encoder_lane_1ghz.toml --record``
+     - ``build/signoff/encoder_lane_1ghz/report.json`` and its effective constraints
+   * - sign-off of ``entropy_encoder_1ghz``
+     - ``signoff run signoff/entropy_encoder_1ghz.toml --record``
+     - ``build/signoff/entropy_encoder_1ghz/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
    * - flat timing
-     - ``make flat-timing`` within ``make checks-eco1``
-     - ``build/checks_eco1/flat/slow/`` and ``build/checks_eco1/flat/fast/``
+     - ``make flat-timing`` within ``make checks`` and ``make GRADE=1ghz checks``
+     - ``build/checks/flat/`` and ``build/checks_1ghz/flat/``, at the slow and fast corners
    * - scan shift
-     - ``make scan-shift`` within ``make checks-eco1``
-     - ``build/checks_eco1/scan_shift/``
-   * - ``build/eco1/top/final.def``, ``build/lane/final.def``
-     - the routed layouts that the sign-off runs read
-     - rows, tracks, lane placements, pins, supply straps, scan chains and lane clock buffers
-   * - ``build/top/final.def``
-     - the routed top of release 1.1, from which the ECO started
-     - the kinds of cell that the ECO added and removed
-   * - ``build/eco1/top/final.gds``, ``build/lane/final.gds``
-     - the streamed layouts that the sign-off runs read
+     - ``make scan-shift`` within the same
+     - ``build/checks/scan_shift/`` and ``build/checks_1ghz/scan_shift/``
+   * - routed tops and lanes
+     - ``build/top/final.def``, ``build/top_1ghz/final.def``, ``build/lane/final.def``, ``build/lane_1ghz/final.def``, the layouts that the sign-off runs read
+     - rows, tracks, lane placements, pins, supply straps and lane clock buffers
+   * - streamed layouts
+     - ``build/top/final.gds``, ``build/top_1ghz/final.gds``, ``build/lane/final.gds``, ``build/lane_1ghz/final.gds``
      - layout extents
 
-Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from the top's sign-off configuration, the port budgets, drivers and loads from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.
+Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from the tops' sign-off configuration, the port budgets, drivers and loads from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.
