@@ -211,7 +211,7 @@ Both grades use this grid unchanged. The 1 GHz grade draws more power on it, and
      - 1.58% of 2.0%
      - sign-off of ``encoder_lane_1ghz`` and ``entropy_encoder_1ghz``
 
-The figures are those of the working build of commit 2d3d3fd (integration notes, Runs), and each rail's drop is given in the integration notes (IR drop).
+The figures are those of the clean build of commit 12ae124 (integration notes, Runs), and each rail's drop is given in the integration notes (IR drop).
 
 Scan
 ----

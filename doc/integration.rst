@@ -23,7 +23,7 @@ The block is built in two speed grades from one RTL, with the same module and in
 
 In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The 800 MHz lane is the lane of release 1.1, with the same routed DEF byte for byte, and the 800 MHz top is laid out from the present RTL.
 
-Every figure below comes from the working build of commit 2d3d3fd, which is described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below comes from the clean build of release 2.0 (commit 12ae124), which is described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -849,7 +849,7 @@ Hand-off views
 Runs
 ----
 
-The figures above are those of the working build of commit 2d3d3fd. Each level of each grade was judged by its own sign-off configuration, and all four runs gave SIGNOFF PASS. The project's checks then ran on each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz. All eight passed in the 800 MHz grade. In the 1 GHz grade seven passed, and the floorplan check of the top failed on the chains of ``scan_in[120]`` to ``scan_in[122]``, because its script did not yet follow scan links through clock inverters. The script of commit 2d3d3fd, run alone on the same layout, finds that top within its floorplan and scan targets. ``make handoff`` was not run on this build.
+The figures above were read from the working build of commit 2d3d3fd and are those of the clean build of commit 12ae124 (the Runs folder's clean-build record). That build ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure equal to the working build's. The project's checks passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and ``make handoff`` and ``make handoff-check`` passed in the same clone. The layouts of the working build and the clean build are the same, DEF for DEF.
 
 .. list-table::
    :header-rows: 1

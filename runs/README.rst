@@ -523,3 +523,69 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 3,543.2
      - :doc:`closure_1ghz`
+   * - sixth clean build (release 2.0), 800 MHz lane
+     - ``encoder_lane``
+     - 12ae124
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +55.1
+     - 0
+     - +7.6
+     -
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - sixth clean build (release 2.0), 800 MHz top
+     - ``entropy_encoder``
+     - 12ae124
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +90.1
+     - 0
+     - +11.1
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - sixth clean build (release 2.0), 1 GHz lane
+     - ``encoder_lane_1ghz``
+     - 12ae124
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +52.9
+     - 0
+     - +7.8
+     -
+     - 0
+     - 12,100 (die)
+     - :doc:`clean_build`
+   * - sixth clean build (release 2.0), 1 GHz top
+     - ``entropy_encoder_1ghz``
+     - 12ae124
+     - GDS, SIGNOFF PASS (release), checks pass
+     - +104.2
+     - 0
+     - +10.8
+     -
+     - 0
+     - 85,835 (die)
+     - :doc:`clean_build`
+   * - cell census of the sixth clean build
+     - both grades
+     - 12ae124, census of d9ac303
+     - counts, thresholds and hold classes
+     -
+     -
+     -
+     -
+     -
+     - 159,903 and 163,389 cells routed, 4,870 and 5,556 hold cells
+     - :doc:`cell_census`
+   * - hand-off views of the sixth clean build
+     - both grades
+     - 12ae124
+     - 76 views a grade, load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_views`

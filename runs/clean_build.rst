@@ -1,7 +1,65 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt.
+
+Sixth clean build, release 2.0, commit 12ae124
+----------------------------------------------
+
+A fresh clone of commit 12ae124, with ``build/`` a link to an empty folder and the locked files of release 2.0 beside it, ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 03:11:09 to 04:01:56, 50 min 47 s, and ended with exit 0. ``make signoff`` first laid out both grades side by side: the lanes reached GDS at 03:13:12 (800 MHz) and 03:13:35 (1 GHz), the tops at 03:15:40 and 03:16:18. The release runs then ended at 03:24:51 (``encoder_lane``), 03:38:30 (``entropy_encoder``), 03:48:33 (``encoder_lane_1ghz``) and 04:00:52 (``entropy_encoder_1ghz``), each grade's project checks after its top. ``make handoff`` (85 s) and ``make handoff-check`` followed in the same clone, each with exit 0. ``signoff/pending`` held the 800 MHz lane's skew row, as in 1.1. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: slow corner meets setup (54.2 ps) and hold (29.9 ps)                  (800 MHz)
+   flat timing: fast corner meets setup (213.7 ps) and hold (7.6 ps)                  (800 MHz)
+   core_clk skew from the top's registers to u_lane3: +13.5 ps                        (800 MHz, widest)
+   checks: 8 passed, 0 failed                                                         (800 MHz)
+   flat timing: slow corner meets setup (51.8 ps) and hold (17.5 ps)                  (1 GHz)
+   flat timing: fast corner meets setup (200.0 ps) and hold (7.8 ps)                  (1 GHz)
+   lane, grade 1ghz: 23852 cells in build/signoff/encoder_lane_1ghz/layout/final.v, SLVT 1865 (7.8%, limit 25%), LVT 3486, RVT 18501
+   top, grade 1ghz: 20277 cells in build/signoff/entropy_encoder_1ghz/layout/final.v, SLVT 395 (1.9%, limit 25%), LVT 919, RVT 18963
+   core_clk skew from the top's registers to u_lane5: +15.5 ps                        (1 GHz, widest)
+   checks: 8 passed, 0 failed                                                         (1 GHz)
+   handoff: 76 files of the manifest checked, 0 changed                               (each grade)
+
+The record check passed at all four configurations (16 or 17 figures within 2% of ``runs/signoff.csv``), and every figure equals that of the working build to the last digit given. The 800 MHz lane's DEF has the SHA-256 ``e8727a558e9c7957...``, the same as the lane of the fifth clean build, so the 800 MHz lane of release 2.0 is release 1.1's lane. The 800 MHz top differs from 1.1's, because its RTL holds the acknowledgement's table bits; it is laid out with the flow of 1.1.
+
+.. list-table:: Release runs of the sixth clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop, VDD and VSS
+     - power at TT (mW)
+   * - ``encoder_lane``
+     - +55.1
+     - +7.6
+     - 0.195% and 0.320% (of 1.0%)
+     - 26.94
+   * - ``entropy_encoder``
+     - +90.1
+     - +11.1
+     - 1.272% and 1.205% (of 1.5%)
+     - 172.90, the block
+   * - ``encoder_lane_1ghz``
+     - +52.9
+     - +7.8
+     - 0.207% and 0.347% (of 0.5%)
+     - 33.59
+   * - ``entropy_encoder_1ghz``
+     - +104.2
+     - +10.8
+     - 1.583% and 1.500% (of 2.0%)
+     - 213.92, the block
+
+The census at 12ae124 stopped at the 1 GHz top's scan links: the scan order's trace, which the census shares with the flow, met a clock inverter (``CKINVDC``) that setup repair had put on a scan link, and knew only buffers and inverters. Commit d9ac303 lets that trace pass clock inverters. The flow's own ordering runs before setup repair, and both grades laid out again with it in the working build gave the same four DEFs as this clean build, byte for byte. It was pulled into the clone, and ``make cell-counts`` then ran for both grades with exit 0: the block has 159,903 routed cells and 4,870 hold cells at 800 MHz, and 163,389 routed cells and 5,556 hold cells at 1 GHz, and each level's synthesis stamp gave its grade's period (``runs/cell_census.rst``).
+
+The lock check of release 1.2 was tried in a clone of tag ``v1.2`` with the present locked files beside it: ``lock`` failed on 16 of 35 files (the 2.0 testbench and cases and the 1 GHz limits). In a clone with no locked files beside it, ``lock`` had nothing to compare and was not applicable. Release 1.2 therefore builds from its tag without the present lock beside it, as the README says.
 
 Fifth clean build, release 1.2, commit d3299e5
 ----------------------------------------------

@@ -1,6 +1,17 @@
 Hand-off views
 ==============
 
+Release 2.0. In the clean build of commit 12ae124 (``runs/clean_build.rst``), ``make handoff`` took 85 s for both grades and ``make handoff-check`` passed for both, each with exit 0 at the first attempt, after the release runs of all four configurations had passed in the same clone. Each grade gets a hand-off of its own from its own signed lane and top, ``build/handoff`` for 800 MHz and ``build/handoff_1ghz`` for 1 GHz, with the same 76 files under the same names. The manifest script takes the lane's sign-off folder by its configuration's name, and holds the grade table and both grades' configurations and limits to the commit. Lines of the two targets::
+
+   ok   sources: 24 files read, each committed and unchanged                          (each grade)
+   handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_1ghz/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff load: entropy_encoder npu_ready from core_clk 614.0, 441.0, 342.3 ps at slow, typical, fast     (800 MHz)
+   handoff load: entropy_encoder npu_ready from core_clk 665.8, 482.1, 377.7 ps at slow, typical, fast     (1 GHz)
+   handoff load: entropy_encoder egress_tvalid from fabric_clk 553.7, 390.1, 300.6 ps at slow, typical, fast  (1 GHz)
+
+These clock-to-output arcs hold the top's clock insertion delay (a mean of 423.4 ps at the top's ``core_clk`` registers at SS in the 800 MHz grade and 450.5 ps in the 1 GHz grade), which the constraints' port budgets count from the mean arrival, so an arc is not compared with a budget directly. The two grades' views were not compared with each other file by file.
+
 Release 1.2. In the clean build of commit d3299e5 (``runs/clean_build.rst``), ``make handoff`` took 51 s and ``make handoff-check`` 3 s, both with exit 0 at the first attempt, after the release runs of all three configurations had passed in the same clone. The top is now the ECO's: ``make handoff`` reads ``build/eco1/top`` (``final.odb``, ``final.def`` and ``final.gds``), judged by ``signoff/entropy_encoder_eco1.toml``, and takes the top's netlist and its SS, TT and FF extraction from ``build/signoff/entropy_encoder_eco1``. The lane is read as before. The views keep the block's names (``build/handoff/entropy_encoder/entropy_encoder.*``). The manifest script now reads a configuration's includes as a list, takes a level's sign-off folder apart from its design name, and holds every configuration file that it reads to the commit. Lines of the two targets::
 
    ok   sources: 23 files read, each committed and unchanged
