@@ -3,6 +3,8 @@ ECO 1: table state in every acknowledgement
 
 Release 1.2 adds the lanes' table-valid bits to bits 25:20 of every acknowledgement word (interface document, Acknowledgements). The change is made as an ECO on the signed routed top of release 1.1, which make still builds from the frozen RTL and scripts. ``eco/ack_table_state/rtl.patch`` widens the acknowledgement queue of ``ingress_parser`` from 8 x 16 to 8 x 22 bits, fed from the dispatch's registered ``table_valid_q``, and carries the six bits through the merger's pull register, stages 2 to 4 and final register into ``ack_word[25:20]``. ``eco/ack_table_state/test.patch`` changes the model, the case generator and the testbench's case folder. make applies both to a copy in ``build/eco1/tree``, writes every case again there, and synthesizes the patched top with the frozen synthesis script. ``flow/eco_ack_table_state.tcl`` then edits ``build/top/final.odb`` into ``build/eco1/top``.
 
+From release 2.0 the patches are the tree's own RTL, model, case generator, cases and testbench, and the ECO's patches, stage script, configuration and patch derivation are no longer in the tree. They, and the commands below, stand at the tag ``v1.2``.
+
 The figures below are from the working build of release 1.2, at commit 3b8a4c5 for the layout and sign-off, and the clean build of the release repeats them (clean-build record).
 
 How the change was derived
