@@ -68,6 +68,42 @@ No hold cell stands on a net of the read. The five counted on the longest paths 
 
 The worst setup path at SS of the second run, from sign-off's report, runs from ``u_ingress.read_pointer[0]`` (an SLVT scan flop) through the ingress FIFO's read select to ``u_cdf.table_valid`` and holds no hold cell. It arrives at 1.131 ns against a required time of 1.184 ns.
 
+The plan's four paths
+---------------------
+
+The plan named four paths that would miss at 1.0 ns with the delays of the 800 MHz build. Each was timed again on the routed levels of both grades of the clean build's layouts (the working build, DEF for DEF the same), at SS with the flow's own extraction, by a timing query in the layout tool from the path's start registers to its end. None binds at 1.0 ns.
+
+.. list-table:: Slack of the plan's paths at SS, flow's extraction (ps)
+   :header-rows: 1
+
+   * - path
+     - level
+     - plan, 1.25 ns delays at 1.0 ns
+     - 2.0, 800 MHz
+     - 2.0, 1 GHz
+   * - reorder bank read to ``u_cdf.u_ram`` address
+     - lane
+     - -195
+     - +51.3
+     - +82.4
+   * - ``u_coder.input_phase`` to ``u_coder.step_range``
+     - lane
+     - -171
+     - +66.2
+     - +56.9
+   * - egress FIFO synchronized read pointer to ``reserve_pointer``
+     - top
+     - -120
+     - +69.4
+     - +90.7
+   * - ``ingress_parser`` read pointer to ``ack_store``
+     - top
+     - -58
+     - +190.1
+     - +174.8
+
+The 1 GHz figures come from synthesis at 1.0 ns with SLVT offered and from setup repair, with no RTL change and no useful skew. The 800 MHz top's egress pointer path reads +69.4 ps here against the plan's +130.0 ps for release 1.2. The top was laid out again from the RTL that holds the table bits, and the two figures come from different extractions; the path meets, and it was not looked at further.
+
 SLVT
 ----
 
