@@ -26,7 +26,7 @@ A fresh clone of commit 12ae124, with ``build/`` a link to an empty folder and t
    checks: 8 passed, 0 failed                                                         (1 GHz)
    handoff: 76 files of the manifest checked, 0 changed                               (each grade)
 
-The record check passed at all four configurations (16 or 17 figures within 2% of ``runs/signoff.csv``), and every figure equals that of the working build to the last digit given. The 800 MHz lane's DEF has the SHA-256 ``e8727a558e9c7957...``, the same as the lane of the fifth clean build, so the 800 MHz lane of release 2.0 is release 1.1's lane. The 800 MHz top differs from 1.1's, because its RTL holds the acknowledgement's table bits; it is laid out with the flow of 1.1.
+The record check passed at all four configurations (16 or 17 figures within 2% of ``runs/signoff.csv``), and every figure equals that of the working build to the last digit given. The rows of ``runs/signoff.csv`` were written by sign-off with ``--record`` in the working build for each of the four configurations, on layouts that equal the clean build's DEF for DEF; the run of ``encoder_lane`` wrote the figures of release 1.1 again and left the file unchanged. The 800 MHz lane's DEF has the SHA-256 ``e8727a558e9c7957...``, the same as the lane of the fifth clean build, so the 800 MHz lane of release 2.0 is release 1.1's lane. The 800 MHz top differs from 1.1's, because its RTL holds the acknowledgement's table bits; it is laid out with the flow of 1.1.
 
 .. list-table:: Release runs of the sixth clean build
    :header-rows: 1

@@ -47,7 +47,7 @@ Each figure of 2.0 comes from the clean build of commit 12ae124 (`make -k signof
 | routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz); recorded (1 GHz) | 160,240 | 159,903 | 163,389, against the specification's estimate of 147,000 | `make cell-counts` |
 | outline, pins, layers | unchanged | lane 106.704 x 113.400 um, die 356.400 x 240.840 um | unchanged | unchanged | sign-off's goals, `make check-floorplan-final` |
 | 256x64 instances | none | none | none | none | `make check-macros` |
-| `make ci` in a fresh clone | about 20 minutes | 11 min 42 s, 18 steps | 19 min 29 s, 29 steps passed, at commit 8e2a571, both grades together | | `.ci/run` with an empty HOME |
+| `make ci` in a fresh clone | about 20 minutes | 11 min 42 s, 18 steps | 17 min 46 s, 29 steps passed, at commit 64412c2, both grades together | | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds):
 
