@@ -70,7 +70,7 @@ Also recorded, without a target (same builds):
 | 1.2 | d3299e5 | `v1.2` (on 9ca0caa) | ECO 1, table state in every acknowledgement, on the routed top of 1.1 |
 | 2.0 | 12ae124 | `v2.0` (on the commit that adds this README, the records and the documents) | ECO 1 in the RTL, and the 1 GHz grade beside the 800 MHz grade |
 
-Each earlier release builds from its own tag, which holds its own limits, testbench and cases. Its clone must not have the present locked files beside it (the parent folder's `shared/lock`): the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
+Each earlier release builds from its own tag, which holds its own limits, testbench and cases. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them: the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
 
 - 1.2: `git checkout v1.2`, then `make signoff`. It builds 1.1's lane and top, applies ECO 1 to the routed top and signs off all three configurations. `make handoff` writes the hand-off of the ECO's top.
 - 1.1: `git checkout v1.1`, then `make signoff`, or at `v1.2`, `make signoff-lane signoff-top checks`.
