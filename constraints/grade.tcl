@@ -1,7 +1,7 @@
 # The speed grade, the one place where it is read. Both levels' constraints, the layout scripts and
-# make (through scripts/grade_period.tcl) take the grade from the variable GRADE, set in Tcl or in
-# the environment, and 800mhz where neither is set. Each grade gives the core clock's period in
-# func, in ps; everything else is the same in both grades.
+# make (grade.mk, which sources this file in tclsh) take the grade from the variable GRADE, set in
+# Tcl or in the environment, and 800mhz where neither is set. Each grade gives the core clock's
+# period in func, in ps; everything else is the same in both grades.
 if {[info exists ::GRADE]} {
     set grade $::GRADE
 } elseif {[info exists ::env(GRADE)]} {

@@ -150,7 +150,7 @@ Sign-off's effective constraints of ``entropy_encoder_1ghz`` in mode ``func`` ho
     set_max_delay -from [get_ports {fabric_rst_n}] -to [get_ports {egress_tvalid}] 1.250000
     set_max_delay -ignore_clock_latency -from [list [get_ports {core_rst_n}] [get_ports {fabric_rst_n}]] 1.000000
 
-Sign-off's figure ``max_delays_ns`` reads 2.25 for this configuration and 1.25 for ``entropy_encoder``; the longest bound is 1.25 ns in both, which its constrained check holds to the locked 1.25 ns.
+Sign-off's figure ``max_delays_ns`` reads 2.25 for this configuration and 1.25 for ``entropy_encoder``. It is the sum of the distinct ``set_max_delay`` values of the main mode, and no bound: the effective constraints above, read from the working build's release run of ``entropy_encoder_1ghz`` (``timing/func/SS/effective.sdc``), hold two values, 1.0 ns (the crossings, the reset to registers and ``core_rst_n`` to ``npu_ready``) and 1.25 ns (``fabric_rst_n`` to ``egress_tvalid``), which sum to the reported 2.25; the 800 MHz top's effective constraints hold 1.25 ns alone. The figure sits in the report's ``exceptions`` check with the count of exceptions (10) and of excepted endpoints (1,320), and is recorded there, not judged against a limit. The longest bound is 1.25 ns in both grades, which the constrained check holds to the locked 1.25 ns.
 
 Not tried
 ---------
