@@ -200,7 +200,7 @@ signoff:
 # period, without the mutants, which take five minutes and do not depend on the period
 CI_COMMON_STEPS := model-test macros
 CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xcheck bench-random lane-place check-macros \
-	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-bounds
+	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-floorplan-fault check-bounds
 CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
 	early-lane early-top check-floorplan check-bounds check-bounds-fault
 CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS))

@@ -189,4 +189,7 @@ if {[info exists ::env(PNR_CHECKS)]} {
     source $::env(PNR_CHECKS)
 }
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/7_cts.odb

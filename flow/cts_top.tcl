@@ -115,4 +115,7 @@ report_clock_skew > $reports/cts_timing.rpt
 report_worst_slack -max >> $reports/cts_timing.rpt
 report_worst_slack -min >> $reports/cts_timing.rpt
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/7_cts.odb

@@ -59,4 +59,7 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/10_eco.odb

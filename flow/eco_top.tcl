@@ -33,4 +33,7 @@ check_wiring
 extract_wires $::env(OUT)/10_eco.spef
 report_scenes repaired $report
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/10_eco.odb

@@ -1,7 +1,7 @@
 set design encoder_lane
 
-# cells
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL*}
+# cells: the clock inverters (CKINVDC) are clock-tree cells and kept out of data repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL* CKINVDC*}
 
 # floorplan
 set utilization 0.54
@@ -94,6 +94,18 @@ set hold_cells {HB*xp67_ASAP7*}
 set read_segment_grades {1ghz}
 set read_segment_starts {u_reorder.g_bank*.u_bank.*/rd_out*}
 set read_segment_ends {u_cdf.u_ram/addr_in*}
+
+# spare clusters (floorplan document, Spare cells): their instance prefix; the pieces of the cluster
+# grid, each a box of standard-cell area between the edges named by query ({name west south east
+# north columns rows}); the distance rule; and how far a cluster may stand from its grid point
+set spare_prefix spare_
+set spare_pieces {
+    {west {core xlo} {core ylo} {u_cdf.u_ram xlo} {core yhi} 3 3}
+    {east {u_cdf.u_ram xhi} {core ylo} {core xhi} {core yhi} 3 3}
+    {band {u_cdf.u_ram xlo} {u_cdf.u_ram yhi} {u_cdf.u_ram xhi} {core yhi} 1 2}
+}
+set spare_distance 25
+set spare_reach 15
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

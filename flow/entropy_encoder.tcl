@@ -1,7 +1,7 @@
 set design entropy_encoder
 
-# cells
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL*}
+# cells: the clock inverters (CKINVDC) are clock-tree cells and kept out of data repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL* CKINVDC*}
 
 # floorplan: two rows of three lanes with the spine between them, channels between the columns,
 # strips on the west, east and north
@@ -117,6 +117,22 @@ set lane_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BU
 # repairs on the routed top do not see it again.
 set slew_margin 20
 set constant_ports {scan_en}
+
+# spare clusters (floorplan document, Spare cells), as in the lane: the strips and channels in
+# columns of clusters, the spine and the north strip in rows; the bus stages' landing rows are kept
+# free of them
+set spare_prefix spare_
+set spare_pieces {
+    {west_strip {core xlo} {core ylo} {u_lane0 xlo} {core yhi} 1 4}
+    {channel_1 {u_lane0 xhi} {core ylo} {u_lane1 xlo} {u_lane3 yhi} 1 4}
+    {channel_2 {u_lane1 xhi} {core ylo} {u_lane2 xlo} {u_lane3 yhi} 1 4}
+    {east_strip {u_lane2 xhi} {core ylo} {core xhi} {core yhi} 1 4}
+    {spine {u_lane0 xlo} {u_lane0 yhi} {u_lane2 xhi} {u_lane3 ylo} 3 1}
+    {north_strip {core xlo} {u_lane3 yhi} {core xhi} {core yhi} 5 1}
+}
+set spare_keepout_rows [list [list {u_lane0 yhi} {*}$bus_rows_south] [list {u_lane0 yhi} {*}$bus_rows_north]]
+set spare_distance 40
+set spare_reach 20
 
 # global routing: a share of every layer held back for the detailed router
 set route_adjustment 0.2

@@ -9,6 +9,9 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# the spare clusters as the spare stage left them
+check_spares
+
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $::env(OUT)/final.odb
 write_def $::env(OUT)/final.def

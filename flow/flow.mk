@@ -14,7 +14,7 @@ LANE_SDC ?= constraints/encoder_lane.sdc
 LANE_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DESIGN=encoder_lane \
 	OUT=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) TIMING_MODE=func \
 	MACRO_LEFS="$(MEMORY_LEFS)" MACRO_LIBS="$(MEMORY_LIBS)"
-LANE_COMMON = flow/load.tcl flow/encoder_lane.tcl
+LANE_COMMON = flow/load.tcl flow/cells.tcl flow/spare_cells.tcl flow/encoder_lane.tcl
 LANE_PLACED_NETLIST = $(LANE_DIR)/6_place_detail.v
 LANE_PLACED_DEF = $(LANE_DIR)/6_place_detail.def
 
@@ -26,7 +26,7 @@ TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) DES
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODE=func \
 	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
 	MACRO_LIBS="$(MEMORY_LIBS) $(LANE_DIR)/encoder_lane_slow.lib"
-TOP_COMMON = flow/load.tcl flow/entropy_encoder.tcl
+TOP_COMMON = flow/load.tcl flow/cells.tcl flow/spare_cells.tcl flow/entropy_encoder.tcl
 TOP_LANE_LEF = $(LANE_DIR)/encoder_lane.lef
 
 # one stage: its script, its log beside its database, and the log's tail on failure
@@ -63,7 +63,8 @@ $(foreach level,LANE TOP,$(eval $(call place_rules,$(level),2_scan_swap,1_floorp
 $(foreach level,LANE TOP,$(eval $(call place_rules,$(level),3_place_initial,2_scan_swap,place_initial)))
 $(foreach level,LANE TOP,$(eval $(call place_rules,$(level),4_scan_stitch,3_place_initial,scan_stitch)))
 $(foreach level,LANE TOP,$(eval $(call place_rules,$(level),5_place,4_scan_stitch,place)))
-$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),6_place_detail,5_place,place_detail)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),5_spares,5_place,spares)))
+$(foreach level,LANE TOP,$(eval $(call place_rules,$(level),6_place_detail,5_spares,place_detail)))
 
 $(LANE_DIR)/reports/placed_timing.rpt: $(LANE_DIR)/6_place_detail.odb flow/report_placed.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),report_placed)
@@ -76,18 +77,18 @@ $(LANE_DIR)/route_trial.odb: $(LANE_DIR)/6_place_detail.odb flow/route_trial.tcl
 
 # pictures of the routed lane and the placed top for the run records, from the DEF in OpenROAD's
 # viewer, which needs no display. Below about 450 pixels across the lane it leaves out the cells.
-runs/$(LANE_NAME)_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+runs/$(LANE_NAME)_routed.png: $(LANE_DIR)/final.def flow/picture.tcl flow/cells.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(LANE_DIR)/final.def \
 		PICTURE_PNG=$@ PICTURE_WIDTH=460 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(LANE_DIR)/picture.log 2>&1 || { tail -20 $(LANE_DIR)/picture.log; exit 1; }
 
-runs/$(TOP_NAME)_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl
+runs/$(TOP_NAME)_placed.png: $(TOP_DIR)/6_place_detail.odb flow/picture.tcl flow/cells.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef" \
 		PICTURE_DEF=$(TOP_DIR)/6_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 		> $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
-runs/$(TOP_NAME)_routed.png: $(TOP_DIR)/final.def $(TOP_LANE_LEF) flow/picture.tcl
+runs/$(TOP_NAME)_routed.png: $(TOP_DIR)/final.def $(TOP_LANE_LEF) flow/picture.tcl flow/cells.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" \
 		PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
@@ -106,11 +107,33 @@ check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
 		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/6_place_detail.def
 
+# the floorplan check seen to fail on the placed lane with a spare cluster removed, and with the
+# clock pin of a spare register untied
+SPARE_FAULT_DIR = $(LANE_DIR)/spare_fault
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(LANE_DIR)/6_place_detail.odb
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --remove spare_00_ --out $(SPARE_FAULT_DIR)/removed.def
+	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --untie spare_00_flop CLK --out $(SPARE_FAULT_DIR)/untied.def
+	@for fault in removed untied; do \
+		if python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
+			--floorplan $(LANE_DIR)/1_floorplan.def --placed $(SPARE_FAULT_DIR)/$$fault.def \
+			> $(SPARE_FAULT_DIR)/$$fault.log 2>&1; then \
+			cat $(SPARE_FAULT_DIR)/$$fault.log; echo "check-floorplan-fault: the check passed the $$fault spare"; exit 1; \
+		fi; \
+		grep '^MISS' $(SPARE_FAULT_DIR)/$$fault.log; \
+	done
+	@grep -q '^MISS encoder_lane: 19 whole spare clusters, where the grid plans 20' $(SPARE_FAULT_DIR)/removed.log || \
+		{ echo "check-floorplan-fault: the check failed without counting the removed cluster"; exit 1; }
+	@grep -q '^MISS encoder_lane: the spare input spare_00_flop/CLK is not tied' $(SPARE_FAULT_DIR)/untied.log || \
+		{ echo "check-floorplan-fault: the check failed without naming the untied clock pin"; exit 1; }
+	@echo "check-floorplan-fault: the check fails on a removed cluster and on an untied spare clock pin, as it must"
+
 # lane from the clock tree to GDS and its views: both modes at the slow and fast corners, and the
 # routing stages on more threads
 ROUTE_THREADS ?= 8
 LANE_LAYOUT_ENV = $(LANE_ENV) TIMING_MODES="func shift" CORNERS="slow fast"
-LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/encoder_lane.tcl $(PNR_OPTIONS)
+LANE_LAYOUT_COMMON = flow/load_corners.tcl flow/cells.tcl flow/spare_cells.tcl flow/encoder_lane.tcl $(PNR_OPTIONS)
 LANE_VIEW_LIBS = $(foreach corner,slow typical fast,$(LANE_DIR)/encoder_lane_$(corner).lib)
 
 .PHONY: lane-cts lane-route lane-eco lane-final lane-views
@@ -175,7 +198,7 @@ TOP_LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREA
 	OUT=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TIMING_MODES="func shift" CORNERS="slow fast" \
 	MACRO_LEFS="$(MEMORY_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(MEMORY_LIBS)" \
 	LANE_VIEW=$(LANE_DIR)/encoder_lane_CORNER.lib LANE_CLOCK=$(LANE_DIR)/encoder_lane_clock.tcl
-TOP_LAYOUT_COMMON = flow/load_top.tcl flow/entropy_encoder.tcl $(PNR_OPTIONS) $(LANE_DIR)/encoder_lane_slow.lib \
+TOP_LAYOUT_COMMON = flow/load_top.tcl flow/cells.tcl flow/spare_cells.tcl flow/entropy_encoder.tcl $(PNR_OPTIONS) $(LANE_DIR)/encoder_lane_slow.lib \
 	$(LANE_DIR)/encoder_lane_fast.lib $(LANE_DIR)/encoder_lane_clock.tcl
 
 .PHONY: top-cts top-route top-eco top-final

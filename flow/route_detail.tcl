@@ -8,4 +8,7 @@ set reports $::env(OUT)/reports
 file mkdir $reports
 detailed_route -output_drc $reports/route_drc.rpt
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/9_route.odb

@@ -9,4 +9,7 @@ file mkdir $reports
 detailed_route -output_drc $reports/route_drc.rpt
 check_wiring
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/9_route.odb

@@ -28,4 +28,7 @@ report_tns >> $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 
+# the spare clusters as the spare stage left them
+check_spares
+
 write_db $::env(OUT)/8_route_global.odb

@@ -92,7 +92,7 @@ proc scan_source {iterm} {
         if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
             return [list flop $inst $net $buffers]
         }
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             error "scan order: [[$iterm getInst] getName]/SI is driven by [$inst getName], neither a flop, a buffer nor an inverter"
         }
         # a buffer goes with the link only if it and every buffer after it drive nothing else
@@ -130,7 +130,7 @@ proc scan_tail {name} {
         if {$loads > 1 || [regexp {^SDFH} [[$driver getMaster] getName]]} {
             return $sink
         }
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
             error "scan order: $name is driven by [$driver getName], neither a flop, a buffer nor an inverter"
         }
         set sink [list iterm [$driver findITerm A]]
@@ -142,10 +142,10 @@ proc order_scan_chains {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # flops by clock domain, with their places and clock paths
+    # flops by clock domain, with their places and clock paths; the spare registers are on no chain
     set domains {}
     foreach inst [$block getInsts] {
-        if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match $::spare_prefix* [$inst getName]]} {
             continue
         }
         set path [scan_clock_path $inst]

@@ -9,7 +9,7 @@ LEVELS = {"lane": "encoder_lane", "top": "entropy_encoder"}
 STAGES = ["synthesized", "placed", "routed"]
 LAYOUT_STAGES = ["placed", "clock_tree", "global_route", "eco", "routed"]
 # classes that the layout stages add to
-ADDED = ["clock_tree", "hold", "repair", "port_buffers", "clock_gates"]
+ADDED = ["clock_tree", "hold", "repair", "port_buffers", "clock_gates", "spares"]
 CLASSES = {
     "logic": "logic",
     "flops": "flops",
@@ -21,6 +21,7 @@ CLASSES = {
     "repair": "other repair buffers",
     "port_buffers": "port buffers",
     "bus_repeaters": "bus repeaters",
+    "spares": "spare cells",
     "taps": "tap and end cells",
     "fill": "fill",
 }
@@ -199,6 +200,24 @@ def stage_table(census):
     return list_table("Cells after each layout stage", header, rows)
 
 
+def spare_table(census):
+    """Spare cells by type after each layout stage, each level apart from every other class."""
+    header = ["level", "spare cell"] + [stage.replace("_", " ") for stage in LAYOUT_STAGES]
+    rows = []
+    for level in LEVELS:
+        masters = sorted({master for stage in LAYOUT_STAGES
+                          for master in census[level][stage][1].get(("spares", "spare"), Counter())})
+        for master in masters:
+            rows.append([level, master.replace("_ASAP7_75t", "")] +
+                        [number(census[level][stage][1].get(("spares", "spare"), Counter())[master])
+                         for stage in LAYOUT_STAGES])
+        rows.append([level, "all spare cells"] +
+                    [f"**{number(census[level][stage][0]['spares'])}**" for stage in LAYOUT_STAGES])
+    if not rows:
+        raise CensusError("no spare cells in any layout stage")
+    return list_table("Spare cells by type after each layout stage", header, rows)
+
+
 def read_stamp(path, grade, period):
     path = Path(path)
     if not path.is_file():
@@ -369,6 +388,7 @@ def main():
 
     sections, totals, block_estimate = count_tables(census, lanes, estimates)
     sections.append(stage_table(census))
+    sections.append(spare_table(census))
     counted = [label for name, label in CLASSES.items() if name not in NOT_CELLS]
     sections.append(f"The threshold voltages are counted over the same cells as the totals above, which are the "
                     f"{', '.join(counted[:-1])} and {counted[-1]}.\n")
@@ -390,6 +410,8 @@ def main():
     for stage, total in zip(STAGES, totals):
         print(f"cell census: block {stage} {total:,} cells without memories, taps and fill, "
               f"{signed_share(total, block_estimate)} against {block_estimate:,}")
+    for level in LEVELS:
+        print(f"cell census: {level} routed {census[level]['routed'][0]['spares']:,} spare cells")
     for note in notes:
         print(f"cell census: {note}")
     print(f"cell census: tables in {args.out}")

@@ -21,6 +21,7 @@ set census_kinds [list \
     bus_repeater  {^bus_repeater_[0-9]+$}    bus_repeaters [list pattern $kit_buffer] \
     eco_clock     {^eco1_clock_[0-9]+$}      clock_tree    [list pattern $kit_buffer] \
     eco_logic     {^eco1_gate[0-9]+$}        logic         [list pattern {.}] \
+    spare         "^${spare_prefix}\[0-9\]+_"   spares        [list pattern {_ASAP7_75t_L$}] \
 ]
 
 # The delay cells join the repair only for hold. Besides its own cells, hold repair may resize a data
@@ -47,7 +48,7 @@ proc is_delay_cell {name} {
 }
 
 proc delay_cell_kind {name master_name class kind} {
-    if {$kind eq "hold" || ![is_delay_cell $master_name]} {
+    if {$kind eq "hold" || $class eq "spares" || ![is_delay_cell $master_name]} {
         return $kind
     }
     if {$class ni $::resized_for_hold} {

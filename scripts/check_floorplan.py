@@ -17,6 +17,7 @@ TARGETS = {
         "pin_sides": [("*", "top")],
         "pin_layers": {"M3", "M5"},
         "chains": {"core_clk": 20},
+        "spares": {"min_clusters": 18, "distance": 25.0},
     },
     "entropy_encoder": {
         "max_channel": 10.0,
@@ -28,8 +29,18 @@ TARGETS = {
         ],
         "lane_rows": {"top": ["u_lane3", "u_lane4", "u_lane5"], "bottom": ["u_lane0", "u_lane1", "u_lane2"]},
         "chains": {"core_clk": 12, "fabric_clk": 4},
+        "spares": {"min_clusters": 16, "distance": 40.0},
     },
 }
+# a spare cluster (specification, Spare cells): LVT cells by type, at least this share of a level's
+# cells in spares
+SPARE_CLUSTER = {
+    "INVx2": 2, "NAND2xp5": 2, "NOR2xp33": 2, "AND2x2": 1, "OR2x2": 1, "XOR2xp5": 1,
+    "AO21x1": 1, "BUFx4": 1, "HB1xp67": 1, "SDFHx1": 1, "TIELOx1": 1,
+}
+SPARE_THRESHOLD = "_ASAP7_75t_L"
+SPARE_MIN_SHARE = 0.01
+NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 CHAIN_LIMIT = 500
 WITHDRAWN = "fakeram_256x64"
 MEMORY = "fakeram*"
@@ -112,7 +123,7 @@ class Lef:
                 site = None
             if words[0] == "MACRO":
                 name = words[1]
-                self.macros[name] = {"size": None, "class": "", "pins": {}}
+                self.macros[name] = {"size": None, "class": "", "pins": {}, "uses": {}}
             elif name is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -123,8 +134,10 @@ class Lef:
                 self.macros[name]["class"] = " ".join(words[1:])
             elif words[0] == "PIN":
                 pin, use = words[1], "SIGNAL"
+                self.macros[name]["uses"][pin] = use
             elif words[0] == "USE" and pin:
                 use = words[1]
+                self.macros[name]["uses"][pin] = use
             elif words[0] == "RECT" and pin and use == "SIGNAL":
                 box = tuple(float(word) for word in words[1:5])
                 self.macros[name]["pins"].setdefault(pin, []).append(box)
@@ -458,7 +471,7 @@ def check_chains(target, placed, settings):
                     found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((inst, pin))
-            elif re.match(r"(BUF|HB|INV|CKINV)", cells.get(inst, "")) and depth < 16:
+            elif re.match(r"(BUF|HB|INV)", cells.get(inst, "")) and depth < 16:
                 found += next_scan(net_of.get((inst, "Y")), depth + 1)
         return found
 
@@ -470,7 +483,10 @@ def check_chains(target, placed, settings):
         miss(f"the settings plan chains {planned}, the specification {target['chains']}")
     sync_first = tcl_list(settings.get("sync_first_stage", ""))
 
-    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDFH")}
+    # the spare registers are the one exception, by their prefix: check_spares holds them tied instead
+    prefix = settings.get("spare_prefix", "")
+    scan_flops = {name for name, cell in cells.items()
+                  if cell.startswith("SDFH") and not (prefix and name.startswith(prefix))}
     plain_flops = [name for name, cell in cells.items() if re.match(r"(DFF|ASYNC)", cell)]
     if plain_flops:
         miss(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
@@ -500,6 +516,9 @@ def check_chains(target, placed, settings):
                 targets = next_scan(net_of.get((inst, "QN")))
             on_chain.update(members)
             lengths.append(len(members))
+            spares_on = [inst for inst in members if prefix and inst.startswith(prefix)]
+            if spares_on:
+                miss(f"chain {port} holds the spare register {spares_on[0]}")
             if end != f"scan_out[{port}]":
                 miss(f"chain {port} ends at {end}, not at scan_out[{port}]")
             if len(members) > CHAIN_LIMIT:
@@ -514,6 +533,105 @@ def check_chains(target, placed, settings):
         miss(f"{len(left_out)} scan flops are on no chain, such as {sorted(left_out)[0]}")
     if lengths:
         print(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+
+
+def spare_plan(settings):
+    """The clusters that the settings' grid plans: the sum of columns x rows of its pieces."""
+    planned = 0
+    for piece in tcl_list(settings.get("spare_pieces", "")):
+        words = tcl_list(piece)
+        planned += int(words[5]) * int(words[6])
+    return planned
+
+
+def check_spares(target, placed, settings, lef):
+    """Spare clusters: whole by type, as many as the grid plans, tied inputs and open outputs, and
+    every standard cell within the distance rule of a whole cluster's centre."""
+    rule = target["spares"]
+    prefix = settings.get("spare_prefix")
+    if not prefix:
+        miss("the settings give no spare_prefix")
+        return
+    name_pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_\w+$")
+    driver, _ = drivers_and_loads(placed)
+    net_of = {}
+    for net, terminals in placed.nets.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    clusters, logic = {}, []
+    for name, component in placed.components.items():
+        cell = component["cell"]
+        if name.startswith(prefix):
+            match = name_pattern.match(name)
+            if not match:
+                miss(f"{name} has the spare prefix but no cluster number")
+                continue
+            clusters.setdefault(int(match.group(1)), {})[name] = component
+        elif cell in lef.macros and lef.macros[cell]["class"].startswith("CORE") and not cell.startswith(NOT_LOGIC):
+            logic.append(component)
+
+    wanted = {f"{cell}{SPARE_THRESHOLD}": count for cell, count in SPARE_CLUSTER.items()}
+    whole, spare_cells = {}, 0
+    for number, members in sorted(clusters.items()):
+        spare_cells += len(members)
+        types = {}
+        for component in members.values():
+            types[component["cell"]] = types.get(component["cell"], 0) + 1
+        if types != wanted:
+            missing = {cell: count - types.get(cell, 0) for cell, count in wanted.items() if types.get(cell, 0) < count}
+            extra = {cell: count - wanted.get(cell, 0) for cell, count in types.items() if count > wanted.get(cell, 0)}
+            miss(f"spare cluster {number:02d} is not whole: missing {missing or 'none'}, extra {extra or 'none'}")
+        else:
+            boxes = [box_of(component, lef) for component in members.values()]
+            whole[number] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                             (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        # every input on a net that the cluster's tie cell drives, every other output open
+        ties = [name for name, component in members.items() if component["cell"].startswith("TIELO")]
+        for name, component in sorted(members.items()):
+            cell = component["cell"]
+            uses = lef.macros.get(cell, {}).get("uses", {})
+            if not uses:
+                miss(f"no LEF pins of the spare cell {cell}")
+            for pin in sorted(p for p, use in uses.items() if use in ("SIGNAL", "CLOCK")):
+                net = net_of.get((name, pin))
+                if pin in OUTPUTS:
+                    if name in ties:
+                        continue
+                    if net is not None:
+                        miss(f"the spare output {name}/{pin} drives {net}")
+                elif net is None:
+                    miss(f"the spare input {name}/{pin} is not tied")
+                elif driver.get(net, (None,))[0] not in ties:
+                    miss(f"the spare input {name}/{pin} is on {net}, which its cluster's tie cell does not drive")
+
+    planned = spare_plan(settings)
+    print(f"spares: {len(whole)} whole clusters of {len(clusters)}, {spare_cells} spare cells, "
+          f"{spare_cells / max(1, spare_cells + len(logic)):.2%} of the level's {spare_cells + len(logic)} cells; "
+          f"the settings' grid plans {planned}")
+    if len(whole) != planned:
+        miss(f"{len(whole)} whole spare clusters, where the grid plans {planned}")
+    if len(whole) < rule["min_clusters"]:
+        miss(f"{len(whole)} whole spare clusters, fewer than {rule['min_clusters']}")
+    if spare_cells < SPARE_MIN_SHARE * (spare_cells + len(logic)):
+        miss(f"{spare_cells} spare cells are less than {SPARE_MIN_SHARE:.0%} of the level's cells")
+    if not whole:
+        miss("no whole spare cluster, so the distance rule cannot be measured")
+        return
+    far, worst = 0, (0.0, None)
+    for component in logic:
+        box = box_of(component, lef)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in whole.values())
+        if nearest > worst[0]:
+            worst = (nearest, component, (x, y))
+        if nearest > rule["distance"]:
+            far += 1
+    distance, component, (x, y) = worst
+    print(f"spares: every standard cell within {distance:.1f} um of a whole cluster; the farthest, a "
+          f"{component['cell']}, at ({x:.1f}, {y:.1f}) um")
+    if far:
+        miss(f"{far} standard cells lie farther than {rule['distance']:g} um from a whole spare cluster, "
+             f"up to {distance:.1f} um")
 
 
 def check_layers(placed, settings, limits):
@@ -572,6 +690,7 @@ def main():
         check_channels(target, placed, boxes)
     check_pins(target, placed, limits)
     check_chains(target, placed, settings)
+    check_spares(target, placed, settings, lef)
     check_layers(placed, settings, limits)
 
     for text in misses:

@@ -27,6 +27,8 @@ STYLES = {
     "cell": (0xBEBEBE, 0xBEBEBE),
     "lane": (0xF8F8F8, 0x202020),
     "added": (0xE0218A, 0xE0218A),
+    "spare_top": (0xD62728, 0x202020),
+    "spare_lane": (0xFF9F1C, 0x202020),
 }
 MEMORY_COLOURS = [0x5B8FC9, 0xE39B4A, 0x7DB46C, 0xB07CC6]
 STAGE_COLOURS = [0xC0392B, 0x7D3C98, 0x1E8449, 0xB9770E]
@@ -264,6 +266,28 @@ def find_objects(arguments):
         else:
             cells.append(shape(item))
 
+    # spare clusters by the instance prefix: the box around each cluster's cells, the top's own and
+    # those of every lane
+    def clusters(components, trans):
+        boxes = {}
+        pattern = re.compile(rf"^{re.escape(arguments.spares)}(\d+)_")
+        for item in components:
+            match = pattern.match(item["name"])
+            if match:
+                box = trans * shape(item)
+                number = int(match.group(1))
+                boxes[number] = boxes[number] + box if number in boxes else box
+        return boxes
+
+    top_spares, lane_spares = {}, []
+    if arguments.spares:
+        top_spares = clusters(top["components"], db.Trans())
+        lane_own = clusters(lane["components"], db.Trans())
+        if not top_spares or not lane_own:
+            raise Failure(f"no spare cluster named {arguments.spares}* in the top or the lane")
+        for item in lanes:
+            lane_spares += [item["trans"] * box for box in lane_own.values()]
+
     # strips, spine and channels: the die less the lane rows and columns
     die = top["die"]
     columns = sorted({(item["box"].left, item["box"].right) for item in lanes})
@@ -298,7 +322,7 @@ def find_objects(arguments):
     return {
         "units": units, "die": die, "lanes": lanes, "lane_band": pin_band(lane_macro, units),
         "label_point": label_point, "memories": memories, "roles": roles, "stages": stages,
-        "cells": cells, "added": added, "start": arguments.start, "strips": strips, "channels": channels, "spines": spines,
+        "cells": cells, "added": added, "top_spares": top_spares, "lane_spares": lane_spares, "start": arguments.start, "strips": strips, "channels": channels, "spines": spines,
         "memory_count": len(lane_memories),
     }
 
@@ -414,6 +438,12 @@ def draw(found):
     for box in found["added"]:
         picture.box(layer["added"], box.enlarged(round(0.4 * units)))
 
+    # spare clusters, each enlarged to stay visible, the top's numbered
+    for box in found["lane_spares"]:
+        picture.box(layer["spare_lane"], box.enlarged(round(0.8 * units)))
+    for number, box in sorted(found["top_spares"].items()):
+        picture.box(layer["spare_top"], box.enlarged(round(0.8 * units)))
+
     # labels
     for item in found["lanes"]:
         picture.text(layer["text"], item["name"], item["trans"] * found["label_point"], LANE_LABEL)
@@ -430,6 +460,9 @@ def draw(found):
         entries.append((stage_layer, f"bus stage {index} ({len(flops)} flops)"))
     if found["start"]:
         entries.append((layer["added"], f"added cells ({len(found['added'])})"))
+    if found["top_spares"]:
+        entries.append((layer["spare_top"], f"spare clusters of the top ({len(found['top_spares'])})"))
+        entries.append((layer["spare_lane"], f"spare clusters of the lanes ({len(found['lane_spares'])})"))
     entries += [(layer["cell"], "top cells"), (layer["spine"], "spine"),
                 (layer["channel"], "channel"), (layer["strip"], "strip")]
     swatch = round(LABEL * units)
@@ -458,6 +491,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="kit, memory and lane abstract LEFs")
     parser.add_argument("--settings", required=True, help="top flow settings that name the bus stages")
     parser.add_argument("--start", help="DEF of the top before an ECO; the cells it lacks are marked")
+    parser.add_argument("--spares", metavar="PREFIX", help="mark the spare clusters, named by this prefix")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -478,6 +512,8 @@ def main():
     print(f"top cells: {len(found['cells'])}, channels: {len(found['channels'])}, spines: {len(found['spines'])}")
     if found["start"]:
         print(f"cells added to {found['start']}: {len(found['added'])}")
+    if arguments.spares:
+        print(f"spare clusters: {len(found['top_spares'])} in the top, {len(found['lane_spares'])} in the lanes")
     print(f"picture: {arguments.out}")
 
 

@@ -15,10 +15,10 @@ if {[$block getName] ne $design} {
     error "scan links: $input holds [$block getName], not $design"
 }
 
-# clock path of every scan flop, which must reach a port
+# clock path of every scan flop, which must reach a port; the spare registers are on no chain
 set flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set path [scan_clock_path $inst]
