@@ -2,7 +2,7 @@
 # cells in two abutting rows: a tie cell whose output ties every input of the others, and outputs
 # left open. The gates and the tie are dont_touch; the register is not, since the clock tree builder
 # stops on a dont_touch register. Every spare's name begins with the level's spare_prefix, then the
-# cluster's number and the cell's part in it, such as spare_07_nand_1; the tie net is spare_07_tie.
+# cluster's number and the cell's part in it, such as spare_07_nand_1; the tie net is spare_07_low.
 # insert_spare_clusters places them (flow/spares.tcl), and check_spares, run by every later stage
 # before it writes its database, stops the stage if a spare was moved, resized, untied or connected.
 
@@ -14,6 +14,7 @@ set spare_rows {
      {and AND2x2_ASAP7_75t_L} {or OR2x2_ASAP7_75t_L} {ao21 AO21x1_ASAP7_75t_L} {hold HB1xp67_ASAP7_75t_L}}
 }
 set spare_tie_part tie
+set spare_tie_net low
 set spare_flop_part flop
 
 # the list of the placed spares that the spare stage writes and later stages hold the layout to
@@ -252,7 +253,7 @@ proc insert_spare_clusters {} {
         lassign $point piece x y
         lassign [spare_nearest_place $rows_at $blocked $x $y $width [spare_dbu $::spare_reach]] \
             distance left south_y south_row north_row
-        set tie_net [odb::dbNet_create $block [spare_name $cluster tie]]
+        set tie_net [odb::dbNet_create $block [spare_name $cluster $::spare_tie_net]]
         set insts {}
         foreach cells $::spare_rows row [list $south_row $north_row] {
             set cursor $left
@@ -337,8 +338,8 @@ proc check_spares {} {
         if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
             error "spares: $name moved from ($x, $y) $orient to ([join [$inst getLocation] {, }]) [$inst getOrient]"
         }
-        set tie_name [spare_name $cluster $::spare_tie_part]
-        set is_tie [expr {$name eq $tie_name}]
+        set tie_name [spare_name $cluster $::spare_tie_net]
+        set is_tie [expr {$name eq [spare_name $cluster $::spare_tie_part]}]
         set is_flop [expr {$name eq [spare_name $cluster $::spare_flop_part]}]
         if {[$inst isDoNotTouch] == $is_flop} {
             error "spares: $name is [expr {$is_flop ? {} : {not }}]dont_touch"
@@ -369,7 +370,7 @@ proc check_spares {} {
         }
     }
     foreach net [$block getNets] {
-        if {[string match $::spare_prefix*_$::spare_tie_part [$net getName]]} {
+        if {[string match $::spare_prefix*_$::spare_tie_net [$net getName]]} {
             foreach iterm [$net getITerms] {
                 if {![string match $::spare_prefix* [[$iterm getInst] getName]]} {
                     error "spares: [[$iterm getInst] getName] is on the tie net [$net getName]"
