@@ -170,8 +170,9 @@ proc order_scan_chains {} {
         foreach inst $flops {
             lassign [scan_source [$inst findITerm SI]] kind source net buffers
             if {$kind eq "port"} {
-                # buffers from the port stay: the new head of the chain takes the same net
-                dict set heads $source $net
+                # buffers from the port stay: the new head of the chain takes the net at the old
+                # head's scan input, behind them, and never the port's own net
+                dict set heads $source [[$inst findITerm SI] getNet]
                 continue
             } else {
                 lassign $::scan_place($inst) x y
