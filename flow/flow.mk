@@ -3,6 +3,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 4
 include tools/pnr.mk
 
+# the instance prefix of the spare cells, from the lane's layout settings (the top's is the same)
+SPARE_PREFIX := $(shell echo 'source flow/encoder_lane.tcl; puts $$spare_prefix' | tclsh)
+ifeq ($(SPARE_PREFIX),)
+$(error flow/encoder_lane.tcl gives no spare_prefix)
+endif
+
 # memories from the macro set
 MACRO_DIR ?= build/macros
 MEMORY_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(MACRO_DIR)/lef/fakeram_256x128.lef
@@ -113,8 +119,8 @@ SPARE_FAULT_DIR = $(LANE_DIR)/spare_fault
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(LANE_DIR)/6_place_detail.odb
 	@mkdir -p $(SPARE_FAULT_DIR)
-	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --remove spare_00_ --out $(SPARE_FAULT_DIR)/removed.def
-	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --untie spare_00_flop CLK --out $(SPARE_FAULT_DIR)/untied.def
+	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --remove $(SPARE_PREFIX)00_ --out $(SPARE_FAULT_DIR)/removed.def
+	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --untie $(SPARE_PREFIX)00_flop CLK --out $(SPARE_FAULT_DIR)/untied.def
 	@for fault in removed untied; do \
 		if python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 			--floorplan $(LANE_DIR)/1_floorplan.def --placed $(SPARE_FAULT_DIR)/$$fault.def \
@@ -125,7 +131,7 @@ check-floorplan-fault: $(LANE_DIR)/6_place_detail.odb
 	done
 	@grep -q '^MISS encoder_lane: 19 whole spare clusters, where the grid plans 20' $(SPARE_FAULT_DIR)/removed.log || \
 		{ echo "check-floorplan-fault: the check failed without counting the removed cluster"; exit 1; }
-	@grep -q '^MISS encoder_lane: the spare input spare_00_flop/CLK is not tied' $(SPARE_FAULT_DIR)/untied.log || \
+	@grep -q '^MISS encoder_lane: the spare input $(SPARE_PREFIX)00_flop/CLK is not tied' $(SPARE_FAULT_DIR)/untied.log || \
 		{ echo "check-floorplan-fault: the check failed without naming the untied clock pin"; exit 1; }
 	@echo "check-floorplan-fault: the check fails on a removed cluster and on an untied spare clock pin, as it must"
 

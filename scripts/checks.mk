@@ -102,14 +102,15 @@ scan-shift:
 scan-shift-lane: $(CHECK_INPUTS)
 	@python3 scripts/scan_shift/scan_shift.py prepare --top encoder_lane --netlist $(CHECK_LANE_NETLIST) \
 		--memory-model $(MEMORY_MODELS) --harness scripts/scan_shift/scan_shift_lane.sv --kit $(KIT_MODELS) \
-		--out $(SCAN_DIR)/lane
+		--spare-prefix $(SPARE_PREFIX) --out $(SCAN_DIR)/lane
 	@$(call scan_shift_sim,$(SCAN_DIR)/lane,scan_shift_lane)
 	@python3 scripts/scan_shift/scan_shift.py judge --top encoder_lane --out $(SCAN_DIR)/lane --log $(SCAN_DIR)/lane/sim.log
 
 scan-shift-top: $(CHECK_INPUTS)
 	@python3 scripts/scan_shift/scan_shift.py prepare --top entropy_encoder \
 		--netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --memory-model $(MEMORY_MODELS) \
-		--harness scripts/scan_shift/scan_shift_top.sv --kit $(KIT_MODELS) --out $(SCAN_DIR)/top
+		--harness scripts/scan_shift/scan_shift_top.sv --kit $(KIT_MODELS) \
+		--spare-prefix $(SPARE_PREFIX) --out $(SCAN_DIR)/top
 	@$(call scan_shift_sim,$(SCAN_DIR)/top,scan_shift_top)
 	@python3 scripts/scan_shift/scan_shift.py judge --top entropy_encoder --out $(SCAN_DIR)/top --log $(SCAN_DIR)/top/sim.log
 

@@ -13,7 +13,7 @@ floorplan-picture:
 spare-picture:
 	python3 scripts/floorplan_picture.py --top $(TOP_DIR)/final.def \
 		--lane $(LANE_DIR)/final.def --lef $(KIT_LEFS) $(MEMORY_LEFS) $(TOP_LANE_LEF) \
-		--settings flow/entropy_encoder.tcl --spares spare_ --width 900 --out runs/$(TOP_NAME)_spares.png
+		--settings flow/entropy_encoder.tcl --spares $(SPARE_PREFIX) --width 900 --out runs/$(TOP_NAME)_spares.png
 
 # the integration notes' list of spare clusters, from the spare stage's lists of both levels in both
 # grades, which must agree
@@ -21,4 +21,4 @@ spare-picture:
 spare-list:
 	python3 scripts/spare_list.py --lane build/lane/5_spares.tsv build/lane_1ghz/5_spares.tsv \
 		--top build/top/5_spares.tsv build/top_1ghz/5_spares.tsv \
-		--widths $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --prefix spare_ --out doc/spare_clusters.rst
+		--widths $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --prefix $(SPARE_PREFIX) --out doc/spare_clusters.rst

@@ -296,7 +296,10 @@ def prepare(args):
             fail(f"missing netlist {path}")
         read_netlist(path, modules)
     design = Design(modules, args.top)
-    scan_flops = {name for name, cell in design.cells.items() if SCAN_FLOP.match(cell)}
+    # the spare registers, named by their prefix at any level, are on no chain: the one exception
+    spares = {name for name, cell in design.cells.items()
+              if SCAN_FLOP.match(cell) and args.spare_prefix and name.split("/")[-1].startswith(args.spare_prefix)}
+    scan_flops = {name for name, cell in design.cells.items() if SCAN_FLOP.match(cell)} - spares
     count = chain_count(design)
 
     out = Path(args.out)
@@ -316,10 +319,13 @@ def prepare(args):
                 faults.append(f"chain {chain}: {fault}")
             elif len(flops) > CHAIN_LIMIT:
                 faults.append(f"chain {chain} holds {len(flops)} flops, over {CHAIN_LIMIT}")
+    if on_chain & spares:
+        faults.append(f"the spare register {sorted(on_chain & spares)[0]} is on a chain")
     missing = scan_flops - on_chain
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    print(f"{args.top}: {count} chains traced in the netlist, {len(on_chain)} of {len(scan_flops)} scan flops on them")
+    print(f"{args.top}: {count} chains traced in the netlist, {len(on_chain)} of {len(scan_flops)} scan flops on them, "
+          f"{len(spares)} spare registers on none")
 
     models = write_models(Path(args.kit), out / "models")
     files = models + [str(Path(path).resolve()) for path in args.memory_model + args.netlist]
@@ -405,6 +411,7 @@ def main():
     first.add_argument("--memory-model", nargs="*", default=[])
     first.add_argument("--harness", required=True)
     first.add_argument("--kit", required=True, help="the kit's Verilog cell models")
+    first.add_argument("--spare-prefix", default="", help="instance prefix of the spare cells, whose registers are on no chain")
     first.add_argument("--out", required=True)
     second = commands.add_parser("judge", help="compare the simulation's scan outputs with the traced chains")
     second.add_argument("--top", required=True)
