@@ -617,7 +617,27 @@ def check_spares(target, placed, settings, lef):
     if not whole:
         miss("no whole spare cluster, so the distance rule cannot be measured")
         return
-    far, worst = 0, (0.0, None)
+    # the pieces of the settings' grid, by the edges that bound them: the core (the rows' extent) or
+    # a placed instance
+    pieces = []
+    if placed.rows:
+        height = max(lef.sites.get(site, (0, 0))[1] for site, *_ in placed.rows)
+        core = (min(row[1] for row in placed.rows), min(row[2] for row in placed.rows),
+                max(row[3] for row in placed.rows), max(row[2] for row in placed.rows) + height)
+        for piece in tcl_list(settings.get("spare_pieces", "")):
+            words = tcl_list(piece)
+            edges = []
+            for index, ref in enumerate(words[1:5]):
+                name, edge = tcl_list(ref)
+                box = core if name == "core" else (box_of(placed.components[name], lef)
+                                                  if name in placed.components else None)
+                if box is None:
+                    miss(f"the spare grid's piece {words[0]} names {name}, which is not placed")
+                    break
+                edges.append(box[{"xlo": 0, "ylo": 1, "xhi": 2, "yhi": 3}[edge]])
+            if len(edges) == 4:
+                pieces.append((words[0], edges))
+    far, worst, piece_worst = 0, (0.0, None), {}
     for component in logic:
         box = box_of(component, lef)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -626,6 +646,11 @@ def check_spares(target, placed, settings, lef):
             worst = (nearest, component, (x, y))
         if nearest > rule["distance"]:
             far += 1
+        piece = next((name for name, (x0, y0, x1, y1) in pieces if x0 <= x <= x1 and y0 <= y <= y1), "elsewhere")
+        if nearest > piece_worst.get(piece, (0.0,))[0]:
+            piece_worst[piece] = (nearest, x, y)
+    for piece, (nearest, x, y) in piece_worst.items():
+        print(f"spares: {piece}: its farthest cell, at ({x:.1f}, {y:.1f}) um, is {nearest:.1f} um from a whole cluster")
     distance, component, (x, y) = worst
     print(f"spares: every standard cell within {distance:.1f} um of a whole cluster; the farthest, a "
           f"{component['cell']}, at ({x:.1f}, {y:.1f}) um")
