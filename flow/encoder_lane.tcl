@@ -105,6 +105,7 @@ set spare_pieces {
     {band {u_cdf.u_ram xlo} {u_cdf.u_ram yhi} {u_cdf.u_ram xhi} {core yhi} 1 2}
 }
 set spare_distance 25
+set spare_area_step 0.5
 set spare_reach 15
 
 # finishing

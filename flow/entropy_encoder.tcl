@@ -132,6 +132,7 @@ set spare_pieces {
 }
 set spare_keepout_rows [list [list {u_lane0 yhi} {*}$bus_rows_south] [list {u_lane0 yhi} {*}$bus_rows_north]]
 set spare_distance 40
+set spare_area_step 0.5
 set spare_reach 20
 
 # global routing: a share of every layer held back for the detailed router

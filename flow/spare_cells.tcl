@@ -436,6 +436,28 @@ proc report_spare_distance {} {
             incr far
         }
     }
+    # the same over the whole area of each piece, on a grid of spare_area_step microns: the farthest
+    # that a cell anywhere in the piece could stand from a cluster
+    set step [spare_dbu $::spare_area_step]
+    foreach entry $::spare_pieces {
+        lassign $entry name xlo ylo xhi yhi
+        set far_point {0 0 0}
+        for {set x [spare_edge $xlo]} {$x <= [spare_edge $xhi]} {incr x $step} {
+            for {set y [spare_edge $ylo]} {$y <= [spare_edge $yhi]} {incr y $step} {
+                set nearest Inf
+                foreach centre $centres {
+                    lassign $centre cx cy
+                    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+                }
+                if {$nearest > [lindex $far_point 0]} {
+                    set far_point [list $nearest $x $y]
+                }
+            }
+        }
+        lassign $far_point nearest x y
+        puts [format "spares: %s: the farthest point of the piece, (%.1f, %.1f) um, is %.1f um from a cluster" \
+            $name [spare_um $x] [spare_um $y] [spare_um $nearest]]
+    }
     dict for {piece entry} $worst {
         lassign $entry nearest name x y
         puts [format "spares: %s: worst cell %s at (%.1f, %.1f) um, %.1f um from a cluster" \
