@@ -86,7 +86,7 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(CHECK_INPUTS)
 	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* \
 		MACRO_LIBS="$(MEMORY_LIBS)" LANE_NETLIST=$(CHECK_LANE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		LANE_SPEF=$(call flat_spef,encoder_lane,$*) TOP_SPEF=$(call flat_spef,entropy_encoder,$*) \
-		TOP_SDC=$(TOP_SDC) CLOCKS=$(FLAT_CLOCKS) $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+		TOP_SDC=$(TOP_SDC) CLOCKS=$(FLAT_CLOCKS) SPARE_PREFIX=$(SPARE_PREFIX) $(CHECK_PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	status=$$?; tail -1 $(FLAT_DIR)/$*.log; exit $$status
 
 # scan shift through every chain of each level, the top with its six lanes

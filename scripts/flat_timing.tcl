@@ -130,10 +130,28 @@ if {[llength $unannotated] > 0} {
     puts "flat timing: [llength $unannotated] loaded nets have no parasitics, such as [lindex $unannotated 0]"
     exit 1
 }
-if {[file size $out/setup.rpt] > 0} {
+# The spare registers of the top and the lanes (SPARE_PREFIX), whose clock pins are tied low until a
+# metal fix uses them, are the one exception: any other line of the report, or another count of
+# unclocked pins than the spare clock pins listed, fails.
+set spare_clocks 0
+set others {}
+set stream [open $out/setup.rpt]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> unclocked]} {
+        continue
+    }
+    if {[regexp "^\\s+(\\S+/)?$::env(SPARE_PREFIX)\\d+_\\w+/CLK\$" $line]} {
+        incr spare_clocks
+    } elseif {[string trim $line] ne ""} {
+        lappend others $line
+    }
+}
+close $stream
+if {[llength $others] || ([info exists unclocked] && $unclocked != $spare_clocks)} {
     puts "flat timing: registers without a clock, open endpoints or loops, see $out/setup.rpt"
     exit 1
 }
+puts "flat timing: every register clocked but $spare_clocks spare registers, no open endpoint or loop"
 if {$setup < 0 || $hold < 0} {
     puts [format "flat timing: negative slack at the %s corner, setup %.1f ps, hold %.1f ps" $corner $setup $hold]
     exit 1
