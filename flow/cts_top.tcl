@@ -4,9 +4,11 @@ read_modes
 read_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 
-# a buffer beside the pin of each port that meets logic, a lane or more than one cell, other than
-# the clocks and scan_en, which is constant in both modes. A port on a register alone, a buffer or
-# an inverter keeps it. A lane's view is sequential to the timer, but sign-off counts it as logic.
+# a buffer beside the pin of each port that meets logic, a register, a lane or more than one cell,
+# other than the clocks and scan_en, which is constant in both modes. A port on a buffer or an
+# inverter alone keeps it. A lane's view is sequential to the timer and a register is no logic to
+# it, but sign-off counts both as logic: a bus input on its stage register alone failed sign-off's
+# port buffer check once repair had left it without a buffer.
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -17,8 +19,7 @@ foreach bterm [$block getBTerms] {
     }
     set cells [$net getITerms]
     set master [[[lindex $cells 0] getInst] getMaster]
-    if {[llength $cells] > 1 || [$master isBlock] ||
-        (![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]])} {
+    if {[llength $cells] > 1 || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
         lassign [$bterm getFirstPinLocation] found x y
         # kept from repair, which would take the buffer out again on a tight path
         set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
