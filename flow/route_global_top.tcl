@@ -16,11 +16,17 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
 with_slvt {repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options}
-# setup repair can leave a long net slower than its limit: the 1 GHz top's rebuffered east bus stage
-# input came out at 328 ps against 320, so the limits are repaired once more
-repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+
+# Setup repair can put weak cells on a long net whose route it has not seen: the 1 GHz top's east bus
+# stage input came out at 328 ps against the limit of 320 once its new net was routed. The limits
+# are repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
+detailed_placement
+global_route -end_incremental
 check_placement
 
 estimate_parasitics -global_routing
