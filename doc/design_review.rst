@@ -190,3 +190,43 @@ The plan of release 2.0 (ECO 1 in the RTL and a 1 GHz grade) was reviewed by one
      - low
      - release 1.2 builds from its own commit, which holds its limits, testbench and cases
      - the README's build instructions for releases 1.2, 1.1 and 1.0
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (spare cells in both grades) and of the metal-only fix that follows it in release 2.2 was reviewed by one reviewer, by reading, before the spares were built. SP-2 and SP-3 concern that fix; their covers run in release 2.2, and release 2.1 only prepares for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - SP-1
+     - with every spare ``dont_touch``, the spare register too, the clock tree builder stops on it, so no 2.1 layout of either level reaches routing, and the fix has no start
+     - high
+     - the spare gates and tie cells are ``dont_touch``, the spare register is not; every layout stage after the spare stage checks that each spare is in place, unresized and tied, with its outputs open, and stops if not (``check_spares`` in ``flow/spare_cells.tcl``); a fix clears ``dont_touch`` on the spares that it uses
+     - the 2.1 layouts of both levels in both grades through routing, with the check in every stage's log, and the census's table of spare cells by type after each layout stage
+   * - SP-2
+     - every register is an SDFH with only QN, so the net of ``merged_start`` carries its inverse and drives the next flop's scan input; an OR of the inverted nets in front of every load stores ``merged_start & final_ack``, drops ``egress_tuser[1]`` from the first word of every tile and ORs two chain bits in shift
+     - high
+     - the fix chooses its gates from the polarity that it finds on each net and connects them in front of the functional loads only, leaving every scan input and scan-link hold cell on its register
+     - release 2.2: sign-off's equivalence and the patched testbench on the fixed netlists, and scan shift through every chain of the fixed tops. Release 2.1 provides an ``AND2x2``, two ``NAND2xp5`` and two ``INVx2`` in every cluster for it
+   * - SP-3
+     - the distance rule needs every top cell within 40 um of a whole cluster; the fix uses three cells of the cluster nearest the merger, so the rule and the count fail on the fixed tops although the fix is sound
+     - medium
+     - the distance rule and the count are judged on the 2.1 databases; on a database after a metal-only fix the check reports the spares used and left by type and cluster
+     - release 2.2: the floorplan check on the 2.1 and fixed tops of both grades. In release 2.1 the check judges the rule and the count on the placed and routed levels of both grades
+   * - SP-4
+     - the placed-design check requires every scan flop on a chain, and the spare registers (20 in each lane, 24 in the top) are on none, so CI and ``make signoff`` fail on every 2.1 build
+     - high
+     - the chain checks name the spares as their one exception by the instance prefix ``spare_``, and check instead that their inputs are tied and outputs open; the flow's scan ordering and the census's scan trace skip them by the same prefix
+     - ``check-floorplan`` and ``check-floorplan-fault`` in CI: the fault step sees the check fail on a spare register with its clock pin untied and on a cluster removed; ``check-floorplan-final`` in the project's checks of both grades
+   * - SP-5
+     - clusters inserted right after global placement, while the top's regions stand, are legalized out of the east strip, so an egress storage register at (351, 60) um is at least 53 um from any cluster and the 40 um rule fails for the egress FIFO
+     - high
+     - the clusters go in after the regions are removed, before repair and the clock tree
+     - the distance rule on the placed and routed 2.1 tops, and the east strip's nearest clusters in the spare record: the registers near (351, 60) um are 30.1 um from the strip's clusters

@@ -218,7 +218,82 @@ Scan
 
 After the floorplan every flop is replaced by its scan twin of the same drive and threshold (a DFFHQN by an SDFH). The SDFH has only QN, so each chain inverts at every stage. After a first global placement the flops of each clock domain are ordered along a serpentine over horizontal bands, two bands to a chain, and cut into chains of equal length. The lane has 20 chains on ``core_clk``. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``, on ports 120 to 135. Once the clock tree stands, the chains are ordered again (``flow/scan_order.tcl``): the flops of each domain take a serpentine over bands of 5.4 um, and within each window of 256 flops along it each next flop is the nearest by wire plus a price for the levels of the clock tree that the link does not share with the flop before it. A scan link has only the clock-to-output delay to cover hold, and the derates on the unshared part of the two clock paths, which reconvergence pessimism does not give back, decided whether it needed hold cells; the price table comes from the links of the lane's global route. The order is cut into chains of equal length on the same ports, and buffers that fed only an old link go. A chain that would end on a synchronizer's first stage has its last two flops swapped. Each scan output is driven through a buffer from the last flop of its chain. ``scan_en`` reaches every scan flop through the buffer tree that placement repair builds under the fanout limit of 32.
 
+Spare cells
+-----------
+
+From release 2.1 each level holds spare clusters for metal-only fixes (specification, Spare cells). The spare stage (``flow/spares.tcl``, with its procedures in ``flow/spare_cells.tcl``) runs after global placement and, in the top, after the placement regions are removed, since the placer keeps other cells out of a region and a cluster put in while the east strip's region stood would be legalized out of the strip, away from the egress FIFO. It runs before repair and the clock tree, so that their buffers are legalized around the clusters. The positions of the clusters depend only on the core, the macros, the lanes, the fixed cells and the blockages, which the two grades share, and the two grades' spare lists are identical; the integration notes list every cluster with its place.
+
+Cluster grid
+^^^^^^^^^^^^
+
+Each level's settings (``spare_pieces``) cut its standard-cell area into pieces, each a box between the edges of the core and of named instances, found by query, and each cut into columns x rows equal tiles with a grid point at each tile's centre. The grid is finer where the cells are: the lane's halves, which hold nearly all its cells, get three columns of clusters each, and the band north of the CDF memory two; in the top the strips and channels get a column of four, the spine a row of three and the north strip a row of five. A cluster is two abutting rows, the register, tie cell, XOR and buffer in the south row (2.376 um) and the ten small gates in the north row (2.484 um), placed at the nearest pair of rows with a common free span of 2.484 um, on the sites of both rows. Free means outside every fixed or firm cell and its halo, every placement blockage (the repeater bands of the spine and channels are soft blockages), the bus stages' landing rows (spine rows 9 to 15 and 21 to 27, kept free across the core's width) and the clusters already placed. Globally placed cells are not in the way: legalization moves them. The spares are placed firm, so no later legalization moves them.
+
+.. list-table:: Cluster grid of each level
+   :header-rows: 1
+
+   * - level
+     - piece
+     - bounded by
+     - columns x rows
+     - tile (um)
+     - clusters
+   * - lane
+     - west half
+     - core west edge to the CDF memory's west edge, core height
+     - 3 x 3
+     - 15.0 x 37.6
+     - 9
+   * - lane
+     - east half
+     - the CDF memory's east edge to the core east edge, core height
+     - 3 x 3
+     - 15.0 x 37.6
+     - 9
+   * - lane
+     - band
+     - the CDF memory's width, from its north edge to the core north edge
+     - 1 x 2
+     - 16.7 x 14.6
+     - 2
+   * - top
+     - west and east strips
+     - core edge to the lanes, core height
+     - 1 x 4 each
+     - 9.9 x 60.1
+     - 8
+   * - top
+     - channels 1 and 2
+     - between the lane columns, core south edge to the north lanes' north edge
+     - 1 x 4 each
+     - 8.2 x 59.1
+     - 8
+   * - top
+     - spine
+     - the lanes' width, between the lane rows
+     - 3 x 1
+     - 112.2 x 10.0
+     - 3
+   * - top
+     - north strip
+     - core width, north of the north lanes
+     - 5 x 1
+     - 71.3 x 3.8
+     - 5
+
+Counts and distances
+^^^^^^^^^^^^^^^^^^^^
+
+The distance rule asks for every standard cell within 25 um (lane) or 40 um (top) of the centre of a whole cluster. A tile's corner is half its diagonal from its centre, and legalization moves a cluster a little from its grid point; the spare stage also measures, on a 0.5 um grid over each piece, the farthest that any point of the piece lies from a cluster, which bounds every cell that legalization, repair or the clock tree may put there. The figures below are from the working build's spare stages, which gave the same places in both grades.
+
+* Lane: a half is 45.0 um wide. Three columns give tiles of 15.0 x 37.6 um, whose corners lie 20.2 um from the centre; two columns of four rows would give 18.0 um with 18 clusters, and the three columns keep the plan's count of about 20. The grid points of the west column in the bank stacks' rows lie in the bank's halo and move 4.2 um east to the first free site (east column likewise). The farthest point of the west half is 22.0 um from a cluster, of the east half 21.7 um and of the band 11.1 um, all within 25 um. The lane has 20 clusters, 280 spare cells, 1.26% of the placed lane's cells.
+* Top: the channels and strips are 8 to 10 um wide and 237 to 241 um long. Three clusters along a strip would leave its corners 40.4 um from the nearest, so each strip takes four, and its farthest point is then 30.4 um from a cluster. Three along a channel would leave 39.9 um, with the 1.8 um by which the repeater band moves each cluster, within the rule by less than a row's height; each channel takes four for that margin, and its farthest point is 30.1 um from a cluster. The north strip's cells lie along its whole 356 um, from the reset synchronizers to the scan ports' buffers, and no channel or strip cluster reaches it: four clusters would leave 44.6 um, five leave no point farther than 36.3 um. The spine's three clusters, between the channel junctions, and the channels' and strips' clusters nearest the spine cover it to 37.9 um, at its west end; two would leave its middle more than 60 um from any cluster. The least grid of this form is 22 clusters, with three in each channel; the top has 24, 336 spare cells, 1.95% of the placed top's own cells, against the estimate of about 18, which this grid cannot meet.
+* East strip: the egress FIFO's storage registers near (351, 60) um, which design review finding SP-5 found 53 um or more from any cluster had the clusters gone in before the regions were removed, are 30.1 um from the strip's clusters at (351.4, 30.2) and (351.4, 90.5) um; the floorplan check gives the figure of each routed top (integration notes, Spare cells).
+
+.. figure:: ../runs/entropy_encoder_spares.png
+
+   The 800 MHz top with the spare clusters marked, the top's in red, the lanes' in orange (``make spare-picture``, from the routed DEFs of the working build).
+
 Checks
 ------
 
-A project script holds each placed level to these targets and fails on any miss: utilization at the floorplan within one point of 54%, channels and strips at most 10 um, pins on their planned edge and layers, no memory pin edge facing another macro, no row or cell inside a halo, lanes in their rows with their pins toward the spine, the planned number of chains with at most 500 flops, each on one clock, every scan flop on a chain, routing and supply layers within the locked limits, and no ``fakeram_256x64``.
+A project script holds each placed level to these targets and fails on any miss: utilization at the floorplan within one point of 54%, channels and strips at most 10 um, pins on their planned edge and layers, no memory pin edge facing another macro, no row or cell inside a halo, lanes in their rows with their pins toward the spine, the planned number of chains with at most 500 flops, each on one clock, every scan flop on a chain, routing and supply layers within the locked limits, and no ``fakeram_256x64``. From release 2.1 it also counts the whole spare clusters against the level's grid, checks that spares are at least 1% of the level's cells, that every spare input is tied to its cluster's tie cell and every other spare output is open, that no spare register is on a chain (the spares are the one exception to every scan flop on a chain), and measures the distance rule on the placed and the routed level.

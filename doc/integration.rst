@@ -819,6 +819,15 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - glitch power is left out
      - all power figures
 
+Spare cells
+-----------
+
+From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of both grades, and they stand at the same places in both grades. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
+
+A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal. A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). Every standard cell of a lane lies within 25 um of a cluster's centre and every cell of the top within 40 um, measured on the routed levels by the floorplan check (Runs).
+
+.. include:: spare_clusters.rst
+
 Hand-off views
 --------------
 

@@ -409,6 +409,53 @@ Hold is repaired at FF to a margin of 6 ps in the lane and 10 ps in the top in b
 
 The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. This keeps the lanes' registers within 30 ps of the top's in both grades, as the lane port budgets assume. Flat timing across the hierarchy is a project script.
 
+Spare cells
+-----------
+
+From release 2.1 both levels of both grades carry spare cells, so that a late fix after the base masks can be made in metal alone. A spare cluster is 14 LVT cells that can build any two-input function, a 2:1 select, a buffer chain and one register:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``INVx2``, ``NAND2xp5``, ``NOR2xp33``
+     - two each
+     - inversion and any two-input function
+   * - ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``
+     - one each
+     - two-input functions and a 2:1 select
+   * - ``BUFx4``, ``HB1xp67``
+     - one each
+     - a buffer, and a delay cell for a hold fix
+   * - ``SDFHx1``
+     - one
+     - a scan register, which a fix can also stitch into a chain in metal
+   * - ``TIELOx1``
+     - one
+     - ties every input of the others low
+
+Every input of a spare is tied to its cluster's tie cell and every output is open, so a spare has no observable output until a fix connects it: equivalence, scan and the four-state run treat the spares as such logic. The spare register's clock, data, scan input and scan enable are tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree. The chain checks name the spares as their one exception, by the instance prefix ``spare_``, and check instead that their inputs are tied and their outputs open. The spare gates and the tie cells are ``dont_touch``; the spare register is not, since the clock tree builder stops on a ``dont_touch`` register, and every layout stage checks that each spare is still in place, unresized and tied.
+
+.. list-table:: Spare clusters of each level
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - distance rule
+   * - lane
+     - 20
+     - 280, at least 1% of the lane's cells
+     - every standard cell within 25 um of the centre of a whole cluster
+   * - top
+     - 24
+     - 336, at least 1% of the top's own cells
+     - every standard cell of the spine, channels and strips within 40 um of the centre of a whole cluster
+
+The clusters stand at the points of a grid over each level's standard-cell area (Floorplan document, Spare cells), inserted after global placement and, in the top, after the placement regions are removed, before repair and the clock tree. The top needs 24 clusters rather than about 18, because its north strip holds cells along its whole 356 um and needs a row of clusters of its own, and each channel and side strip needs four to keep every point of it within 40 um (Floorplan document, Spare cells). The spare cells are counted in the routed block's cells, and the cell census lists them apart by type, level and grade. The integration notes list every cluster with its place.
+
 Sizing
 ------
 
