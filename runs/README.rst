@@ -589,3 +589,36 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`handoff_views`
+   * - spare clusters, first layouts of both grades
+     - both levels
+     - fd0c1d1
+     - sign-off of the lane
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`spare_cells`, failures 1 and 2: unclocked spare registers in the placed report, tie net named like its cell
+   * - spare clusters, scan order head fixed
+     - both levels
+     - 4c563ea
+     - four sign-off runs
+     - lane +30.7
+     -
+     - top 1 GHz +8.7
+     -
+     -
+     -
+     - :doc:`spare_cells`, failures 3 and 4; the 1 GHz top failed sign-off's port buffer check
+   * - spare clusters, working build of release 2.1
+     - both grades
+     - 2b7887c
+     - SIGNOFF PASS, four configurations, recorded
+     - lane +30.7 / +61.8, top +126.1 / +90.4
+     - 0
+     - lane +7.5 / +7.5, top +11.4 / +11.3
+     -
+     - 0
+     -
+     - :doc:`spare_cells`, 800 MHz / 1 GHz

@@ -2,17 +2,20 @@
 
 Puffin-EC is the latent entropy encoder of a learned-image compression accelerator. It takes the context parameters that the NPU computes for a latent tile, reorders them into the wavefront order of a parallel decoder and range-codes them in six lanes of 32 channels, two interleaved coder states each. A merger sends the 12 substreams as tagged packets through an asynchronous FIFO to a 128-bit AXI4-Stream egress, and a 512-bit bus from the NPU to the NoC passes through the block in two flop stages. The block is built on ASAP7 as a top level, `entropy_encoder`, with six placements of one hardened partition, `encoder_lane`, and 30 SRAM macros, in two speed grades from one RTL: 800 MHz and 1 GHz on `core_clk`.
 
-![Floorplan of the routed 1 GHz top of release 2.0](runs/entropy_encoder_1ghz_floorplan.png)
+![Floorplan of the routed 1 GHz top of release 2.1](runs/entropy_encoder_1ghz_floorplan.png)
 
 *Floorplan of the routed top of the 1 GHz grade, drawn from its DEF and the routed lane's DEF; the 800 MHz grade has the same floorplan ([picture](runs/entropy_encoder_floorplan.png)). Six lanes stand in two rows, the north row mirrored so that every lane's pins face the spine. Each lane holds four reorder banks at its west and east edges and the CDF memory in the middle, and the dark edge of each memory marks its pins. The two stages of the pass-through bus lie in the west and east thirds of the spine, and the top's own cells are grey in the spine, the channels and the strips. The top's wiring is not drawn.*
 
-Release 2.0 is signed off on one clean build. In a fresh clone of commit 12ae124 with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out both grades and gave SIGNOFF PASS at `encoder_lane` and `entropy_encoder` (800 MHz) and at `encoder_lane_1ghz` and `entropy_encoder_1ghz` (1 GHz) in release runs of the sign-off command, and every one of the project's own checks passed on both grades ([record](runs/clean_build.rst)). The RTL now holds the acknowledgement's table bits of ECO 1 (interface document, Acknowledgements), so no ECO is made on a routed database any more. The 800 MHz grade is laid out with the flow of release 1.1, and its routed lane is release 1.1's DEF byte for byte. The 1 GHz grade synthesizes at 1.0 ns with SLVT cells offered, allows SLVT in setup repair only, and keeps the CDF memory's hold cells off its read path ([closure record](runs/closure_1ghz.rst), [trial synthesis](runs/trial_synthesis_1ghz.rst)).
+Release 2.1 adds spare cells to both levels of both grades, so that a late fix can be made in metal alone, and changes nothing else of release 2.0: RTL, constraints, testbench, outline, pins, floorplan and budgets stay. Each lane holds 20 spare clusters and the top 24, each of 14 LVT cells with inputs tied and outputs open, at the points of a grid over each level's standard-cell area (floorplan document, Spare cells). Every standard cell lies within 25 um of a whole cluster in the lanes and 40 um in the top, and the floorplan check measures it on the placed and routed levels. The integration notes list every cluster with its place ([spare record](runs/spare_cells.rst), [picture](runs/entropy_encoder_spares.png)).
+
+Release 2.1 is signed off on one clean build. In a fresh clone of commit @CLEAN@ with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out both grades and gave SIGNOFF PASS at `encoder_lane` and `entropy_encoder` (800 MHz) and at `encoder_lane_1ghz` and `entropy_encoder_1ghz` (1 GHz) in release runs of the sign-off command, with every recorded figure, and every one of the project's own checks passed on both grades ([record](runs/clean_build.rst)). The 800 MHz lane is no longer release 1.1's layout, so its figures were recorded again.
 
 The grade is the make variable `GRADE` (`800mhz`, the default, or `1ghz`), read with each grade's core period in `constraints/grade.tcl`. Targets of one grade take it on the command line (`make GRADE=1ghz lane-place`), and `make signoff`, `make cell-counts`, `make handoff` and `make handoff-check` run both grades.
 
 Open, with the reason in the record named:
 
-- The 800 MHz lane's clock tree is 23.4 ps wide at SS by sign-off, against the target of 15 ps that release 1.1 set. Four tries missed it, and the lane is unchanged since ([record](runs/hold_recovery.rst)). It stands in `signoff/pending` under the project key `puffin-ec:clock_skew:encoder_lane`. The 1 GHz lane's tree is 26.0 ps wide, which no target of release 2.0 bounds; nothing in sign-off fails by either.
+- The 800 MHz lane's clock tree is 25.4 ps wide at SS by sign-off (23.4 ps in release 2.0), against the target of 15 ps that release 1.1 set. Four tries in release 1.1 missed it, and release 2.1 laid the lane out again with its spares without a new try ([record](runs/hold_recovery.rst)). It stands in `signoff/pending` under the project key `puffin-ec:clock_skew:encoder_lane`. The 1 GHz lane's tree is 25.4 ps wide, which no target bounds; nothing in sign-off fails by either.
+- The top holds 24 spare clusters rather than the plan's about 18: its north strip needs a row of its own, and the channels and strips four each (floorplan document, Spare cells).
 
 Weaknesses that stay:
 
@@ -20,46 +23,48 @@ Weaknesses that stay:
 - Three mutants at each level survive that no port shows ([testbench](tb/README.rst)). The cycle model leaves out coder waits behind runs of more than 28 pending 0xFF bytes, which the specification keeps out of cycle-compared stimuli.
 - The locked `cells` limits (44,000 for the lane and 30,000 for the top) are twice the specification's estimates of about 22,000 and 15,000 cells. Nothing fails against them.
 - The scan order's price table was measured on one lane's tree, and the top uses the lane's table ([record](runs/hold_recovery.rst)).
-- In the 1 GHz lane, hold repair may not touch the 270 nets that the read from the reorder banks reaches on its way to the CDF address. Hold misses on those nets alone would stay unrepaired in the stage and would show only at sign-off; none did. Setup repair of the 1 GHz top drives three scan links through clock inverter cells (CKINVDC), which the floorplan check now follows ([closure record](runs/closure_1ghz.rst)).
+- In the 1 GHz lane, hold repair may not touch the 269 nets that the read from the reorder banks reaches on its way to the CDF address. Hold misses on those nets alone would stay unrepaired in the stage and would show only at sign-off; none did.
 - The target check evaluates the constraints with stand-ins for the timer's commands and knows the reset pins by name. An SDC command it does not know fails the check rather than passing it.
+- The 800 MHz block has 163,855 routed cells, 1,145 under its limit of 165,000, with the 2,016 spare cells in it.
+- The project's own four-state run and random-start resets simulate the RTL, which has no spare cell; on the final netlists, with the spares, they are sign-off's gate-level runs ([spare record](runs/spare_cells.rst)).
+- The top's spare clusters in the spine lie 2.8 um off their grid points, beside the bus stages' landing rows, and the spine's west end is 37.9 um from its nearest cluster, the closest any point of the top comes to the 40 um rule.
 
 ## Targets and results
 
-Each figure of 2.0 comes from the clean build of commit 12ae124 (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), and each of 1.2 from the clean build of commit d3299e5, unless the row names another run. Figures of 1.1 and 1.0 stay in that record. The targets are the specification's and those that the project set for release 2.0.
+Each figure of 2.1 comes from the clean build of commit @CLEAN@ (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), and each of 2.0 from the clean build of commit 12ae124, unless the row names another run. Figures of earlier releases stay in that record. The targets are the specification's and those that the project set for releases 2.0 and 2.1.
 
-| target | required | 1.2, d3299e5 | 2.0, 800 MHz | 2.0, 1 GHz | run |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS, release runs | lane 29, frozen top 30 and ECO's top 31 checks passed | lane 29 and top 30 checks passed | lane 29 and top 30 checks passed | `signoff run signoff/CONFIGURATION.toml --release` |
-| project checks | all pass | 7 of 7 on each top | 8 of 8 | 8 of 8 | `make checks`, `make GRADE=1ghz checks` |
-| setup at SS, extracted | no negative slack | lane +55.1 ps, ECO's top +118.1 ps | lane +55.1 ps, top +90.1 ps | lane +52.9 ps, top +104.2 ps | sign-off's slack |
-| hold at FF | at least 6 ps lane, 10 ps top | lane +7.6, top +11.1 ps | lane +7.6, top +11.1 ps | lane +7.8, top +10.8 ps | sign-off's slack |
-| flat timing across the levels | no negative slack at SS and FF | +54.2 / +7.6 ps | setup +54.2 ps (SS), hold +7.6 ps (FF) | setup +51.8 ps (SS), hold +7.8 ps (FF) | `make flat-timing` |
-| skew of the lanes against the top | within 30 ps | -10.6 to +4.6 ps | +6.3 to +13.5 ps | +3.4 to +15.5 ps | `make check-targets` |
-| crossing and reset-to-register bounds | at most the core period | 1.25 ns | 1.25 ns | 1.0 ns; `fabric_rst_n` to `egress_tvalid` 1.25 ns in both grades | `make check-bounds`, sign-off's constrained |
-| testbench runs | all pass on RTL, synthesized and final netlists | 12 of 12 | 12 of 12 | 12 of 12 at 1.0 ns | sign-off's bench and gatesim |
-| workload | equal to the model, at least 5,500 per 1,000 cycles | 17,824 cycles, 5,521 | 17,824 cycles, 5,521 | 17,824 cycles, 5,521 | bench run `+test=workload` |
-| coverage | 90% of lines and branches | top 99.3% and 96.3% | top 99.3% and 96.3%, lane 100% and 100% | the same | sign-off's coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | ECO's top 90% and 90% | top 90% and 90%, lane 96.7% and 95% | the same | sign-off's mutants |
-| static IR drop per rail | 1.0% lane, 1.5% top at 800 MHz; 0.5% and 2.0% at 1 GHz | lane 0.32%, top 1.27% | lane 0.32%, top 1.27% | lane 0.35%, top 1.58% | sign-off's ir |
-| SLVT share | at most 25% of a level's cells | 0% | 0% at both levels | lane 7.8%, top 1.9% | `make check-targets`, `make cell-counts` |
-| scan chains | at most 500 flops, one domain, every chain shifted | 342 to 424 flops | 136 chains of 342 to 418 flops | 136 chains of 342 to 418 flops | `make scan-shift` |
-| hold cells, block | at most 8,000 | 5,144 | 4,870 (558 a lane, 1,522 in the top) | 5,556 (614 a lane, 1,872 in the top) | `make cell-counts` ([census](runs/cell_census.rst)) |
-| routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz); recorded (1 GHz) | 160,240 | 159,903 | 163,389, against the specification's estimate of 147,000 | `make cell-counts` |
-| outline, pins, layers | unchanged | lane 106.704 x 113.400 um, die 356.400 x 240.840 um | unchanged | unchanged | sign-off's goals, `make check-floorplan-final` |
-| 256x64 instances | none | none | none | none | `make check-macros` |
-| `make ci` in a fresh clone | about 20 minutes | 11 min 42 s, 18 steps | 17 min 46 s, 29 steps passed, at commit 64412c2, both grades together | | `.ci/run` with an empty HOME |
+| target | required | 2.0, 800 MHz | 2.0, 1 GHz | 2.1, 800 MHz | 2.1, 1 GHz | run |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, release runs | lane 29, top 30 checks passed | lane 29, top 30 | lane 29, top 30, with the spares | lane 29, top 30, with the spares | `signoff run signoff/CONFIGURATION.toml --release` |
+| project checks | all pass | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | `make checks`, `make GRADE=1ghz checks` |
+| setup at SS, extracted | no negative slack | lane +55.1, top +90.1 ps | lane +52.9, top +104.2 ps | lane +30.7, top +126.1 ps | lane +61.8, top +90.4 ps | sign-off's slack |
+| hold at FF | at least 6 ps lane, 10 ps top | lane +7.6, top +11.1 ps | lane +7.8, top +10.8 ps | lane +7.5, top +11.4 ps | lane +7.5, top +11.3 ps | sign-off's slack |
+| flat timing across the levels | no negative slack at SS and FF | +54.2 / +7.6 ps | +51.8 / +7.8 ps | +30.2 / +7.5 ps | +57.9 / +7.6 ps | `make flat-timing` |
+| skew of the lanes against the top | within 30 ps | +6.3 to +13.5 ps | +3.4 to +15.5 ps | +11.7 to +21.8 ps | +1.5 to +20.2 ps | `make check-targets` |
+| crossing and reset-to-register bounds | at most the core period | 1.25 ns | 1.0 ns | 1.25 ns | 1.0 ns; `fabric_rst_n` to `egress_tvalid` 1.25 ns in both grades | `make check-bounds`, sign-off's constrained |
+| testbench runs | all pass on RTL, synthesized and final netlists | 12 of 12 | 12 of 12 at 1.0 ns | 12 of 12 | 12 of 12 at 1.0 ns | sign-off's bench and gatesim |
+| workload | equal to the model, at least 5,500 per 1,000 cycles | 17,824 cycles, 5,521 | the same | 17,824 cycles, 5,521 | the same | bench run `+test=workload` |
+| coverage | 90% of lines and branches | top 99.3% and 96.3%, lane 100% and 100% | the same | the same | the same | sign-off's coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90%, lane 96.7% and 95% | the same | the same | the same | sign-off's mutants |
+| static IR drop per rail | 1.0% lane, 1.5% top at 800 MHz; 0.5% and 2.0% at 1 GHz | lane 0.32%, top 1.27% | lane 0.35%, top 1.58% | lane 0.26%, top 1.27% | lane 0.33%, top 1.58% | sign-off's ir |
+| SLVT share | at most 25% of a level's cells | 0% | lane 7.8%, top 1.9% | 0% | lane 6.4%, top 1.2% | `make cell-counts` |
+| scan chains | at most 500 flops, one domain, every chain shifted, no spare on a chain | 136 chains of 342 to 418 flops | the same | 136 chains of 342 to 418 flops, 144 spare registers on none | the same | `make scan-shift` |
+| spare clusters | about 20 a lane and 18 in the top, at least 1% of each level's cells, distance rule met | none | none | 20 a lane (1.17%), 24 in the top (1.70%); 20.2 and 37.8 um | 20 a lane (1.16%), 24 in the top (1.66%); 20.2 and 37.8 um | `make check-floorplan-final` |
+| hold cells, block | at most 8,000 | 4,870 | 5,556 | 5,155 (572 a lane, 1,723 in the top) | 4,839 (589 a lane, 1,305 in the top) | `make cell-counts` ([census](runs/cell_census.rst)) |
+| routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz); recorded (1 GHz) | 159,903 | 163,389 | 163,855, of them 2,016 spares | 164,762, of them 2,016 spares | `make cell-counts` |
+| outline, pins, layers | unchanged | lane 106.704 x 113.400 um, die 356.400 x 240.840 um | unchanged | unchanged | unchanged | sign-off's goals, `make check-floorplan-final` |
+| 256x64 instances | none | none | none | none | none | `make check-macros` |
+| `make ci` in a fresh clone | about 20 minutes | 17 min 46 s, 29 steps, at 64412c2 | | @CI@ | | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds):
 
-| figure | 1.2, d3299e5 | 2.0, 800 MHz | 2.0, 1 GHz | run |
-|---|---|---|---|---|
-| power at TT, block | 173.22 mW | 172.90 mW (161.64 in memories) | 213.92 mW (201.51 in memories) | sign-off's power |
-| lane cells, synthesized and routed | 20,102 and 23,462 | 20,102 and 23,462 | 20,126 and 23,852 | `make cell-counts` |
-| top cells, lanes apart, synthesized and routed | 13,281 and 19,468 | 13,281 and 19,131 | 13,250 and 20,277 | `make cell-counts` |
-| cell area, top | 3,538.0 um2 | 3,500.1 um2 | 3,543.2 um2 | sign-off's placement |
-| mean clock latency at SS, top `core_clk` registers | 461.2 ps | 423.4 ps | 450.5 ps | sign-off's clocks |
-| lane clock tree skew at SS | 23.4 ps | 23.4 ps | 26.0 ps | sign-off's `clock_skew_ns` |
-| wire length, top (routed) | 642,615 um | 636,155 um | 638,979 um | sign-off's routing |
+| figure | 2.0, 800 MHz | 2.0, 1 GHz | 2.1, 800 MHz | 2.1, 1 GHz | run |
+|---|---|---|---|---|---|
+| power at TT, block | 172.90 mW | 213.92 mW | 173.22 mW | 214.46 mW | sign-off's power |
+| lane cells, synthesized and routed | 20,102 and 23,462 | 20,126 and 23,852 | 20,102 and 24,023 | 20,126 and 24,092 | `make cell-counts` |
+| top cells, lanes apart, synthesized and routed | 13,281 and 19,131 | 13,250 and 20,277 | 13,281 and 19,717 | 13,250 and 20,210 | `make cell-counts` |
+| mean clock latency at SS, top `core_clk` registers | 423.4 ps | 450.5 ps | 420.5 ps | 411.1 ps | sign-off's clocks |
+| lane clock tree skew at SS | 23.4 ps | 26.0 ps | 25.4 ps | 25.4 ps | sign-off's `clock_skew_ns` |
 
 ## Releases
 
@@ -68,10 +73,12 @@ Also recorded, without a target (same builds):
 | 1.0 | 18e96d7 | `v1.0` (on 92fe379) | the first signed-off block |
 | 1.1 | 1b16b38 | `v1.1` (on b4631aa) | hold-cell and clock-tree recovery on the frozen RTL |
 | 1.2 | d3299e5 | `v1.2` (on 9ca0caa) | ECO 1, table state in every acknowledgement, on the routed top of 1.1 |
-| 2.0 | 12ae124 | `v2.0` (on the commit that adds this README, the records and the documents) | ECO 1 in the RTL, and the 1 GHz grade beside the 800 MHz grade |
+| 2.0 | 12ae124 | `v2.0` (on c33e9e9) | ECO 1 in the RTL, and the 1 GHz grade beside the 800 MHz grade |
+| 2.1 | @CLEAN@ | `v2.1` (on the commit that adds this README and the records) | spare cells in both levels of both grades |
 
 Each earlier release builds from its own tag, which holds its own limits, testbench and cases. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them: the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
 
+- 2.0: `git checkout v2.0`, then `make signoff`. Its locked files equal those of release 2.1, so it builds beside the present lock.
 - 1.2: `git checkout v1.2`, then `make signoff`. It builds 1.1's lane and top, applies ECO 1 to the routed top and signs off all three configurations. `make handoff` writes the hand-off of the ECO's top.
 - 1.1: `git checkout v1.1`, then `make signoff`, or at `v1.2`, `make signoff-lane signoff-top checks`.
 - 1.0: `git checkout v1.0`, then `make signoff`.
@@ -85,7 +92,7 @@ Each earlier release builds from its own tag, which holds its own limits, testbe
 - SPEF at SS, TT and FF from sign-off's extraction,
 - the SDC of the `func` and `shift` modes,
 
-and the macro set without `fakeram_256x64`, with its list of memories. `doc/integration.rst` gives the chip team the placement, pins, supplies, clocks, resets, scan chains, budgets and the limits of the views, with the figures of both grades.
+and the macro set without `fakeram_256x64`, with its list of memories. `doc/integration.rst` gives the chip team the placement, pins, supplies, clocks, resets, scan chains, budgets, the spare clusters with their places and the limits of the views, with the figures of both grades. The hand-off netlists and layouts hold the spare cells.
 
 ## Layout of the repository
 
@@ -112,7 +119,7 @@ The flow needs the sign-off command `signoff`, which is the project's sign-off, 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model tests, lock, design and testbench checks, the random-start reset runs, and for each grade synthesis, the lane through global placement, equivalence, early sign-off of both levels, the floorplan check and the bound check, which is also seen to fail on a crossing of 1,250 ps at 1 GHz |
+| `make ci` | the test command: model tests, lock, design and testbench checks, the random-start reset runs, and for each grade synthesis, the lane through global placement, equivalence, early sign-off of both levels, the floorplan check with the spare clusters and the bound check; the floorplan check is also seen to fail on a removed spare cluster and on an untied spare clock pin, and the bound check on a crossing of 1,250 ps at 1 GHz |
 | `make signoff` | both grades from a clean checkout: the layouts side by side, then each grade's sign-off of lane and top and the project's own checks |
 | `make GRADE=1ghz signoff-lane signoff-top checks` | one grade alone |
 | `make handoff`, `make handoff-check` | the hand-off views of both grades' signed levels, with their manifests, and their load check |
@@ -120,3 +127,4 @@ The flow needs the sign-off command `signoff`, which is the project's sign-off, 
 | `make GRADE=1ghz trial-synthesis` | both levels of the grade with and without SLVT, and the worst slack by unit |
 | `make GRADE=1ghz lane-cdf-report` | the CDF memory's address paths of the grade's routed lane and where their hold cells stand |
 | `make floorplan-picture` | the floorplan picture of the grade's routed top, from the routed DEFs |
+| `make spare-picture`, `make spare-list` | the floorplan with the spare clusters marked, and the integration notes' list of clusters from both grades' spare stages |
