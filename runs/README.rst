@@ -599,7 +599,7 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      -
-     - :doc:`spare_cells`, failures 1 and 2: unclocked spare registers in the placed report, tie net named like its cell
+     - :doc:`spare_cells`, failures 1 to 3: unclocked spare registers, the tie net's name, scan ports without a buffer
    * - spare clusters, scan order head fixed
      - both levels
      - 4c563ea
@@ -610,7 +610,7 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      -
-     - :doc:`spare_cells`, failures 3 and 4; the 1 GHz top failed sign-off's port buffer check
+     - :doc:`spare_cells`, failure 4 (the 1 GHz top's port buffers and its hold), and failure 5 on the layouts that fixed it
    * - spare clusters, working build of release 2.1
      - both grades
      - 2b7887c
