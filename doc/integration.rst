@@ -21,9 +21,9 @@ The block is built in two speed grades from one RTL, with the same module and in
      - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
      - ``build/handoff_1ghz/``
 
-In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The 800 MHz lane is the lane of release 1.1, with the same routed DEF byte for byte, and the 800 MHz top is laid out from the present RTL.
+In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1. Both levels of both grades are laid out again from the present RTL with their spare cells (see Spare cells).
 
-Every figure below comes from the clean build of release 2.0 (commit 12ae124), which is described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below comes from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, as described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -245,50 +245,50 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
    * - 800 MHz
      - lane, M5 pins to cells
      - 1.0%
-     - 0.20% (1.37 mV)
-     - 0.32% (2.24 mV)
+     - 0.17% (1.19 mV)
+     - 0.26% (1.79 mV)
      - sign-off of ``encoder_lane``
    * - 800 MHz
      - top, bumps to cells and lane pins
      - 1.5%
-     - 1.27% (8.90 mV)
+     - 1.27% (8.91 mV)
      - 1.21% (8.44 mV)
      - sign-off of ``entropy_encoder``
    * - 800 MHz
      - sum of the two
      - 2.5%
-     - 1.47% (10.27 mV)
-     - 1.53% (10.68 mV)
+     - 1.44% (10.10 mV)
+     - 1.46% (10.23 mV)
      - computed
    * - 800 MHz
      - left for the chip in front of the bumps
      -
-     - 1.03% (7.23 mV)
-     - 0.97% (6.82 mV)
+     - 1.06% (7.40 mV)
+     - 1.04% (7.27 mV)
      - computed, 2.5% less the sum
    * - 1 GHz
      - lane, M5 pins to cells
      - 0.5%
-     - 0.21% (1.45 mV)
-     - 0.35% (2.43 mV)
+     - 0.20% (1.38 mV)
+     - 0.33% (2.30 mV)
      - sign-off of ``encoder_lane_1ghz``
    * - 1 GHz
      - top, bumps to cells and lane pins
      - 2.0%
-     - 1.58% (11.08 mV)
-     - 1.50% (10.50 mV)
+     - 1.58% (11.09 mV)
+     - 1.50% (10.51 mV)
      - sign-off of ``entropy_encoder_1ghz``
    * - 1 GHz
      - sum of the two
      - 2.5%
-     - 1.79% (12.53 mV)
-     - 1.85% (12.93 mV)
+     - 1.78% (12.47 mV)
+     - 1.83% (12.81 mV)
      - computed
    * - 1 GHz
      - left for the chip in front of the bumps
      -
-     - 0.71% (4.97 mV)
-     - 0.65% (4.57 mV)
+     - 0.72% (5.03 mV)
+     - 0.67% (4.69 mV)
      - computed, 2.5% less the sum
 
 The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves less of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each grade's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views.
@@ -301,15 +301,15 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
      - 1 GHz
      - run
    * - block, lanes included
-     - 172.9 mW
-     - 213.9 mW
+     - 173.2 mW
+     - 214.5 mW
      - sign-off of each grade's top
    * - each lane
-     - 26.9 mW, of which 23.5 mW in the memories
+     - 27.0 mW, of which 23.5 mW in the memories
      - 33.6 mW, of which 29.2 mW in the memories
      - sign-off of each grade's lane
    * - supply current at 0.7 V
-     - 247 mA, about 9.1 mA for each of the 27 bumps of a rail
+     - 247 mA, about 9.2 mA for each of the 27 bumps of a rail
      - 306 mA, about 11.3 mA for each of the 27 bumps of a rail
      - computed from the block's power
 
@@ -339,7 +339,7 @@ Each bound below is one core period of the grade, except that from ``fabric_rst_
      - 1.25
      - 1.25
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by about 40% from SS to FF on both clocks in both grades, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
+The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by 37% to 40% from SS to FF on both clocks in both grades, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
 
 .. list-table:: Insertion delay to balance, the mean clock arrival at the top's registers (ps)
    :header-rows: 1
@@ -353,31 +353,31 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - run
    * - ``core_clk``
      - 800 MHz
-     - 423.4
-     - 315.8
-     - 255.3
-     - 7.6 (153 registers, sign-off allows 62.5)
+     - 420.5
+     - 313.3
+     - 253.2
+     - 7.5 (155 registers, sign-off allows 62.5)
      - sign-off of ``entropy_encoder``
    * - ``core_clk``
      - 1 GHz
-     - 450.5
-     - 336.8
-     - 272.8
-     - 7.5 (155 registers, sign-off allows 50.0)
+     - 411.1
+     - 308.9
+     - 251.6
+     - 12.9 (155 registers, sign-off allows 50.0)
      - sign-off of ``entropy_encoder_1ghz``
    * - ``fabric_clk``
      - 800 MHz
-     - 207.1
-     - 155.2
-     - 126.4
-     - 12.0 (1,341 registers, sign-off allows 83.3)
+     - 225.3
+     - 169.6
+     - 138.5
+     - 4.0 (1,341 registers, sign-off allows 83.3)
      - sign-off of ``entropy_encoder``
    * - ``fabric_clk``
      - 1 GHz
-     - 195.7
-     - 148.0
-     - 121.7
-     - 9.2 (1,341 registers, sign-off allows 83.3)
+     - 227.8
+     - 173.3
+     - 143.0
+     - 6.7 (1,341 registers, sign-off allows 83.3)
      - sign-off of ``entropy_encoder_1ghz``
 
 The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The two grades' tops chose different buffers (table below). The chip sees none of this at the ports.
@@ -410,45 +410,45 @@ Flat timing links both routed levels of a grade and reads the late arrival at ev
    * - ``core_clk``
      - 800 MHz
      - top registers (4,690)
-     - 441.5 to 468.4
-     - 454.4
-     - 261.7 to 287.3
-     - 272.8
+     - 440.6 to 466.0
+     - 450.9
+     - 261.4 to 279.2
+     - 270.4
    * - ``core_clk``
      - 800 MHz
      - each lane, registers and memories (8,350)
-     - 449.3 to 508.6
-     - 460.7 to 467.9
-     - 258.2 to 301.6
-     - 266.2 to 278.3
+     - 451.8 to 517.6
+     - 462.6 to 472.7
+     - 261.6 to 305.5
+     - 270.1 to 281.8
    * - ``fabric_clk``
      - 800 MHz
      - top registers (1,374)
-     - 208.9 to 234.9
-     - 221.8
-     - 127.1 to 144.9
-     - 134.9
+     - 237.6 to 245.5
+     - 241.2
+     - 143.2 to 153.7
+     - 148.0
    * - ``core_clk``
      - 1 GHz
      - top registers (4,690)
-     - 466.8 to 493.8
-     - 483.3
-     - 280.1 to 299.1
-     - 291.4
+     - 425.3 to 462.5
+     - 441.7
+     - 257.9 to 290.8
+     - 269.1
    * - ``core_clk``
      - 1 GHz
      - each lane, registers and memories (8,350)
-     - 472.5 to 548.7
-     - 486.7 to 498.8
-     - 269.6 to 322.3
-     - 280.7 to 294.6
+     - 429.0 to 504.7
+     - 443.2 to 461.9
+     - 258.6 to 308.4
+     - 267.8 to 282.4
    * - ``fabric_clk``
      - 1 GHz
      - top registers (1,374)
-     - 199.4 to 217.8
-     - 209.7
-     - 122.6 to 135.5
-     - 130.0
+     - 236.7 to 252.2
+     - 244.2
+     - 147.3 to 159.9
+     - 152.8
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
    :header-rows: 1
@@ -461,47 +461,47 @@ Flat timing links both routed levels of a grade and reads the late arrival at ev
      - SS
      - FF
    * - ``u_lane0``
-     - BUFx3_ASAP7_75t_R
-     - +6.3
-     - -6.6
      - BUFx2_ASAP7_75t_R
-     - +3.5
-     - -10.7
+     - +17.3
+     - -0.2
+     - BUFx12f_ASAP7_75t_R
+     - +1.5
+     - -1.3
    * - ``u_lane1``
+     - BUFx4_ASAP7_75t_R
+     - +14.9
+     - +4.6
      - BUFx12f_ASAP7_75t_R
-     - +6.5
-     - -2.5
-     - BUFx2_ASAP7_75t_R
-     - +8.4
-     - -3.2
+     - +9.5
+     - +2.7
    * - ``u_lane2``
+     - BUFx8_ASAP7_75t_R
+     - +11.7
+     - +7.4
      - BUFx12f_ASAP7_75t_R
-     - +6.9
-     - +5.5
-     - BUFx4_ASAP7_75t_R
-     - +7.0
-     - +1.7
+     - +15.1
+     - +11.8
    * - ``u_lane3``
-     - BUFx4_ASAP7_75t_R
-     - +13.5
-     - -1.8
      - BUFx2_ASAP7_75t_R
-     - +3.4
-     - -10.7
-   * - ``u_lane4``
+     - +17.2
+     - -0.3
      - BUFx6f_ASAP7_75t_R
-     - +10.3
-     - -2.0
+     - +6.0
+     - -0.4
+   * - ``u_lane4``
      - BUFx2_ASAP7_75t_R
-     - +8.2
-     - -3.4
+     - +17.4
+     - +3.8
+     - BUFx6f_ASAP7_75t_R
+     - +14.1
+     - +3.5
    * - ``u_lane5``
-     - BUFx12f_ASAP7_75t_R
-     - +6.6
-     - +5.3
-     - BUFx2_ASAP7_75t_R
-     - +15.5
-     - +3.2
+     - BUFx4_ASAP7_75t_R
+     - +21.8
+     - +11.4
+     - BUFx6f_ASAP7_75t_R
+     - +20.2
+     - +13.3
 
 The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, and the differences are computed from the means of flat timing.
 
@@ -514,15 +514,15 @@ The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, 
      - setup at FF
      - hold at FF
    * - 800 MHz
-     - 54.2
-     - 29.9
-     - 213.7
-     - 7.6
+     - 30.2
+     - 30.2
+     - 214.8
+     - 7.5
    * - 1 GHz
-     - 51.8
-     - 17.5
-     - 200.0
-     - 7.8
+     - 57.9
+     - 25.5
+     - 183.5
+     - 7.6
 
 Resets
 ------
@@ -568,7 +568,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but two kinds of chain differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but the chains of ``scan_in[20N+6]`` differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -608,7 +608,7 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - ``core_clk``
      - 389
      - yes
-     - no
+     - yes
    * - ``scan_in[134:132]`` to ``scan_out[134:132]``
      - top
      - ``fabric_clk``
@@ -644,26 +644,26 @@ Pass-through bus
    * - ``bus_in`` pin to stage 1
      - 220 um
      - 867
-     - 375
-     - 425
-     - 11.7
-     - 13.4
+     - 318
+     - 400
+     - 15.4
+     - 12.2
    * - stage 1 to stage 2
      - 310 um
      - 1,617
-     - 695
-     - 966
-     - 126.4
-     - 129.5
+     - 756
+     - 977
+     - 124.8
+     - 120.9
    * - stage 2 to ``bus_out`` pin
      - 220 um
      - 867
+     - 500
      - 498
-     - 522
+     - 62.2
      - 63.4
-     - 62.8
 
-The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[493]``, ``u_bus_pipe.bus_out[30]`` and ``bus_out[23]`` in the 800 MHz top, and ``u_bus_pipe.west_stage[184]``, ``u_bus_pipe.bus_out[27]`` and ``bus_out[15]`` in the 1 GHz top. The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[497]``, ``u_bus_pipe.bus_out[30]`` and ``bus_out[25]`` in the 800 MHz top, and ``u_bus_pipe.west_stage[217]``, ``u_bus_pipe.bus_out[16]`` and ``bus_out[14]`` in the 1 GHz top. The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -761,22 +761,22 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - run
    * - 800 MHz
      - 0
-     - 40.0
-     - 58.8
-     - 65.8
-     - 58.2
-     - 233.2
-     - 180.1
+     - 40.2
+     - 56.5
+     - 66.7
+     - 58.3
+     - 229.7
+     - 175.6
      - 0
      - sign-off of ``entropy_encoder``
    * - 1 GHz
      - 0
-     - 44.5
-     - 61.5
-     - 68.1
-     - 63.0
-     - 226.5
-     - 175.3
+     - 43.2
+     - 56.8
+     - 66.2
+     - 64.7
+     - 227.8
+     - 175.5
      - 0
      - sign-off of ``entropy_encoder_1ghz``
 
@@ -801,7 +801,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 8 rules, 15,088 in the 800 MHz lane and 14,718 in the 1 GHz lane, and in 13 rules, 217,086 and 220,128 in the tops)
+     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 9 rules, 15,091 in the 800 MHz lane and 14,850 in the 1 GHz lane, and in 14 rules, 217,078 and 217,288 in the tops)
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top runs did not trace inside the lanes
@@ -810,7 +810,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - antennas were not checked
      -
    * - equivalence compared the netlists with ``scan_en`` at 0 only
-     - the scan paths are covered by the scan shift check, not by equivalence. In each grade the next states of 20 of the lane's 8,345 registers (20 of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
+     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers at 800 MHz and 21 at 1 GHz (as many of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
      -
    * - the tops were signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
@@ -858,7 +858,7 @@ Hand-off views
 Runs
 ----
 
-The figures above were read from the working build of commit 2d3d3fd and are those of the clean build of commit 12ae124 (the Runs folder's clean-build record). That build ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure equal to the working build's. The project's checks passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and ``make handoff`` and ``make handoff-check`` passed in the same clone. The layouts of the working build and the clean build are the same, DEF for DEF.
+The figures above were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
 
 .. list-table::
    :header-rows: 1
@@ -867,7 +867,7 @@ The figures above were read from the working build of commit 2d3d3fd and are tho
      - run or file
      - read from
    * - sign-off of ``encoder_lane``
-     - ``signoff run signoff/encoder_lane.toml``
+     - ``signoff run signoff/encoder_lane.toml --record``
      - ``build/signoff/encoder_lane/report.json`` and its effective constraints
    * - sign-off of ``entropy_encoder``
      - ``signoff run signoff/entropy_encoder.toml --record``
