@@ -622,3 +622,36 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      -
      - :doc:`spare_cells`, 800 MHz / 1 GHz
+   * - seventh clean build, release 2.1
+     - both grades
+     - 2b7887c
+     - SIGNOFF PASS, four release runs, checks 8 of 8 each grade
+     - lane +30.7 / +61.8, top +126.1 / +90.4
+     - 0
+     - lane +7.5 / +7.5, top +11.4 / +11.3
+     -
+     - 0
+     -
+     - :doc:`clean_build`, 800 MHz / 1 GHz
+   * - cell census of the seventh clean build
+     - both grades
+     - 2b7887c
+     - counts, thresholds, hold classes and spare cells
+     -
+     -
+     -
+     -
+     -
+     - 163,855 and 164,762 cells routed, 2,016 spares, 5,155 and 4,839 hold cells
+     - :doc:`cell_census`
+   * - hand-off views of the seventh clean build
+     - both grades
+     - 2b7887c
+     - 76 views a grade, load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_views`

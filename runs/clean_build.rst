@@ -1,7 +1,67 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells.
+
+Seventh clean build, release 2.1, commit 2b7887c
+------------------------------------------------
+
+A fresh clone of commit 2b7887c, with ``build/`` a link to an empty folder and the locked files of release 2.1 beside it, ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 09:24:36 for 47 min 18 s and ended with exit 0. The lanes reached GDS at 09:27:08 (800 MHz) and 09:27:56 (1 GHz), the tops at 09:29:30 and 09:30:57. The release runs then ended at 09:39:33 (``encoder_lane``), 09:50:43 (``entropy_encoder``), 09:59:24 (``encoder_lane_1ghz``) and 10:10:57 (``entropy_encoder_1ghz``), each grade's project checks after its top. ``make cell-counts`` (40 s), ``make handoff`` (75 s) and ``make handoff-check`` (5 s) followed in the same clone, each with exit 0. ``signoff/pending`` held the 800 MHz lane's skew row with its 2.1 figure. During the build the working build's checks and census ran beside it on the same machine, at their own pinned thread counts. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: slow corner meets setup (30.2 ps) and hold (30.2 ps)                  (800 MHz)
+   flat timing: fast corner meets setup (214.8 ps) and hold (7.5 ps)                  (800 MHz)
+   core_clk skew from the top's registers to u_lane5: +21.8 ps                        (800 MHz, widest)
+   checks: 8 passed, 0 failed                                                         (800 MHz)
+   flat timing: slow corner meets setup (57.9 ps) and hold (25.5 ps)                  (1 GHz)
+   flat timing: fast corner meets setup (183.5 ps) and hold (7.6 ps)                  (1 GHz)
+   lane, grade 1ghz: 24092 cells in build/signoff/encoder_lane_1ghz/layout/final.v, SLVT 1532 (6.4%, limit 25%), LVT 2953, RVT 19607
+   top, grade 1ghz: 20210 cells in build/signoff/entropy_encoder_1ghz/layout/final.v, SLVT 243 (1.2%, limit 25%), LVT 1243, RVT 18724
+   core_clk skew from the top's registers to u_lane5: +20.2 ps                        (1 GHz, widest)
+   checks: 8 passed, 0 failed                                                         (1 GHz)
+   cell census: block routed 163,855 cells without memories, taps and fill             (800 MHz)
+   cell census: block routed 164,762 cells without memories, taps and fill             (1 GHz)
+   handoff: 76 files of the manifest checked, 0 changed                               (each grade)
+
+The record check passed at all four configurations (16 or 17 figures within 2% of ``runs/signoff.csv``). The rows of ``runs/signoff.csv`` were written by sign-off with ``--record`` in the working build for each of the four configurations (commit 2b7887c), and the clean build's four routed DEFs equal the working build's byte for byte (SHA-256 ``8b0c99c6de78779d...`` for the 800 MHz lane, ``7ebd96bef558f642...`` for its top, ``c0978b8ae0a4e1c3...`` and ``d5d8b51a3f1117dc...`` for the 1 GHz lane and top). The 800 MHz lane is no longer release 1.1's lane. The floorplan check of each grade's project checks found the spare clusters whole and the distance rule met on the routed levels (``runs/spare_cells.rst``).
+
+.. list-table:: Release runs of the seventh clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop, VDD and VSS
+     - power at TT (mW)
+   * - ``encoder_lane``
+     - +30.7
+     - +7.5
+     - 0.171% and 0.256% (of 1.0%)
+     - 26.95
+   * - ``entropy_encoder``
+     - +126.1
+     - +11.4
+     - 1.272% and 1.206% (of 1.5%)
+     - 173.22, the block
+   * - ``encoder_lane_1ghz``
+     - +61.8
+     - +7.5
+     - 0.197% and 0.328% (of 0.5%)
+     - 33.61
+   * - ``entropy_encoder_1ghz``
+     - +90.4
+     - +11.3
+     - 1.585% and 1.501% (of 2.0%)
+     - 214.46, the block
+
+The census of the clean build gives 163,855 routed cells, 2,016 of them spares, and 5,155 hold cells for the 800 MHz block, and 164,762 routed cells and 4,839 hold cells at 1 GHz, each level's synthesis stamp with its grade's period (``runs/cell_census.rst``). The hand-off netlists of both grades hold the spare cells.
+
+The lock check of release 2.0 was not run beside the present lock; its locked files were compared with the present ones file by file and are equal, so the README's instruction to build 2.0 from its tag beside the present lock rests on that comparison.
 
 Sixth clean build, release 2.0, commit 12ae124
 ----------------------------------------------

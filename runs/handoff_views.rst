@@ -1,6 +1,17 @@
 Hand-off views
 ==============
 
+Release 2.1. In the clean build of commit 2b7887c (``runs/clean_build.rst``), ``make handoff`` took 75 s for both grades and ``make handoff-check`` 5 s, each with exit 0 at the first attempt, after the release runs of all four configurations had passed in the same clone. The hand-off of each grade holds the same 76 files as in release 2.0, and its netlists hold the spare cells of the lane and the top (``spare_NN_PART``, on their tie nets ``spare_NN_low``), which the integration notes list by cluster. Lines of the two targets::
+
+   ok   sources: 24 files read, each committed and unchanged                          (each grade)
+   handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_1ghz/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files of the manifest checked, 0 changed                               (each grade)
+   handoff load: entropy_encoder npu_ready from core_clk 600.5, 434.7, 341.1 ps at slow, typical, fast     (800 MHz)
+   handoff load: entropy_encoder egress_tvalid from fabric_clk 556.8, 392.7, 304.0 ps at slow, typical, fast  (800 MHz)
+   handoff load: entropy_encoder npu_ready from core_clk 656.0, 470.4, 365.4 ps at slow, typical, fast     (1 GHz)
+   handoff load: entropy_encoder egress_tvalid from fabric_clk 557.5, 400.2, 313.0 ps at slow, typical, fast  (1 GHz)
+
 Release 2.0. In the clean build of commit 12ae124 (``runs/clean_build.rst``), ``make handoff`` took 85 s for both grades and ``make handoff-check`` passed for both, each with exit 0 at the first attempt, after the release runs of all four configurations had passed in the same clone. Each grade gets a hand-off of its own from its own signed lane and top, ``build/handoff`` for 800 MHz and ``build/handoff_1ghz`` for 1 GHz, with the same 76 files under the same names. The manifest script takes the lane's sign-off folder by its configuration's name, and holds the grade table and both grades' configurations and limits to the commit. Lines of the two targets::
 
    ok   sources: 24 files read, each committed and unchanged                          (each grade)

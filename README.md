@@ -8,7 +8,7 @@ Puffin-EC is the latent entropy encoder of a learned-image compression accelerat
 
 Release 2.1 adds spare cells to both levels of both grades, so that a late fix can be made in metal alone, and changes nothing else of release 2.0: RTL, constraints, testbench, outline, pins, floorplan and budgets stay. Each lane holds 20 spare clusters and the top 24, each of 14 LVT cells with inputs tied and outputs open, at the points of a grid over each level's standard-cell area (floorplan document, Spare cells). Every standard cell lies within 25 um of a whole cluster in the lanes and 40 um in the top, and the floorplan check measures it on the placed and routed levels. The integration notes list every cluster with its place ([spare record](runs/spare_cells.rst), [picture](runs/entropy_encoder_spares.png)).
 
-Release 2.1 is signed off on one clean build. In a fresh clone of commit @CLEAN@ with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out both grades and gave SIGNOFF PASS at `encoder_lane` and `entropy_encoder` (800 MHz) and at `encoder_lane_1ghz` and `entropy_encoder_1ghz` (1 GHz) in release runs of the sign-off command, with every recorded figure, and every one of the project's own checks passed on both grades ([record](runs/clean_build.rst)). The 800 MHz lane is no longer release 1.1's layout, so its figures were recorded again.
+Release 2.1 is signed off on one clean build. In a fresh clone of commit 2b7887c with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out both grades and gave SIGNOFF PASS at `encoder_lane` and `entropy_encoder` (800 MHz) and at `encoder_lane_1ghz` and `entropy_encoder_1ghz` (1 GHz) in release runs of the sign-off command, with every recorded figure, and every one of the project's own checks passed on both grades ([record](runs/clean_build.rst)). The 800 MHz lane is no longer release 1.1's layout, so its figures were recorded again.
 
 The grade is the make variable `GRADE` (`800mhz`, the default, or `1ghz`), read with each grade's core period in `constraints/grade.tcl`. Targets of one grade take it on the command line (`make GRADE=1ghz lane-place`), and `make signoff`, `make cell-counts`, `make handoff` and `make handoff-check` run both grades.
 
@@ -31,7 +31,7 @@ Weaknesses that stay:
 
 ## Targets and results
 
-Each figure of 2.1 comes from the clean build of commit @CLEAN@ (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), and each of 2.0 from the clean build of commit 12ae124, unless the row names another run. Figures of earlier releases stay in that record. The targets are the specification's and those that the project set for releases 2.0 and 2.1.
+Each figure of 2.1 comes from the clean build of commit 2b7887c (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), and each of 2.0 from the clean build of commit 12ae124, unless the row names another run. Figures of earlier releases stay in that record. The targets are the specification's and those that the project set for releases 2.0 and 2.1.
 
 | target | required | 2.0, 800 MHz | 2.0, 1 GHz | 2.1, 800 MHz | 2.1, 1 GHz | run |
 |---|---|---|---|---|---|---|
@@ -74,11 +74,11 @@ Also recorded, without a target (same builds):
 | 1.1 | 1b16b38 | `v1.1` (on b4631aa) | hold-cell and clock-tree recovery on the frozen RTL |
 | 1.2 | d3299e5 | `v1.2` (on 9ca0caa) | ECO 1, table state in every acknowledgement, on the routed top of 1.1 |
 | 2.0 | 12ae124 | `v2.0` (on c33e9e9) | ECO 1 in the RTL, and the 1 GHz grade beside the 800 MHz grade |
-| 2.1 | @CLEAN@ | `v2.1` (on the commit that adds this README and the records) | spare cells in both levels of both grades |
+| 2.1 | 2b7887c | `v2.1` (on the commit that adds this README and the records) | spare cells in both levels of both grades |
 
 Each earlier release builds from its own tag, which holds its own limits, testbench and cases. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them: the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
 
-- 2.0: `git checkout v2.0`, then `make signoff`. Its locked files equal those of release 2.1, so it builds beside the present lock.
+- 2.0: `git checkout v2.0`, then `make signoff`. Its locked files equal those of release 2.1 file by file, so the present lock does not stand in its way; a build of 2.0 beside it was not tried.
 - 1.2: `git checkout v1.2`, then `make signoff`. It builds 1.1's lane and top, applies ECO 1 to the routed top and signs off all three configurations. `make handoff` writes the hand-off of the ECO's top.
 - 1.1: `git checkout v1.1`, then `make signoff`, or at `v1.2`, `make signoff-lane signoff-top checks`.
 - 1.0: `git checkout v1.0`, then `make signoff`.
