@@ -54,7 +54,7 @@ Each figure of 2.1 comes from the clean build of commit 2b7887c (`make -k signof
 | routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz); recorded (1 GHz) | 159,903 | 163,389 | 163,855, of them 2,016 spares | 164,762, of them 2,016 spares | `make cell-counts` |
 | outline, pins, layers | unchanged | lane 106.704 x 113.400 um, die 356.400 x 240.840 um | unchanged | unchanged | unchanged | sign-off's goals, `make check-floorplan-final` |
 | 256x64 instances | none | none | none | none | none | `make check-macros` |
-| `make ci` in a fresh clone | about 20 minutes | 17 min 46 s, 29 steps, at 64412c2 | | @CI@ | | `.ci/run` with an empty HOME |
+| `make ci` in a fresh clone | about 20 minutes | 17 min 46 s, 29 steps, at 64412c2 | | 15 min 57 s, 30 steps passed, at commit 9a44746 | | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds):
 
