@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1 and release 2.0 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1, release 2.0 and release 2.1 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record, but those of SP-2 and SP-3, which belong to the metal-only fix of release 2.2.
 
 First review
 ------------
