@@ -22,6 +22,7 @@ endif
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/census.mk
+include eco/ack_message_flags/eco.mk
 
 
 .PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial equivalence-lane equivalence-lane-placed \
@@ -30,7 +31,8 @@ include scripts/census.mk
 
 help:
 	@echo "make ci              model tests, bench, each grade's lane to global placement, equivalence, early sign-off"
-	@echo "make signoff         both grades, every level to GDS, sign-off of each and the project's checks"
+	@echo "make signoff         both grades, every level to GDS and ECO 2 on each top, sign-off of each and the project's checks"
+	@echo "make eco2-layout     ECO 2 on the grade's routed 2.1 top, into build/eco2/top[_1ghz]"
 	@echo "make handoff         hand-off views of both grades' signed levels, with a manifest"
 	@echo "make handoff-check   each grade's hand-off abstracts and Liberty views read by the layout tool and the timer"
 	@echo "make cell-counts     every cell of both grades' levels counted by stage, class and threshold"
@@ -171,9 +173,9 @@ signoff-top: $(SIGNOFF_TOP_FILES)
 # everything that the grade's sign-off reads
 signoff-inputs: $(SIGNOFF_LANE_FILES) $(SIGNOFF_TOP_FILES)
 
-# Both grades' layouts side by side, then each grade's sign-off runs and project checks, one grade
-# after the other, since only one whole sign-off run fits the machine at a time. The second grade
-# runs even when the first fails.
+# Both grades' layouts side by side, ECO 2 on each top included, then each grade's sign-off runs and
+# project checks, one grade after the other, since only one whole sign-off run fits the machine at a
+# time: the lane, the 2.1 top, then the ECO top. The second grade runs even when the first fails.
 layouts: macros
 	@failed=0; \
 	for grade in $(GRADES); do \
@@ -192,17 +194,21 @@ signoff:
 	for grade in $(GRADES); do \
 		echo "== sign-off of the $$grade grade"; \
 		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed=1; \
+		echo "== sign-off of ECO 2 in the $$grade grade"; \
+		$(MAKE) --no-print-directory eco2-signoff-grade GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed
 
 # the test command: the model, then each grade's synthesis, lane to global placement, equivalence,
 # early sign-off, floorplan and bound checks; the bench runs fully at 800 MHz and once at the 1 GHz
-# period, without the mutants, which take five minutes and do not depend on the period
+# period, without the mutants, which take five minutes and do not depend on the period. ECO 2's
+# patched copy runs the bench at 800 MHz, and its lock and design at 1 GHz, where the RTL is the same.
 CI_COMMON_STEPS := model-test macros
 CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xcheck bench-random lane-place check-macros \
-	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-floorplan-fault check-bounds
+	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-floorplan-fault \
+	check-floorplan-eco-fault check-bounds eco2-bench eco2-bench-fault
 CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
-	early-lane early-top check-floorplan check-bounds check-bounds-fault
+	early-lane early-top check-floorplan check-bounds check-bounds-fault eco2-lock
 CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS))
 
 ci:

@@ -3,8 +3,8 @@ include tools/handoff.mk
 # Hand-off views of both levels of a grade, written afresh from the databases that each level's
 # passing sign-off judged and from committed files. The layouts and sign-off runs are read and never
 # rebuilt from here, so none of them is a prerequisite. make handoff and make handoff-check run each
-# grade in a make of its own, into build/handoff and build/handoff_1ghz; the views keep the design's
-# names in both.
+# grade in a make of its own, into build/handoff and build/handoff_1ghz, then the grade's lane with
+# ECO 2's top into build/handoff_eco2 and build/handoff_1ghz_eco2; the views keep the design's names.
 HANDOFF_LANE ?= $(LANE_DIR)
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_TOP ?= $(TOP_DIR)
@@ -43,7 +43,8 @@ HANDOFF_SOURCES = flow/handoff.mk tools/handoff.mk tools/pnr.mk tools/pnr_option
 	flow/load_top.tcl flow/encoder_lane.tcl flow/entropy_encoder.tcl flow/views.tcl flow/views_top.tcl \
 	flow/handoff_layout.tcl flow/handoff_sdc.tcl grade.mk constraints/grade.tcl $(LANE_SDC) $(TOP_SDC) \
 	$(HANDOFF_LANE_CONFIG) signoff/$(LANE_NAME).limits.toml $(HANDOFF_TOP_CONFIG) signoff/$(TOP_NAME).limits.toml \
-	signoff/entropy_encoder.common.toml scripts/macro_set.py scripts/check_macros.py scripts/handoff_manifest.py
+	signoff/entropy_encoder.common.toml scripts/macro_set.py scripts/check_macros.py scripts/handoff_manifest.py \
+	$(HANDOFF_MORE_SOURCES)
 
 # one session: its log in the work folder, and the log's tail on failure
 define handoff_session
@@ -65,6 +66,8 @@ handoff handoff-check:
 	for grade in $(GRADES); do \
 		echo "== $@ of the $$grade grade"; \
 		$(MAKE) --no-print-directory $@-grade GRADE=$$grade || failed=1; \
+		echo "== $@ of ECO 2 in the $$grade grade"; \
+		$(MAKE) --no-print-directory eco2-$@ GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed
 

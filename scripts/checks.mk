@@ -6,8 +6,9 @@ MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fake
 
 # levels of the grade as sign-off wrote and extracted them once both have run, else the layout
 # databases of CHECK_STAGE, with wires extracted once routed and estimated before
+TOP_SIGNOFF_NAME ?= $(TOP_NAME)
 ROUTED_LANE := $(SIGNOFF_OUT)/$(LANE_NAME)/layout/final.v
-ROUTED_TOP := $(SIGNOFF_OUT)/$(TOP_NAME)/layout/final.v
+ROUTED_TOP := $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME)/layout/final.v
 CHECK_FROM ?= $(if $(and $(wildcard $(ROUTED_LANE)),$(wildcard $(ROUTED_TOP))),signoff,layout)
 CHECK_STAGE ?= $(if $(and $(wildcard $(LANE_DIR)/final.odb),$(wildcard $(TOP_DIR)/final.odb)),final,6_place_detail)
 
@@ -17,7 +18,7 @@ ifeq ($(CHECK_FROM),signoff)
 CHECK_LANE_NETLIST = $(ROUTED_LANE)
 CHECK_TOP_NETLIST = $(ROUTED_TOP)
 # sign-off names its extracted wires by corner: SS for the slow one, FF for the fast one
-flat_spef = $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef = $(SIGNOFF_OUT)/$(if $(filter encoder_lane,$(1)),$(LANE_NAME),$(TOP_SIGNOFF_NAME))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_CLOCKS = propagated
 CHECK_INPUTS =
 else
@@ -149,12 +150,14 @@ check-bounds-fault:
 		echo "check-bounds-fault: the check failed without naming the core to fabric bound"; exit 1; \
 	fi
 
-# the floorplan check again on the routed levels, which adds the routing layers
+# the floorplan check again on the routed levels, which adds the routing layers; on an ECO's top,
+# the options of the check's ECO mode
 CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
+CHECK_FLOORPLAN_TOP ?=
 check-floorplan-final: $(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/final.def $(TOP_DIR)/1_floorplan.odb \
 		$(CHECK_TOP_DEF) $(LANE_DIR)/encoder_lane.lef
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/final.def
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
-		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(CHECK_TOP_DEF)
+		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(CHECK_TOP_DEF) $(CHECK_FLOORPLAN_TOP)
