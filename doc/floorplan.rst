@@ -291,7 +291,7 @@ The distance rule asks for every standard cell within 25 um (lane) or 40 um (top
 
 .. figure:: ../runs/entropy_encoder_spares.png
 
-   The 800 MHz top with the spare clusters marked, the top's in red, the lanes' in orange (``make spare-picture``, from the routed DEFs of the working build).
+   The 800 MHz top with the spare clusters marked, the top's in blue, the lanes' in green (``make spare-picture``, from the routed DEFs of the working build).
 
 Checks
 ------
