@@ -23,6 +23,7 @@ include scripts/checks.mk
 include scripts/picture.mk
 include scripts/census.mk
 include eco/ack_message_flags/eco.mk
+include eco/ack_message_flags/bench_fault.mk
 
 
 .PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial equivalence-lane equivalence-lane-placed \

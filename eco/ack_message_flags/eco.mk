@@ -27,7 +27,7 @@ endif
 eco2-tree: $(ECO2_TREE)/applied
 eco2-design: $(ECO2_DESIGN)
 eco2-synth: $(ECO2_SYNTH)
-eco2-layout: $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds
+eco2-layout: $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds $(ECO2_TOP)/reports/route_diff.txt
 
 # the copy with both patches, and every case written again by the patched model and generator
 $(ECO2_TREE)/applied: $(ECO2_PATCHES) $(ECO2_SOURCES)
@@ -69,6 +69,13 @@ $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.def $(ECO2_TOP)/final.v $(ECO2_TOP)/fina
 		$(TOP_DIR)/final.odb flow/eco_ack_message_flags.tcl flow/eco_spares.tcl $(TOP_LAYOUT_COMMON)
 	$(call stage,$(TOP_LAYOUT_ENV) OUT=$(ECO2_TOP) START=$(TOP_DIR)/final.odb SPARE_LIST=$(TOP_DIR)/5_spares.tsv \
 		THREADS=$(TOP_ROUTE_THREADS),eco_ack_message_flags,$(PNR_TOP_LAYOUT))
+
+# the nets whose wiring differs from the 2.1 top's, and the layers, so the masks, that differ
+$(ECO2_TOP)/reports/route_diff.txt: $(ECO2_TOP)/final.def $(TOP_DIR)/final.def scripts/route_diff.py
+	python3 scripts/route_diff.py --start $(TOP_DIR)/final.def --final $(ECO2_TOP)/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@grep "^route_diff\|^masks" $@
 
 $(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(TOP_LANE_LEF) $(LANE_DIR)/final.gds scripts/gds_merge.py scripts/gds_blocks.py
 	python3 scripts/gds_merge.py --def $(ECO2_TOP)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
