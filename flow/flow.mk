@@ -135,6 +135,35 @@ check-floorplan-fault: $(LANE_DIR)/6_place_detail.odb
 		{ echo "check-floorplan-fault: the check failed without naming the untied clock pin"; exit 1; }
 	@echo "check-floorplan-fault: the check fails on a removed cluster and on an untied spare clock pin, as it must"
 
+# the floorplan check's ECO mode seen to pass a spare NAND that the ECO's list names and to fail when
+# the list names another spare instead; no ECO database exists here, so the placed lane stands in as
+# the start and one spare is used on its port nets as an ECO would use it
+ECO_FAULT_SPARE = $(SPARE_PREFIX)00_nand_0
+ECO_FAULT_OTHER = $(SPARE_PREFIX)01_nand_0
+ECO_FAULT_PINS = A=in_valid B=pull_valid Y=load_fault
+ECO_FAULT_CHECK = python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
+	--floorplan $(LANE_DIR)/1_floorplan.def --placed $(SPARE_FAULT_DIR)/eco_used.def --start $(LANE_PLACED_DEF)
+.PHONY: check-floorplan-eco-fault
+check-floorplan-eco-fault: $(LANE_DIR)/6_place_detail.odb
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@python3 scripts/spare_fault.py --def $(LANE_PLACED_DEF) --use $(ECO_FAULT_SPARE) $(ECO_FAULT_PINS) \
+		--out $(SPARE_FAULT_DIR)/eco_used.def
+	@printf '# instance\tcell\tcluster\tconnections\n%s\tNAND2xp5_ASAP7_75t_L\t0\t%s\n' \
+		$(ECO_FAULT_SPARE) '$(ECO_FAULT_PINS)' > $(SPARE_FAULT_DIR)/eco_listed.tsv
+	@printf '# instance\tcell\tcluster\tconnections\n%s\tNAND2xp5_ASAP7_75t_L\t1\t%s\n' \
+		$(ECO_FAULT_OTHER) '$(ECO_FAULT_PINS)' > $(SPARE_FAULT_DIR)/eco_other.tsv
+	@$(ECO_FAULT_CHECK) --eco-spares $(SPARE_FAULT_DIR)/eco_listed.tsv > $(SPARE_FAULT_DIR)/eco_listed.log 2>&1 || \
+		{ cat $(SPARE_FAULT_DIR)/eco_listed.log; echo "check-floorplan-eco-fault: the check failed a spare that the ECO's list names"; exit 1; }
+	@grep '^spares: cluster 00: nand_0 used' $(SPARE_FAULT_DIR)/eco_listed.log || \
+		{ echo "check-floorplan-eco-fault: the check did not report $(ECO_FAULT_SPARE) as used"; exit 1; }
+	@if $(ECO_FAULT_CHECK) --eco-spares $(SPARE_FAULT_DIR)/eco_other.tsv > $(SPARE_FAULT_DIR)/eco_other.log 2>&1; then \
+		cat $(SPARE_FAULT_DIR)/eco_other.log; echo "check-floorplan-eco-fault: the check passed a used spare that the ECO's list does not name"; exit 1; \
+	fi
+	@grep '^MISS' $(SPARE_FAULT_DIR)/eco_other.log
+	@grep -q '^MISS encoder_lane: the unlisted spare $(ECO_FAULT_SPARE): ' $(SPARE_FAULT_DIR)/eco_other.log || \
+		{ echo "check-floorplan-eco-fault: the check failed without naming the unlisted spare $(ECO_FAULT_SPARE)"; exit 1; }
+	@echo "check-floorplan-eco-fault: the check passes a listed spare and fails on an unlisted one, as it must"
+
 # lane from the clock tree to GDS and its views: both modes at the slow and fast corners, and the
 # routing stages on more threads
 ROUTE_THREADS ?= 8

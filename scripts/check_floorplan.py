@@ -123,7 +123,7 @@ class Lef:
                 site = None
             if words[0] == "MACRO":
                 name = words[1]
-                self.macros[name] = {"size": None, "class": "", "pins": {}, "uses": {}}
+                self.macros[name] = {"size": None, "class": "", "pins": {}, "uses": {}, "directions": {}}
             elif name is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -138,6 +138,8 @@ class Lef:
             elif words[0] == "USE" and pin:
                 use = words[1]
                 self.macros[name]["uses"][pin] = use
+            elif words[0] == "DIRECTION" and pin:
+                self.macros[name]["directions"][pin] = words[1]
             elif words[0] == "RECT" and pin and use == "SIGNAL":
                 box = tuple(float(word) for word in words[1:5])
                 self.macros[name]["pins"].setdefault(pin, []).append(box)
@@ -438,7 +440,7 @@ def drivers_and_loads(placed):
     return driver, loads
 
 
-def check_chains(target, placed, settings):
+def check_chains(target, placed, settings, used_spares=frozenset()):
     driver, loads = drivers_and_loads(placed)
     net_of = {}
     for net, terminals in placed.nets.items():
@@ -516,7 +518,8 @@ def check_chains(target, placed, settings):
                 targets = next_scan(net_of.get((inst, "QN")))
             on_chain.update(members)
             lengths.append(len(members))
-            spares_on = [inst for inst in members if prefix and inst.startswith(prefix)]
+            spares_on = [inst for inst in members
+                         if prefix and inst.startswith(prefix) and inst not in used_spares]
             if spares_on:
                 miss(f"chain {port} holds the spare register {spares_on[0]}")
             if end != f"scan_out[{port}]":
@@ -659,6 +662,183 @@ def check_spares(target, placed, settings, lef):
              f"up to {distance:.1f} um")
 
 
+def read_eco_spares(path):
+    """The ECO's list of used spares: instance, cell, cluster and PIN=NET pairs, tab-separated."""
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4:
+            miss(f"{path} line {number}: {len(fields)} fields, where a row has instance, cell, cluster "
+                 f"and connections")
+            continue
+        name, cell, cluster, pairs = fields
+        name = name.replace("\\", "")
+        if not cluster.isdigit():
+            miss(f"{path} line {number}: the cluster of {name} is {cluster!r}, not a number")
+            continue
+        connections = {}
+        for pair in pairs.split():
+            pin, _, net = pair.partition("=")
+            if not pin or not net or pin in connections:
+                miss(f"{path} line {number}: {pair!r} is not one PIN=NET pair of {name}")
+                continue
+            connections[pin] = net.replace("\\", "")
+        rows.append((name, cell, int(cluster), connections))
+    return rows
+
+
+def connected(design, terminals):
+    """The pins of a net's terminals, without the points of its routed wires."""
+    return [(inst, pin) for inst, pin in terminals if inst == "PIN" or inst in design.components]
+
+
+def place_text(place):
+    if place is None:
+        return "no place"
+    x, y, orient = place
+    return f"({x:.3f}, {y:.3f}) um {orient}"
+
+
+def check_spares_eco(placed, start, settings, lef, rows):
+    """Spares of an ECO database against the database that the ECO started from: none added,
+    removed, moved or resized, the listed ones connected exactly as listed, every other one still
+    tied with its outputs open."""
+    prefix = settings.get("spare_prefix")
+    if not prefix:
+        miss("the settings give no spare_prefix")
+        return set()
+    print(f"spares: the cluster count and the distance rule are judged by the normal check on the start "
+          f"database {start.path}, not on this ECO database")
+    name_pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_(\w+)$")
+    start_spares = {name: component for name, component in start.components.items() if name.startswith(prefix)}
+    if not start_spares:
+        miss(f"the start database {start.path} holds no spare cells")
+        return set()
+
+    # cells and places as in the start
+    for name, component in sorted(start_spares.items()):
+        now = placed.components.get(name)
+        if now is None:
+            miss(f"the spare {name} of the start database is gone")
+        elif now["cell"] != component["cell"]:
+            miss(f"the spare {name} is a {now['cell']}, in the start database a {component['cell']}")
+        elif now["place"] != component["place"]:
+            miss(f"the spare {name} moved from {place_text(component['place'])} to {place_text(now['place'])}")
+    for name in sorted(name for name in placed.components if name.startswith(prefix) and name not in start_spares):
+        miss(f"{name} has the spare prefix but is not in the start database")
+
+    # the rows of the list
+    used = {}
+    for name, cell, cluster, connections in rows:
+        if name in used:
+            miss(f"the ECO's list names {name} twice")
+            continue
+        match = name_pattern.match(name)
+        if name not in start_spares or not match:
+            miss(f"the ECO's list names {name}, which is not a spare of the start database")
+            continue
+        if cell != start_spares[name]["cell"]:
+            miss(f"the ECO's list gives {name} as a {cell}, but it is a {start_spares[name]['cell']}")
+        if cluster != int(match.group(1)):
+            miss(f"the ECO's list puts {name} in cluster {cluster}, but it belongs to cluster {int(match.group(1))}")
+        used[name] = connections
+
+    start_net, now_net = {}, {}
+    for design, table in ((start, start_net), (placed, now_net)):
+        for net, terminals in design.nets.items():
+            for terminal in terminals:
+                table[terminal] = net
+
+    # drivers and loads by the LEF's pin directions, so that a lane's output pin counts as a driver
+    drivers, loads = {}, {}
+    for net, terminals in placed.nets.items():
+        for inst, pin in connected(placed, terminals):
+            if inst == "PIN":
+                drives = placed.pins.get(pin, {}).get("direction") == "INPUT"
+            else:
+                cell = placed.components.get(inst, {}).get("cell")
+                direction = lef.macros.get(cell, {}).get("directions", {}).get(pin)
+                drives = direction == "OUTPUT" if direction else pin in OUTPUTS
+            (drivers if drives else loads).setdefault(net, []).append((inst, pin))
+    tie_nets = {}
+    for name, component in start_spares.items():
+        if component["cell"].startswith("TIELO"):
+            for pin in OUTPUTS:
+                if (name, pin) in start_net:
+                    tie_nets[int(name_pattern.match(name).group(1))] = start_net[(name, pin)]
+
+    for name, component in sorted(start_spares.items()):
+        if name not in placed.components:
+            continue
+        cluster = int(name_pattern.match(name).group(1))
+        tie_net = tie_nets.get(cluster)
+        uses = lef.macros.get(component["cell"], {}).get("uses", {})
+        pins = sorted(pin for pin, use in uses.items() if use in ("SIGNAL", "CLOCK"))
+        if not pins:
+            miss(f"no LEF pins of the spare cell {component['cell']}")
+            continue
+        is_tie = component["cell"].startswith("TIELO")
+        if name in used:
+            listed = used[name]
+            if set(listed) != set(pins):
+                miss(f"the ECO's list connects {name} on {' '.join(sorted(listed))}, the cell's signal pins "
+                     f"are {' '.join(pins)}")
+            for pin in pins:
+                net = now_net.get((name, pin))
+                if pin in listed and net != listed[pin]:
+                    miss(f"the used spare {name}/{pin} is on {net or 'no net'}, the ECO's list gives {listed[pin]}")
+                if net is None:
+                    continue
+                if pin in OUTPUTS:
+                    if not loads.get(net):
+                        miss(f"the used spare output {name}/{pin} drives {net}, which has no load")
+                    others = [f"{inst}/{other}" for inst, other in drivers.get(net, [])
+                              if (inst, other) != (name, pin)]
+                    if others:
+                        miss(f"the used spare output {name}/{pin} shares {net} with the driver {others[0]}")
+                elif net in tie_nets.values():
+                    miss(f"the used spare input {name}/{pin} is still on the tie net {net}")
+            continue
+        for pin in pins:
+            net, before = now_net.get((name, pin)), start_net.get((name, pin))
+            if net != before:
+                miss(f"the unlisted spare {name}: {pin} is on {net or 'no net'}, "
+                     f"in the start database on {before or 'no net'}")
+            elif pin in OUTPUTS and not is_tie and net is not None:
+                miss(f"the unlisted spare {name}: its output {pin} drives {net}")
+            elif pin not in OUTPUTS and (net is None or net != tie_net):
+                miss(f"the unlisted spare {name}: its input {pin} is on {net or 'no net'}, "
+                     f"not on its tie net {tie_net}")
+        if is_tie and tie_net in placed.nets:
+            added = sorted(set(connected(placed, placed.nets[tie_net])) -
+                           set(connected(start, start.nets.get(tie_net, []))))
+            if added:
+                miss(f"the unlisted spare {name}: its tie net {tie_net} now reaches {added[0][0]}/{added[0][1]}")
+
+    # used and left, by type and by cluster
+    print(f"spares: {len(used)} of {len(start_spares)} spare cells used by the ECO, "
+          f"{len(start_spares) - len(used)} left")
+    types = {}
+    for name, component in start_spares.items():
+        count = types.setdefault(component["cell"], [0, 0])
+        count[0] += 1
+        count[1] += name in used
+    for cell, (total, taken) in sorted(types.items()):
+        print(f"spares: {cell}: {taken} used, {total - taken} of {total} left")
+    clusters = {}
+    for name in start_spares:
+        number, part = name_pattern.match(name).groups()
+        clusters.setdefault(int(number), []).append((part, name))
+    for number, parts in sorted(clusters.items()):
+        taken = sorted(part for part, name in parts if name in used)
+        if taken:
+            print(f"spares: cluster {number:02d}: {' '.join(taken)} used, "
+                  f"{len(parts) - len(taken)} of {len(parts)} left")
+    return set(used)
+
+
 def check_layers(placed, settings, limits):
     top_layer = layer_index(limits["top_layer"])
     wanted = settings.get("signal_layers", "")
@@ -684,9 +864,17 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed level")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--limits", help="the level's locked limits (default signoff/DESIGN.limits.toml)")
+    parser.add_argument("--eco-spares", help="the ECO's list of used spares, for an ECO database as --placed")
+    parser.add_argument("--start", help="DEF of the database that the ECO started from")
     args = parser.parse_args()
+    if (args.eco_spares is None) != (args.start is None):
+        parser.error("--eco-spares and --start go together")
+    eco = args.eco_spares is not None
 
-    for path in [args.settings, args.floorplan, args.placed, *args.lef]:
+    inputs = [args.settings, args.floorplan, args.placed, *args.lef]
+    if eco:
+        inputs += [args.eco_spares, args.start]
+    for path in inputs:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: missing {path}")
     settings = read_settings(args.settings)
@@ -714,8 +902,15 @@ def main():
     if "max_channel" in target:
         check_channels(target, placed, boxes)
     check_pins(target, placed, limits)
-    check_chains(target, placed, settings)
-    check_spares(target, placed, settings, lef)
+    if eco:
+        start = Def(args.start)
+        if not start.components or not start.nets:
+            sys.exit(f"check_floorplan: {args.start} has no components or nets")
+        used = check_spares_eco(placed, start, settings, lef, read_eco_spares(args.eco_spares))
+        check_chains(target, placed, settings, used)
+    else:
+        check_chains(target, placed, settings)
+        check_spares(target, placed, settings, lef)
     check_layers(placed, settings, limits)
 
     for text in misses:
@@ -723,7 +918,10 @@ def main():
     if misses:
         print(f"check_floorplan: {design} misses {len(misses)} target(s)")
         return 1
-    print(f"check_floorplan: {design} meets its floorplan and scan targets")
+    if eco:
+        print(f"check_floorplan: {design} meets its floorplan and scan targets, and its spares match the ECO's list")
+    else:
+        print(f"check_floorplan: {design} meets its floorplan and scan targets")
     return 0
 
 
