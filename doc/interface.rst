@@ -104,7 +104,7 @@ Ports
      - out
      - fabric
      - east
-     - TUSER, tile flags and tile number
+     - TUSER, tile flags and tile number, or ``8'h03`` on an acknowledgement from release 2.2
    * - ``bus_in[511:0]``
      - in
      - fabric
@@ -300,7 +300,9 @@ Lane N codes two substreams, 2N (coder state 0) and 2N+1 (coder state 1). Each t
 Acknowledgements
 ^^^^^^^^^^^^^^^^
 
-An acknowledgement is a one-word packet with ``egress_tid`` = 15, ``egress_tkeep`` = ``16'hFFFF`` and ``egress_tuser`` = 0.
+An acknowledgement is a one-word packet with ``egress_tid`` = 15 and ``egress_tkeep`` = ``16'hFFFF``. From release 2.2 it carries ``egress_tuser`` = ``8'h03``: bit 0 marks it as the last and bit 1 as the first word of its message, as they mark the end and the start of a tile in a substream, so a receiver that ends a message at ``egress_tuser[0]`` releases it at once. Bits 7:2 are 0. In releases 1.0 to 2.1 an acknowledgement carries ``egress_tuser`` = 0, and a receiver that waits for ``egress_tuser[0]`` holds it until a later word ends a message.
+
+Release 2.2 is ECO 2, made in metal on the routed tops of release 2.1 (integration notes, ECO 2). The RTL in ``rtl/`` is that of release 2.1 until the change is folded in, and ``eco/ack_message_flags/`` holds the change as patches to the RTL and to the reference model, case generator and testbench.
 
 .. list-table:: Acknowledgement word
    :header-rows: 1

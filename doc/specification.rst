@@ -262,7 +262,7 @@ Each packer collects its state's bytes into 16-byte words. A word is written to 
 Merger and egress
 ^^^^^^^^^^^^^^^^^
 
-Each lane shows the merger, for each substream, how many words (0 to 4) it may take as one packet: up to four, and ending at a tile-end word. The merger grants the 12 substreams and the acknowledgement queue in round-robin order. It grants only when the egress FIFO has room for the whole packet, then pulls the words one per cycle over the merge return path, a registered AND-OR multiplexer along the spine, and writes them with their tag and flags.
+Each lane shows the merger, for each substream, how many words (0 to 4) it may take as one packet: up to four, and ending at a tile-end word. The merger grants the 12 substreams and the acknowledgement queue in round-robin order. It grants only when the egress FIFO has room for the whole packet, then pulls the words one per cycle over the merge return path, a registered AND-OR multiplexer along the spine, and writes them with their tag and flags. From release 2.2 an acknowledgement is written with both flags set, ``write_tuser[1:0]`` = ``{merged_start | final_ack, merged_end | final_ack}``, since it is a message of one word. The return path is idle under an acknowledgement, so its tile bits stay 0. The 2.2 tops carry this change as ECO 2, in spare gates of release 2.1, and ``rtl/`` holds the 2.1 merger until the change is folded in.
 
 The egress FIFO holds 16 words in ``core_clk`` flops. The core side commits whole packets: a Gray-coded count of committed packets crosses to the fabric side, stepping by one. The fabric side starts a packet only when the count shows it committed, then reads its words up to the stored last flag. Its word read pointer crosses back in Gray code, also stepping by one, and gives the core side its free space. Words go through the egress slice, a two-entry register slice, so ``egress_tready`` reaches only flops.
 
