@@ -420,9 +420,9 @@ foreach scene [get_scenes] {
     report_checks -path_delay min -scenes $name -group_path_count 1 -fields {slew capacitance} -digits 1 >> $report
 }
 foreach {flag register pattern} $flag_bits {
-    foreach delay {max min} {
-        report_checks -path_delay $delay -through [get_nets eco2_${flag}_flags] -group_path_count 2 \
-            -fields {slew capacitance} -digits 1 >> $report
+    foreach {delay scene} {max slow min fast} {
+        report_checks -path_delay $delay -scenes $scene -through [get_nets eco2_${flag}_flags] \
+            -group_path_count 2 -fields {slew capacitance} -digits 1 >> $report
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

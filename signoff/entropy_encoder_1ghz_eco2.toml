@@ -32,7 +32,7 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "ECO 2 sets the message flags of every acknowledgement in metal alone, on the base layers of release 2.1, and leaves the top's ports, pins and outline"
 
 # A metal-only change adds, removes, moves and resizes no cell: the spares that it uses are cells of
-# release 2.1. The rerouted nets are recorded in the report.
+# release 2.1. The count of rerouted nets has no bound and is recorded.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,6 +48,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 [files]
 synth = "build/eco2/synth/entropy_encoder_1ghz/synth.v"
