@@ -76,12 +76,13 @@ Also recorded, without a target (same builds):
 | 2.0 | 12ae124 | `v2.0` (on c33e9e9) | ECO 1 in the RTL, and the 1 GHz grade beside the 800 MHz grade |
 | 2.1 | 2b7887c | `v2.1` (on the commit that adds this README and the records) | spare cells in both levels of both grades |
 
-Each earlier release builds from its own tag, which holds its own limits, testbench and cases. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them: the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
+Each earlier release builds from its own commit, which holds its own limits, testbench and cases; the tag names the same commit where the clone has its tags, which a plain checkout does not always bring. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them: the lock of release 2.0 holds the 2.0 testbench, cases and 1 GHz limits, so sign-off of 1.2's commit beside it fails its lock check on 16 of 35 files. Without a lock beside it the lock check has nothing to compare.
 
-- 2.0: `git checkout v2.0`, then `make signoff`. Its locked files equal those of release 2.1 file by file, so the present lock does not stand in its way; a build of 2.0 beside it was not tried.
-- 1.2: `git checkout v1.2`, then `make signoff`. It builds 1.1's lane and top, applies ECO 1 to the routed top and signs off all three configurations. `make handoff` writes the hand-off of the ECO's top.
-- 1.1: `git checkout v1.1`, then `make signoff`, or at `v1.2`, `make signoff-lane signoff-top checks`.
-- 1.0: `git checkout v1.0`, then `make signoff`.
+- 2.1: `git checkout fa10cf1` (tag `v2.1`), then `make signoff`. It builds and signs off both levels of both grades, the spare cells in place.
+- 2.0: `git checkout c33e9e9` (tag `v2.0`), then `make signoff`. Its locked files equal those of release 2.1 file by file, so the present lock does not stand in its way; a build of 2.0 beside it was not tried.
+- 1.2: `git checkout 9ca0caa` (tag `v1.2`), then `make signoff`. It builds 1.1's lane and top, applies ECO 1 to the routed top and signs off all three configurations. `make handoff` writes the hand-off of the ECO's top.
+- 1.1: `git checkout b4631aa` (tag `v1.1`), then `make signoff`, or at 9ca0caa, `make signoff-lane signoff-top checks`.
+- 1.0: `git checkout 92fe379` (tag `v1.0`), then `make signoff`.
 
 `make handoff` builds the hand-off of both grades from the signed databases into `build/handoff/` (800 MHz) and `build/handoff_1ghz/`, each with a manifest of every file and its SHA-256, and `make handoff-check` reads every abstract and timing view back in the layout tool and the timer ([record](runs/handoff_views.rst)). Each grade's hand-off holds, for each level:
 
