@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1, release 2.0 and release 2.1 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record, but those of SP-2 and SP-3, which belong to the metal-only fix of release 2.2.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1, release 2.0 and release 2.1 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
 
 First review
 ------------
@@ -194,7 +194,7 @@ The plan of release 2.0 (ECO 1 in the RTL and a 1 GHz grade) was reviewed by one
 Release 2.1 review
 ------------------
 
-The plan of release 2.1 (spare cells in both grades) and of the metal-only fix that follows it in release 2.2 was reviewed by one reviewer, by reading, before the spares were built. SP-2 and SP-3 concern that fix; their covers run in release 2.2, and release 2.1 only prepares for them.
+The plan of release 2.1 (spare cells in both grades) and of the metal-only fix that follows it in release 2.2 (ECO 2) was reviewed by one reviewer, by reading, before the spares were built. SP-2 and SP-3 concern that fix, and their covers ran on the ECO tops of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -214,12 +214,12 @@ The plan of release 2.1 (spare cells in both grades) and of the metal-only fix t
      - every register is an SDFH with only QN, so the net of ``merged_start`` carries its inverse and drives the next flop's scan input; an OR of the inverted nets in front of every load stores ``merged_start & final_ack``, drops ``egress_tuser[1]`` from the first word of every tile and ORs two chain bits in shift
      - high
      - the fix chooses its gates from the polarity that it finds on each net and connects them in front of the functional loads only, leaving every scan input and scan-link hold cell on its register
-     - release 2.2: sign-off's equivalence and the patched testbench on the fixed netlists, and scan shift through every chain of the fixed tops. Release 2.1 provides an ``AND2x2``, two ``NAND2xp5`` and two ``INVx2`` in every cluster for it
+     - sign-off of ``entropy_encoder_eco2`` and ``entropy_encoder_1ghz_eco2``: equivalence with the patched synthesis, and the patched testbench 12 of 12 on the RTL, the synthesized and the ECO netlists; ``make eco2-checks`` in both grades: scan shift through all 136 chains of each ECO top. Each flag's scan input stays on its register (ECO 2 record), and ``make eco2-bench-fault`` sees the patched bench fail on the 2.1 RTL
    * - SP-3
      - the distance rule needs every top cell within 40 um of a whole cluster; the fix uses three cells of the cluster nearest the merger, so the rule and the count fail on the fixed tops although the fix is sound
      - medium
      - the distance rule and the count are judged on the 2.1 databases; on a database after a metal-only fix the check reports the spares used and left by type and cluster
-     - release 2.2: the floorplan check on the 2.1 and fixed tops of both grades. In release 2.1 the check judges the rule and the count on the placed and routed levels of both grades
+     - ``check-floorplan-final`` on the 2.1 tops of both grades (count and rule), and in its ECO mode on both ECO tops (3 of 336 spares used, all in cluster 18, 333 left, no other spare changed); ``check-floorplan-eco-fault`` in CI sees the ECO mode fail on a used spare that the list does not name
    * - SP-4
      - the placed-design check requires every scan flop on a chain, and the spare registers (20 in each lane, 24 in the top) are on none, so CI and ``make signoff`` fail on every 2.1 build
      - high

@@ -10,18 +10,18 @@ The block is built in two speed grades from one RTL, with the same module and in
 
    * - grade
      - ``core_clk`` in ``func``
-     - sign-off configurations (lane, top)
-     - hand-off views
+     - sign-off configurations (lane, 2.1 top, 2.2 top)
+     - hand-off views (2.1, 2.2)
    * - 800 MHz
      - 1.25 ns
-     - ``encoder_lane``, ``entropy_encoder``
-     - ``build/handoff/``
+     - ``encoder_lane``, ``entropy_encoder``, ``entropy_encoder_eco2``
+     - ``build/handoff/``, ``build/handoff_eco2/``
    * - 1 GHz
      - 1.0 ns
-     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
-     - ``build/handoff_1ghz/``
+     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``, ``entropy_encoder_1ghz_eco2``
+     - ``build/handoff_1ghz/``, ``build/handoff_1ghz_eco2/``
 
-In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1. Both levels of both grades are laid out again from the present RTL with their spare cells (see Spare cells).
+In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The tops of release 2.2 set ``egress_tuser`` to ``8'h03`` on every acknowledgement, where 2.1 gives 0 (ECO 2); the 2.2 hand-off holds the 2.1 lane with the 2.2 top. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1. Both levels of both grades are laid out again from the present RTL with their spare cells (see Spare cells).
 
 Every figure below comes from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, as described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
@@ -827,6 +827,35 @@ From release 2.1 the top and every lane hold spare clusters for metal-only fixes
 A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal. A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). Every standard cell of a lane lies within 25 um of a cluster's centre and every cell of the top within 40 um, measured on the routed levels by the floorplan check (Runs).
 
 .. include:: spare_clusters.rst
+
+ECO 2
+-----
+
+Release 2.2 is a metal-only change of the routed 2.1 top of each grade (interface document, Acknowledgements). The lanes are not touched. Every cell of the 2.2 top stands where it stands in 2.1, with the same master, fill included, so the base layers of 2.1 serve both releases. Three spare cells of cluster 18, in the spine at (289.1, 115.3) um, make the two OR functions in both grades. They drive the existing buffers in front of the egress FIFO's 16 storage bits of ``egress_tuser[1]`` and ``[0]``, and the scan input that each flag register also drives stays on that register.
+
+.. list-table:: Spares that ECO 2 uses, both grades
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - drives
+   * - ``spare_18_and``
+     - ``~(merged_start | final_ack)``
+     - QN of ``u_merger.merged_word[133]`` and the inverse of ``u_merger.final_ack``
+     - the first buffer of the start flag's storage inputs
+   * - ``spare_18_nand_0``
+     - ``merged_end | final_ack``
+     - QN of ``u_merger.merged_word[132]`` and the inverse of ``u_merger.final_ack``
+     - ``spare_18_inv_0``
+   * - ``spare_18_inv_0``
+     - ``~(merged_end | final_ack)``
+     - ``spare_18_nand_0``
+     - the first buffer of the end flag's storage inputs
+
+After ECO 2 the top holds 333 of its 336 spare cells unused: cluster 18 keeps 11 of its 14 cells (one ``AND2x2``, one ``NAND2xp5`` and one ``INVx2`` used), and the other 23 clusters are whole. The lanes keep all 280 of theirs. The distance rule and the cluster count stand on the 2.1 tops, since a cluster that a fix has used is no longer whole.
+
+The fix rewires 17 nets of the 800 MHz top and 40 of the 1 GHz top, among them the three new nets, the nets that gained or lost pins and neighbours that the router moved. Their wiring differs from 2.1 on M1 to M6 and the vias V1 to V5 in the 800 MHz top, and on M1 to M7 and V1 to V6 in the 1 GHz top, so a 2.2 die needs those masks new and keeps the base layers and M8, M9, V7 and V8 of 2.1. The nets are listed in the ECO's run record.
 
 Hand-off views
 --------------

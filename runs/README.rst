@@ -655,3 +655,36 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`handoff_views`
+   * - timing findings of release 2.1: lane setup and clock latency traced, 40 ps setup margin tried
+     - ``encoder_lane``, ``entropy_encoder``, both grades
+     - 2b7887c
+     - routed (scratch reruns of placement, clock tree and the lane to finish)
+     - +76.5 (lane with the margin, own extraction)
+     -
+     - +9.1
+     -
+     - 0
+     - 7,661 (lane)
+     - :doc:`timing_findings_2_1`
+   * - ECO 2 on the routed 2.1 top, 800 MHz
+     - ``entropy_encoder_eco2``
+     - 90eec56
+     - sign-off PASS, 30 checks; project checks 8 of 8
+     - +126.1
+     - 0
+     - +11.4
+     -
+     - 0
+     - 17 nets rerouted, 0 cells added, removed, moved or resized
+     - :doc:`eco_ack_message_flags`
+   * - ECO 2 on the routed 2.1 top, 1 GHz
+     - ``entropy_encoder_1ghz_eco2``
+     - 90eec56
+     - sign-off PASS, 30 checks; project checks 8 of 8
+     - +90.4
+     - 0
+     - +11.3
+     -
+     - 0
+     - 40 nets rerouted, 0 cells added, removed, moved or resized
+     - :doc:`eco_ack_message_flags`
