@@ -177,7 +177,8 @@ signoff-inputs: $(SIGNOFF_LANE_FILES) $(SIGNOFF_TOP_FILES)
 # Both grades' layouts side by side, ECO 2 on each top included, then each grade's sign-off runs and
 # project checks, one grade after the other, since only one whole sign-off run fits the machine at a
 # time: the lane, the 2.1 top, then the ECO top. The second grade runs even when the first fails.
-layouts: macros
+# The ECO's patched copy is shared by both grades, so it is made before they start.
+layouts: macros $(ECO2_TREE)/applied
 	@failed=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory signoff-inputs GRADE=$$grade > build/layouts_$$grade.log 2>&1 & \
