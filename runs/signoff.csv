@@ -57,3 +57,33 @@ entropy_encoder_1ghz,setup_slack_ns,0.090422
 entropy_encoder_1ghz,synth_cells,13250
 entropy_encoder_1ghz,timed_endpoints,27766
 entropy_encoder_1ghz,wire_length_um,634221
+entropy_encoder_1ghz_eco2,bench_cycles,17824
+entropy_encoder_1ghz_eco2,bench_symbols_per_thousand_cycles,5521
+entropy_encoder_1ghz_eco2,cell_area_um2,3565.38
+entropy_encoder_1ghz_eco2,core_area_um2,85642.9
+entropy_encoder_1ghz_eco2,die_area_um2,85835.4
+entropy_encoder_1ghz_eco2,excepted_endpoints,1320
+entropy_encoder_1ghz_eco2,exceptions,10
+entropy_encoder_1ghz_eco2,hold_slack_ns,0.011255
+entropy_encoder_1ghz_eco2,max_delays_ns,2.25
+entropy_encoder_1ghz_eco2,period_ns,1
+entropy_encoder_1ghz_eco2,power_mw,214.458
+entropy_encoder_1ghz_eco2,setup_slack_ns,0.090422
+entropy_encoder_1ghz_eco2,synth_cells,13283
+entropy_encoder_1ghz_eco2,timed_endpoints,27766
+entropy_encoder_1ghz_eco2,wire_length_um,634351
+entropy_encoder_eco2,bench_cycles,17824
+entropy_encoder_eco2,bench_symbols_per_thousand_cycles,5521
+entropy_encoder_eco2,cell_area_um2,3571.11
+entropy_encoder_eco2,core_area_um2,85642.9
+entropy_encoder_eco2,die_area_um2,85835.4
+entropy_encoder_eco2,excepted_endpoints,1320
+entropy_encoder_eco2,exceptions,10
+entropy_encoder_eco2,hold_slack_ns,0.011425
+entropy_encoder_eco2,max_delays_ns,1.25
+entropy_encoder_eco2,period_ns,1.25
+entropy_encoder_eco2,power_mw,173.225
+entropy_encoder_eco2,setup_slack_ns,0.126073
+entropy_encoder_eco2,synth_cells,13286
+entropy_encoder_eco2,timed_endpoints,27766
+entropy_encoder_eco2,wire_length_um,627100
