@@ -118,3 +118,11 @@ eco2-handoff:
 
 eco2-handoff-check:
 	$(MAKE) --no-print-directory handoff-check-grade $(ECO2_HANDOFF)
+
+# the region of the ECO, with its nets' wiring and the spares that it uses, for the run record. It
+# reads the ECO's DEF as it stands and names none of the layout files as prerequisites.
+.PHONY: eco2-picture
+eco2-picture:
+	python3 scripts/eco_picture.py --def $(ECO2_TOP)/final.def --eco-spares $(ECO2_TOP)/eco_spares.tsv \
+		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(TOP_LANE_LEF) --prefix $(SPARE_PREFIX) --width 1000 \
+		--out runs/$(ECO2_NAME)_wiring.png
