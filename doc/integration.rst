@@ -23,7 +23,7 @@ The block is built in two speed grades from one RTL, with the same module and in
 
 In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The tops of release 2.2 set ``egress_tuser`` to ``8'h03`` on every acknowledgement, where 2.1 gives 0 (ECO 2); the 2.2 hand-off holds the 2.1 lane with the 2.2 top. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1. Both levels of both grades are laid out again from the present RTL with their spare cells (see Spare cells).
 
-Every figure below comes from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, as described under Runs. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below comes from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, and those of ECO 2 from the working build of commit 90eec56, as described under Runs. The figures of the 2.1 tops hold for the 2.2 tops unless ECO 2 says otherwise: their timing, power, IR drop, clocks and budgets are the same to the digits given. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -860,7 +860,7 @@ The fix rewires 17 nets of the 800 MHz top and 40 of the 1 GHz top, among them t
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views of each grade from that grade's signed lane and top, those of the 800 MHz grade in ``build/handoff/`` and those of the 1 GHz grade in ``build/handoff_1ghz/``. The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in both grades, so a chip reads one of the two folders only. ``make handoff-check`` reads each grade's abstracts and Liberty views as chip integration would. None of the views is committed.
+``make handoff`` collects the hand-off views of each grade from that grade's signed lane and top, those of the 800 MHz grade in ``build/handoff/`` and those of the 1 GHz grade in ``build/handoff_1ghz/``, and those of release 2.2, the same lane with the signed ECO top, in ``build/handoff_eco2/`` and ``build/handoff_1ghz_eco2/``. The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in both grades, so a chip reads one of the two folders only. ``make handoff-check`` reads each grade's abstracts and Liberty views as chip integration would. None of the views is committed.
 
 .. list-table:: Views of each grade
    :header-rows: 1
@@ -887,7 +887,7 @@ Hand-off views
 Runs
 ----
 
-The figures above were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
+The figures of ECO 2 above were read from its stage's reports and from the sign-off of ``entropy_encoder_eco2`` and ``entropy_encoder_1ghz_eco2`` in the working build of commit 90eec56, whose lanes and 2.1 tops are those of commit 2b7887c; both gave SIGNOFF PASS, and the project's checks on the ECO tops passed eight of eight in each grade (the ECO's run record). The other figures were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
 
 .. list-table::
    :header-rows: 1
@@ -907,6 +907,15 @@ The figures above were read from the working build of commit 2b7887c. Each level
    * - sign-off of ``entropy_encoder_1ghz``
      - ``signoff run signoff/entropy_encoder_1ghz.toml --record``
      - ``build/signoff/entropy_encoder_1ghz/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
+   * - ECO 2
+     - ``make eco2-layout``, ``make GRADE=1ghz eco2-layout``
+     - ``build/eco2/top*/reports/eco_record.txt``, ``eco_spares.tsv`` and ``reports/route_diff.txt``
+   * - sign-off of the ECO tops
+     - ``signoff run signoff/entropy_encoder_eco2.toml --record`` and the same of ``entropy_encoder_1ghz_eco2``
+     - ``build/signoff/entropy_encoder_eco2/report.json`` and ``build/signoff/entropy_encoder_1ghz_eco2/report.json``
+   * - spares used and left
+     - ``make eco2-checks`` in each grade (the floorplan check's ECO mode)
+     - its log
    * - flat timing
      - ``make flat-timing`` within ``make checks`` and ``make GRADE=1ghz checks``
      - ``build/checks/flat/`` and ``build/checks_1ghz/flat/``, at the slow and fast corners
