@@ -688,3 +688,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 40 nets rerouted, 0 cells added, removed, moved or resized
      - :doc:`eco_ack_message_flags`
+   * - eighth clean build, release 2.2: six release runs, checks of both tops in each grade, census, four hand-offs
+     - both grades, six configurations
+     - 2328db9
+     - SIGNOFF PASS at all six; checks 8 of 8 four times; DEFs equal to the working build's
+     - +30.7 / +126.1 / +126.1 and +61.8 / +90.4 / +90.4
+     - 0
+     - +7.5 / +11.4 / +11.4 and +7.5 / +11.3 / +11.3
+     -
+     - 0
+     - 17 and 40 nets rerouted by ECO 2
+     - :doc:`clean_build`

@@ -1,7 +1,56 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations.
+
+Eighth clean build, release 2.2, commit 2328db9
+-----------------------------------------------
+
+A fresh clone of commit 2328db9, with ``build/`` a link to an empty folder and the locked files beside it (unchanged since release 2.1), ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 16:16:40 for 91 min 1 s and ended with exit 0. ``make signoff`` first made ECO 2's patched copy, then laid out both grades side by side. The lanes reached their routed DEF at 16:19:47 (800 MHz) and 16:20:42 (1 GHz), the 2.1 tops at 16:22:19 and 16:23:59, and the ECO stage wrote the ECO tops at 16:22:45 and 16:24:24. The release runs ended at 16:37:16 (``encoder_lane``), 16:51:29 (``entropy_encoder``), 17:07:29 (``entropy_encoder_eco2``), 17:18:32 (``encoder_lane_1ghz``), 17:31:40 (``entropy_encoder_1ghz``) and 17:46:26 (``entropy_encoder_1ghz_eco2``), each grade's project checks after its 2.1 top and again after its ECO top. ``make cell-counts`` (55 s), ``make handoff`` (174 s, four hand-offs) and ``make handoff-check`` (12 s) followed in the same clone, each with exit 0. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS entropy_encoder_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS entropy_encoder_1ghz_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   checks: 8 passed, 0 failed                                  (each grade, on the 2.1 top and on the ECO top)
+   entropy_encoder: 136 of 136 chains shift their pattern, 342 to 418 flops, 56134 in all   (each ECO top)
+   spares: 3 of 336 spare cells used by the ECO, 333 left                                   (each ECO top)
+   spares: cluster 18: and inv_0 nand_0 used, 11 of 14 left                                 (each ECO top)
+   flat timing: fast corner meets setup (214.8 ps) and hold (7.5 ps)                       (800 MHz, ECO top)
+   flat timing: fast corner meets setup (183.5 ps) and hold (7.6 ps)                       (1 GHz, ECO top)
+   handoff: 76 files in build/handoff_eco2/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_1ghz_eco2/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files of the manifest checked, 0 changed                                     (each of the four hand-offs)
+
+The record check passed at all six configurations. The rows of the two ECO configurations were written by ``--record`` runs in the working build, the 1 GHz run on the sources of commit 83a2413 and the 800 MHz run on those of 90eec56, which differ from 2328db9 in no file that a sign-off run reads but for the ECO copy's ``tb/README.rst``; the other four rows are release 2.1's. The ECO runs' frozen check found 0 changes of base layers, ports, pins, pin order and outline, no cell added, removed, moved or resized, and 17 (800 MHz) and 40 (1 GHz) nets rerouted. All six routed DEFs equal the working build's byte for byte (the ECO tops ``06554d9e47b81b11...`` and ``f289719ed0613fc7...``), and the four DEFs of release 2.1 are those of the seventh clean build.
+
+.. list-table:: Release runs of the ECO tops in the eighth clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - power at TT (mW)
+     - nets rerouted
+   * - ``entropy_encoder_eco2``
+     - +126.1
+     - +11.4
+     - 1.27% (of 1.5%)
+     - 173.22, the block
+     - 17
+   * - ``entropy_encoder_1ghz_eco2``
+     - +90.4
+     - +11.3
+     - 1.58% (of 2.0%)
+     - 214.46, the block
+     - 40
+
+The four release runs of release 2.1 gave the figures of the seventh clean build below, and the census the same counts. ``.ci/run`` with an empty HOME in a fresh clone of commit e6a9e56, alone on the machine, passed 34 steps in 17 min 46 s. The hand-off of each grade's ECO top differs from that of its 2.1 top in the top's 11 files (GDS, the netlist and the one with supply pins, three Liberty views, three SPEF files and two SDC files) and in the six lists of the macro set, which name the hand-off's own folder; the top's abstract and every file of the lane are equal.
 
 Seventh clean build, release 2.1, commit 2b7887c
 ------------------------------------------------

@@ -1,7 +1,7 @@
 ECO 2: message flags on acknowledgements
 ========================================
 
-Release 2.2 sets ``egress_tuser`` to ``8'h03`` on every acknowledgement, as a metal-only change of the routed 2.1 top of each grade. In the merger, ``write_tuser[1:0]`` becomes ``{merged_start | final_ack, merged_end | final_ack}`` (``eco/ack_message_flags/rtl.patch``). The stage ``flow/eco_ack_message_flags.tcl`` makes it from spare cells of release 2.1 on ``build/top/final.odb`` and ``build/top_1ghz/final.odb``, into ``build/eco2/top`` and ``build/eco2/top_1ghz``. The lanes are those of 2.1. Figures are from the working build of commit 90eec56, whose 2.1 databases are those of the clean build of 2b7887c.
+Release 2.2 sets ``egress_tuser`` to ``8'h03`` on every acknowledgement, as a metal-only change of the routed 2.1 top of each grade. In the merger, ``write_tuser[1:0]`` becomes ``{merged_start | final_ack, merged_end | final_ack}`` (``eco/ack_message_flags/rtl.patch``). The stage ``flow/eco_ack_message_flags.tcl`` makes it from spare cells of release 2.1 on ``build/top/final.odb`` and ``build/top_1ghz/final.odb``, into ``build/eco2/top`` and ``build/eco2/top_1ghz``. The lanes are those of 2.1. Figures are from the working build of commit 90eec56, whose 2.1 databases are those of the clean build of 2b7887c. The clean build of commit 2328db9 (clean-build record) reproduced both ECO tops DEF for DEF and gave SIGNOFF PASS in release runs of both ECO configurations.
 
 Nets, loads and polarity
 ------------------------
@@ -70,7 +70,11 @@ Netlist before and after, 800 MHz (``reports/eco_record.txt``)::
    after  end     eco2_end_flags: spare_18_inv_0/Y -> _15419_/A INVx1
    ack _06030_: u_merger.final_ack/QN -> rebuffer INVx3, u_merger.merged_word[32]/SI, spare_18_and/B, spare_18_nand_0/B
 
-Below each cut the buffers to the 16 storage bits are those of 2.1.
+Below each cut the buffers to the 16 storage bits are those of 2.1. The wiring of the ECO's nets is drawn in ``runs/entropy_encoder_eco2_wiring.png`` and ``runs/entropy_encoder_1ghz_eco2_wiring.png`` (``make eco2-picture``).
+
+.. figure:: entropy_encoder_1ghz_eco2_wiring.png
+
+   The 1 GHz ECO top around cluster 18: the spares used (yellow), the cells on the ECO's nets (dark grey) and the wiring of its six nets, from its DEF.
 
 Routing and masks
 -----------------

@@ -1,6 +1,15 @@
 Hand-off views
 ==============
 
+Release 2.2. In the clean build of commit 2328db9 (``runs/clean_build.rst``), ``make handoff`` took 174 s for four hand-offs and ``make handoff-check`` 12 s, each with exit 0 at the first attempt, after the release runs of all six configurations had passed in the same clone. Beside the 2.1 hand-off of each grade, which is unchanged, the grade's lane and its ECO top go to ``build/handoff_eco2`` (800 MHz) and ``build/handoff_1ghz_eco2``, by the same targets with the ECO top's database, configuration and sign-off folder, and the ECO's make include, patches, design file and stage scripts held to the commit with the other sources (30 files against 24). Each holds the same 76 files. Against the 2.1 hand-off of its grade, the top's GDS, both netlists, three Liberty views, three SPEF files and two SDC files differ, and the six lists of the macro set, which name the hand-off's own folder; the top's abstract and every file of the lane are equal, and the load check gives the same arcs to the tenth of a picosecond. The handed-over netlist holds ``spare_18_and``, ``spare_18_nand_0`` and ``spare_18_inv_0`` on the ECO's nets. Lines of the two targets::
+
+   ok   sources: 30 files read, each committed and unchanged                          (each ECO hand-off)
+   handoff: 76 files in build/handoff_eco2/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_1ghz_eco2/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files of the manifest checked, 0 changed                               (each of the four hand-offs)
+   handoff load: entropy_encoder npu_ready from core_clk 600.5, 434.7, 341.1 ps at slow, typical, fast     (800 MHz, 2.1 and 2.2)
+   handoff load: entropy_encoder npu_ready from core_clk 656.0, 470.4, 365.4 ps at slow, typical, fast     (1 GHz, 2.1 and 2.2)
+
 Release 2.1. In the clean build of commit 2b7887c (``runs/clean_build.rst``), ``make handoff`` took 75 s for both grades and ``make handoff-check`` 5 s, each with exit 0 at the first attempt, after the release runs of all four configurations had passed in the same clone. The hand-off of each grade holds the same 76 files as in release 2.0, and its netlists hold the spare cells of the lane and the top (``spare_NN_PART``, on their tie nets ``spare_NN_low``), which the integration notes list by cluster. Lines of the two targets::
 
    ok   sources: 24 files read, each committed and unchanged                          (each grade)
