@@ -24,7 +24,8 @@ def libraries():
             kit / "lib/NLDM" / f"asap7sc7p5t_AO_{vt}_SS_nldm_211120.lib.gz",
             kit / "lib/NLDM" / f"asap7sc7p5t_OA_{vt}_SS_nldm_211120.lib.gz",
         ]
-    files += [Path("build/macros/lib/fakeram7_256x32.lib"), Path("build/macros/lib/fakeram_256x128.lib")]
+    files += [Path("build/macros/lib/fakeram7_256x32.lib"), Path("build/macros/lib/fakeram7_128x64.lib"),
+              Path("build/macros/lib/fakeram_256x128.lib")]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         sys.exit(f"equivalence: missing libraries: {' '.join(missing)}")
@@ -56,6 +57,8 @@ def main():
     parser.add_argument("--stages", help="stages folder of the synthesis run that made the netlist")
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="an RTL define of the product, as synthesis had it")
     args = parser.parse_args()
 
     rtl = [line.strip() for line in Path(args.sources).read_text().splitlines() if line.strip()]
@@ -73,6 +76,8 @@ def main():
         "--findings", str(inputs / "ref.found"), "--remove-port", "scan_out",
         "--threads", str(args.threads),
     ]
+    for define in args.define:
+        reference += ["-D", define]
     for cell_library in cells:
         reference += ["--lib", cell_library]
     result = subprocess.run(reference + [str(Path(path).resolve()) for path in rtl])

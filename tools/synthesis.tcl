@@ -8,10 +8,10 @@ if {$top ni {encoder_lane entropy_encoder}} {
 file mkdir $out
 
 # the speed grade, from the environment (constraints/grade.tcl), and the thresholds it offers: LVT and
-# RVT in both grades, SLVT in the 1 GHz grade too, where gatesyn takes the leakier twin only on paths
+# RVT in every product, SLVT in the 1 GHz grade too, where gatesyn takes the leakier twin only on paths
 # that need it (its leak_price). SYNTH_VTS overrides the list for trial runs.
 source constraints/grade.tcl
-set vts [dict get {800mhz {LVT RVT} 1ghz {LVT RVT SLVT}} $grade]
+set vts [expr {$grade_slvt ? {LVT RVT SLVT} : {LVT RVT}}]
 if {[info exists ::env(SYNTH_VTS)]} {
     set vts $::env(SYNTH_VTS)
 }
@@ -29,10 +29,10 @@ foreach vt $vts {
         $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
 read_liberty {*}$cell_libraries
-read_liberty build/macros/lib/fakeram7_256x32.lib build/macros/lib/fakeram_256x128.lib
+read_liberty build/macros/lib/fakeram7_256x32.lib build/macros/lib/fakeram7_128x64.lib build/macros/lib/fakeram_256x128.lib
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef build/macros/lef/fakeram7_256x32.lef build/macros/lef/fakeram_256x128.lef
+read_lef build/macros/lef/fakeram7_256x32.lef build/macros/lef/fakeram7_128x64.lef build/macros/lef/fakeram_256x128.lef
 
 # cells that scan or the kit rule out
 #   DFFHQx4 has no scan twin, falling-edge flops, latches and set/reset flops have none either,
@@ -60,14 +60,22 @@ foreach line [split [read $list] "\n"] {
     }
 }
 close $list
+# the product's RTL defines (the reorder bank organisation), NAME=VALUE words from the environment
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+puts "synthesis: RTL defines [join [lmap {flag define} $defines {set define}] { }]"
 if {$top eq "encoder_lane" && $depth ne "rtl"} {
-    read_rtl -top $top -parameter SUBSTREAM_DEPTH=$depth {*}$files
+    read_rtl -top $top {*}$defines -parameter SUBSTREAM_DEPTH=$depth {*}$files
     set_reset_inputs rst_n
 } elseif {$top eq "encoder_lane"} {
-    read_rtl -top $top {*}$files
+    read_rtl -top $top {*}$defines {*}$files
     set_reset_inputs rst_n
 } else {
-    read_rtl -top $top -blackbox encoder_lane {*}$files
+    read_rtl -top $top {*}$defines -blackbox encoder_lane {*}$files
 }
 link_design $top
 

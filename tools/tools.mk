@@ -33,7 +33,7 @@ build/synth/depth_$(GRADE)/%/cell_count.txt: $(LANE_SYNTH_DIR)/sources.f $(RTL_F
 # level's synthesis folder
 define prove_equal
 	python3 $(EQUIVALENCE_SCRIPT) $(1) $(2) $(4)/sources.f $(3) --stages $(4)/stages \
-		--wall $(EQUIVALENCE_WALL_S) --threads $(TOOL_THREADS) > $(3).log 2>&1; \
+		--wall $(EQUIVALENCE_WALL_S) --threads $(TOOL_THREADS) $(addprefix --define ,$(RTL_DEFINES)) > $(3).log 2>&1; \
 	status=$$?; tail -3 $(3).log; exit $$status
 endef
 
