@@ -173,7 +173,7 @@ estimate_parasitics -placement
 repair_design_all -slew_margin $slew_margin
 
 # setup at the slow corner, hold at both, in every mode
-with_slvt {repair_timing -setup -skip_pin_swap}
+with_slvt {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap}
 repair_hold -hold_margin $hold_margin
 repair_design_all -slew_margin $slew_margin
 detailed_placement

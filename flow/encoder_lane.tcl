@@ -7,6 +7,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL* CKINVDC*
 set utilization 0.54
 set aspect_ratio [expr {104.0 / 98.0}]
 set width_step 0.432
+# the outline that the 800 MHz lane's area gives at that utilization, which the top's lane slots and
+# every product keep
+set outline {106.704 113.400}
 set macro_halo 2.0
 set stack_gap 0.288
 set row_min_width 14.0
@@ -76,6 +79,9 @@ set clock_gate_output GCLK
 set clock_gate_divider u_cdf.u_ram
 set clock_gate_array_reach 25
 set hold_margin 6
+# Setup repair of the clock tree and global route stages keeps this much in hand (ps). Without it the
+# repair resizes meeting paths down to a floor of 20 to 30 ps, which detailed routing then erodes.
+set setup_margin 40
 # The ECO on the extracted wires repairs only ends under its margin, which lies past the stages'
 # margin by what sign-off's extraction read under the flow's (1.3 ps on the lane) and a little more.
 set eco_hold_margin 9

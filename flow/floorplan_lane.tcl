@@ -39,6 +39,10 @@ set row_height [microns [[[ord::get_db] findMaster $tap_cell] getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
+puts [format "outline from the area: %.3f x %.3f um" $width $height]
+
+# every product keeps the outline of the top's lane slots
+lassign $outline width height
 
 # The rows stop one row short of the south and north edges, since a rail on the outline would put
 # half its width and its vias outside the lane, where the top's router and the chip's GDS see them.
@@ -51,9 +55,9 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, rows
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width $core_top" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# memories
-set bank0 [instances_of fakeram7_256x32 $bank0_pattern]
-set bank1 [instances_of fakeram7_256x32 $bank1_pattern]
+# memories: each reorder bank is two macros of the product's bank memory
+set bank0 [instances_of $grade_bank_memory $bank0_pattern]
+set bank1 [instances_of $grade_bank_memory $bank1_pattern]
 set cdf [instances_of fakeram_256x128 $cdf_pattern]
 if {[llength $bank0] != 2 || [llength $bank1] != 2 || [llength $cdf] != 1} {
     error "floorplan: expected two macros per reorder bank and one CDF macro"

@@ -13,7 +13,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all -slew_margin $slew_margin
-with_slvt {repair_timing -setup -skip_pin_swap}
+with_slvt {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap}
 repair_hold -hold_margin $hold_margin {*}$hold_options
 repair_design_all -slew_margin $slew_margin
 detailed_placement
