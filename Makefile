@@ -22,8 +22,6 @@ endif
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/census.mk
-include eco/ack_message_flags/eco.mk
-include eco/ack_message_flags/bench_fault.mk
 
 
 .PHONY: $(STAGES) help macros check-macros synth synth-lane synth-top depth-trial equivalence-lane equivalence-lane-placed \
@@ -32,16 +30,16 @@ include eco/ack_message_flags/bench_fault.mk
 
 help:
 	@echo "make ci              model tests, bench, each grade's lane to global placement, equivalence, early sign-off"
-	@echo "make signoff         both grades, every level to GDS and ECO 2 on each top, sign-off of each and the project's checks"
-	@echo "make eco2-layout     ECO 2 on the grade's routed 2.1 top, into build/eco2/top[_1ghz]"
-	@echo "make handoff         hand-off views of both grades' signed levels, with a manifest"
-	@echo "make handoff-check   each grade's hand-off abstracts and Liberty views read by the layout tool and the timer"
-	@echo "make cell-counts     every cell of both grades' levels counted by stage, class and threshold"
-	@echo "make synth           synthesis of both levels of the grade into build/synth/LEVEL[_1ghz]"
+	@echo "make signoff         every product, each level to GDS, sign-off of each and the project's checks"
+	@echo "make handoff         hand-off views of every product's signed levels, with a manifest"
+	@echo "make handoff-check   each product's hand-off abstracts and Liberty views read by the layout tool and the timer"
+	@echo "make cell-counts     every cell of every product's levels counted by stage, class and threshold"
+	@echo "make synth           synthesis of both levels of the product into build/synth/LEVEL[_1ghz|_128x64]"
 	@echo "make trial-synthesis both levels of the grade with and without SLVT, and the worst slack by unit"
 	@echo "make lane-cdf-report the CDF memory's address paths of the grade's routed lane and their hold cells"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"
-	@echo "GRADE=1ghz           the 1 GHz grade for any target of one grade (default 800mhz)"
+	@echo "GRADE=1ghz           the 1 GHz grade for any target of one product (default 800mhz)"
+	@echo "GRADE=128x64         the 128x64 derivative for any target of one product"
 
 # macro set
 macros: build/macros/macros.json
@@ -53,8 +51,8 @@ check-macros: macros
 	python3 scripts/check_macros.py build/macros/lef build/macros/lib build/macros/verilog \
 		$(wildcard build/synth/*/synth.v) $(wildcard build/lane*/*.def build/top*/*.def)
 
-# design files of the grade: the committed ones in the 800 MHz grade, with the core period of the
-# grade otherwise
+# design files of the product: the committed ones in the 800 MHz grade, otherwise with the core
+# period, the RTL defines and the reorder bank memory of the product
 ifeq ($(GRADE),800mhz)
 LANE_DESIGN := designs/encoder_lane.json
 TOP_DESIGN := design.json
@@ -63,10 +61,12 @@ LANE_DESIGN := $(GRADE_DESIGN_DIR)/encoder_lane.json
 TOP_DESIGN := $(GRADE_DESIGN_DIR)/design.json
 $(GRADE_DESIGN_DIR)/encoder_lane.json: designs/encoder_lane.json scripts/grade_design.py constraints/grade.tcl
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --out $@
+	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --define $(RTL_DEFINES) \
+		--bank-memory $(BANK_MEMORY) --out $@
 $(GRADE_DESIGN_DIR)/design.json: design.json scripts/grade_design.py constraints/grade.tcl
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --out $@
+	python3 scripts/grade_design.py --design $< --period-ps $(GRADE_PERIOD) --define $(RTL_DEFINES) \
+		--bank-memory $(BANK_MEMORY) --out $@
 endif
 .PHONY: designs
 designs: $(LANE_DESIGN) $(TOP_DESIGN)
@@ -174,11 +174,10 @@ signoff-top: $(SIGNOFF_TOP_FILES)
 # everything that the grade's sign-off reads
 signoff-inputs: $(SIGNOFF_LANE_FILES) $(SIGNOFF_TOP_FILES)
 
-# Both grades' layouts side by side, ECO 2 on each top included, then each grade's sign-off runs and
-# project checks, one grade after the other, since only one whole sign-off run fits the machine at a
-# time: the lane, the 2.1 top, then the ECO top. The second grade runs even when the first fails.
-# The ECO's patched copy is shared by both grades, so it is made before they start.
-layouts: macros $(ECO2_TREE)/applied
+# Every product's layouts side by side, then each product's sign-off runs and project checks, one
+# product after the other, since only one whole sign-off run fits the machine at a time: the lane,
+# then the top. Each product runs even when one before it fails.
+layouts: macros
 	@failed=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory signoff-inputs GRADE=$$grade > build/layouts_$$grade.log 2>&1 & \
@@ -186,7 +185,7 @@ layouts: macros $(ECO2_TREE)/applied
 	for grade in $(GRADES); do \
 		wait -n || failed=1; \
 	done; \
-	for grade in $(GRADES); do echo "== layout of the $$grade grade"; tail -5 build/layouts_$$grade.log; done; \
+	for grade in $(GRADES); do echo "== layout of the $$grade product"; tail -5 build/layouts_$$grade.log; done; \
 	exit $$failed
 
 signoff:
@@ -194,24 +193,26 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory layouts || failed=1; \
 	for grade in $(GRADES); do \
-		echo "== sign-off of the $$grade grade"; \
+		echo "== sign-off of the $$grade product"; \
 		$(MAKE) --no-print-directory signoff-grade GRADE=$$grade || failed=1; \
-		echo "== sign-off of ECO 2 in the $$grade grade"; \
-		$(MAKE) --no-print-directory eco2-signoff-grade GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed
 
-# the test command: the model, then each grade's synthesis, lane to global placement, equivalence,
-# early sign-off, floorplan and bound checks; the bench runs fully at 800 MHz and once at the 1 GHz
-# period, without the mutants, which take five minutes and do not depend on the period. ECO 2's
-# patched copy runs the bench at 800 MHz, and its lock and design at 1 GHz, where the RTL is the same.
+# the test command: the model, then each product's synthesis, equivalence and early sign-off of the
+# lane, and the floorplan and bound checks. The bench runs fully at 800 MHz (the mutants with it),
+# once at the 1 GHz period, and once on the 128x64 derivative with its define and memory model. The
+# 800 MHz and derivative lanes go through global placement, and the tops of both grades are
+# synthesized and signed off early as before; the derivative's top is left to make signoff.
 CI_COMMON_STEPS := model-test macros
 CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xcheck bench-random lane-place check-macros \
-	equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan check-floorplan-fault \
-	check-floorplan-eco-fault check-bounds eco2-bench eco2-bench-fault
+	check-macros-fault equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan \
+	check-floorplan-fault check-floorplan-eco-fault check-bounds
 CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
-	early-lane early-top check-floorplan check-bounds check-bounds-fault eco2-lock
-CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS))
+	early-lane early-top check-floorplan check-bounds check-bounds-fault
+CI_128X64_STEPS := designs synth-lane bench-lane lane-place check-macros equivalence-lane equivalence-lane-placed \
+	early-lane
+CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS)) \
+	$(addsuffix @128x64,$(CI_128X64_STEPS))
 
 ci:
 	@passed=0; failed=0; missed=""; \

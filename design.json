@@ -23,6 +23,9 @@
     "rtl/top/entropy_encoder.sv"
   ],
   "inc": [],
+  "defines": {
+    "REORDER_BANK_BY_DEPTH": "0"
+  },
   "clocks": [
     {
       "port": "core_clk",

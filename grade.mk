@@ -1,8 +1,9 @@
-# The speed grade of this make run, 800mhz (the default) or 1ghz, as GRADE=1ghz on the command line.
-# It is exported, so that every script and constraint file that the run starts reads it through
-# constraints/grade.tcl, which holds each grade's core period. Targets that cover both grades, such
-# as make signoff, run make once for each.
-GRADES := 800mhz 1ghz
+# The product of this make run: the speed grades 800mhz (the default) and 1ghz, and the 128x64
+# derivative at 800 MHz on reorder banks split by depth, as GRADE=1ghz or GRADE=128x64 on the command
+# line. It is exported, so that every script and constraint file that the run starts reads it through
+# constraints/grade.tcl, which holds each product's core period and reorder bank organisation.
+# Targets that cover every product, such as make signoff, run make once for each.
+GRADES := 800mhz 1ghz 128x64
 GRADE ?= 800mhz
 export GRADE
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -15,10 +16,16 @@ ifeq ($(GRADE_PERIOD),)
 $(error constraints/grade.tcl gives no core period for $(GRADE))
 endif
 
-# Every built file of a grade lies under a path named after its sign-off configuration: the plain
-# level names for the 800 MHz grade, as release 1.1 had them, and the level names with _1ghz for the
-# 1 GHz grade.
-GRADE_SUFFIX := $(if $(filter 1ghz,$(GRADE)),_1ghz,)
+# the reorder bank organisation of the product: the RTL's define and the bank memory
+GRADE_BANK_BY_DEPTH := $(shell echo 'source constraints/grade.tcl; puts $$grade_bank_by_depth' | GRADE=$(GRADE) tclsh)
+BANK_MEMORY := $(shell echo 'source constraints/grade.tcl; puts $$grade_bank_memory' | GRADE=$(GRADE) tclsh)
+RTL_DEFINES := REORDER_BANK_BY_DEPTH=$(GRADE_BANK_BY_DEPTH)
+export RTL_DEFINES
+
+# Every built file of a product lies under a path named after its sign-off configuration: the plain
+# level names for the 800 MHz grade, as release 1.1 had them, and the level names with _1ghz or
+# _128x64 for the others.
+GRADE_SUFFIX := $(if $(filter 800mhz,$(GRADE)),,_$(GRADE))
 LANE_NAME := encoder_lane$(GRADE_SUFFIX)
 TOP_NAME := entropy_encoder$(GRADE_SUFFIX)
 LANE_SYNTH_DIR := build/synth/$(LANE_NAME)
@@ -41,7 +48,7 @@ grade-stamps: $(LANE_SYNTH_DIR)/grade.stamp $(TOP_SYNTH_DIR)/grade.stamp
 
 $(LANE_SYNTH_DIR)/grade.stamp $(TOP_SYNTH_DIR)/grade.stamp: FORCE
 	@mkdir -p $(@D)
-	@echo "grade $(GRADE) core_clk $(GRADE_PERIOD) ps" > $@.new
+	@echo "grade $(GRADE) core_clk $(GRADE_PERIOD) ps $(RTL_DEFINES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: grade $(GRADE), $(GRADE_PERIOD) ps"; fi
 
 .PHONY: FORCE

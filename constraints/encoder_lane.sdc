@@ -32,8 +32,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # the kit's memories have a typical view only, so they carry 10% in place of 5%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells [list */$grade_bank_memory */fakeram_256x128]]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells [list */$grade_bank_memory */fakeram_256x128]]
 
 # mode selection
 if {$mode eq "shift"} {
@@ -69,7 +69,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # port budgets of the grade, derived from the spine's wire in the constraints document
-set port_budgets {800mhz {350 550} 1ghz {300 450}}
+set port_budgets {800mhz {350 550} 1ghz {300 450} 128x64 {350 550}}
 lassign [dict get $port_budgets $grade] input_budget output_budget
 
 # core_clk: dispatch, credits, reset and merger pulls from the spine

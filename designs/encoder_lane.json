@@ -16,6 +16,9 @@
     "rtl/lane/encoder_lane.sv"
   ],
   "inc": [],
+  "defines": {
+    "REORDER_BANK_BY_DEPTH": "0"
+  },
   "clocks": [
     {
       "port": "core_clk",

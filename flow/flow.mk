@@ -9,10 +9,10 @@ ifeq ($(SPARE_PREFIX),)
 $(error flow/encoder_lane.tcl gives no spare_prefix)
 endif
 
-# memories from the macro set
+# memories from the macro set: the product's reorder bank memory and the CDF memory
 MACRO_DIR ?= build/macros
-MEMORY_LEFS = $(MACRO_DIR)/lef/fakeram7_256x32.lef $(MACRO_DIR)/lef/fakeram_256x128.lef
-MEMORY_LIBS = $(MACRO_DIR)/lib/fakeram7_256x32.lib $(MACRO_DIR)/lib/fakeram_256x128.lib
+MEMORY_LEFS = $(MACRO_DIR)/lef/$(BANK_MEMORY).lef $(MACRO_DIR)/lef/fakeram_256x128.lef
+MEMORY_LIBS = $(MACRO_DIR)/lib/$(BANK_MEMORY).lib $(MACRO_DIR)/lib/fakeram_256x128.lib
 
 # lane
 LANE_NETLIST ?= $(LANE_SYNTH)

@@ -3,8 +3,8 @@ include tools/handoff.mk
 # Hand-off views of both levels of a grade, written afresh from the databases that each level's
 # passing sign-off judged and from committed files. The layouts and sign-off runs are read and never
 # rebuilt from here, so none of them is a prerequisite. make handoff and make handoff-check run each
-# grade in a make of its own, into build/handoff and build/handoff_1ghz, then the grade's lane with
-# ECO 2's top into build/handoff_eco2 and build/handoff_1ghz_eco2; the views keep the design's names.
+# product in a make of its own, into build/handoff, build/handoff_1ghz and build/handoff_128x64; the
+# views keep the design's names.
 HANDOFF_LANE ?= $(LANE_DIR)
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_TOP ?= $(TOP_DIR)
@@ -60,14 +60,12 @@ HANDOFF_TOP_SDC = $(addprefix handoff-top-sdc-,$(HANDOFF_MODES))
 .PHONY: handoff handoff-check handoff-grade handoff-check-grade handoff-prepare handoff-lane-layout \
 	handoff-top-layout $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 
-# both grades, one after the other, the second even when the first fails
+# every product, one after the other, each even when one before it fails
 handoff handoff-check:
 	@failed=0; \
 	for grade in $(GRADES); do \
-		echo "== $@ of the $$grade grade"; \
+		echo "== $@ of the $$grade product"; \
 		$(MAKE) --no-print-directory $@-grade GRADE=$$grade || failed=1; \
-		echo "== $@ of ECO 2 in the $$grade grade"; \
-		$(MAKE) --no-print-directory eco2-$@ GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed
 

@@ -28,6 +28,9 @@ RESET_HEIGHT = 2
 MAX_HEIGHT = 254
 WORD_BYTES = 16
 
+# an acknowledgement is a message of one word, so it carries both the first and the last word flag
+ACK_USER = 0x03
+
 FIFO_DEPTH = 4
 CREDITS = 4
 LANDING_DEPTH = 4
@@ -50,6 +53,10 @@ class Word:
     end: bool
     tile: int
 
+    @property
+    def user(self):
+        return (self.tile & 0x3F) << 2 | self.start << 1 | self.end
+
 
 @dataclass(frozen=True)
 class Ack:
@@ -61,6 +68,10 @@ class Ack:
     @property
     def word(self):
         return self.seq & 0xFF | (self.status & 0xFF) << 8 | (self.opcode & 0xF) << 16 | (self.tables & 0x3F) << 20
+
+    @property
+    def user(self):
+        return ACK_USER
 
 
 @dataclass

@@ -37,11 +37,11 @@ endef
 # synthesis left from another period.
 .PHONY: cell-counts cell-counts-grade
 
-# both grades, one after the other, the second even when the first fails
+# every product, one after the other, each even when one before it fails
 cell-counts:
 	@failed=0; \
 	for grade in $(GRADES); do \
-		echo "== cell census of the $$grade grade"; \
+		echo "== cell census of the $$grade product"; \
 		$(MAKE) --no-print-directory cell-counts-grade GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed

@@ -1,4 +1,5 @@
-# settings of the top that both speed grades share; each grade's configuration adds its modes, its lane and its files
+# settings of the top that every product shares; each product's configuration adds its modes, its lane,
+# its reorder bank memory and its files
 
 # port budgets in shift mode, the same as in func, and drivers and loads of every port
 [[timing.port]]
@@ -48,9 +49,6 @@ load_ff = 4
 [[timing.port]]
 name = "*_rst_n"
 driver = "BUFx2_ASAP7_75t_R"
-
-[[macro]]
-name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -23,6 +23,10 @@ gds = "build/lane/final.gds"
 lib = { slow = "$lane_views/encoder_lane_slow.lib", typical = "$lane_views/encoder_lane_typical.lib", fast = "$lane_views/encoder_lane_fast.lib" }
 report = "build/signoff/encoder_lane/report.json"
 
+# the reorder banks' memory of the product
+[[macro]]
+name = "fakeram7_256x32"
+
 [files]
 synth = "build/synth/entropy_encoder/synth.v"
 def = "build/top/final.def"

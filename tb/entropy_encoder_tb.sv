@@ -9,6 +9,7 @@ module entropy_encoder_tb;
   localparam int MAX_PARAMS = 16 + MAX_BLOCKS * BLOCK_STRIDE;
   localparam int TAGS = 16;
   localparam int ACK_TAG = 15;
+  localparam logic [7:0] ACK_USER = 8'h03;
   localparam int MAX_ERRORS = 20;
 
   // each fabric reset drops at most the egress FIFO, the slice and the packet on the port
@@ -278,19 +279,18 @@ module entropy_encoder_tb;
     return count >= 16 ? 16'hFFFF : 16'((32'd1 << count) - 1);
   endfunction
 
-  function automatic bit word_matches(logic [159:0] word, logic [127:0] data, logic [15:0] keep, logic [7:0] user, int tag);
-    logic [15:0] want_keep;
-    logic [7:0] want_user;
-    if (tag == ACK_TAG)
-      return data === word[127:0] && keep === 16'hFFFF && user === 8'h00;
-    want_keep = keep_of(int'(word[132:128]));
-    want_user = {word[141:136], word[133], word[134]};
-    return data === word[127:0] && keep === want_keep && user === want_user;
+  // egress_tuser of an expected word, an acknowledgement's included
+  function automatic logic [7:0] user_of(logic [159:0] word);
+    return {word[141:136], word[133], word[134]};
+  endfunction
+
+  function automatic bit word_matches(logic [159:0] word, logic [127:0] data, logic [15:0] keep, logic [7:0] user);
+    return data === word[127:0] && keep === keep_of(int'(word[132:128])) && user === user_of(word);
   endfunction
 
   function automatic string describe(logic [159:0] word, int tag);
     if (tag == ACK_TAG)
-      return $sformatf("ack seq %0d status %0d opcode %0d tables %b", word[7:0], word[15:8], word[19:16], word[25:20]);
+      return $sformatf("ack seq %0d status %0d opcode %0d tables %b tuser %h", word[7:0], word[15:8], word[19:16], word[25:20], user_of(word));
     return $sformatf("tile %0d count %0d start %b end %b data %h", word[141:136], word[132:128], word[133], word[134], word[127:0]);
   endfunction
 
@@ -399,6 +399,7 @@ module entropy_encoder_tb;
     int base;
     int count;
     int found;
+    logic [159:0] want;
     tag = int'(tid);
 
     // framing
@@ -418,6 +419,8 @@ module entropy_encoder_tb;
     if (tag == ACK_TAG) begin
       if (last !== 1'b1)
         fail("acknowledgement without egress_tlast");
+      if (user !== ACK_USER)
+        fail($sformatf("acknowledgement seq %0d has egress_tuser %h, not %h", data[7:0], user, ACK_USER));
     end else if (tag > 11) begin
       fail($sformatf("egress_tid %0d is neither a substream nor an acknowledgement", tag));
       return;
@@ -439,7 +442,7 @@ module entropy_encoder_tb;
     count = block_words(current_block, tag);
     found = -1;
     for (int index = position[tag]; index < lost_until[tag] && index < count; index++)
-      if (found < 0 && word_matches(expected[base + index], data, keep, user, tag)) begin
+      if (found < 0 && word_matches(expected[base + index], data, keep, user)) begin
         fail($sformatf("tag %0d word %0d of epoch %0d was on egress or in the packet there when fabric_rst_n fell, and must be lost: %s",
                        tag, index, epoch, describe_port(data, keep, user, last, tag)));
         found = index;
@@ -447,16 +450,20 @@ module entropy_encoder_tb;
     if (found < 0)
       for (int index = position[tag] > lost_until[tag] ? position[tag] : lost_until[tag];
            index < count && index <= position[tag] + skip_budget[tag]; index++)
-        if (found < 0 && word_matches(expected[base + index], data, keep, user, tag))
+        if (found < 0 && word_matches(expected[base + index], data, keep, user))
           found = index;
     if (found >= 0)
       skipped_words += found - position[tag];
     if (found < 0) begin
-      if (position[tag] < count)
-        fail($sformatf("tag %0d word %0d of epoch %0d: expected %s, got %s", tag, position[tag], epoch,
-                       describe(expected[base + position[tag]], tag), describe_port(data, keep, user, last, tag)));
-      else
+      want = expected[base + position[tag]];
+      if (position[tag] >= count)
         fail($sformatf("tag %0d extra word after all %0d of epoch %0d: %s", tag, count, epoch, describe_port(data, keep, user, last, tag)));
+      else if (data === want[127:0] && keep === keep_of(int'(want[132:128])))
+        fail($sformatf("tag %0d word %0d of epoch %0d: egress_tuser %h, the model has %h for %s", tag, position[tag], epoch,
+                       user, user_of(want), describe(want, tag)));
+      else
+        fail($sformatf("tag %0d word %0d of epoch %0d: expected %s, got %s", tag, position[tag], epoch,
+                       describe(want, tag), describe_port(data, keep, user, last, tag)));
       position[tag]++;
       if (tag != ACK_TAG)
         tile_open[tag] = 1'b0;
@@ -522,7 +529,7 @@ module entropy_encoder_tb;
       base = block_start(current_block, tag);
       index = position[tag];
       while (index < block_words(current_block, tag) && index <= position[tag] + skip_budget[tag]
-             && !word_matches(expected[base + index], data, keep, user, tag))
+             && !word_matches(expected[base + index], data, keep, user))
         index++;
       if (index < block_words(current_block, tag) && index <= position[tag] + skip_budget[tag])
         lost_until[tag] = index + (last === 1'b1 ? 1 : 2);

@@ -228,9 +228,9 @@ class AckWord:
     def __init__(self, ack):
         self.data = ack.word
         self.count = 16
-        self.start = False
-        self.end = False
-        self.tile = 0
+        self.start = bool(ack.user >> 1 & 1)
+        self.end = bool(ack.user & 1)
+        self.tile = ack.user >> 2
 
 
 def word_value(word, tag):

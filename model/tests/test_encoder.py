@@ -260,6 +260,7 @@ def test_acknowledgement_word():
     result = run(setup() + bare(15, 0, 0xFF, 0))
     assert [ack.word for ack in result.acks] == [0x3F20000, 0x3F30001, 0x3FF01FF]
     assert all(ack.word >> 26 == 0 for ack in result.acks)
+    assert [ack.user for ack in result.acks] == [0x03, 0x03, 0x03]
 
 
 def test_row_check():
@@ -327,3 +328,5 @@ def test_word_bytes():
     assert words[0].data & 0xFF == 1 and words[2].data >> 48 == 39
     assert [word.tile for word in words] == [1, 1, 1]
     assert encoder.tile_bytes(words) == [(1, data)]
+    assert [word.user for word in words] == [0x06, 0x04, 0x05]
+    assert [word.user for word in encoder.pack_words(data[:5], 63)] == [0xFF]
