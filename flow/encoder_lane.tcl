@@ -19,6 +19,10 @@ set bank0_pattern {*g_bank*0*}
 set bank1_pattern {*g_bank*1*}
 set cdf_pattern {u_cdf.*}
 set cdf_orientation R0
+# The derivative's CDF memory stands east of the middle, so that its pin edge and bank 0's, which
+# face each other where the bank stack overlaps it, get 34 um between them and bank 1's pins 22 um
+# in front of its back (floorplan record of the derivative lane).
+set cdf_shift {128x64 6.0}
 
 # pins along the spine edge, west to east
 set pin_layers {M5 M3}

@@ -92,7 +92,11 @@ foreach inst $bank1 y [list $stack_bottom [expr {$stack_bottom + $stack_pitch}]]
 }
 
 # the CDF macro stands between the logic on the far edge, its pins facing the mapper
-place_memory [lindex $cdf 0] [expr {($width - $cdf_short) / 2}] 0 $cdf_orientation
+set cdf_x [expr {($width - $cdf_short) / 2}]
+if {[dict exists $cdf_shift $grade]} {
+    set cdf_x [expr {$cdf_x + [dict get $cdf_shift $grade]}]
+}
+place_memory [lindex $cdf 0] $cdf_x 0 $cdf_orientation
 
 # pins along the spine edge between the bank stacks, in data-flow order
 set ports {}

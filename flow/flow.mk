@@ -216,10 +216,12 @@ $(LANE_DIR)/encoder_lane.lef $(LANE_DIR)/encoder_lane_slow.lib $(LANE_DIR)/encod
 .PHONY: lane-cdf-report
 lane-cdf-report: $(LANE_DIR)/reports/cdf_address.rpt
 
-$(LANE_DIR)/reports/cdf_address.rpt: $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef flow/report_cdf_address.tcl \
+# the CDF memory's address at SS, from sign-off's extraction of the lane once it has run
+CDF_SPEF = $(firstword $(wildcard build/signoff/$(LANE_NAME)/parasitics/SS.spef) $(LANE_DIR)/final.spef)
+$(LANE_DIR)/reports/cdf_address.rpt: $(LANE_DIR)/final.odb $(CDF_SPEF) flow/report_cdf_address.tcl \
 		$(LANE_LAYOUT_COMMON)
 	@mkdir -p $(@D)
-	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow,report_cdf_address,$(PNR_LAYOUT))
+	$(call stage,$(LANE_LAYOUT_ENV) TIMING_MODES=func CORNERS=slow CDF_SPEF=$(CDF_SPEF),report_cdf_address,$(PNR_LAYOUT))
 	@grep -h "^cdf address" $(LANE_DIR)/reports/cdf_address.log
 
 $(LANE_DIR)/encoder_lane_typical.lib $(LANE_DIR)/encoder_lane_fast.lib: $(LANE_DIR)/encoder_lane_%.lib: \

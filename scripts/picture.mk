@@ -8,6 +8,18 @@ floorplan-picture:
 		--lane $(LANE_DIR)/final.def --lef $(KIT_LEFS) $(MEMORY_LEFS) $(TOP_LANE_LEF) \
 		--settings flow/entropy_encoder.tcl --width 900 --out runs/$(TOP_NAME)_floorplan.png
 
+# the lane's routing trial over its placed DEF, whole and in a window in microns (by default the
+# 128x64 derivative's channel from bank 0's pin edge to the CDF memory). Like the floorplan, it reads
+# the trial's reports as they stand and starts no layout stage.
+TRIAL_WINDOW ?= 14 60 50 113.4
+TRIAL_PICTURE = python3 scripts/route_trial_picture.py --def $(LANE_PLACED_DEF) --lef $(KIT_LEFS) $(MEMORY_LEFS) \
+	--congestion $(LANE_DIR)/reports/route_trial_congestion.rpt --drc $(LANE_DIR)/reports/route_trial_drc.rpt
+
+.PHONY: lane-trial-picture
+lane-trial-picture:
+	$(TRIAL_PICTURE) --width 700 --out runs/$(LANE_NAME)_route_trial.png
+	$(TRIAL_PICTURE) --width 700 --window $(TRIAL_WINDOW) --out runs/$(LANE_NAME)_route_trial_pins.png
+
 # the same floorplan with the spare clusters of the top and of every lane marked
 .PHONY: spare-picture
 spare-picture:
