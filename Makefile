@@ -47,9 +47,29 @@ macros: build/macros/macros.json
 build/macros/macros.json: scripts/macro_set.py
 	python3 scripts/macro_set.py --out build/macros
 
+# no withdrawn memory anywhere, and the product's block, from its furthest-built lane and top, holds
+# exactly its memory set
+MACRO_LANE_VIEW = $(firstword $(wildcard $(LANE_DIR)/final.def $(LANE_DIR)/6_place_detail.def) $(LANE_SYNTH))
+MACRO_TOP_VIEW = $(firstword $(wildcard $(TOP_DIR)/final.def) $(TOP_SYNTH))
 check-macros: macros
 	python3 scripts/check_macros.py build/macros/lef build/macros/lib build/macros/verilog \
 		$(wildcard build/synth/*/synth.v) $(wildcard build/lane*/*.def build/top*/*.def)
+	python3 scripts/check_macros.py --product $(GRADE) --lane $(MACRO_LANE_VIEW) --top $(MACRO_TOP_VIEW)
+
+# the product check seen to fail on a lane with one bank memory of the other organisation
+MACRO_FAULT_DIR = $(CHECK_DIR)/macro_fault
+.PHONY: check-macros-fault
+check-macros-fault:
+	@mkdir -p $(MACRO_FAULT_DIR)
+	@sed '0,/^ *fakeram7_256x32 /s//  fakeram7_128x64 /' $(LANE_SYNTH) > $(MACRO_FAULT_DIR)/lane.v
+	@if python3 scripts/check_macros.py --product $(GRADE) --lane $(MACRO_FAULT_DIR)/lane.v --top $(TOP_SYNTH) \
+		> $(MACRO_FAULT_DIR)/check.log 2>&1; then \
+		cat $(MACRO_FAULT_DIR)/check.log; echo "check-macros-fault: the check passed a lane with a 128x64 bank memory"; exit 1; \
+	fi
+	@grep '^MISS' $(MACRO_FAULT_DIR)/check.log
+	@grep -q '^MISS fakeram7_128x64: 6 in the block, where the $(GRADE) product holds exactly 0' $(MACRO_FAULT_DIR)/check.log || \
+		{ echo "check-macros-fault: the check failed without naming the 128x64 memories"; exit 1; }
+	@echo "check-macros-fault: the check fails on a lane with one memory of the other organisation, as it must"
 
 # design files of the product: the committed ones in the 800 MHz grade, otherwise with the core
 # period, the RTL defines and the reorder bank memory of the product
@@ -209,8 +229,8 @@ CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xchec
 	check-floorplan-fault check-floorplan-eco-fault check-bounds
 CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
 	early-lane early-top check-floorplan check-bounds check-bounds-fault
-CI_128X64_STEPS := designs synth-lane bench-lane lane-place check-macros equivalence-lane equivalence-lane-placed \
-	early-lane
+CI_128X64_STEPS := designs synth-lane synth-top bench-lane lane-place check-macros equivalence-lane \
+	equivalence-lane-placed early-lane
 CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS)) \
 	$(addsuffix @128x64,$(CI_128X64_STEPS))
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on any use of the withdrawn 256x64 memory in netlists, DEF files and instance listings."""
+"""Fail on any use of the withdrawn 256x64 memory in netlists, DEF files and instance listings, and,
+with --product, on a block whose memories are not exactly those of its product."""
 
 import argparse
 import gzip
@@ -72,10 +73,78 @@ def expand(paths):
             yield path, "does not exist"
 
 
+# memories of the whole block (six lanes) in each product
+PRODUCT_MEMORIES = {
+    "800mhz": {"fakeram7_256x32": 24, "fakeram_256x128": 6},
+    "1ghz": {"fakeram7_256x32": 24, "fakeram_256x128": 6},
+    "128x64": {"fakeram7_128x64": 24, "fakeram_256x128": 6},
+}
+LANE = "encoder_lane"
+
+
+def instances(path):
+    """Count the instances of each master in a Verilog netlist or a DEF."""
+    text = read_text(path)
+    counts = {}
+    if kind_of(path) == "def":
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        if not section:
+            raise ValueError(f"{path}: no COMPONENTS section")
+        masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+    elif kind_of(path) == "netlist":
+        masters = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?\\?\S+\s*\(", text, re.M)
+    else:
+        raise ValueError(f"{path}: give a netlist or a DEF")
+    for master in masters:
+        counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def check_product(product, lane_path, top_path):
+    """Return the misses of the block's memory count against its product."""
+    lane = instances(Path(lane_path))
+    top = instances(Path(top_path))
+    lanes = top.get(LANE, 0)
+    if lanes == 0:
+        return [f"{top_path} instantiates no {LANE}"]
+    block = {}
+    for counts, times in ((lane, lanes), (top, 1)):
+        for master, count in counts.items():
+            if MEMORY.fullmatch(master):
+                block[master] = block.get(master, 0) + count * times
+    expected = PRODUCT_MEMORIES[product]
+    misses = []
+    for master in sorted(set(block) | set(expected)):
+        found, wanted = block.get(master, 0), expected.get(master, 0)
+        print(f"{product}: {master} {found} in the block ({lanes} lanes), {wanted} expected")
+        if found != wanted:
+            misses.append(f"{master}: {found} in the block, where the {product} product holds exactly {wanted}")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("paths", nargs="+", help="netlists, DEF files, listings or folders of them")
+    parser.add_argument("paths", nargs="*", help="netlists, DEF files, listings or folders of them")
+    parser.add_argument("--product", choices=sorted(PRODUCT_MEMORIES), help="check the block's memories against it")
+    parser.add_argument("--lane", help="the lane's netlist or DEF, with --product")
+    parser.add_argument("--top", help="the top's netlist or DEF, with --product")
     args = parser.parse_args()
+
+    if args.product:
+        if not (args.lane and args.top):
+            sys.exit("check_macros: --product needs --lane and --top")
+        try:
+            misses = check_product(args.product, args.lane, args.top)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            sys.exit(1)
+        for miss in misses:
+            print(f"MISS {miss}")
+        print(f"check_macros: the {args.product} block {'misses its memory set' if misses else 'holds its memory set'}")
+        if misses or not args.paths:
+            sys.exit(1 if misses else 0)
+    elif not args.paths:
+        sys.exit("check_macros: give files to check, or --product")
 
     failures = 0
     checked = 0

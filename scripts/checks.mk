@@ -2,7 +2,9 @@ include tools/checks.mk
 
 SIGNOFF_OUT := build/signoff
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-MEMORY_MODELS = $(MACRO_DIR)/verilog/fakeram7_256x32.v $(MACRO_DIR)/verilog/fakeram_256x128.v
+# the kit's memory models, and the project's own for the 128x64, whose kit model is an empty module
+BANK_MEMORY_MODEL = $(if $(filter fakeram7_128x64,$(BANK_MEMORY)),tb/models/$(BANK_MEMORY).v,$(MACRO_DIR)/verilog/$(BANK_MEMORY).v)
+MEMORY_MODELS = $(BANK_MEMORY_MODEL) $(MACRO_DIR)/verilog/fakeram_256x128.v
 
 # levels of the grade as sign-off wrote and extracted them once both have run, else the layout
 # databases of CHECK_STAGE, with wires extracted once routed and estimated before

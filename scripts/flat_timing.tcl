@@ -59,7 +59,7 @@ if {$::env(CLOCKS) eq "propagated"} {
 read_spef $::env(TOP_SPEF)
 
 # the lane's own constraint on its memories, whose views are typical only
-set memories [get_lib_cells -quiet {*/fakeram7_256x32 */fakeram_256x128}]
+set memories [get_lib_cells -quiet {*/fakeram7_256x32 */fakeram7_128x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
