@@ -1,7 +1,6 @@
 # testbench runs in poppy: four states after reset, and the reset cases from a random
 # two-state start of the design.
 BENCH_TOP := entropy_encoder_tb
-BENCH_DESIGN ?= design.json
 BENCH_PLUSARGS ?=
 BENCH_PERIOD = +period_ns=$(shell python3 -c "print($(GRADE_PERIOD) / 1000)")
 BENCH_SEEDS ?= 1 2 3
@@ -10,14 +9,20 @@ BENCH_THREADS ?= 2
 
 .PHONY: bench-xcheck bench-random bench-sim
 
-# macro and clock gate models first, then the design and bench files of design.json
+# the product's top design file, which the Makefile writes for every product but 800mhz, and its
+# RTL defines
+BENCH_DESIGN ?= $(if $(filter 800mhz,$(GRADE)),design.json,$(GRADE_DESIGN_DIR)/design.json)
+BENCH_DEFINES := $(addprefix +define+,$(RTL_DEFINES))
+
+# macro and clock gate models first, then the design and bench files of the design file
 $(BENCH_DIR)/bench.f: $(BENCH_DESIGN) $(wildcard tb/models/*.v)
 	mkdir -p $(@D)
 	python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print("\n".join(sorted(glob.glob("tb/models/*.v")) + d["files"] + d["bench"]["files"]))' $< > $@
 
 # $(1) test, $(2) log name, $(3) more options
 define bench_sim
-	poppy sim -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) $(3) \
+	poppy sim -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) \
+		$(BENCH_DEFINES) $(3) \
 		+test=$(1) $(BENCH_PLUSARGS) $(BENCH_PERIOD) > $(BENCH_DIR)/$(2).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$(2).log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(2).log; then \
