@@ -229,7 +229,7 @@ CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xchec
 	check-floorplan-fault check-floorplan-eco-fault check-bounds
 CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-lane equivalence-lane-placed \
 	early-lane early-top check-floorplan check-bounds check-bounds-fault
-CI_128X64_STEPS := designs synth-lane synth-top bench-lane lane-place check-macros equivalence-lane \
+CI_128X64_STEPS := designs synth-lane synth-top bench-lane bench-xcheck lane-place check-macros equivalence-lane \
 	equivalence-lane-placed early-lane
 CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS)) \
 	$(addsuffix @128x64,$(CI_128X64_STEPS))

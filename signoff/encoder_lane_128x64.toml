@@ -57,3 +57,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 synth = "build/synth/encoder_lane_128x64/synth.v"
 def = "build/lane_128x64/final.def"
 gds = "build/lane_128x64/final.gds"
+
+# half select of the reorder banks split by depth
+[[fault]]
+patch = "tests/faults/reorder_select_unregistered.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reorder_select_swapped.patch"
+fails = "bench"
