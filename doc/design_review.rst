@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, and its ECO 1, release 2.0 and release 2.1 once more each before that work was done. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean build of the Runs folder's clean-build record.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, its ECO 1, release 2.0 and release 2.1 once more each before that work was done, and release 3.0 once more. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover up to the release 2.1 review has been run, the layout covers on the clean build of the Runs folder's clean-build record. The covers of the release 3.0 review are open until the release build of 3.0 runs them, and each such row says so.
 
 First review
 ------------
@@ -230,3 +230,45 @@ The plan of release 2.1 (spare cells in both grades) and of the metal-only fix t
      - high
      - the clusters go in after the regions are removed, before repair and the clock tree
      - the distance rule on the placed and routed 2.1 tops, and the east strip's nearest clusters in the spare record: the registers near (351, 60) um are 30.1 um from the strip's clusters
+
+From release 3.0 ECO 2 is in the RTL, and its stage, configurations and make targets are gone from the tree. The covers of SP-2 and SP-3 on the ECO tops ran on release 2.2 and stay in its records at the tag ``v2.2`` (commit 20624a0). The ECO mode of the floorplan check and its fault step in CI remain for the next metal fix.
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (ECO 2 in the RTL, and a derivative on 128x64 reorder banks) was reviewed by one reviewer, by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DV-1
+     - a 128x64 stack is 16.72 um wide against 8.36 um, so with the lane's pins left in place 18 pins at each end of their span lie over a macro, those on M3 over its obstruction; the stacks (y 69.9 to 113.4 um) overlap the CDF memory (y 0 to 84 um) by about 14 um, which leaves 26.3 um in front of each stack rather than 30 um, and two stacks, two rooms of 30 um and the CDF memory need 114.2 um of the 106.704 um lane
+     - high
+     - the lane's pins move inward with the stacks (about 20.7 to 86.0 um) in the same order, and the top is laid out again for them; the arrangement is worked out from the real sizes and judged by a detailed route trial of the lane, the CDF memory may move east, and after three well-founded tries that fail the lane grows by the least that routes, with the area goals listed as misses
+     - the derivative lane's route trials in ``runs/lane_128x64_floorplan.rst``, with each arrangement's overflow and router violations; open, to run in the release build
+   * - DV-2
+     - the 800 MHz block routes at 163,855 cells against the project's 165,000; the repair margin adds about 660 cells to the block and the half select about 768 more with its repair, so a derivative held to 165,000 fails on its select alone, and the 800 MHz grade keeps about 485 cells in hand
+     - medium
+     - the derivative has no cell bound beyond the locked ceilings, and its routed count is recorded with the added cells counted by cause; the 800 MHz grade keeps 165,000, and its margin is chosen on the first routed lane with that count in view
+     - ``make cell-counts`` for all three products in the clean build; open, to run in the release build
+   * - DV-3
+     - the derivative's read path to the CDF address was budgeted from release 2.1's +92.3 ps, which is high only because the repair's floor fell on a coder path there; in 2.0 the path held the floor at +55.1 ps, which leaves about +25 to +35 ps after the half select, and the repair margin was named for the two grades only
+     - medium
+     - the clock tree and global route repairs of every lane keep the 40 ps margin, the derivative's included; the derivative needs no negative slack, and its record names the read path's slack and cells; the +50 ps bar binds the 800 MHz lane only
+     - sign-off's setup report of ``encoder_lane_128x64`` and ``runs/lane_128x64_timing.rst``; open, to run in the release build
+   * - DV-4
+     - CI ran the bench only on banks split by width, so the half select and the project's model of the ``fakeram7_128x64`` would first be simulated in ``make signoff``, and a third product added to every CI step would take CI past its 20 minutes
+     - medium
+     - CI runs design and bench on the derivative with its own define and memory model, and its lane through synthesis, global placement, equivalence and early sign-off (the steps ``designs``, ``synth-lane``, ``bench-lane``, ``lane-place``, ``check-macros``, ``equivalence-lane``, ``equivalence-lane-placed`` and ``early-lane`` with ``GRADE=128x64``); its top, which is the 800 MHz top's RTL at the same period, is left to ``make signoff``
+     - the CI steps and their time in the README; open, to run in the release build
+   * - DV-5
+     - the two dies in production carry 2.1's base masks with ECO 2 in metal; laying the two grades out again from the folded RTL gives new placements and spare positions, so a later metal fix of those dies cannot start from the present tree, and the testbench and nine ``words.hex`` of the 2.2 commit differ from the present lock, so its lock check fails beside it
+     - medium
+     - the existing dies keep release 2.2, whose commit (2328db9, records on 20624a0) builds without the present lock beside it, and a later metal fix of them starts there; the 3.0 layouts of the two grades are the next base-mask version of those products
+     - the README's build instructions for 2.2 and its table of products and dies; open, to run in the release build

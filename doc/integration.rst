@@ -3,34 +3,72 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-The block is built in two speed grades from one RTL, with the same module and instance names. They differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The outline, pins, supplies, layers, memories and the block's own port budgets are the same in both. Each grade has its own sign-off configurations, layouts and hand-off views, and a chip takes one grade's views only.
+The block is built as three products from one RTL, with the same module and instance names. The 800 MHz and 1 GHz grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The 128x64 derivative runs at 800 MHz and differs from the 800 MHz grade only in the memories of its reorder banks (specification, Reorder bank organisation). The outline, pins, pin order, supplies, layers and the block's own port budgets are the same in every product, unless the derivative's lane has to grow to route (specification, Floorplan). Each product has its own sign-off configurations, layouts and hand-off views, and a chip takes one product's views only.
 
-.. list-table:: Speed grades
+.. list-table:: Products
    :header-rows: 1
 
-   * - grade
+   * - product
      - ``core_clk`` in ``func``
-     - sign-off configurations (lane, 2.1 top, 2.2 top)
-     - hand-off views (2.1, 2.2)
-   * - 800 MHz
+     - memories of the block
+     - sign-off configurations (lane, top)
+     - build folders (lane, top)
+     - hand-off views
+   * - 800 MHz (``GRADE=800mhz``, the default)
      - 1.25 ns
-     - ``encoder_lane``, ``entropy_encoder``, ``entropy_encoder_eco2``
-     - ``build/handoff/``, ``build/handoff_eco2/``
-   * - 1 GHz
+     - 24 ``fakeram7_256x32``, 6 ``fakeram_256x128``
+     - ``encoder_lane``, ``entropy_encoder``
+     - ``build/lane``, ``build/top``
+     - ``build/handoff/``
+   * - 1 GHz (``GRADE=1ghz``)
      - 1.0 ns
-     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``, ``entropy_encoder_1ghz_eco2``
-     - ``build/handoff_1ghz/``, ``build/handoff_1ghz_eco2/``
+     - 24 ``fakeram7_256x32``, 6 ``fakeram_256x128``
+     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
+     - ``build/lane_1ghz``, ``build/top_1ghz``
+     - ``build/handoff_1ghz/``
+   * - 128x64 derivative (``GRADE=128x64``)
+     - 1.25 ns
+     - 24 ``fakeram7_128x64``, 6 ``fakeram_256x128``
+     - ``encoder_lane_128x64``, ``entropy_encoder_128x64``
+     - ``build/lane_128x64``, ``build/top_128x64``
+     - ``build/handoff_128x64/``
 
-In both grades bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0 (interface document, Acknowledgements). The tops of release 2.2 set ``egress_tuser`` to ``8'h03`` on every acknowledgement, where 2.1 gives 0 (ECO 2); the 2.2 hand-off holds the 2.1 lane with the 2.2 top. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1. Both levels of both grades are laid out again from the present RTL with their spare cells (see Spare cells).
+.. list-table:: Dies and the releases they take
+   :header-rows: 1
 
-Every figure below comes from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, and those of ECO 2 from the working build of commit 90eec56, as described under Runs. The figures of the 2.1 tops hold for the 2.2 tops unless ECO 2 says otherwise: their timing, power, IR drop, clocks and budgets are the same to the digits given. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
+   * - die
+     - block
+     - release
+     - masks
+   * - the existing die at 800 MHz
+     - 800 MHz grade
+     - 2.2
+     - base masks of 2.1, ECO 2 in metal
+   * - the existing die at 1 GHz
+     - 1 GHz grade
+     - 2.2
+     - base masks of 2.1, ECO 2 in metal
+   * - the next base-mask version of either existing die
+     - its grade
+     - 3.0
+     - all masks from the 3.0 layout
+   * - the third die
+     - 128x64 derivative, in the slot of the 800 MHz block
+     - 3.0
+     - all masks from the 3.0 layout
+
+The two dies in production keep release 2.2 (see Release 2.2). Their views are built from the commit of that release, and a later metal fix of either die starts there, since only that commit rebuilds the databases whose base masks the dies carry. The 3.0 layouts of the two grades are the next base-mask version of those products, for a spin that takes new base masks, and do not replace 2.2 on the existing dies. The derivative is for a third die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It takes the slot of the 800 MHz block, with its clocks, budgets, pins and pin order.
+
+In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
+
+Every figure below is of the layouts that the dies in production carry. The figures come from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, as described under Runs, and they hold for the 2.2 tops, whose timing, power, IR drop, clocks and budgets are those of 2.1 to the digits given. No figure below is of a 3.0 layout: those of the two grades and of the derivative come from the release build of 3.0, which has not run. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
 
 The block is signed off in orientation R0 only, with the NPU on its west edge and the NoC on its east edge. Mirroring about the y axis would reverse the pass-through bus, and no other orientation has a bump plan or a sign-off run. The south edge has no signal pins.
 
-The routed tops of the two grades have the same die, rows, tracks, lane placements, pins and supply straps, and the routed lanes the same die, rows, pins and supply straps. Each of these sections is identical in the DEFs of the two grades, so this section, Pins and Supplies hold for both.
+The routed tops of the two grades have the same die, rows, tracks, lane placements, pins and supply straps, and the routed lanes the same die, rows, pins and supply straps. Each of these sections is identical in the DEFs of the two grades, so this section, Pins and Supplies hold for both. The derivative's top is laid out for the same die, lane placements, pins, pin order and supply straps, so that it drops into the slot of the 800 MHz block. Its lane keeps the lane outline with the lane pins moved inward along the spine edge, which the chip does not see. No derivative layout has been recorded yet, so none of this is measured on one.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -291,7 +329,7 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - 0.67% (4.69 mV)
      - computed, 2.5% less the sum
 
-The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves less of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each grade's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views.
+The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves less of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each grade's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views. The derivative's lane configuration counts 2 mW for each ``fakeram7_128x64`` and has the shares of the 800 MHz grade. Its drops have not been computed.
 
 .. list-table:: Power on the sustained workload at TT (estimates)
    :header-rows: 1
@@ -316,9 +354,9 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
 Clocks
 ------
 
-``core_clk`` (800 MHz or 1 GHz by grade) and ``fabric_clk`` (600 MHz in both grades) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
+``core_clk`` (1 GHz in the 1 GHz grade, 800 MHz in the other products) and ``fabric_clk`` (600 MHz in every product) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
-Each bound below is one core period of the grade, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins).
+Each bound below is one core period of the grade, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The derivative's constraints give the bounds of the 800 MHz grade.
 
 .. list-table:: Bounds in the effective constraints of each top's sign-off, mode ``func`` (ns)
    :header-rows: 1
@@ -568,7 +606,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but the chains of ``scan_in[20N+6]`` differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but the chains of ``scan_in[20N+6]`` differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The derivative's chains are stitched on its own layouts, so its patterns come from its own netlists. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -734,7 +772,7 @@ These are the budgets that the chip's side of each port must meet, in ps and cou
      - BUFx2_ASAP7_75t_R
      -
 
-The budgets are the same in both modes and in both grades. The ``npu_*`` ports assume the NPU's port register within about 10 um of the west edge, and the ``egress_*`` and ``bus_*`` ports assume the NoC's repeaters some 40 um from the east and west edges.
+The budgets are the same in both modes and in every product. The ``npu_*`` ports assume the NPU's port register within about 10 um of the west edge, and the ``egress_*`` and ``bus_*`` ports assume the NoC's repeaters some 40 um from the east and west edges.
 
 Receiving egress after a reset
 ------------------------------
@@ -797,6 +835,9 @@ The views and the sign-off runs rest on models and checks that are not complete 
    * - the memories' power is configured for each grade (specification, Power, scan and cells)
      - no power or current of the memories comes from their own views
      - all power and IR drop figures
+   * - the kit's simulation model of the ``fakeram7_128x64`` is an empty module
+     - every simulation of the derivative, sign-off's included, uses the project's model ``tb/models/fakeram7_128x64.v``, written from the memory's Liberty and LEF pins with the behaviour of the model of the ``fakeram7_256x32``
+     - none, but the derivative's simulations are only as good as that model
    * - the kit has no layout of the memories
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
@@ -822,47 +863,45 @@ The views and the sign-off runs rest on models and checks that are not complete 
 Spare cells
 -----------
 
-From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of both grades, and they stand at the same places in both grades. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
+From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of every product. They stand at the same places in both grades, and the list below is theirs. The derivative's lane lays its grid again around its own memories, so its lane clusters stand elsewhere, and its spare stage lists them. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
 
-A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal. A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). Every standard cell of a lane lies within 25 um of a cluster's centre and every cell of the top within 40 um, measured on the routed levels by the floorplan check (Runs).
+A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal (see Metal fixes). A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). Every standard cell of a lane lies within 25 um of a cluster's centre and every cell of the top within 40 um, measured on the routed levels by the floorplan check (Runs).
 
 .. include:: spare_clusters.rst
 
-ECO 2
------
+Release 2.2
+-----------
 
-Release 2.2 is a metal-only change of the routed 2.1 top of each grade (interface document, Acknowledgements). The lanes are not touched. Every cell of the 2.2 top stands where it stands in 2.1, with the same master, fill included, so the base layers of 2.1 serve both releases. Three spare cells of cluster 18, in the spine at (289.1, 115.3) um, make the two OR functions in both grades. They drive the existing buffers in front of the egress FIFO's 16 storage bits of ``egress_tuser[1]`` and ``[0]``, and the scan input that each flag register also drives stays on that register.
+Release 2.2 set ``egress_tuser`` to ``8'h03`` on every acknowledgement by ECO 2, a metal-only change of the routed 2.1 top of each grade, and the two dies in production carry it. Three spare cells of top cluster 18, in the spine at (289.1, 115.3) um, made the two OR functions in both grades, and the lanes were not touched. No cell was added, removed, moved or resized, so the base layers are those of 2.1. The router moved neighbouring nets while it routed the changed ones, however, so a 2.2 die took new masks for M1 to M6 and V1 to V5 at 800 MHz and for M1 to M7 and V1 to V6 at 1 GHz. After the change the top keeps 333 of its 336 spare cells and each lane all 280.
 
-.. list-table:: Spares that ECO 2 uses, both grades
-   :header-rows: 1
+Release 2.2 builds from its own commit, 2328db9, with its records on 20624a0 (tag ``v2.2``). It must build without the present lock beside it, because its testbench and the expected words of nine of its cases differ from those that the present lock holds. That commit holds the ECO's patches, stage, sign-off configurations and hand-off targets, and its integration notes list the spares used and the nets rerouted. From release 3.0 the change is in the RTL, and none of the ECO's files remain in the present tree.
 
-   * - spare
-     - function
-     - inputs
-     - drives
-   * - ``spare_18_and``
-     - ``~(merged_start | final_ack)``
-     - QN of ``u_merger.merged_word[133]`` and the inverse of ``u_merger.final_ack``
-     - the first buffer of the start flag's storage inputs
-   * - ``spare_18_nand_0``
-     - ``merged_end | final_ack``
-     - QN of ``u_merger.merged_word[132]`` and the inverse of ``u_merger.final_ack``
-     - ``spare_18_inv_0``
-   * - ``spare_18_inv_0``
-     - ``~(merged_end | final_ack)``
-     - ``spare_18_nand_0``
-     - the first buffer of the end flag's storage inputs
+Metal fixes
+-----------
 
-After ECO 2 the top holds 333 of its 336 spare cells unused: cluster 18 keeps 11 of its 14 cells (one ``AND2x2``, one ``NAND2xp5`` and one ``INVx2`` used), and the other 23 clusters are whole. The lanes keep all 280 of theirs. The distance rule and the cluster count stand on the 2.1 tops, since a cluster that a fix has used is no longer whole.
+A metal fix of a 3.0 product starts from the routed database of that product's release build, which make rebuilds from the release commit, and connects spare cells in metal. A fix of a die in production starts from the commit of release 2.2 instead (see Release 2.2). The tools kept for it are the spare stage (``flow/spares.tcl`` with ``flow/spare_cells.tcl``), which places and lists the clusters, the procedures of ``flow/eco_spares.tcl``, which read, write and check the fix's list of used spares, and the ECO mode of the floorplan check, which compares the fixed database with its start and reports the spares used and left by type and cluster. CI's step ``check-floorplan-eco-fault`` sees that mode fail on a used spare that the list does not name. The stage that makes a fix, and its sign-off configuration, are written for that fix.
 
-The fix rewires 17 nets of the 800 MHz top and 40 of the 1 GHz top, among them the three new nets, the nets that gained or lost pins and neighbours that the router moved. Their wiring differs from 2.1 on M1 to M6 and the vias V1 to V5 in the 800 MHz top, and on M1 to M7 and V1 to V6 in the 1 GHz top, so a 2.2 die needs those masks new and keeps the base layers and M8, M9, V7 and V8 of 2.1. The nets are listed in the ECO's run record.
+The fix must hold the wiring of every net that it does not change, clock nets above all, because a moved clock wire shifts clock arrival and hold on paths that the fix does not touch. ECO 2 did not hold it. At 800 MHz its router moved ten neighbouring nets, among them the clock leaf net ``clknet_leaf_68_core_clk``, and at 1 GHz 33, among them ``bus_out[83]``, so its changed masks reached M6 at 800 MHz and M7 at 1 GHz. The wiring is held as follows:
+
+1. Connect the spares on the database as the fix requires, and write the patched database, its DEF and the list of used spares. The changed nets are the new nets and every net that gains or loses a pin, the tie nets of the spares used included, and no others.
+2. Start a scratch session from the patched DEF with the technology and cell LEF, so that the held nets can be turned into special nets before any router step sees them.
+3. Make every net other than the changed nets special, with its routed shapes as special wires, so that the router treats them as fixed and cannot move them. Remove the wiring of the changed nets.
+4. Route only the changed nets, first global and then detailed routing. A changed net that cannot be routed around the held wiring fails the step, and no neighbour is moved to make room for it.
+5. Write the scratch session's DEF and splice the wiring of the changed nets into the patched DEF in place of theirs. Every other net keeps its entry of the start DEF unchanged. The spliced DEF is the one that extraction, the views and sign-off read.
+6. Compare the spliced DEF with the start DEF layer by layer.
+
+The fix may change only these masks: the metal layers of the changed nets' own wiring, before and after the fix, and the via layers of their vias. Any other mask change, and any change in the wiring of a net outside the changed nets, stops the fix. The base layers never change.
+
+The fix has its own sign-off configuration with the product's locked limits and a ``[frozen]`` table whose start is the routed DEF of the level that it fixes. It keeps the base layers, ports, pins, pin order and outline, with goals of 0 on cells added, removed, moved and resized, and records the nets rerouted, which must be exactly the changed nets. The project's checks run on the fixed level, scan shift through every chain included, and the floorplan check runs in its ECO mode against the start DEF.
+
+This procedure has not been run in this project. No metal fix of a 3.0 product has been made, and ECO 2 was routed without holding the other nets.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views of each grade from that grade's signed lane and top, those of the 800 MHz grade in ``build/handoff/`` and those of the 1 GHz grade in ``build/handoff_1ghz/``, and those of release 2.2, the same lane with the signed ECO top, in ``build/handoff_eco2/`` and ``build/handoff_1ghz_eco2/``. The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in both grades, so a chip reads one of the two folders only. ``make handoff-check`` reads each grade's abstracts and Liberty views as chip integration would. None of the views is committed.
+``make handoff`` collects the hand-off views of each product from that product's signed lane and top, into ``build/handoff/`` (800 MHz), ``build/handoff_1ghz/`` (1 GHz) and ``build/handoff_128x64/`` (derivative). The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in every product, so a chip reads one of the folders only. ``make handoff-check`` reads each product's abstracts and Liberty views as chip integration would. None of the views is committed. The views of release 2.2 are built at its own commit.
 
-.. list-table:: Views of each grade
+.. list-table:: Views of each product
    :header-rows: 1
 
    * - view
@@ -878,16 +917,16 @@ Hand-off views
    * - SPEF
      - the extracted wires of both levels at SS, TT and FF
    * - SDC
-     - the block's constraints in mode ``func`` and mode ``shift``, with the grade's core period
+     - the block's constraints in mode ``func`` and mode ``shift``, with the product's core period
    * - macro set
-     - the script that builds the memory set without the ``fakeram_256x64``
+     - the script that builds the memory set without the ``fakeram_256x64``, with the product's reorder memory
    * - manifest
      - the list of the hand-off files
 
 Runs
 ----
 
-The figures of ECO 2 above were read from its stage's reports and from the sign-off of ``entropy_encoder_eco2`` and ``entropy_encoder_1ghz_eco2`` in the working build of commit 90eec56, whose lanes and 2.1 tops are those of commit 2b7887c; both gave SIGNOFF PASS, and the project's checks on the ECO tops passed eight of eight in each grade (the ECO's run record). The other figures were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
+The figures of release 2.2 above come from the ECO's run record, in which ECO 2 ran on the 2.1 tops of commit 2b7887c in the working build of commit 90eec56 and gave SIGNOFF PASS in both grades. The other figures were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
 
 .. list-table::
    :header-rows: 1
@@ -907,15 +946,6 @@ The figures of ECO 2 above were read from its stage's reports and from the sign-
    * - sign-off of ``entropy_encoder_1ghz``
      - ``signoff run signoff/entropy_encoder_1ghz.toml --record``
      - ``build/signoff/entropy_encoder_1ghz/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
-   * - ECO 2
-     - ``make eco2-layout``, ``make GRADE=1ghz eco2-layout``
-     - ``build/eco2/top*/reports/eco_record.txt``, ``eco_spares.tsv`` and ``reports/route_diff.txt``
-   * - sign-off of the ECO tops
-     - ``signoff run signoff/entropy_encoder_eco2.toml --record`` and the same of ``entropy_encoder_1ghz_eco2``
-     - ``build/signoff/entropy_encoder_eco2/report.json`` and ``build/signoff/entropy_encoder_1ghz_eco2/report.json``
-   * - spares used and left
-     - ``make eco2-checks`` in each grade (the floorplan check's ECO mode)
-     - its log
    * - flat timing
      - ``make flat-timing`` within ``make checks`` and ``make GRADE=1ghz checks``
      - ``build/checks/flat/`` and ``build/checks_1ghz/flat/``, at the slow and fast corners

@@ -3,6 +3,8 @@ Interface
 
 The encoder has one ingress stream from the NPU on ``core_clk``, one AXI4-Stream egress to the NoC on ``fabric_clk``, a 512-bit pass-through bus on ``fabric_clk``, and the clock, reset and scan pins. Everything a testbench needs to check the block from its ports is given here. The internal pipeline and its cycle counts are in the specification.
 
+Every product of the block has this interface. The 800 MHz and 1 GHz grades differ only in the period of ``core_clk``. The 128x64 derivative differs from the 800 MHz product only in the memories of its reorder banks, and its interface, pins and pin order are those of the 800 MHz product.
+
 Ports
 -----
 
@@ -19,7 +21,7 @@ Ports
      - in
      -
      - north
-     - core clock, 800 MHz or 1 GHz by speed grade
+     - core clock, 800 MHz, or 1 GHz in the 1 GHz grade
    * - ``fabric_clk``
      - in
      -
@@ -104,7 +106,7 @@ Ports
      - out
      - fabric
      - east
-     - TUSER, tile flags and tile number, or ``8'h03`` on an acknowledgement from release 2.2
+     - TUSER, tile flags and tile number, or ``8'h03`` on an acknowledgement
    * - ``bus_in[511:0]``
      - in
      - fabric
@@ -300,9 +302,9 @@ Lane N codes two substreams, 2N (coder state 0) and 2N+1 (coder state 1). Each t
 Acknowledgements
 ^^^^^^^^^^^^^^^^
 
-An acknowledgement is a one-word packet with ``egress_tid`` = 15 and ``egress_tkeep`` = ``16'hFFFF``. From release 2.2 it carries ``egress_tuser`` = ``8'h03``: bit 0 marks it as the last and bit 1 as the first word of its message, as they mark the end and the start of a tile in a substream, so a receiver that ends a message at ``egress_tuser[0]`` releases it at once. Bits 7:2 are 0. In releases 1.0 to 2.1 an acknowledgement carries ``egress_tuser`` = 0, and a receiver that waits for ``egress_tuser[0]`` holds it until a later word ends a message.
+An acknowledgement is a one-word packet with ``egress_tid`` = 15, ``egress_tkeep`` = ``16'hFFFF`` and ``egress_tuser`` = ``8'h03``. Bit 0 marks it as the last and bit 1 as the first word of its message, as they mark the end and the start of a tile in a substream, so a receiver that ends a message at ``egress_tuser[0]`` releases it at once. Bits 7:2 are 0.
 
-Release 2.2 is ECO 2, made in metal on the routed tops of release 2.1 (integration notes, ECO 2). The RTL in ``rtl/`` is that of release 2.1 until the change is folded in, and ``eco/ack_message_flags/`` holds the change as patches to the RTL and to the reference model, case generator and testbench.
+The RTL sets these bits from release 3.0, in every product. Release 2.2 set them by a metal-only change (ECO 2) on the routed tops of release 2.1, so the dies that carry 2.2 show the same acknowledgement at the ports (integration notes, Release 2.2). In releases 1.0 to 2.1 an acknowledgement carries ``egress_tuser`` = 0, and a receiver that waits for ``egress_tuser[0]`` holds it until a later word ends a message.
 
 .. list-table:: Acknowledgement word
    :header-rows: 1

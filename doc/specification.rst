@@ -3,7 +3,7 @@ Puffin-EC latent entropy encoder
 
 The encoder takes the context parameters that the NPU computes for a latent tile, reorders them into the order in which a parallel decoder consumes them, and range-codes them in six identical lanes of 32 channels each. Each lane runs two interleaved coder states, and each state fills one substream. The merger interleaves the 12 substreams into tagged packets and sends them through an asynchronous FIFO to a 128-bit AXI4-Stream egress on the fabric clock. A 512-bit NPU-to-NoC bus crosses the block west to east through two flop stages on the fabric clock.
 
-The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``, in two speed grades from one RTL. The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
+The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``. Three products are built from one RTL: two speed grades, and a derivative whose reorder banks use another memory (see Products). The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
 
 Levels
 ------
@@ -33,7 +33,7 @@ Lane ``u_laneN`` codes channels 32N to 32N+31 and fills substreams 2N and 2N+1. 
    * - ``reorder_buffer``
      - raster writes, wavefront reads, two banks by row parity
    * - ``reorder_bank`` (two)
-     - SRAM wrapper, two ``fakeram7_256x32`` in lockstep, split by width
+     - SRAM wrapper on two memories, split by width or by depth according to the product
    * - ``symbol_mapper``
      - entry select, scale clamp, residual to bin, escape tail
    * - ``cdf_table``
@@ -76,6 +76,39 @@ Lane ``u_laneN`` codes channels 32N to 32N+31 and fills substreams 2N and 2N+1. 
      - north
 
 Clock gates, synchronizers and SRAMs are instantiated only through the wrappers ``clock_gate``, ``sync_cell``, ``reset_sync``, ``reorder_bank`` and ``cdf_table``.
+
+Products
+--------
+
+Three products are built from the same RTL, with the same module and instance names. The two speed grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it: the bounds on crossings and reset pins, the lane port budgets, the use of SLVT cells, and the power and IR drop shares. The 128x64 derivative serves a die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It has the clocks, budgets, modes, layers, die outline, top pins and pin order of the 800 MHz grade and differs from it only in its reorder banks (see Reorder bank organisation), unless its lane has to grow to route (see Floorplan). Each product has its own sign-off configurations (``signoff/NAME.toml``) and build folders. The product is chosen with the variable ``GRADE``, which ``constraints/grade.tcl`` reads together with the product's core period and bank organisation (constraints document, section Modes and grades).
+
+.. list-table:: Products
+   :header-rows: 1
+
+   * - product
+     - ``GRADE``
+     - ``core_clk`` in ``func``
+     - memories of the block
+     - configurations
+     - build folders
+   * - 800 MHz
+     - ``800mhz``, the default
+     - 1.25 ns
+     - 24 ``fakeram7_256x32`` in banks split by width, 6 ``fakeram_256x128``
+     - ``encoder_lane``, ``entropy_encoder``
+     - ``build/lane``, ``build/top``
+   * - 1 GHz
+     - ``1ghz``
+     - 1.0 ns
+     - the same
+     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
+     - ``build/lane_1ghz``, ``build/top_1ghz``
+   * - 128x64 derivative
+     - ``128x64``
+     - 1.25 ns
+     - 24 ``fakeram7_128x64`` in banks split by depth, 6 ``fakeram_256x128``
+     - ``encoder_lane_128x64``, ``entropy_encoder_128x64``
+     - ``build/lane_128x64``, ``build/top_128x64``
 
 Data flow
 ---------
@@ -186,7 +219,7 @@ Every lane port is on ``core_clk``. Outputs are driven from registers, except ``
 Reorder buffer
 ^^^^^^^^^^^^^^
 
-The buffer holds two rows of the tile for the lane's 32 channels. Bank b holds rows of parity b. Address 8x+k of a bank holds channels 4k to 4k+3 of column x as four 16-bit entries, channel 4k in bits 15:0. A lane beat m of a position (0 to 3) is two words, addresses 8x+2m and 8x+2m+1. Each bank is two ``fakeram7_256x32`` macros with shared address, chip enable and write enable, one holding bits 31:0 and the other bits 63:32 of each word. Every write is a whole word.
+The buffer holds two rows of the tile for the lane's 32 channels. Bank b holds rows of parity b. Address 8x+k of a bank holds channels 4k to 4k+3 of column x as four 16-bit entries, channel 4k in bits 15:0. A lane beat m of a position (0 to 3) is two words, addresses 8x+2m and 8x+2m+1. Every write is a whole word. How the two memories of a bank hold its words depends on the product (see Reorder bank organisation).
 
 The reader covers a row pair (y, y+1) in 35 steps. Step j reads column j of row y and then column j-3 of row y+1, leaving out a column outside 0 to 31. Each position is read as its eight words in address order, and each word as its four entries in channel order. Symbol n of a tile in a lane (counted from 0 in read order) goes to coder state n mod 2. A decoder of the two rows in parallel then has every neighbour of the 5x5 masked context, because (y+1, x) needs (y, x+2), which is read one step earlier.
 
@@ -197,6 +230,67 @@ Positions are tracked by a global row number g that runs across tiles, with bank
 - A bank does one access per cycle. A read takes the port, and a write to that bank waits.
 
 Both conditions are monotonic, the reader of a pair needs only rows of that pair, and a write of row g needs only reads of row g-2. The buffer therefore cannot deadlock while ingress carries parameter data. Configuration packets are accepted only at tile boundaries because a configuration packet inside a tile would wait on data queued behind it.
+
+Reorder bank organisation
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every product has the address map, the port schedule and the cycle counts above. The products differ only in how the two memories of a bank hold its 256 words of 64 bits. The organisation is the parameter ``BY_DEPTH`` of ``reorder_bank``, which takes the value of the define ``REORDER_BANK_BY_DEPTH``. Each product's design files set the define and name its bank memory, and synthesis and equivalence read them, so every netlist is built and proved against its own organisation. Without the define a bank is split by width. Module and instance names above the bank are the same in every product.
+
+.. list-table:: Reorder bank of each product
+   :header-rows: 1
+
+   * - product
+     - ``REORDER_BANK_BY_DEPTH``
+     - memories of a bank
+     - word at address a
+   * - 800 MHz, 1 GHz
+     - 0
+     - two ``fakeram7_256x32``, ``u_low`` and ``u_high``, split by width
+     - bits 31:0 in ``u_low`` and bits 63:32 in ``u_high``, both at address a
+   * - 128x64 derivative
+     - 1
+     - two ``fakeram7_128x64``, ``u_lower`` and ``u_upper``, split by depth
+     - all 64 bits in ``u_lower`` at address a for a of 0 to 127 (columns 0 to 15), and in ``u_upper`` at address a - 128 for a of 128 to 255 (columns 16 to 31)
+
+In a bank split by width the two memories share address, chip enable and write enable and act in lockstep, and no select follows them. In a bank split by depth they share address bits 6:0, the write data and the write enable, and each has its own chip enable, so an access enables only the memory that holds its address.
+
+.. list-table:: Memory pins of a bank split by depth
+   :header-rows: 1
+
+   * - pin
+     - ``u_lower``
+     - ``u_upper``
+   * - ``addr_in[6:0]``
+     - bank address bits 6:0
+     - bank address bits 6:0
+   * - ``wd_in[63:0]``
+     - write data
+     - write data
+   * - ``we_in``
+     - write
+     - write
+   * - ``ce_in``
+     - enable and not address bit 7
+     - enable and address bit 7
+   * - ``rd_out[63:0]``
+     - read data of an address below 128
+     - read data of an address of 128 or above
+
+.. list-table:: Register of a bank split by depth
+   :header-rows: 1
+
+   * - register
+     - loads
+     - reset
+     - function
+   * - ``read_upper``
+     - address bit 7, at the end of each cycle in which the bank reads (enable high, write low)
+     - none
+     - selects the output of ``u_upper`` when 1 and of ``u_lower`` when 0
+
+A memory's output holds data only in the cycle after it was enabled and is unknown otherwise. ``read_upper`` changes only on a read, so in the cycle after a read it selects the memory that the read enabled, and the output of the disabled memory never passes the select. A write leaves it unchanged. The reorder buffer then selects between the two banks by ``read_bank_last``, the registered parity of the last read, as in every product. In the derivative the word that reaches the entry select therefore passes a 4:1 select whose two controls are registers. The read order passes from column 15 to column 16 in every row and from column 31 of one pair to column 0 of the next, so every coded tile reads each half of a bank right after the other.
+
+The kit's simulation model of the ``fakeram7_128x64`` is an empty module. Simulation of the derivative uses the project's model (``tb/models/fakeram7_128x64.v``), written from the memory's Liberty and LEF pins with the behaviour of the model of the ``fakeram7_256x32``: read data in the cycle after an access (the old word on a write), unknown after a cycle without one.
 
 Symbol pipeline
 ^^^^^^^^^^^^^^^
@@ -209,13 +303,13 @@ Symbol pipeline
    * - 0
      - the reader drives address and chip enable of a bank, which samples them at the end of the cycle
    * - 1
-     - the bank output holds the word. Entry select, scale clamp, bin mapping and the CDF address are combinational, and the CDF macro samples the address at the end of the cycle
+     - the bank output holds the word, in the derivative after the half select of its bank. Entry select, scale clamp, bin mapping and the CDF address are combinational, and the CDF macro samples the address at the end of the cycle
    * - 2
      - bin select works on the CDF macro output, and the coder input register loads at the end of the cycle
    * - 3 to 6
      - the word's four entries are in the coder input register on consecutive cycles
 
-Entry k of a word reaches the coder 3 + k cycles after its read, so the fourth entry arrives at cycle 6, the specification's limit. Reads of consecutive words issue four cycles apart, and the lane codes one symbol per cycle. The path in cycle 2 is the CDF macro's clock-to-output, a 4:1 select of 30 bits and the wire, with nothing between the macro and the coder input register.
+Entry k of a word reaches the coder 3 + k cycles after its read in every product, so the fourth entry arrives at cycle 6, the specification's limit. The derivative's half select adds one gate level to cycle 1, which has no register to spare, and changes no cycle count. Reads of consecutive words issue four cycles apart, and the lane codes one symbol per cycle. The path in cycle 2 is the CDF macro's clock-to-output, a 4:1 select of 30 bits and the wire, with nothing between the macro and the coder input register.
 
 Stage 1 holds a word for four cycles. Because a macro output is defined only in the cycle after its read, stage 1 copies the word into a holding register in its first cycle and selects entries 1 to 3 from there. Stage 2 likewise repeats the CDF read while it is stalled.
 
@@ -262,7 +356,7 @@ Each packer collects its state's bytes into 16-byte words. A word is written to 
 Merger and egress
 ^^^^^^^^^^^^^^^^^
 
-Each lane shows the merger, for each substream, how many words (0 to 4) it may take as one packet: up to four, and ending at a tile-end word. The merger grants the 12 substreams and the acknowledgement queue in round-robin order. It grants only when the egress FIFO has room for the whole packet, then pulls the words one per cycle over the merge return path, a registered AND-OR multiplexer along the spine, and writes them with their tag and flags. From release 2.2 an acknowledgement is written with both flags set, ``write_tuser[1:0]`` = ``{merged_start | final_ack, merged_end | final_ack}``, since it is a message of one word. The return path is idle under an acknowledgement, so its tile bits stay 0. The 2.2 tops carry this change as ECO 2, in spare gates of release 2.1, and ``rtl/`` holds the 2.1 merger until the change is folded in.
+Each lane shows the merger, for each substream, how many words (0 to 4) it may take as one packet: up to four, and ending at a tile-end word. The merger grants the 12 substreams and the acknowledgement queue in round-robin order. It grants only when the egress FIFO has room for the whole packet, then pulls the words one per cycle over the merge return path, a registered AND-OR multiplexer along the spine, and writes them with their tag and flags. An acknowledgement is written with both flags set, ``write_tuser[1:0]`` = ``{merged_start | final_ack, merged_end | final_ack}``, since it is a message of one word. The return path is idle under an acknowledgement, so its tile bits stay 0. The RTL does this from release 3.0. Release 2.2 made the same change in metal on the routed tops of release 2.1 (ECO 2), and releases 1.0 to 2.1 write an acknowledgement with both flags clear.
 
 The egress FIFO holds 16 words in ``core_clk`` flops. The core side commits whole packets: a Gray-coded count of committed packets crosses to the fabric side, stepping by one. The fabric side starts a packet only when the count shows it committed, then reads its words up to the stored last flag. Its word read pointer crosses back in Gray code, also stepping by one, and gives the core side its free space. Words go through the egress slice, a two-entry register slice, so ``egress_tready`` reaches only flops.
 
@@ -274,7 +368,7 @@ Pass-through bus
 Cycle model
 -----------
 
-The Python reference model reproduces, cycle for cycle, every event from the ingress pins to the coder's acceptance of each item for the planned design with two 256x64 reorder banks. The rebanked design has the same address map and port schedule, so its counts are the same. The rules above fix the schedule, and the following fix the remaining register timing.
+The Python reference model reproduces, cycle for cycle, every event from the ingress pins to the coder's acceptance of each item for the planned design with two 256x64 reorder banks. Both rebanked organisations have the same address map and port schedule, so the counts are the same in every product. The rules above fix the schedule, and the following fix the remaining register timing.
 
 - The input register takes a beat at every edge at which ``npu_valid`` and ``npu_ready`` are high, and writes the ingress FIFO at the next edge. ``npu_ready`` in cycle t+1 is 1 when, at the start of cycle t+1, the FIFO count plus the input register's beat is at most 3, so the FIFO can fill all four entries.
 - The parser takes the FIFO head in the cycle it is popped. A parameter header costs one cycle. A payload beat for lane N issues in a cycle in which lane N's credit count is above 0, and the count falls at the end of that cycle.
@@ -299,7 +393,7 @@ Clocks and modes
      - contents
    * - ``core_clk``
      - ``core_clk``
-     - by speed grade
+     - by product
      - 10 ns
      - ingress, dispatch, lanes, merger, write side and storage of the egress FIFO
    * - ``fabric_clk``
@@ -308,25 +402,7 @@ Clocks and modes
      - 10 ns
      - read side of the egress FIFO, egress slice, pass-through bus
 
-The block is built in two speed grades from the same RTL, with the same module and instance names. They differ in the period of ``core_clk`` in mode ``func`` and in what follows from it: the bounds on crossings and reset pins, the lane port budgets, the use of SLVT cells, and the power and IR drop shares. Each grade has its own sign-off configurations (``signoff/NAME.toml``) and build folders. The grade is chosen with the variable ``GRADE`` (constraints document, section Modes and grades).
-
-.. list-table:: Speed grades
-   :header-rows: 1
-
-   * - grade
-     - ``core_clk`` in ``func``
-     - configurations
-     - build folders
-   * - 800 MHz (``800mhz``)
-     - 1.25 ns
-     - ``encoder_lane``, ``entropy_encoder``
-     - ``build/lane``, ``build/top``
-   * - 1 GHz (``1ghz``)
-     - 1.0 ns
-     - ``encoder_lane_1ghz``, ``entropy_encoder_1ghz``
-     - ``build/lane_1ghz``, ``build/top_1ghz``
-
-The two clocks are asynchronous. In mode ``func``, ``scan_en`` is 0 by case analysis. In mode ``shift``, the tester drives both clocks at 100 MHz and ``scan_en`` is 1. Every chain stays in one clock domain, so no chain needs a lockup latch. Crossings, and each reset pin to its synchronizer, are bounded by ``set_max_delay -ignore_clock_latency`` of one core period of the grade with ``set_false_path -hold``, not by clock groups. The Gray count of committed packets can step at every core edge, so a longer bound would let two of its bits arrive in the wrong order.
+The two clocks are asynchronous. In mode ``func``, ``scan_en`` is 0 by case analysis. In mode ``shift``, the tester drives both clocks at 100 MHz and ``scan_en`` is 1. Every chain stays in one clock domain, so no chain needs a lockup latch. Crossings, and each reset pin to its synchronizer, are bounded by ``set_max_delay -ignore_clock_latency`` of one core period of the product with ``set_false_path -hold``, not by clock groups. The Gray count of committed packets can step at every core edge, so a longer bound would let two of its bits arrive in the wrong order.
 
 Setup uncertainty is 40 ps on ``core_clk`` and 50 ps on ``fabric_clk``, hold uncertainty 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 
@@ -377,6 +453,8 @@ The first outline, which trial synthesis corrects, is a die of about 330 x 226 u
 
 All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizontal routing layer above M4, M4 is blocked over the macros, and M6 belongs to the top, so no macro's pin edge faces another macro and no lane signal crosses a macro from west to east. Bank 0 (two 256x32 stacked, 84 um tall) stands at the lane's west edge with its pins facing east, and bank 1 at the east edge with its pins facing west. The CDF macro (16.72 x 84 um) stands between the logic on the far edge with its pin edge facing the mapper, since a routing trial with it turned along the far edge left the turned pins without access in detailed routing (Floorplan document, Memories). The mapper and coder sit in the middle, and the FIFOs and output registers along the spine edge. The pass-through bus runs over the partitions on M6 and takes 256 of the 1,770 M6 tracks over each lane row, about a seventh. The dispatch and merge buses run along the spine and over the lanes on M6 and M7.
 
+In the derivative each bank is a stack of two ``fakeram7_128x64`` (16.72 x 43.2 um), twice as wide as a stack of two ``fakeram7_256x32`` and half as tall. Each memory has its 138 signal pins on M4 along one 21.6 um edge, so a bank has 276 pins and 203 nets on its pin edges, against 150 pins and 139 nets along 84 um in the other products. Pin access at the stacks therefore sets the arrangement of the derivative's lane, and route trials of the lane choose it (the run record of the derivative's floorplan). The derivative keeps the lane outline (106.704 x 113.400 um) and the order of the lane pins, which move inward with the wider stacks, so the top's outline, pins and pin order are those of the 800 MHz product and only the inside of its top is laid out again. If no arrangement routes within the outline after three well-founded tries, the lane grows by the least that routes, the die grows with it, and the derivative's area goals are listed as misses with their figures.
+
 Power, scan and cells
 ---------------------
 
@@ -385,34 +463,39 @@ Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also 
 .. list-table:: IR drop shares and memory power
    :header-rows: 1
 
-   * - grade
+   * - product
      - lane share
      - top share
-     - ``fakeram7_256x32``
+     - each reorder memory
      - ``fakeram_256x128``
    * - 800 MHz
      - 1.0%
      - 1.5%
-     - 2 mW
+     - 2 mW (``fakeram7_256x32``)
      - 4 mW
    * - 1 GHz
      - 0.5%
      - 2.0%
-     - 2.5 mW
+     - 2.5 mW (``fakeram7_256x32``)
      - 5 mW
+   * - 128x64 derivative
+     - 1.0%
+     - 1.5%
+     - 2 mW (``fakeram7_128x64``)
+     - 4 mW
 
 Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement and ordered again once the clock tree stands. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
 
-Synthesis and repair use LVT and RVT cells, and the 800 MHz grade has no SLVT cell. In the 1 GHz grade synthesis may take an SLVT cell where a path needs it, weighing the leakier cell as a larger one, and layout allows SLVT in setup repair only, not in electrical or hold repair. SLVT stays within 25% of the cells of each level, which the project's target check counts for each level and grade, and its leakage counts in power.
+Synthesis and repair use LVT and RVT cells, and SLVT cells are offered in the 1 GHz grade only. In that grade synthesis may take an SLVT cell where a path needs it, weighing the leakier cell as a larger one, and layout allows SLVT in setup repair only, not in electrical or hold repair. SLVT stays within 25% of the cells of each level, which the project's target check counts for each level and product, and its leakage counts in power.
 
-Hold is repaired at FF to a margin of 6 ps in the lane and 10 ps in the top in both grades, and the block may contain at most 8,000 hold cells. The CDF memory's 50 ps hold applies at every one of its input pins, so its clock gets no useful skew, and its address takes its hold cells on the write branch (``load_pointer`` into the select by ``read_enable``), not on the segment that the read path shares.
+Hold is repaired at FF to a margin of 6 ps in the lane and 10 ps in the top in every product, and the block may contain at most 8,000 hold cells. The CDF memory's 50 ps hold applies at every one of its input pins, so its clock gets no useful skew, and its address takes its hold cells on the write branch (``load_pointer`` into the select by ``read_enable``), not on the segment that the read path shares.
 
-The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. This keeps the lanes' registers within 30 ps of the top's in both grades, as the lane port budgets assume. Flat timing across the hierarchy is a project script.
+The lane's clock tree is built inside the partition. The top's tree balances the lane clock pins against its own flops, with the lanes' insertion delay from their timing views, which is not the mean latency at the lanes' registers. Each lane's clock pin then gets the buffer, or none, that brings the mean arrival at the lane's registers nearest the mean at the top's, with the lane's own mean latency written with its views. This keeps the lanes' registers within 30 ps of the top's in every product, as the lane port budgets assume. Flat timing across the hierarchy is a project script.
 
 Spare cells
 -----------
 
-From release 2.1 both levels of both grades carry spare cells, so that a late fix after the base masks can be made in metal alone. A spare cluster is 14 LVT cells that can build any two-input function, a 2:1 select, a buffer chain and one register:
+From release 2.1 both levels of every product carry spare cells, so that a late fix after the base masks can be made in metal alone. A spare cluster is 14 LVT cells that can build any two-input function, a 2:1 select, a buffer chain and one register:
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -454,7 +537,7 @@ Every input of a spare is tied to its cluster's tie cell and every output is ope
      - 336, at least 1% of the top's own cells
      - every standard cell of the spine, channels and strips within 40 um of the centre of a whole cluster
 
-The clusters stand at the points of a grid over each level's standard-cell area (Floorplan document, Spare cells), inserted after global placement and, in the top, after the placement regions are removed, before repair and the clock tree. The top needs 24 clusters rather than about 18, because its north strip holds cells along its whole 356 um and needs a row of clusters of its own, and each channel and side strip needs four to keep every point of it within 40 um (Floorplan document, Spare cells). The spare cells are counted in the routed block's cells, and the cell census lists them apart by type, level and grade. The integration notes list every cluster with its place.
+The clusters stand at the points of a grid over each level's standard-cell area (Floorplan document, Spare cells), inserted after global placement and, in the top, after the placement regions are removed, before repair and the clock tree. The top needs 24 clusters rather than about 18, because its north strip holds cells along its whole 356 um and needs a row of clusters of its own, and each channel and side strip needs four to keep every point of it within 40 um (Floorplan document, Spare cells). The spare cells are counted in the routed block's cells, and the cell census lists them apart by type, level and grade. The integration notes list every cluster with its place. The derivative's lane follows the same rules, with its grid laid again around its own memories.
 
 Sizing
 ------
@@ -473,6 +556,8 @@ Sizing
      - egress FIFO 4,500, merger and return path 3,500, ingress and dispatch 3,000, bus stages 1,300, other 2,700
 
 ``SUBSTREAM_DEPTH`` moves the lane's size most. The plan set it at 16 and accepts 8 to 24. Trial synthesis (recorded with the runs) gave 13,683 cells at depth 8, 16,881 at 16 and 20,107 at 24, so the depth is 24, the nearest to the estimate of 22,000. Each step of one word adds about 420 cells and 266 flops per lane. The lane then has about 8,350 flops, which is why it has 20 scan chains rather than 16. A deeper FIFO only adds room, so the throughput, which the workload measures with the FIFOs never full, holds at this depth.
+
+The 800 MHz block stays within 165,000 routed cells, not counting memories, taps and fill. The derivative's half selects add 64 two-input selects to each bank, 768 in the block, and their repair, so the derivative has no cell bound beyond the locked ceilings of 44,000 cells in a lane and 30,000 in the top. Its routed count is recorded with the added cells counted by cause.
 
 Throughput
 ----------
