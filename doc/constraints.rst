@@ -1,18 +1,18 @@
 Constraints
 ===========
 
-Each level has one SDC file, ``constraints/entropy_encoder.sdc`` and ``constraints/encoder_lane.sdc``, in ps and fF. It is arranged by clock and interface and serves both modes and both speed grades. The clocks, uncertainties, derates and the top's port budgets are those of the specification's Clocks and modes section. This document gives what the constraints add to it.
+Each level has one SDC file, ``constraints/entropy_encoder.sdc`` and ``constraints/encoder_lane.sdc``, in ps and fF. It is arranged by clock and interface and serves both modes and every product. The clocks, uncertainties, derates and the top's port budgets are those of the specification's Clocks and modes section. This document gives what the constraints add to it.
 
 Modes and grades
 ----------------
 
 The mode is read from the variable ``TIMING_MODE``, set in Tcl or in the environment, and is ``func`` where neither is set. Sign-off sets it for each of its two modes, and synthesis reads ``func``. In ``func``, ``scan_en`` is 0 by case analysis, and in ``shift`` it is 1 and both clocks have a period of 10 ns. Port budgets are the same in both modes.
 
-The speed grade is read from the variable ``GRADE``, set in Tcl or in the environment, and is ``800mhz`` where neither is set. ``constraints/grade.tcl`` reads it and holds each grade's core period in ``func`` (``grade_core_period``, in ps) and whether SLVT cells are offered. Both SDC files, the synthesis script and the layout scripts source it. make exports ``GRADE`` (``make GRADE=1ghz``) and takes the period from the same file, and each sign-off configuration sets ``GRADE`` for both of its modes. Beyond the core period, the grade changes the bounds and the lane port budgets below.
+The speed grade is read from the variable ``GRADE``, set in Tcl or in the environment, and is ``800mhz`` where neither is set. ``constraints/grade.tcl`` reads it and holds each grade's core period in ``func`` (``grade_core_period``, in ps) and whether SLVT cells are offered. Both SDC files, the synthesis script and the layout scripts source it. make exports ``GRADE`` (``make GRADE=1ghz``) and takes the period from the same file, and each sign-off configuration sets ``GRADE`` for both of its modes. Beyond the core period, the grade changes the bounds and the lane port budgets below. The 128x64 derivative (``GRADE=128x64``) is a third value of the same variable. It has the 800 MHz grade's period, bounds and budgets, and ``grade.tcl`` also gives its reorder bank memory (``grade_bank_memory``), which the lane's memory derate names.
 
 The timing views of a partition must be written with ``TIMING_VIEWS=1`` in the environment. The SDC then leaves out every ``set_driving_cell``, because a driving cell on the clock port would be counted into every arc of the view.
 
-Both files set a fanout limit of 32 on the design, so that the layout builds buffer trees for ``scan_en`` and the resets, which reach every flop. The memories have a typical timing view only, so the lane derates them by 10% in place of 5%.
+Both files set a fanout limit of 32 on the design, so that the layout builds buffer trees for ``scan_en`` and the resets, which reach every flop. The memories have a typical timing view only, so the lane derates them by 10% in place of 5%: the product's bank memory (``fakeram7_256x32`` or ``fakeram7_128x64``) and the CDF memory.
 
 Drivers and loads
 -----------------
@@ -82,7 +82,7 @@ Lane port budgets
 
 Every lane port meets a register of the top in the spine. Inputs come from the dispatch register of the lane's column, the lane's reset register or the merger's pull register. The longest of these runs from the merger, which placement puts in the middle of the spine, to the lanes of the outer columns, at most about 210 um of M6 and M7 with repeaters. At the slow corner that is about 60 ps of clock-to-output, 150 ps of wire and repeaters, and 30 ps of skew between the top's clock tree and the lane's insertion delay, 240 ps in all. Every lane output leaves a register, and the top captures it in the column's return register, the merger's count register or the dispatch's credit and busy registers, again over at most 210 um. On that side the top needs the same wire, one OR gate, setup and skew, about 230 ps.
 
-The budgets of each grade cover the top's path with a margin. What is left to the lane is the core period less the budget and the 40 ps setup uncertainty. On an input that is the time from the pin to the first register, and on an output the time for the clock-to-output and the wire to the pin edge. The 30 ps of skew holds in both grades (the specification, section Power, scan and cells).
+The budgets of each grade cover the top's path with a margin. What is left to the lane is the core period less the budget and the 40 ps setup uncertainty. On an input that is the time from the pin to the first register, and on an output the time for the clock-to-output and the wire to the pin edge. The 30 ps of skew holds in both grades (the specification, section Power, scan and cells). The derivative takes the 800 MHz budgets.
 
 .. list-table:: Lane port budgets (ps)
    :header-rows: 1

@@ -3,7 +3,7 @@ Floorplan
 
 The lane is hardened once and placed six times in the top, in two rows of three. Its outline follows from the synthesized area, and the top's die follows from the lane outline, the spine, the channels and the strips. Every size below is snapped to the grids that both levels share, so that the lane's pins land on the top's routing tracks wherever a lane is placed.
 
-Both speed grades are laid out on this floorplan. They have the same lane outline and die, memories and memory placements, pins, regions, bus stages and power grid, and the routed layouts of the two grades have identical rows, tracks, pins, supply straps and fixed placements. What differs by grade is listed below, and the integration notes give the figures of each grade's layouts.
+Both speed grades are laid out on this floorplan, and the 128x64 derivative on the same die with its own lane floorplan (see Derivative lane). The two grades have the same lane outline and die, memories and memory placements, pins, regions, bus stages and power grid, and the routed layouts of the two grades have identical rows, tracks, pins, supply straps and fixed placements. What differs by grade is listed below, and the integration notes give the figures of each grade's layouts.
 
 .. list-table:: Layout settings that differ by grade
    :header-rows: 1
@@ -49,7 +49,7 @@ The lane's cells and memories, as synthesized, are divided by the partition util
    * - utilization at the floorplan
      - 54.2% of the rows
 
-The outline was derived from the netlist of the 800 MHz grade and serves the 1 GHz grade too, whose lane the floorplan check also finds at 54.2% of the rows at the floorplan.
+The outline was derived from the netlist of the 800 MHz grade and is now a setting of the lane (``outline`` in ``flow/encoder_lane.tcl``), which every product keeps, so that the top's lane slots stay the same. The floorplan still prints the outline that the netlist's area would give. The 1 GHz lane stands at 54.2% of the rows at the floorplan, and the derivative's at 54.7%.
 
 The rows stop one row short of the south and north edges, as in the top, because a supply rail on the outline would put half its width and its vias outside the lane. The memories still stand flush with the outline, outside the rows. The scan flops that replace the plain flops after the floorplan add about 600 um2, and repair adds more, so the placed lane stands near 61%. The lane has no ring.
 
@@ -67,6 +67,31 @@ In the 1 GHz grade a hold cell on the read from the reorder banks to the CDF mem
 Each memory has a 2 um halo that is kept free of rows. Row pieces shorter than 14 um are dropped, because no tap cell is placed in them.
 
 The band between the north end of the CDF memory and the spine edge is the only way between the two halves of the lane. The registers of each substream FIFO entry lie on both sides of the memory, so its clock gate is copied when the clock tree is built, one copy for the registers west of the memory, and only the gate's enable and clock input cross the band. The gates of one array (the entries of one FIFO, on one side of the memory) are then moved together to the centre of all their registers, which lie interleaved bit by bit, so that the tree reaches them through one driver (``flow/clock_gates.tcl``); the top does the same with its egress and ingress FIFOs, and leaves the lane dispatch column gates, whose registers lie up to 83 um apart, where they are. The lane's tree is built with a skew limit of 12 ps. The memories' clock pins are driven by buffers of their own, each beside an ungated leaf of the tree.
+
+Derivative lane
+---------------
+
+The 128x64 derivative splits each reorder bank by depth into two ``fakeram7_128x64``, each 16.72 x 21.6 um with all 138 signal pins on M4 along one 21.6 um edge. The lane keeps the outline, the pin order, the power grid, the spare grid and the clock plan of the 800 MHz lane, laid by the same scripts for the new macro places.
+
+Each bank stands as a stack of its two macros at the west (bank 0, MY) or east (bank 1, R0) edge, flush with the spine edge and 0.288 um apart, from y = 69.888 to 113.376 um, with the pins facing into the lane. The stacks are twice as wide as the 256x32 stacks, so the lane's pins between them run from x = 20.72 to 85.98 um, and the top is laid out again for them. The CDF memory keeps its orientation and the far edge, and overlaps the stacks in height by about 14 um. There bank 0's pin edge faces the CDF memory's pin edge, and bank 1's faces its back, so the CDF memory stands 6 um east of the middle (``cdf_shift`` in the lane's settings), which leaves 34.3 um between the first two edges and 22.3 um in front of bank 1. Routing trials of the placed lane chose this over the centred memory, which had twice the global overflow. Both routed without a violation (the derivative's floorplan record has the figures).
+
+.. list-table:: Derivative lane
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 106.704 x 113.400 um (12,100 um2), as the other products
+   * - utilization at the floorplan
+     - 54.7% of the rows
+   * - bank stacks
+     - two ``fakeram7_128x64`` each, 16.72 x 43.488 um, at x = 0 and 89.984 um
+   * - CDF memory
+     - x = 50.992 um, y = 0
+   * - lane pins
+     - x = 20.72 to 85.98 um, alternating M5 and M3, in the order of every product
+   * - spare clusters
+     - 20, no standard cell farther than 25 um from one (worst 21.1 um)
 
 Lane pins
 ---------
