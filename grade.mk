@@ -41,7 +41,7 @@ CENSUS_DIR := build/census$(GRADE_SUFFIX)
 HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 BENCH_DIR ?= build/bench/$(GRADE)
 
-# A stamp that holds the grade and its period, written again only when that changes, so that no
+# A stamp that holds the grade, its period and its RTL defines, written again only when that changes, so that no
 # synthesis of one grade can stand for the other's.
 .PHONY: grade-stamps
 grade-stamps: $(LANE_SYNTH_DIR)/grade.stamp $(TOP_SYNTH_DIR)/grade.stamp

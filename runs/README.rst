@@ -699,3 +699,47 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 17 and 40 nets rerouted by ECO 2
      - :doc:`clean_build`
+   * - derivative lane, routing trial, CDF memory centred (first sketch)
+     - ``encoder_lane_128x64``
+     - ea24f4f
+     - global and detailed route of the placed lane, no clock tree
+     -
+     -
+     -
+     - 905 tracks, 3.6% of the die above 100%
+     - 0
+     - 12,100
+     - :doc:`lane_128x64_floorplan`
+   * - derivative lane, routing trial, CDF memory 6 um east (chosen)
+     - ``encoder_lane_128x64``
+     - be58854
+     - global and detailed route of the placed lane, no clock tree
+     -
+     -
+     -
+     - 457 tracks, 2.9% of the die above 100%
+     - 0
+     - 12,100
+     - :doc:`lane_128x64_floorplan`
+   * - release 3.0 working build, lanes with the 40 ps setup margin
+     - ``encoder_lane``, ``encoder_lane_1ghz``, ``encoder_lane_128x64``
+     - be58854
+     - sign-off PASS (800 MHz, 1 GHz); derivative all but the record row
+     - +84.7 / +68.4 / +82.9
+     - 0
+     - +8.1 / +8.1 / +7.7
+     - 
+     - 0
+     - 24,133 / 24,590 / 24,661 routed cells
+     - :doc:`timing_findings_3_0`, :doc:`lane_128x64_timing`
+   * - timing findings of release 3.0: fabric clock tree traced, flat hold explained
+     - ``entropy_encoder``, both grades (2.1 databases)
+     - 20624a0
+     - scratch reruns of the top's clock tree stage, flat timing at SS and FF
+     -
+     -
+     - +30.2 / +25.5 (flat, SS)
+     -
+     -
+     -
+     - :doc:`timing_findings_3_0`

@@ -224,9 +224,10 @@ def read_stamp(path, grade, period):
         raise CensusError(f"no {path}")
     lines = [line for line in path.read_text().splitlines() if line.strip()]
     words = lines[0].split() if len(lines) == 1 else []
-    if len(words) != 5 or words[0] != "grade" or words[2] != "core_clk" or words[4] != "ps" \
-            or not words[3].isdigit():
-        raise CensusError(f"{path}: cannot read the stamp, expected 'grade NAME core_clk PERIOD ps'")
+    defines = words[5:]
+    if len(words) < 5 or words[0] != "grade" or words[2] != "core_clk" or words[4] != "ps" \
+            or not words[3].isdigit() or not all("=" in define for define in defines):
+        raise CensusError(f"{path}: cannot read the stamp, expected 'grade NAME core_clk PERIOD ps [DEFINE=VALUE ..]'")
     if words[1] != grade:
         raise CensusError(f"{path}: grade {words[1]}, not {grade}")
     if int(words[3]) != period:
