@@ -9,26 +9,35 @@ set_wire_rc -clock -layer $clock_wire_layer
 # inverter alone keeps it. A lane's view is sequential to the timer and a register is no logic to
 # it, but sign-off counts both as logic: a bus input on its stage register alone failed sign-off's
 # port buffer check once repair had left it without a buffer.
-set block [ord::get_db_block]
-set buffered {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {core_clk fabric_clk scan_en}} {
-        continue
+proc buffer_ports {} {
+    set block [ord::get_db_block]
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {core_clk fabric_clk scan_en}} {
+            continue
+        }
+        set cells [$net getITerms]
+        set master [[[lindex $cells 0] getInst] getMaster]
+        # a port that already has its kept buffer
+        if {[lsearch -glob [lmap cell $cells {[$cell getInst] getName}] port_buffer*] >= 0} {
+            continue
+        }
+        if {[llength $cells] > 1 || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            lassign [$bterm getFirstPinLocation] found x y
+            # kept from repair, which would take the buffer out again on a tight path
+            set buffer [insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
+                -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name port_buffer]
+            set_dont_touch $buffer
+            lappend buffered $name
+        }
     }
-    set cells [$net getITerms]
-    set master [[[lindex $cells 0] getInst] getMaster]
-    if {[llength $cells] > 1 || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
-        lassign [$bterm getFirstPinLocation] found x y
-        # kept from repair, which would take the buffer out again on a tight path
-        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] -buffer_name port_buffer]
-        set_dont_touch $buffer
-        lappend buffered $name
-    }
+    puts "port buffers: [llength $buffered] ports, [join $buffered {, }]"
+    return [llength $buffered]
 }
-puts "port buffers: [llength $buffered] ports, [join $buffered {, }]"
+set block [ord::get_db_block]
+buffer_ports
 detailed_placement
 
 # each array of clock gates at the centre of its registers
@@ -108,6 +117,12 @@ repair_design {*}$constant_net_options -slew_margin $slew_margin
 # setup at the slow corner, hold at both, in every mode
 with_slvt {repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap}
 detailed_placement
+
+# Repair may take out the lone buffer that a port kept and hang logic on the port again, as it did
+# with fabric_rst_n in one top, so every port is looked at once more.
+if {[buffer_ports]} {
+    detailed_placement
+}
 check_placement
 
 set reports $::env(OUT)/reports
