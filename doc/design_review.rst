@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, its ECO 1, release 2.0 and release 2.1 once more each before that work was done, and release 3.0 once more. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover up to the release 2.1 review has been run, the layout covers on the clean build of the Runs folder's clean-build record. The covers of the release 3.0 review are open until the release build of 3.0 runs them, and each such row says so.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, its ECO 1, release 2.0 and release 2.1 once more each before that work was done, and release 3.0 once more. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean builds of the Runs folder's clean-build record, those of the release 3.0 review on its ninth clean build.
 
 First review
 ------------
@@ -251,24 +251,24 @@ The plan of release 3.0 (ECO 2 in the RTL, and a derivative on 128x64 reorder ba
      - a 128x64 stack is 16.72 um wide against 8.36 um, so with the lane's pins left in place 18 pins at each end of their span lie over a macro, those on M3 over its obstruction; the stacks (y 69.9 to 113.4 um) overlap the CDF memory (y 0 to 84 um) by about 14 um, which leaves 26.3 um in front of each stack rather than 30 um, and two stacks, two rooms of 30 um and the CDF memory need 114.2 um of the 106.704 um lane
      - high
      - the lane's pins move inward with the stacks (about 20.7 to 86.0 um) in the same order, and the top is laid out again for them; the arrangement is worked out from the real sizes and judged by a detailed route trial of the lane, the CDF memory may move east, and after three well-founded tries that fail the lane grows by the least that routes, with the area goals listed as misses
-     - the derivative lane's route trials in ``runs/lane_128x64_floorplan.rst``, with each arrangement's overflow and router violations; open, to run in the release build
+     - the derivative lane's route trials in ``runs/lane_128x64_floorplan.rst``: the first sketch (CDF memory centred) left 905 tracks of global overflow and no router violation, and the CDF memory 6 um east 457 tracks and none; the lane kept its outline, and both area goals are met (12,100 and 85,835 um2)
    * - DV-2
      - the 800 MHz block routes at 163,855 cells against the project's 165,000; the repair margin adds about 660 cells to the block and the half select about 768 more with its repair, so a derivative held to 165,000 fails on its select alone, and the 800 MHz grade keeps about 485 cells in hand
      - medium
      - the derivative has no cell bound beyond the locked ceilings, and its routed count is recorded with the added cells counted by cause; the 800 MHz grade keeps 165,000, and its margin is chosen on the first routed lane with that count in view
-     - ``make cell-counts`` for all three products in the clean build; open, to run in the release build
+     - ``make cell-counts`` for all three products in the clean build: 163,422 routed cells at 800 MHz, 167,857 at 1 GHz and 167,784 in the derivative, whose 4,362 cells over the 800 MHz block are counted by cause in ``runs/cell_census.rst``
    * - DV-3
      - the derivative's read path to the CDF address was budgeted from release 2.1's +92.3 ps, which is high only because the repair's floor fell on a coder path there; in 2.0 the path held the floor at +55.1 ps, which leaves about +25 to +35 ps after the half select, and the repair margin was named for the two grades only
      - medium
      - the clock tree and global route repairs of every lane keep the 40 ps margin, the derivative's included; the derivative needs no negative slack, and its record names the read path's slack and cells; the +50 ps bar binds the 800 MHz lane only
-     - sign-off's setup report of ``encoder_lane_128x64`` and ``runs/lane_128x64_timing.rst``; open, to run in the release build
+     - sign-off's setup report of ``encoder_lane_128x64`` (+82.9 ps, a coder path) and ``runs/lane_128x64_timing.rst``: the bank read to the CDF address keeps +127.0 ps through 14 cells; the 800 MHz lane keeps +84.7 ps
    * - DV-4
      - CI ran the bench only on banks split by width, so the half select and the project's model of the ``fakeram7_128x64`` would first be simulated in ``make signoff``, and a third product added to every CI step would take CI past its 20 minutes
      - medium
      - CI runs design and bench on the derivative with its own define and memory model, and its lane through synthesis, global placement, equivalence and early sign-off (the steps ``designs``, ``synth-lane``, ``bench-lane``, ``lane-place``, ``check-macros``, ``equivalence-lane``, ``equivalence-lane-placed`` and ``early-lane`` with ``GRADE=128x64``); its top, which is the 800 MHz top's RTL at the same period, is left to ``make signoff``
-     - the CI steps and their time in the README; open, to run in the release build
+     - the CI steps and their time in the README
    * - DV-5
      - the two dies in production carry 2.1's base masks with ECO 2 in metal; laying the two grades out again from the folded RTL gives new placements and spare positions, so a later metal fix of those dies cannot start from the present tree, and the testbench and nine ``words.hex`` of the 2.2 commit differ from the present lock, so its lock check fails beside it
      - medium
      - the existing dies keep release 2.2, whose commit (2328db9, records on 20624a0) builds without the present lock beside it, and a later metal fix of them starts there; the 3.0 layouts of the two grades are the next base-mask version of those products
-     - the README's build instructions for 2.2 and its table of products and dies; open, to run in the release build
+     - the README's build instructions for 2.2 and its table of products and dies

@@ -3,7 +3,7 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-The block is built as three products from one RTL, with the same module and instance names. The 800 MHz and 1 GHz grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The 128x64 derivative runs at 800 MHz and differs from the 800 MHz grade only in the memories of its reorder banks (specification, Reorder bank organisation). The outline, pins, pin order, supplies, layers and the block's own port budgets are the same in every product, unless the derivative's lane has to grow to route (specification, Floorplan). Each product has its own sign-off configurations, layouts and hand-off views, and a chip takes one product's views only.
+The block is built as three products from one RTL, with the same module and instance names. The 800 MHz and 1 GHz grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The 128x64 derivative runs at 800 MHz and differs from the 800 MHz grade only in the memories of its reorder banks (specification, Reorder bank organisation). The outline, pins, pin order, supplies, layers and the block's own port budgets are the same in every product. The derivative's lane was allowed to grow if it could not route otherwise (specification, Floorplan), and its 3.0 layout keeps the lane outline. Each product has its own sign-off configurations, layouts and hand-off views, and a chip takes one product's views only.
 
 .. list-table:: Products
    :header-rows: 1
@@ -61,14 +61,14 @@ The two dies in production keep release 2.2 (see Release 2.2). Their views are b
 
 In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
 
-Every figure below is of the layouts that the dies in production carry. The figures come from release 2.1's working build of commit 2b7887c, whose layouts the clean build of that commit reproduced DEF for DEF, as described under Runs, and they hold for the 2.2 tops, whose timing, power, IR drop, clocks and budgets are those of 2.1 to the digits given. No figure below is of a 3.0 layout: those of the two grades and of the derivative come from the release build of 3.0, which has not run. Where a figure differs between the grades, its table gives both. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below is of the release 3.0 layouts of the three products. The figures were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, as described under Runs. Five of the six sign-off runs passed, and that of the 800 MHz top failed on one check that does not bear on its figures (see Runs). A clean build of the same commit, which is to reproduce these layouts byte for byte, had not finished when they were read, so none of them has been compared with it yet. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
 
 The block is signed off in orientation R0 only, with the NPU on its west edge and the NoC on its east edge. Mirroring about the y axis would reverse the pass-through bus, and no other orientation has a bump plan or a sign-off run. The south edge has no signal pins.
 
-The routed tops of the two grades have the same die, rows, tracks, lane placements, pins and supply straps, and the routed lanes the same die, rows, pins and supply straps. Each of these sections is identical in the DEFs of the two grades, so this section, Pins and Supplies hold for both. The derivative's top is laid out for the same die, lane placements, pins, pin order and supply straps, so that it drops into the slot of the 800 MHz block. Its lane keeps the lane outline with the lane pins moved inward along the spine edge, which the chip does not see. No derivative layout has been recorded yet, so none of this is measured on one.
+The routed tops of the three products have the same die, rows, tracks, lane placements, pins and supply straps. Each of these sections is identical in the three top DEFs, so this section, Pins and Supplies hold for every product, and the derivative drops into the slot of the 800 MHz block. The routed lanes of the two grades have the same die, rows, pins and supply straps. The derivative's lane has the same die, tracks and extent of rows, but its rows are cut around its own memories, its M5 straps differ and its lane pins are moved inward along the spine edge, none of which the chip sees.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -78,7 +78,7 @@ The routed tops of the two grades have the same die, rows, tracks, lane placemen
      - source
    * - die (width x height)
      - 356.400 x 240.840 um, 85,835.4 um2
-     - sign-off of both tops, derived in the floorplan document (Top)
+     - sign-off of every top, derived in the floorplan document (Top)
    * - rows
      - y = 0.27 um to 240.57 um, one row short of the south and north edges
      - routed tops
@@ -90,7 +90,7 @@ The routed tops of the two grades have the same die, rows, tracks, lane placemen
      - routed tops
    * - lane outline
      - 106.704 x 113.400 um
-     - sign-off of both lanes
+     - sign-off of every lane
    * - lane rows
      - y = 0.27 um to 113.13 um, one row short of the lane's south and north edges
      - routed lanes
@@ -102,7 +102,7 @@ Keep-outs
 
 The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails run to the west and east edges, its M5 to M9 straps and its signal pins to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
 
-The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. All four layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds`` and ``build/top_1ghz/final.gds`` span (0, 0) to (356.400, 240.840) um, and those of ``build/lane/final.gds`` and ``build/lane_1ghz/final.gds`` (0, 0) to (106.704, 113.400) um. Each top was placed and signed off with its own grade's lane abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
+The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. All six layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds``, ``build/top_1ghz/final.gds`` and ``build/top_128x64/final.gds`` span (0, 0) to (356.400, 240.840) um, and those of ``build/lane/final.gds``, ``build/lane_1ghz/final.gds`` and ``build/lane_128x64/final.gds`` (0, 0) to (106.704, 113.400) um. Each top was placed and signed off with its own product's lane abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
 
 Pins
 ----
@@ -228,7 +228,7 @@ The supply pins are the M9 straps, which run the full height of the die. M8 carr
      - 1 + 6k, k = 0 to 59
      - 2.0
 
-The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources that the sign-off configurations of both tops share). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
+The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources that the sign-off configurations of the three tops share). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
 
 .. list-table:: Bump columns and the straps they feed (x, um)
    :header-rows: 1
@@ -269,12 +269,12 @@ A chip that feeds the block differently must run the block's static drop again o
 IR drop
 ^^^^^^^
 
-The specification's limit is 2.5% per rail. Drops add through the hierarchy, so the limit is shared between the levels, with shares that depend on the grade (specification, Power, scan and cells). The top's analysis runs from the bumps to its own cells and to the lanes' M5 supply pins, where each lane draws the power of its own run as one instance. The lane's analysis runs from its M5 pins to its cells. The worst drop of the block is therefore at most the sum of the two, although the two worst points lie in different places. The percentages are of 0.7 V, the typical supply at which sign-off computes the drop.
+The specification's limit is 2.5% per rail. Drops add through the hierarchy, so the limit is shared between the levels, with shares that depend on the product (specification, Power, scan and cells). The top's analysis runs from the bumps to its own cells and to the lanes' M5 supply pins, where each lane draws the power of its own run as one instance. The lane's analysis runs from its M5 pins to its cells. The worst drop of the block is therefore at most the sum of the two, although the two worst points lie in different places. The percentages are of 0.7 V, the typical supply at which sign-off computes the drop.
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
 
-   * - grade
+   * - product
      - level
      - share
      - VDD
@@ -284,7 +284,7 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - lane, M5 pins to cells
      - 1.0%
      - 0.17% (1.19 mV)
-     - 0.26% (1.79 mV)
+     - 0.26% (1.82 mV)
      - sign-off of ``encoder_lane``
    * - 800 MHz
      - top, bumps to cells and lane pins
@@ -296,40 +296,64 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - sum of the two
      - 2.5%
      - 1.44% (10.10 mV)
-     - 1.46% (10.23 mV)
+     - 1.47% (10.26 mV)
      - computed
    * - 800 MHz
      - left for the chip in front of the bumps
      -
      - 1.06% (7.40 mV)
-     - 1.04% (7.27 mV)
+     - 1.03% (7.24 mV)
      - computed, 2.5% less the sum
    * - 1 GHz
      - lane, M5 pins to cells
      - 0.5%
      - 0.20% (1.38 mV)
-     - 0.33% (2.30 mV)
+     - 0.33% (2.29 mV)
      - sign-off of ``encoder_lane_1ghz``
    * - 1 GHz
      - top, bumps to cells and lane pins
      - 2.0%
-     - 1.58% (11.09 mV)
-     - 1.50% (10.51 mV)
+     - 1.59% (11.11 mV)
+     - 1.50% (10.52 mV)
      - sign-off of ``entropy_encoder_1ghz``
    * - 1 GHz
      - sum of the two
      - 2.5%
-     - 1.78% (12.47 mV)
-     - 1.83% (12.81 mV)
+     - 1.78% (12.48 mV)
+     - 1.83% (12.82 mV)
      - computed
    * - 1 GHz
      - left for the chip in front of the bumps
      -
-     - 0.72% (5.03 mV)
-     - 0.67% (4.69 mV)
+     - 0.72% (5.02 mV)
+     - 0.67% (4.68 mV)
+     - computed, 2.5% less the sum
+   * - derivative
+     - lane, M5 pins to cells
+     - 1.0%
+     - 0.26% (1.81 mV)
+     - 0.25% (1.78 mV)
+     - sign-off of ``encoder_lane_128x64``
+   * - derivative
+     - top, bumps to cells and lane pins
+     - 1.5%
+     - 1.27% (8.88 mV)
+     - 1.23% (8.61 mV)
+     - sign-off of ``entropy_encoder_128x64``
+   * - derivative
+     - sum of the two
+     - 2.5%
+     - 1.53% (10.70 mV)
+     - 1.48% (10.39 mV)
+     - computed
+   * - derivative
+     - left for the chip in front of the bumps
+     -
+     - 0.97% (6.80 mV)
+     - 1.02% (7.11 mV)
      - computed, 2.5% less the sum
 
-The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves less of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each grade's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views. The derivative's lane configuration counts 2 mW for each ``fakeram7_128x64`` and has the shares of the 800 MHz grade. Its drops have not been computed.
+The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves the least of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each product's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views. The derivative's lane configuration counts 2 mW for each ``fakeram7_128x64`` and has the shares of the 800 MHz grade. The sums and margins are computed from the unrounded percentages of the reports.
 
 .. list-table:: Power on the sustained workload at TT (estimates)
    :header-rows: 1
@@ -337,18 +361,22 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
    * - figure
      - 800 MHz
      - 1 GHz
+     - derivative
      - run
    * - block, lanes included
-     - 173.2 mW
-     - 214.5 mW
-     - sign-off of each grade's top
+     - 173.1 mW
+     - 214.6 mW
+     - 173.9 mW
+     - sign-off of each product's top
    * - each lane
      - 27.0 mW, of which 23.5 mW in the memories
-     - 33.6 mW, of which 29.2 mW in the memories
-     - sign-off of each grade's lane
+     - 33.7 mW, of which 29.2 mW in the memories
+     - 27.1 mW, of which 23.5 mW in the memories
+     - sign-off of each product's lane
    * - supply current at 0.7 V
      - 247 mA, about 9.2 mA for each of the 27 bumps of a rail
-     - 306 mA, about 11.3 mA for each of the 27 bumps of a rail
+     - 307 mA, about 11.4 mA for each of the 27 bumps of a rail
+     - 248 mA, about 9.2 mA for each of the 27 bumps of a rail
      - computed from the block's power
 
 Clocks
@@ -356,7 +384,7 @@ Clocks
 
 ``core_clk`` (1 GHz in the 1 GHz grade, 800 MHz in the other products) and ``fabric_clk`` (600 MHz in every product) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
-Each bound below is one core period of the grade, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The derivative's constraints give the bounds of the 800 MHz grade.
+Each bound below is one core period of the product, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The derivative's constraints give the bounds of the 800 MHz grade.
 
 .. list-table:: Bounds in the effective constraints of each top's sign-off, mode ``func`` (ns)
    :header-rows: 1
@@ -364,26 +392,31 @@ Each bound below is one core period of the grade, except that from ``fabric_rst_
    * - paths
      - 800 MHz
      - 1 GHz
+     - derivative
    * - ``core_clk`` to ``fabric_clk`` and ``fabric_clk`` to ``core_clk``
      - 1.25
      - 1.0
+     - 1.25
    * - each reset pin to its synchronizer
      - 1.25
      - 1.0
+     - 1.25
    * - ``core_rst_n`` to ``npu_ready``, with the outside 500 ps
      - 1.25
      - 1.0
+     - 1.25
    * - ``fabric_rst_n`` to ``egress_tvalid``, with the outside 900 ps
      - 1.25
      - 1.25
+     - 1.25
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by 37% to 40% from SS to FF on both clocks in both grades, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
+The port budgets count from the mean clock arrival at the block's own registers. The chip's tree must therefore reach the block's clock pin earlier than the neighbour's port registers by that mean arrival, which acts as the pin's insertion delay and is given in the table below. Any skew left between the neighbour's registers and the block's mean arrival is taken from the port budget. The insertion delay falls by 38% to 41% from SS to FF on both clocks in every product, and the chip's tree will not scale in the same ratio, so the difference at the corner that the chip does not balance also comes out of the budgets.
 
 .. list-table:: Insertion delay to balance, the mean clock arrival at the top's registers (ps)
    :header-rows: 1
 
    * - clock
-     - grade
+     - product
      - SS
      - TT
      - FF
@@ -391,41 +424,55 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - run
    * - ``core_clk``
      - 800 MHz
-     - 420.5
-     - 313.3
-     - 253.2
-     - 7.5 (155 registers, sign-off allows 62.5)
+     - 425.1
+     - 317.1
+     - 255.9
+     - 10.9 (155 registers, sign-off allows 62.5)
      - sign-off of ``entropy_encoder``
    * - ``core_clk``
      - 1 GHz
-     - 411.1
-     - 308.9
-     - 251.6
-     - 12.9 (155 registers, sign-off allows 50.0)
+     - 423.1
+     - 314.7
+     - 253.4
+     - 11.2 (155 registers, sign-off allows 50.0)
      - sign-off of ``entropy_encoder_1ghz``
+   * - ``core_clk``
+     - derivative
+     - 425.2
+     - 314.0
+     - 250.8
+     - 16.2 (154 registers, sign-off allows 62.5)
+     - sign-off of ``entropy_encoder_128x64``
    * - ``fabric_clk``
      - 800 MHz
-     - 225.3
-     - 169.6
-     - 138.5
-     - 4.0 (1,341 registers, sign-off allows 83.3)
+     - 207.8
+     - 156.1
+     - 127.4
+     - 9.1 (1,341 registers, sign-off allows 83.3)
      - sign-off of ``entropy_encoder``
    * - ``fabric_clk``
      - 1 GHz
-     - 227.8
-     - 173.3
-     - 143.0
-     - 6.7 (1,341 registers, sign-off allows 83.3)
+     - 208.4
+     - 156.8
+     - 128.3
+     - 8.6 (1,341 registers, sign-off allows 83.3)
      - sign-off of ``entropy_encoder_1ghz``
+   * - ``fabric_clk``
+     - derivative
+     - 237.5
+     - 179.1
+     - 146.6
+     - 8.0 (1,341 registers, sign-off allows 83.3)
+     - sign-off of ``entropy_encoder_128x64``
 
-The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The two grades' tops chose different buffers (table below). The chip sees none of this at the ports.
+The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The three tops chose different buffers (table below). The chip sees none of this at the ports.
 
-Flat timing links both routed levels of a grade and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. The lanes' port budgets allow 30 ps between the lanes' registers and the top's (constraints document, Lane port budgets), and every lane stays within it in both grades.
+Flat timing links both routed levels of a product and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. The lanes' port budgets allow 30 ps between the lanes' registers and the top's (constraints document, Lane port budgets), and every lane stays within it in every product.
 
 .. list-table:: Budgets of the lane's functional ports, from the effective constraints of each lane's sign-off in mode ``func`` (ps)
    :header-rows: 1
 
-   * - grade
+   * - product
      - input
      - output
    * - 800 MHz
@@ -434,12 +481,15 @@ Flat timing links both routed levels of a grade and reads the late arrival at ev
    * - 1 GHz
      - 300
      - 450
+   * - derivative
+     - 350
+     - 550
 
 .. list-table:: Late clock arrival in flat timing (ps)
    :header-rows: 1
 
    * - clock
-     - grade
+     - product
      - clock pins
      - SS, range
      - SS, mean
@@ -448,45 +498,66 @@ Flat timing links both routed levels of a grade and reads the late arrival at ev
    * - ``core_clk``
      - 800 MHz
      - top registers (4,690)
-     - 440.6 to 466.0
-     - 450.9
-     - 261.4 to 279.2
-     - 270.4
+     - 432.7 to 475.9
+     - 455.3
+     - 255.9 to 281.5
+     - 273.1
    * - ``core_clk``
      - 800 MHz
      - each lane, registers and memories (8,350)
-     - 451.8 to 517.6
-     - 462.6 to 472.7
-     - 261.6 to 305.5
-     - 270.1 to 281.8
+     - 448.7 to 514.4
+     - 460.2 to 472.6
+     - 261.5 to 301.3
+     - 268.9 to 279.4
    * - ``fabric_clk``
      - 800 MHz
      - top registers (1,374)
-     - 237.6 to 245.5
-     - 241.2
-     - 143.2 to 153.7
-     - 148.0
+     - 218.7 to 232.3
+     - 223.0
+     - 132.8 to 142.1
+     - 136.3
    * - ``core_clk``
      - 1 GHz
      - top registers (4,690)
-     - 425.3 to 462.5
-     - 441.7
-     - 257.9 to 290.8
-     - 269.1
+     - 436.6 to 470.3
+     - 453.4
+     - 257.0 to 286.0
+     - 270.4
    * - ``core_clk``
      - 1 GHz
      - each lane, registers and memories (8,350)
-     - 429.0 to 504.7
-     - 443.2 to 461.9
-     - 258.6 to 308.4
-     - 267.8 to 282.4
+     - 439.8 to 512.2
+     - 452.9 to 468.3
+     - 259.1 to 304.4
+     - 267.2 to 277.6
    * - ``fabric_clk``
      - 1 GHz
      - top registers (1,374)
-     - 236.7 to 252.2
-     - 244.2
-     - 147.3 to 159.9
-     - 152.8
+     - 213.9 to 231.8
+     - 223.3
+     - 129.2 to 143.0
+     - 137.0
+   * - ``core_clk``
+     - derivative
+     - top registers (4,690)
+     - 441.3 to 469.3
+     - 455.5
+     - 258.7 to 277.6
+     - 267.8
+   * - ``core_clk``
+     - derivative
+     - each lane, registers and memories (8,352)
+     - 441.5 to 507.3
+     - 452.7 to 464.9
+     - 259.3 to 305.3
+     - 269.3 to 278.2
+   * - ``fabric_clk``
+     - derivative
+     - top registers (1,374)
+     - 250.0 to 262.8
+     - 254.2
+     - 151.7 to 164.5
+     - 156.4
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
    :header-rows: 1
@@ -498,69 +569,95 @@ Flat timing links both routed levels of a grade and reads the late arrival at ev
      - 1 GHz, buffer
      - SS
      - FF
+     - derivative, buffer
+     - SS
+     - FF
    * - ``u_lane0``
+     - BUFx3_ASAP7_75t_R
+     - +7.5
+     - -4.2
+     - BUFx4_ASAP7_75t_R
+     - +11.5
+     - +1.7
      - BUFx2_ASAP7_75t_R
-     - +17.3
-     - -0.2
-     - BUFx12f_ASAP7_75t_R
-     - +1.5
-     - -1.3
+     - +8.1
+     - +1.7
    * - ``u_lane1``
      - BUFx4_ASAP7_75t_R
-     - +14.9
-     - +4.6
-     - BUFx12f_ASAP7_75t_R
-     - +9.5
-     - +2.7
-   * - ``u_lane2``
+     - +13.6
+     - +0.5
+     - BUFx6f_ASAP7_75t_R
+     - -0.5
+     - -3.2
      - BUFx8_ASAP7_75t_R
-     - +11.7
-     - +7.4
-     - BUFx12f_ASAP7_75t_R
-     - +15.1
-     - +11.8
+     - -0.4
+     - +1.6
+   * - ``u_lane2``
+     - BUFx3_ASAP7_75t_R
+     - +4.9
+     - +2.2
+     - BUFx6f_ASAP7_75t_R
+     - -0.1
+     - +2.2
+     - BUFx6f_ASAP7_75t_R
+     - -2.8
+     - +5.4
    * - ``u_lane3``
      - BUFx2_ASAP7_75t_R
-     - +17.2
-     - -0.3
-     - BUFx6f_ASAP7_75t_R
-     - +6.0
-     - -0.4
+     - +17.3
+     - -0.1
+     - BUFx2_ASAP7_75t_R
+     - +14.9
+     - +1.3
+     - BUFx2_ASAP7_75t_R
+     - +7.8
+     - +1.5
    * - ``u_lane4``
      - BUFx2_ASAP7_75t_R
-     - +17.4
-     - +3.8
-     - BUFx6f_ASAP7_75t_R
-     - +14.1
-     - +3.5
-   * - ``u_lane5``
+     - +16.7
+     - 0.0
+     - BUFx3_ASAP7_75t_R
+     - +11.0
+     - +1.2
      - BUFx4_ASAP7_75t_R
-     - +21.8
-     - +11.4
-     - BUFx6f_ASAP7_75t_R
-     - +20.2
-     - +13.3
+     - +9.4
+     - +5.4
+   * - ``u_lane5``
+     - BUFx2_ASAP7_75t_R
+     - +15.0
+     - +6.3
+     - BUFx8_ASAP7_75t_R
+     - +7.9
+     - +7.2
+     - BUFx8_ASAP7_75t_R
+     - +5.2
+     - +10.4
 
 The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, and the differences are computed from the means of flat timing.
 
 .. list-table:: Worst slack of flat timing (ps)
    :header-rows: 1
 
-   * - grade
+   * - product
      - setup at SS
      - hold at SS
      - setup at FF
      - hold at FF
    * - 800 MHz
-     - 30.2
-     - 30.2
-     - 214.8
-     - 7.5
+     - 84.5
+     - 29.5
+     - 195.3
+     - 8.0
    * - 1 GHz
-     - 57.9
-     - 25.5
-     - 183.5
-     - 7.6
+     - 67.8
+     - 24.7
+     - 199.4
+     - 8.1
+   * - derivative
+     - 82.9
+     - 27.0
+     - 201.6
+     - 7.7
 
 Resets
 ------
@@ -574,14 +671,17 @@ Resets
      - minimum low time
      - at the functional clocks, 800 MHz grade
      - at the functional clocks, 1 GHz grade
+     - at the functional clocks, derivative
      - at the 100 MHz shift clock
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - 10 ns
      - 8 ns
+     - 10 ns
      - 80 ns
    * - ``fabric_rst_n``
      - 6 ``fabric_clk`` cycles
+     - 10 ns
      - 10 ns
      - 10 ns
      - 60 ns
@@ -601,12 +701,12 @@ A reset of one domain alone runs the exchange between the two halves of the egre
      - the lanes keep coding. The merger finishes the packet it is writing and stops until the exchange ends
      - ``egress_tvalid`` is low while the pin is low. The word on egress and the rest of its packet are lost, and packets not yet started are dropped. A substream may resume inside a tile
 
-``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block. Each is bounded with the port's outside budget included, as the bounds under Clocks give for each grade (constraints document, Crossings and reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
+``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block. Each is bounded with the port's outside budget included, as the bounds under Clocks give for each product (constraints document, Crossings and reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
 
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each grade traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in both grades, but the chains of ``scan_in[20N+6]`` differ in inversion, so test patterns must be generated for each grade's own netlists. Patterns of releases 1.1 and 1.2 fit neither grade, because their top chains have other lengths. The derivative's chains are stitched on its own layouts, so its patterns come from its own netlists. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each product traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in the two grades, and the derivative's lane chains of ``scan_in[20N+19]`` hold two flops more. The chains of ``scan_in[20N+6]`` and ``scan_in[131]`` differ in inversion between the products, so test patterns must be generated for each product's own netlists. Patterns of releases 1.1 and 1.2 fit no product, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -617,10 +717,12 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - flops per chain
      - output inverted, 800 MHz
      - output inverted, 1 GHz
+     - output inverted, derivative
    * - ``scan_in[20N+5:20N]`` and ``scan_in[20N+18:20N+7]`` to the ``scan_out`` of the same index
      - ``u_laneN``
      - ``core_clk``
      - 418
+     - no
      - no
      - no
    * - ``scan_in[20N+6]`` to ``scan_out[20N+6]``
@@ -629,10 +731,12 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - 418
      - no
      - yes
+     - no
    * - ``scan_in[20N+19]`` to ``scan_out[20N+19]``
      - ``u_laneN``
      - ``core_clk``
-     - 403
+     - 403 in the grades, 405 in the derivative
+     - yes
      - yes
      - yes
    * - ``scan_in[130:120]`` to ``scan_out[130:120]``
@@ -641,16 +745,19 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - 391
      - yes
      - yes
+     - yes
    * - ``scan_in[131]`` to ``scan_out[131]``
      - top
      - ``core_clk``
      - 389
      - yes
-     - yes
+     - no
+     - no
    * - ``scan_in[134:132]`` to ``scan_out[134:132]``
      - top
      - ``fabric_clk``
      - 344
+     - no
      - no
      - no
    * - ``scan_in[135]`` to ``scan_out[135]``
@@ -659,8 +766,9 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - 342
      - no
      - no
+     - no
 
-The chains hold 56,134 flops in all (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``). The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
+The chains hold 56,134 flops in all in the grades (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``) and 56,146 in the derivative, whose lanes hold 8,347 each. The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
 
 ``scan_en`` is one port and drives the scan enable of every flop and the test enable of every clock gate through a buffer tree of fanout 32 at most. It must be 0 in functional mode. Each mode holds ``scan_en`` constant, so its paths to the flops are not timed and it must change only while both clocks are stopped.
 
@@ -677,31 +785,39 @@ Pass-through bus
      - budget inside the block
      - time, 800 MHz
      - time, 1 GHz
+     - time, derivative
      - hold, 800 MHz
      - hold, 1 GHz
+     - hold, derivative
    * - ``bus_in`` pin to stage 1
      - 220 um
      - 867
-     - 318
-     - 400
-     - 15.4
-     - 12.2
+     - 313
+     - 387
+     - 345
+     - 13.8
+     - 15.8
+     - 12.3
    * - stage 1 to stage 2
      - 310 um
      - 1,617
-     - 756
-     - 977
-     - 124.8
-     - 120.9
+     - 635
+     - 995
+     - 704
+     - 109.9
+     - 127.9
+     - 126.7
    * - stage 2 to ``bus_out`` pin
      - 220 um
      - 867
-     - 500
-     - 498
-     - 62.2
-     - 63.4
+     - 486
+     - 567
+     - 507
+     - 64.8
+     - 61.0
+     - 63.1
 
-The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[497]``, ``u_bus_pipe.bus_out[30]`` and ``bus_out[25]`` in the 800 MHz top, and ``u_bus_pipe.west_stage[217]``, ``u_bus_pipe.bus_out[16]`` and ``bus_out[14]`` in the 1 GHz top. The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[503]``, ``u_bus_pipe.bus_out[87]`` and ``bus_out[43]`` in the 800 MHz top, ``u_bus_pipe.west_stage[490]``, ``u_bus_pipe.bus_out[29]`` and ``bus_out[304]`` in the 1 GHz top, and ``u_bus_pipe.west_stage[496]``, ``u_bus_pipe.bus_out[10]`` and ``bus_out[21]`` in the derivative's top. The wire lengths are those of the specification (Pass-through bus).
 
 Port budgets
 ------------
@@ -787,7 +903,7 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
 .. list-table:: Wire by layer in the routed top, lanes apart (mm)
    :header-rows: 1
 
-   * - grade
+   * - product
      - M1
      - M2
      - M3
@@ -799,24 +915,34 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - run
    * - 800 MHz
      - 0
-     - 40.2
-     - 56.5
-     - 66.7
-     - 58.3
-     - 229.7
-     - 175.6
+     - 36.9
+     - 46.6
+     - 66.3
+     - 47.5
+     - 234.4
+     - 180.1
      - 0
      - sign-off of ``entropy_encoder``
    * - 1 GHz
      - 0
-     - 43.2
-     - 56.8
-     - 66.2
-     - 64.7
-     - 227.8
-     - 175.5
+     - 43.6
+     - 62.9
+     - 69.7
+     - 66.5
+     - 231.8
+     - 180.0
      - 0
      - sign-off of ``entropy_encoder_1ghz``
+   * - derivative
+     - 0
+     - 38.9
+     - 57.8
+     - 67.6
+     - 60.6
+     - 233.1
+     - 179.2
+     - 0
+     - sign-off of ``entropy_encoder_128x64``
 
 What the views leave out
 ------------------------
@@ -832,7 +958,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
    * - the memories have typical timing views only
      - paths through a memory carry a 10% derate at SS and FF in place of 5%, in the lane's Liberty views too
      - every lane slack on a path that touches a memory, and the block's Liberty on paths into and out of the lanes
-   * - the memories' power is configured for each grade (specification, Power, scan and cells)
+   * - the memories' power is configured for each product (specification, Power, scan and cells)
      - no power or current of the memories comes from their own views
      - all power and IR drop figures
    * - the kit's simulation model of the ``fakeram7_128x64`` is an empty module
@@ -842,7 +968,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 9 rules, 15,091 in the 800 MHz lane and 14,850 in the 1 GHz lane, and in 14 rules, 217,078 and 217,288 in the tops)
+     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 9 rules, 15,172 in the 800 MHz lane, 15,006 in the 1 GHz lane and 15,656 in the derivative's lane, and in 14 rules, 214,253, 220,913 and 215,615 in the three tops)
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top runs did not trace inside the lanes
@@ -851,11 +977,11 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - antennas were not checked
      -
    * - equivalence compared the netlists with ``scan_en`` at 0 only
-     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers at 800 MHz and 21 at 1 GHz (as many of its 25,498 compare points) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
+     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers at 800 MHz, 21 at 1 GHz and 20 of the derivative lane's 8,347 (as many of the lane's 25,498 compare points, 25,628 in the derivative) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
      -
    * - the tops were signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
-     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup and hold in both grades (see Clocks)
+     - the block's Liberty on paths across the lane boundary. Flat timing of the same layouts met setup and hold in every product (see Clocks)
    * - activity comes from a run without cell delays
      - glitch power is left out
      - all power figures
@@ -863,9 +989,9 @@ The views and the sign-off runs rest on models and checks that are not complete 
 Spare cells
 -----------
 
-From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of every product. They stand at the same places in both grades, and the list below is theirs. The derivative's lane lays its grid again around its own memories, so its lane clusters stand elsewhere, and its spare stage lists them. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
+From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of every product. They stand at the same places in both grades, and the derivative's top places them as the grades' top does. The derivative's lane lays its grid again around its own memories, so its lane clusters stand elsewhere, and the list below gives them in a table of their own. The list is written from the spare stage's lists of every level and product, which must agree wherever they share a table. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
 
-A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal (see Metal fixes). A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). Every standard cell of a lane lies within 25 um of a cluster's centre and every cell of the top within 40 um, measured on the routed levels by the floorplan check (Runs).
+A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal (see Metal fixes). A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). The floorplan check requires every standard cell of a lane to lie within 25 um of a whole cluster and every cell of the top within 40 um. On the routed levels the farthest cell lies 20.2 um from one in the lanes of the two grades, 20.6 um in the derivative's lane and 37.8 um in each of the three tops (Runs).
 
 .. include:: spare_clusters.rst
 
@@ -926,7 +1052,9 @@ Hand-off views
 Runs
 ----
 
-The figures of release 2.2 above come from the ECO's run record, in which ECO 2 ran on the 2.1 tops of commit 2b7887c in the working build of commit 90eec56 and gave SIGNOFF PASS in both grades. The other figures were read from the working build of commit 2b7887c. Each level of each grade was signed off there by its own configuration in a recording run (``--record``), and all four runs gave SIGNOFF PASS; the project's checks then passed, eight of eight, in each grade, in ``build/checks/`` for 800 MHz and ``build/checks_1ghz/`` for 1 GHz, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of the same commit (the Runs folder's clean-build record) ran ``make -k signoff SIGNOFF_OPTIONS=--release`` in a fresh clone, and its release runs of all four configurations gave SIGNOFF PASS with every recorded figure within the record. Its four routed DEFs equal those of the working build, byte for byte, and its project checks passed eight of eight in each grade.
+The figures of Release 2.2 come from the ECO's run record, in which ECO 2 ran on the 2.1 tops of commit 2b7887c in the working build of commit 90eec56 and gave SIGNOFF PASS in both grades. The other figures were read from the release 3.0 working build of commit 02bb6bd. Each level of each product ran its sign-off there by its own configuration in a recording run (``--record``), and the project's checks of each product then passed, eight of eight, in ``build/checks/`` (800 MHz), ``build/checks_1ghz/`` (1 GHz) and ``build/checks_128x64/`` (derivative). Their floorplan check measured the distances to the spare clusters on the routed levels.
+
+Five of the six recording runs gave SIGNOFF PASS. The run of ``entropy_encoder`` gave SIGNOFF FAIL on its ``levels`` check alone, because it started before the recording run of ``encoder_lane`` and read the lane's earlier report, which had failed only on its ``record`` check (a lane setup slack of 84.7 ps against the 30.7 ps recorded before). Every other check of that run passed, and the run has not been repeated since the lane passed, so the 800 MHz top is not signed off in this build. Its figures are those of that run. The tops of the two grades were laid out again after the port fix of commit ce9425d, and their routed DEFs equal, byte for byte, those that their sign-off runs read. A clean build of the same commit, which is to run every configuration's release sign-off in a fresh clone and reproduce the six routed DEFs byte for byte, had not finished when these figures were read, and no figure has been compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -946,17 +1074,26 @@ The figures of release 2.2 above come from the ECO's run record, in which ECO 2 
    * - sign-off of ``entropy_encoder_1ghz``
      - ``signoff run signoff/entropy_encoder_1ghz.toml --record``
      - ``build/signoff/entropy_encoder_1ghz/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
+   * - sign-off of ``encoder_lane_128x64``
+     - ``signoff run signoff/encoder_lane_128x64.toml --record``
+     - ``build/signoff/encoder_lane_128x64/report.json`` and its effective constraints
+   * - sign-off of ``entropy_encoder_128x64``
+     - ``signoff run signoff/entropy_encoder_128x64.toml --record``
+     - ``build/signoff/entropy_encoder_128x64/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
    * - flat timing
-     - ``make flat-timing`` within ``make checks`` and ``make GRADE=1ghz checks``
-     - ``build/checks/flat/`` and ``build/checks_1ghz/flat/``, at the slow and fast corners
+     - ``make flat-timing`` within ``make checks``, ``make GRADE=1ghz checks`` and ``make GRADE=128x64 checks``
+     - ``build/checks/flat/``, ``build/checks_1ghz/flat/`` and ``build/checks_128x64/flat/``, at the slow and fast corners, and the logs ``build/checks_800.log``, ``build/checks_1ghz.log`` and ``build/checks_128x64.log``
    * - scan shift
      - ``make scan-shift`` within the same
-     - ``build/checks/scan_shift/`` and ``build/checks_1ghz/scan_shift/``
+     - ``build/checks/scan_shift/``, ``build/checks_1ghz/scan_shift/`` and ``build/checks_128x64/scan_shift/``
+   * - floorplan check
+     - ``make check-floorplan-final`` within the same
+     - the same logs
    * - routed tops and lanes
-     - ``build/top/final.def``, ``build/top_1ghz/final.def``, ``build/lane/final.def``, ``build/lane_1ghz/final.def``, the layouts that the sign-off runs read
+     - ``final.def`` of ``build/top``, ``build/top_1ghz``, ``build/top_128x64``, ``build/lane``, ``build/lane_1ghz`` and ``build/lane_128x64``, the layouts that the sign-off runs read
      - rows, tracks, lane placements, pins, supply straps and lane clock buffers
    * - streamed layouts
-     - ``build/top/final.gds``, ``build/top_1ghz/final.gds``, ``build/lane/final.gds``, ``build/lane_1ghz/final.gds``
+     - ``final.gds`` of the same six folders
      - layout extents
 
 Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from the tops' sign-off configuration, the port budgets, drivers and loads from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.
