@@ -61,7 +61,7 @@ The two dies in production keep release 2.2 (see Release 2.2). Their views are b
 
 In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
 
-Every figure below is of the release 3.0 layouts of the three products. The figures were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, as described under Runs. Five of the six sign-off runs passed, and that of the 800 MHz top failed on one check that does not bear on its figures (see Runs). A clean build of the same commit, which is to reproduce these layouts byte for byte, had not finished when they were read, so none of them has been compared with it yet. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below is of the release 3.0 layouts of the three products. The figures were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -1054,7 +1054,7 @@ Runs
 
 The figures of Release 2.2 come from the ECO's run record, in which ECO 2 ran on the 2.1 tops of commit 2b7887c in the working build of commit 90eec56 and gave SIGNOFF PASS in both grades. The other figures were read from the release 3.0 working build of commit 02bb6bd. Each level of each product ran its sign-off there by its own configuration in a recording run (``--record``), and the project's checks of each product then passed, eight of eight, in ``build/checks/`` (800 MHz), ``build/checks_1ghz/`` (1 GHz) and ``build/checks_128x64/`` (derivative). Their floorplan check measured the distances to the spare clusters on the routed levels.
 
-Five of the six recording runs gave SIGNOFF PASS. The run of ``entropy_encoder`` gave SIGNOFF FAIL on its ``levels`` check alone, because it started before the recording run of ``encoder_lane`` and read the lane's earlier report, which had failed only on its ``record`` check (a lane setup slack of 84.7 ps against the 30.7 ps recorded before). Every other check of that run passed, and the run has not been repeated since the lane passed, so the 800 MHz top is not signed off in this build. Its figures are those of that run. The tops of the two grades were laid out again after the port fix of commit ce9425d, and their routed DEFs equal, byte for byte, those that their sign-off runs read. A clean build of the same commit, which is to run every configuration's release sign-off in a fresh clone and reproduce the six routed DEFs byte for byte, had not finished when these figures were read, and no figure has been compared with it.
+Five of the six recording runs gave SIGNOFF PASS there. The run of ``entropy_encoder`` gave SIGNOFF FAIL on its ``levels`` check alone, because it started before the recording run of ``encoder_lane`` and read the lane's earlier report, which had failed only on its ``record`` check; every other check of that run passed. The tops of the two grades were laid out again after the port fix of commit ce9425d, and their routed DEFs equal, byte for byte, those that their sign-off runs read. The clean build of commit 02bb6bd (the Runs folder's clean-build record) then ran every configuration's release sign-off in a fresh clone: all six gave SIGNOFF PASS with every recorded figure within the record, its six routed DEFs and census tables equal the working build's, and its project checks passed, eight of eight, for each product.
 
 .. list-table::
    :header-rows: 1

@@ -743,3 +743,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      -
      -
      - :doc:`timing_findings_3_0`
+   * - ninth clean build, release 3.0: six release runs, checks of each product, census, three hand-offs
+     - three products, six configurations
+     - 02bb6bd
+     - SIGNOFF PASS at all six; checks 8 of 8 three times; DEFs equal to the working build's
+     - +84.7 / +88.3, +68.4 / +74.2 and +82.9 / +121.9
+     - 0
+     - +8.1 / +10.7, +8.1 / +11.1 and +7.7 / +10.5
+     -
+     - 0
+     - 163,422, 167,857 and 167,784 routed cells
+     - :doc:`clean_build`, :doc:`cell_census`

@@ -1,7 +1,75 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations. The ninth, of release 3.0, builds three products from the RTL that holds ECO 2, both grades and the 128x64 derivative, and signs off six configurations, and it too passed at the first attempt.
+
+Ninth clean build, release 3.0, commit 02bb6bd
+----------------------------------------------
+
+A fresh clone of commit 02bb6bd, with ``build/`` a link to an empty folder and the locked files beside it (the testbench and cases of ECO 2, and the limits of the derivative's two configurations), ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 00:38:20 for 79 min 44 s and ended with exit 0. ``make signoff`` laid out the three products side by side. The lanes reached their routed DEF at 00:40:22 (800 MHz), 00:40:43 (1 GHz) and 00:40:27 (derivative), and the tops at 00:42:53, 00:43:45 and 00:42:58. The release runs ended at 00:53:33 (``encoder_lane``), 01:06:25 (``entropy_encoder``), 01:16:58 (``encoder_lane_1ghz``), 01:29:53 (``entropy_encoder_1ghz``), 01:41:44 (``encoder_lane_128x64``) and 01:55:05 (``entropy_encoder_128x64``), each product's project checks after its top. ``make cell-counts`` (78 s), ``make handoff`` (117 s, three hand-offs) and ``make handoff-check`` (9 s) followed in the same clone, each with exit 0. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS entropy_encoder_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  faults       2 of 2 items passed, 66 s                                     (encoder_lane_128x64)
+   checks: 8 passed, 0 failed                                                      (each product)
+   flat timing: slow corner meets setup (84.5 ps) and hold (29.5 ps)               (800 MHz)
+   flat timing: fast corner meets setup (195.3 ps) and hold (8.0 ps)               (800 MHz)
+   flat timing: slow corner meets setup (67.8 ps) and hold (24.7 ps)               (1 GHz)
+   flat timing: fast corner meets setup (199.4 ps) and hold (8.1 ps)               (1 GHz)
+   flat timing: slow corner meets setup (82.9 ps) and hold (27.0 ps)               (derivative)
+   flat timing: fast corner meets setup (201.6 ps) and hold (7.7 ps)               (derivative)
+   entropy_encoder: 136 of 136 chains shift their pattern, 342 to 418 flops, 56146 in all   (derivative)
+   128x64: fakeram7_128x64 24 in the block (6 lanes), 24 expected                  (derivative)
+   handoff: 76 files in build/handoff_128x64/manifest.tsv, each from the database that its level's passing sign-off judged
+
+The record check passed at all six configurations. Its rows were written by ``--record`` runs in the working build of release 3.0 on the sources of commits e70db69 to ce9425d, which differ from 02bb6bd in no file that a sign-off run reads but the records themselves. The derivative top's recording run followed the port fix of ce9425d, and the tops of the two grades came out of that fix byte for byte as before. All six routed DEFs equal the working build's byte for byte, and so do the three products' census tables. The derivative lane's fault runs (the half select unregistered and swapped) each failed the bench, as they must.
+
+.. list-table:: Release runs of the ninth clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - power at TT (mW)
+   * - ``encoder_lane``
+     - +84.7
+     - +8.1
+     - 0.26%
+     - 26.97
+   * - ``entropy_encoder``
+     - +88.3
+     - +10.7
+     - 1.27%
+     - 173.06
+   * - ``encoder_lane_1ghz``
+     - +68.4
+     - +8.1
+     - 0.33%
+     - 33.65
+   * - ``entropy_encoder_1ghz``
+     - +74.2
+     - +11.1
+     - 1.59%
+     - 214.61
+   * - ``encoder_lane_128x64``
+     - +82.9
+     - +7.7
+     - 0.26%
+     - 27.05
+   * - ``entropy_encoder_128x64``
+     - +121.9
+     - +10.5
+     - 1.27%
+     - 173.94
+
+The lanes' skew against the top's registers was +4.9 to +17.3 ps (800 MHz), -0.5 to +14.9 ps (1 GHz) and -2.8 to +9.4 ps (derivative). Not run here: CI, which ran on its own in a fresh clone (README), and the route trials of the derivative's lane, whose record names its own runs.
 
 Eighth clean build, release 2.2, commit 2328db9
 -----------------------------------------------

@@ -1,6 +1,19 @@
 Hand-off views
 ==============
 
+Release 3.0. In the clean build of commit 02bb6bd (``runs/clean_build.rst``), ``make handoff`` took 117 s for the three products and ``make handoff-check`` 9 s, each with exit 0 at the first attempt, after the release runs of all six configurations had passed in the same clone. Each product's hand-off, in ``build/handoff/``, ``build/handoff_1ghz/`` and ``build/handoff_128x64/``, holds the same 76 files as before. The derivative's macro set is the same set of memories, and its netlists name ``fakeram7_128x64`` where the grades' name ``fakeram7_256x32``.
+
+::
+
+   ok   sources: 24 files read, each committed and unchanged                          (each product)
+   handoff: 76 files in build/handoff/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_1ghz/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files in build/handoff_128x64/manifest.tsv, each from the database that its level's passing sign-off judged
+   handoff: 76 files of the manifest checked, 0 changed                               (each product)
+   handoff load: entropy_encoder npu_ready from core_clk 610.3, 439.4, 342.1 ps at slow, typical, fast     (800 MHz)
+   handoff load: entropy_encoder npu_ready from core_clk 617.4, 446.1, 349.3 ps at slow, typical, fast     (1 GHz)
+   handoff load: entropy_encoder npu_ready from core_clk 621.5, 446.5, 346.8 ps at slow, typical, fast     (derivative)
+
 Release 2.2. In the clean build of commit 2328db9 (``runs/clean_build.rst``), ``make handoff`` took 174 s for four hand-offs and ``make handoff-check`` 12 s, each with exit 0 at the first attempt, after the release runs of all six configurations had passed in the same clone. Beside the 2.1 hand-off of each grade, which is unchanged, the grade's lane and its ECO top go to ``build/handoff_eco2`` (800 MHz) and ``build/handoff_1ghz_eco2``, by the same targets with the ECO top's database, configuration and sign-off folder, and the ECO's make include, patches, design file and stage scripts held to the commit with the other sources (30 files against 24). Each holds the same 76 files. Against the 2.1 hand-off of its grade, the top's GDS, both netlists, three Liberty views, three SPEF files and two SDC files differ, and the six lists of the macro set, which name the hand-off's own folder; the top's abstract and every file of the lane are equal, and the load check gives the same arcs to the tenth of a picosecond. The handed-over netlist holds ``spare_18_and``, ``spare_18_nand_0`` and ``spare_18_inv_0`` on the ECO's nets. Lines of the two targets::
 
    ok   sources: 30 files read, each committed and unchanged                          (each ECO hand-off)
