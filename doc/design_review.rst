@@ -265,8 +265,8 @@ The plan of release 3.0 (ECO 2 in the RTL, and a derivative on 128x64 reorder ba
    * - DV-4
      - CI ran the bench only on banks split by width, so the half select and the project's model of the ``fakeram7_128x64`` would first be simulated in ``make signoff``, and a third product added to every CI step would take CI past its 20 minutes
      - medium
-     - CI runs design and bench on the derivative with its own define and memory model, and its lane through synthesis, global placement, equivalence and early sign-off (the steps ``designs``, ``synth-lane``, ``bench-lane``, ``lane-place``, ``check-macros``, ``equivalence-lane``, ``equivalence-lane-placed`` and ``early-lane`` with ``GRADE=128x64``); its top, which is the 800 MHz top's RTL at the same period, is left to ``make signoff``
-     - the CI steps and their time in the README
+     - CI runs design and bench on the derivative with its own define and memory model, and its lane through synthesis, global placement, equivalence and early sign-off (the steps ``designs``, ``synth-lane``, ``synth-top``, ``bench-lane``, ``bench-xcheck``, ``lane-place``, ``check-macros``, ``equivalence-lane``, ``equivalence-lane-placed`` and ``early-lane`` with ``GRADE=128x64``); its top, which is the 800 MHz top's RTL at the same period, is left to ``make signoff``
+     - the CI steps and their time in the README: 42 steps passed in 18 min 46 s in a fresh clone of commit 802b7ac
    * - DV-5
      - the two dies in production carry 2.1's base masks with ECO 2 in metal; laying the two grades out again from the folded RTL gives new placements and spare positions, so a later metal fix of those dies cannot start from the present tree, and the testbench and nine ``words.hex`` of the 2.2 commit differ from the present lock, so its lock check fails beside it
      - medium
