@@ -1,4 +1,4 @@
-include = ["signoff/entropy_encoder.limits.toml", "signoff/entropy_encoder.common.toml"]
+include = ["signoff/entropy_encoder.limits.toml", "signoff/entropy_encoder.common.toml", "signoff/entropy_encoder.bumps.toml"]
 design = "design.json"
 
 # the 800mhz grade: the constraints read GRADE (constraints/grade.tcl)

@@ -1,4 +1,4 @@
-include = ["signoff/entropy_encoder_128x64.limits.toml", "signoff/entropy_encoder.common.toml"]
+include = ["signoff/entropy_encoder_128x64.limits.toml", "signoff/entropy_encoder.common.toml", "signoff/entropy_encoder.bumps.toml"]
 design = "build/designs/128x64/design.json"
 
 # the 128x64 derivative, at 800 MHz on reorder banks split by depth: the constraints read GRADE

@@ -1,4 +1,4 @@
-include = ["signoff/entropy_encoder_1ghz.limits.toml", "signoff/entropy_encoder.common.toml"]
+include = ["signoff/entropy_encoder_1ghz.limits.toml", "signoff/entropy_encoder.common.toml", "signoff/entropy_encoder.bumps.toml"]
 design = "build/designs/1ghz/design.json"
 
 # the 1ghz grade: the constraints read GRADE (constraints/grade.tcl)
