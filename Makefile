@@ -34,12 +34,13 @@ help:
 	@echo "make handoff         hand-off views of every product's signed levels, with a manifest"
 	@echo "make handoff-check   each product's hand-off abstracts and Liberty views read by the layout tool and the timer"
 	@echo "make cell-counts     every cell of every product's levels counted by stage, class and threshold"
-	@echo "make synth           synthesis of both levels of the product into build/synth/LEVEL[_1ghz|_128x64]"
+	@echo "make synth           synthesis of both levels of the product into build/synth/LEVEL[_1ghz|_128x64|_compact]"
 	@echo "make trial-synthesis both levels of the grade with and without SLVT, and the worst slack by unit"
 	@echo "make lane-cdf-report the CDF memory's address paths of the grade's routed lane and their hold cells"
 	@echo "make depth-trial     lane synthesis at each substream FIFO depth"
 	@echo "GRADE=1ghz           the 1 GHz grade for any target of one product (default 800mhz)"
 	@echo "GRADE=128x64         the 128x64 derivative for any target of one product"
+	@echo "GRADE=compact        the 800 MHz block on the compact outline, for any target of one product"
 
 # macro set
 macros: build/macros/macros.json
@@ -221,8 +222,10 @@ signoff:
 # the test command: the model, then each product's synthesis, equivalence and early sign-off of the
 # lane, and the floorplan and bound checks. The bench runs fully at 800 MHz (the mutants with it),
 # once at the 1 GHz period, and once on the 128x64 derivative with its define and memory model. The
-# 800 MHz and derivative lanes go through global placement, and the tops of both grades are
-# synthesized and signed off early as before; the derivative's top is left to make signoff.
+# 800 MHz, derivative and compact lanes go through global placement, and the tops of both grades are
+# synthesized and signed off early as before; the compact lane, whose netlist is the 800 MHz one's,
+# is checked against its own outline and utilization by the floorplan check and early sign-off. The
+# derivative's and the compact product's tops are left to make signoff.
 CI_COMMON_STEPS := model-test macros
 CI_800MHZ_STEPS := designs synth-lane synth-top bench-lane bench-top bench-xcheck bench-random lane-place check-macros \
 	check-macros-fault equivalence-lane equivalence-lane-placed early-lane early-top check-floorplan \
@@ -231,8 +234,10 @@ CI_1GHZ_STEPS := designs synth-lane synth-top bench-lane lane-place equivalence-
 	early-lane early-top check-floorplan check-bounds check-bounds-fault
 CI_128X64_STEPS := designs synth-lane synth-top bench-lane bench-xcheck lane-place check-macros equivalence-lane \
 	equivalence-lane-placed early-lane
+CI_COMPACT_STEPS := designs synth-lane lane-place check-floorplan-lane check-regions-fault equivalence-lane-placed \
+	early-lane
 CI_STEPS := $(CI_COMMON_STEPS) $(addsuffix @800mhz,$(CI_800MHZ_STEPS)) $(addsuffix @1ghz,$(CI_1GHZ_STEPS)) \
-	$(addsuffix @128x64,$(CI_128X64_STEPS))
+	$(addsuffix @128x64,$(CI_128X64_STEPS)) $(addsuffix @compact,$(CI_COMPACT_STEPS))
 
 ci:
 	@passed=0; failed=0; missed=""; \

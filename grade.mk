@@ -1,9 +1,9 @@
-# The product of this make run: the speed grades 800mhz (the default) and 1ghz, and the 128x64
-# derivative at 800 MHz on reorder banks split by depth, as GRADE=1ghz or GRADE=128x64 on the command
-# line. It is exported, so that every script and constraint file that the run starts reads it through
+# The product of this make run: the speed grades 800mhz (the default) and 1ghz, the 128x64
+# derivative at 800 MHz on reorder banks split by depth, and the 800 MHz block on a compact outline,
+# as GRADE=1ghz, GRADE=128x64 or GRADE=compact on the command line. It is exported, so that every script and constraint file that the run starts reads it through
 # constraints/grade.tcl, which holds each product's core period and reorder bank organisation.
 # Targets that cover every product, such as make signoff, run make once for each.
-GRADES := 800mhz 1ghz 128x64
+GRADES := 800mhz 1ghz 128x64 compact
 GRADE ?= 800mhz
 export GRADE
 ifeq ($(filter $(GRADE),$(GRADES)),)
@@ -23,8 +23,8 @@ RTL_DEFINES := REORDER_BANK_BY_DEPTH=$(GRADE_BANK_BY_DEPTH)
 export RTL_DEFINES
 
 # Every built file of a product lies under a path named after its sign-off configuration: the plain
-# level names for the 800 MHz grade, as release 1.1 had them, and the level names with _1ghz or
-# _128x64 for the others.
+# level names for the 800 MHz grade, as release 1.1 had them, and the level names with _1ghz,
+# _128x64 or _compact for the others.
 GRADE_SUFFIX := $(if $(filter 800mhz,$(GRADE)),,_$(GRADE))
 LANE_NAME := encoder_lane$(GRADE_SUFFIX)
 TOP_NAME := entropy_encoder$(GRADE_SUFFIX)

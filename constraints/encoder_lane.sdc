@@ -69,7 +69,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # port budgets of the grade, derived from the spine's wire in the constraints document
-set port_budgets {800mhz {350 550} 1ghz {300 450} 128x64 {350 550}}
+set port_budgets {800mhz {350 550} 1ghz {300 450} 128x64 {350 550} compact {350 550}}
 lassign [dict get $port_budgets $grade] input_budget output_budget
 
 # core_clk: dispatch, credits, reset and merger pulls from the spine

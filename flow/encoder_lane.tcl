@@ -21,8 +21,10 @@ set cdf_pattern {u_cdf.*}
 set cdf_orientation R0
 # The derivative's CDF memory stands east of the middle, so that its pin edge and bank 0's, which
 # face each other where the bank stack overlaps it, get 34 um between them and bank 1's pins 22 um
-# in front of its back (floorplan record of the derivative lane).
-set cdf_shift {128x64 6.0}
+# in front of its back (floorplan record of the derivative lane). The compact lane's stands 4 um
+# east, which gives bank 0's side, with two pin edges, the wider room (floorplan record of the
+# compact lane).
+set cdf_shift {128x64 6.0 compact 4.0}
 
 # pins along the spine edge, west to east
 set pin_layers {M5 M3}
@@ -121,3 +123,20 @@ set spare_reach 15
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set netlist_skip_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The compact product (release 3.1) lays the 800 MHz lane out at 62% of a smaller outline, set on the
+# grid (229 width steps, 394 rows); the settings that it changes are listed here by product and
+# replace those above, which every other product keeps.
+source constraints/grade.tcl
+set product_settings {
+    compact {
+        utilization 0.62
+        outline {98.928 106.380}
+        place_density 0.70
+    }
+}
+if {[dict exists $product_settings $grade]} {
+    dict for {name value} [dict get $product_settings $grade] {
+        set $name $value
+    }
+}

@@ -141,3 +141,20 @@ set route_adjustment 0.2
 # finishing: fillers, and the cells that the netlist leaves out
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set netlist_skip_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The compact product (release 3.1) lays the 800 MHz top out on the die that the compact lane gives
+# (333.072 x 226.800 um). The east strip's region, 230 um high and centred on the spine, would pass
+# the die's south edge by 3.6 um and overlap the north strip's region there, so it takes 216 um. The
+# settings that it changes are listed here by product and replace those above, which every other
+# product keeps.
+source constraints/grade.tcl
+set product_settings {
+    compact {
+        strip_region_height {west_strip 110 east_strip 216}
+    }
+}
+if {[dict exists $product_settings $grade]} {
+    dict for {name value} [dict get $product_settings $grade] {
+        set $name $value
+    }
+}

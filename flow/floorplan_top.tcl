@@ -73,6 +73,18 @@ set region_boxes [dict create \
     east_strip [list [list $east_x $low(east_strip) $width $high(east_strip)]] \
     north_strip [list [list 0 $north_strip_y $width $height]]]
 
+# each region inside the die and apart from the others, since a region's cells are legalized only
+# inside its boxes and every other cell outside them
+source $::env(FLOW_DIR)/regions.tcl
+set faults [region_faults $region_boxes [list 0 0 $width $height]]
+foreach fault $faults {
+    puts "floorplan: $fault"
+}
+if {[llength $faults]} {
+    error "floorplan: [llength $faults] faults in the placement regions"
+}
+puts "floorplan: [dict size $region_boxes] placement regions inside the die and apart"
+
 proc matches_any {patterns name} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {

@@ -57,7 +57,7 @@ top-picture: runs/$(TOP_NAME)_placed.png runs/$(TOP_NAME)_routed.png
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) $(LANE_SDC) flow/floorplan_lane.tcl $(LANE_COMMON)
 	$(call stage,$(LANE_ENV),floorplan_lane)
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/floorplan_top.tcl $(TOP_COMMON)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS) flow/floorplan_top.tcl flow/regions.tcl $(TOP_COMMON)
 	$(call stage,$(TOP_ENV),floorplan_top)
 
 # the placement stages are the same at both levels, each from the database before it
@@ -106,12 +106,22 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(if $(filter 1ghz,$(GRADE)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
 
-check-floorplan: $(LANE_DIR)/6_place_detail.odb $(TOP_DIR)/6_place_detail.odb
+.PHONY: check-floorplan-lane check-floorplan-top check-regions-fault
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: $(LANE_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/encoder_lane.tcl --lef $(KIT_LEFS) $(MEMORY_LEFS) \
 		--floorplan $(LANE_DIR)/1_floorplan.def --placed $(LANE_DIR)/6_place_detail.def
+
+check-floorplan-top: $(TOP_DIR)/6_place_detail.odb
 	python3 scripts/check_floorplan.py --settings flow/entropy_encoder.tcl \
 		--lef $(KIT_LEFS) $(MEMORY_LEFS) $(LANE_DIR)/encoder_lane.lef \
 		--floorplan $(TOP_DIR)/1_floorplan.def --placed $(TOP_DIR)/6_place_detail.def
+
+# the top floorplan's region check seen to pass the compact die's strip regions and to fail on the
+# 230 um east strip region of the other products there; it needs no layout
+check-regions-fault:
+	GRADE=compact tclsh tests/regions_fault.tcl
 
 # the floorplan check seen to fail on the placed lane with a spare cluster removed, and with the
 # clock pin of a spare register untied

@@ -3,8 +3,8 @@ include tools/handoff.mk
 # Hand-off views of both levels of a grade, written afresh from the databases that each level's
 # passing sign-off judged and from committed files. The layouts and sign-off runs are read and never
 # rebuilt from here, so none of them is a prerequisite. make handoff and make handoff-check run each
-# product in a make of its own, into build/handoff, build/handoff_1ghz and build/handoff_128x64; the
-# views keep the design's names.
+# product in a make of its own, into build/handoff, build/handoff_1ghz, build/handoff_128x64 and
+# build/handoff_compact; the views keep the design's names.
 HANDOFF_LANE ?= $(LANE_DIR)
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_TOP ?= $(TOP_DIR)

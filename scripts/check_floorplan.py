@@ -9,6 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+# the die's width over its height (specification, Floorplan)
+DIE_RATIO = (1.4, 1.6)
 # targets from the specification's Floorplan and Power, scan and cells sections
 TARGETS = {
     "encoder_lane": {
@@ -28,8 +30,17 @@ TARGETS = {
             ("fabric_rst_n", "top"), ("scan_*", "top"),
         ],
         "lane_rows": {"top": ["u_lane3", "u_lane4", "u_lane5"], "bottom": ["u_lane0", "u_lane1", "u_lane2"]},
+        "die_ratio": DIE_RATIO,
         "chains": {"core_clk": 12, "fabric_clk": 4},
         "spares": {"min_clusters": 16, "distance": 40.0},
+    },
+}
+# The compact product (release 3.1) lays the same levels out at 62% of a smaller lane outline, with the
+# area goals of its locked limits; every other target is the one above.
+PRODUCT_TARGETS = {
+    "compact": {
+        "encoder_lane": {"utilization": 0.62, "utilization_tolerance": 0.01, "max_die_area": 10530.0},
+        "entropy_encoder": {"max_die_area": 75700.0},
     },
 }
 # a spare cluster (specification, Spare cells): LVT cells by type, at least this share of a level's
@@ -421,6 +432,19 @@ def check_channels(target, placed, boxes):
         print(f"{name}: {width:.3f} um")
         if width > target["max_channel"] + 1e-3:
             miss(f"{name} is {width:.3f} um wide, over {target['max_channel']:g} um")
+
+
+def check_die(target, placed):
+    """The die's area goal and its width over height."""
+    x0, y0, x1, y1 = placed.die
+    width, height = x1 - x0, y1 - y0
+    print(f"die: {width:.3f} x {height:.3f} um, {width * height:.1f} um2, ratio {width / height:.3f}")
+    if "max_die_area" in target and width * height > target["max_die_area"] + 1e-6:
+        miss(f"die area {width * height:.1f} um2, over the goal of {target['max_die_area']:g} um2")
+    if "die_ratio" in target:
+        low, high = target["die_ratio"]
+        if not low <= width / height <= high:
+            miss(f"die ratio {width / height:.3f}, outside {low:g} to {high:g}")
 
 
 def drivers_and_loads(placed):
@@ -881,8 +905,11 @@ def main():
     design = settings.get("design")
     if design not in TARGETS:
         sys.exit(f"check_floorplan: no targets for design {design!r}")
-    target = TARGETS[design]
-    limits_path = Path(args.limits or f"signoff/{design}.limits.toml")
+    grade = settings.get("grade", "800mhz")
+    target = dict(TARGETS[design], **PRODUCT_TARGETS.get(grade, {}).get(design, {}))
+    print(f"check_floorplan: {design} of the {grade} product")
+    suffix = "" if grade == "800mhz" else f"_{grade}"
+    limits_path = Path(args.limits or f"signoff/{design}{suffix}.limits.toml")
     if not limits_path.is_file():
         sys.exit(f"check_floorplan: missing {limits_path}")
     limits = tomllib.loads(limits_path.read_text()).get("routing", {})
@@ -896,6 +923,7 @@ def main():
     if not placed.components or not placed.pins or not placed.nets:
         sys.exit(f"check_floorplan: {args.placed} has no components, pins or nets")
 
+    check_die(target, placed)
     if "utilization" in target:
         check_utilization(target, floorplan, lef)
     boxes = check_macros(target, placed, lef, settings)

@@ -78,6 +78,7 @@ PRODUCT_MEMORIES = {
     "800mhz": {"fakeram7_256x32": 24, "fakeram_256x128": 6},
     "1ghz": {"fakeram7_256x32": 24, "fakeram_256x128": 6},
     "128x64": {"fakeram7_128x64": 24, "fakeram_256x128": 6},
+    "compact": {"fakeram7_256x32": 24, "fakeram_256x128": 6},
 }
 LANE = "encoder_lane"
 

@@ -360,7 +360,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Hold each level to the cell, clock and bound targets that neither sign-off nor the "
                     "floorplan check measures.")
-    parser.add_argument("--grade", required=True, choices=["800mhz", "1ghz", "128x64"])
+    parser.add_argument("--grade", required=True, choices=["800mhz", "1ghz", "128x64", "compact"])
     parser.add_argument("--lane-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--clock-report", help="clock arrivals of the flat slow corner")

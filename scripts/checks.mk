@@ -36,7 +36,8 @@ endif
 	check-floorplan-final
 
 # every script, each run even when an earlier one fails
-CHECK_STEPS := flat-timing scan-shift check-targets check-bounds check-floorplan-final check-macros bench-xcheck bench-random
+CHECK_STEPS := flat-timing scan-shift check-targets check-bounds check-floorplan-final check-bumps check-macros bench-xcheck \
+	bench-random
 
 checks:
 	@passed=0; failed=0; missed=""; \
@@ -151,6 +152,19 @@ check-bounds-fault:
 	else \
 		echo "check-bounds-fault: the check failed without naming the core to fabric bound"; exit 1; \
 	fi
+
+# the chip's bumps over the product's die, as its top's sign-off feeds the supplies: the committed
+# list equal to the one that the routed top's M9 straps give. The three products of release 3.0 share
+# one die and one list; the compact product has its own.
+TOP_BUMPS = signoff/entropy_encoder$(if $(filter compact,$(GRADE)),_compact).bumps.toml
+.PHONY: check-bumps bump-grid
+check-bumps: $(TOP_DIR)/final.def
+	python3 scripts/bump_grid.py --def $(TOP_DIR)/final.def --check $(TOP_BUMPS)
+
+# the list written again from the product's top floorplan, after its die or straps change
+bump-grid: $(TOP_DIR)/1_floorplan.odb
+	python3 scripts/bump_grid.py --def $(TOP_DIR)/1_floorplan.def --out $(TOP_BUMPS) \
+		--source "the top floorplan of the $(GRADE) product ($(TOP_DIR)/1_floorplan.def)"
 
 # the floorplan check again on the routed levels, which adds the routing layers; on an ECO's top,
 # the options of the check's ECO mode

@@ -103,9 +103,26 @@ def read_congestion(path, units):
         if not marker["kind"].endswith("congestion") or not match:
             raise Failure(f"{path}: entry '{marker['kind']}' at {marker['box']} has no capacity, usage and congestion")
         key = marker["box"].to_s()
-        gcell = gcells.setdefault(key, {"box": marker["box"], "overflow": 0})
+        gcell = gcells.setdefault(key, {"box": marker["box"], "overflow": 0, "load": 0.0, "tightest": ""})
         gcell["overflow"] += int(match.group(3))
+        capacity, usage = int(match.group(1)), int(match.group(2))
+        load = usage / capacity if capacity > 0 else float("inf")
+        if load > gcell["load"]:
+            gcell["load"] = load
+            gcell["tightest"] = f"{marker['kind'].split()[0].lower()}, usage {usage} of capacity {capacity}"
     return list(gcells.values())
+
+
+def tightest(found):
+    """The gcell with the highest usage over capacity in one direction, and the congested gcells' share
+    of all the die's gcells, which have the size of the reported ones."""
+    gcell = max(found["gcells"], key=lambda item: item["load"])
+    units = found["units"]
+    centre = gcell["box"].center()
+    size = gcell["box"].width() * gcell["box"].height()
+    share = len(found["gcells"]) * size / (found["die"].width() * found["die"].height())
+    return (f"tightest gcell at ({centre.x / units:.1f}, {centre.y / units:.1f}) um, {100 * gcell['load']:.0f}% "
+            f"({gcell['tightest']}); congested gcells {100 * share:.1f}% of the die")
 
 
 def memory_label(name):
@@ -347,6 +364,7 @@ def main():
     print(f"lane: {summary}")
     if found["gcells"]:
         print(f"highest gcell overflow: {max(gcell['overflow'] for gcell in found['gcells'])} tracks")
+        print(tightest(found))
     if arguments.window:
         print(f"window: {counts(found, region)}")
     print(f"picture: {arguments.out}")
