@@ -30,3 +30,8 @@ export PNR_TOP_SETUP = $(CURDIR)/tools/pnr_top_setup.tcl
 # (DRT-9890) and no antenna rules, which the finish notes when it checks antennas (ANT-9700).
 PNR_TOP_LAYOUT = laypnr --no-guess --allow STA-1140 --allow STA-1556 --allow STA-1122 --allow DRT-9890 \
 	--allow ANT-9700 -exit
+
+# The placed top's drop at the bumps (flow/ir_placed.tcl) reads each lane's supply pins from the
+# lane's abstract, whose M5 straps meet the top's grid only at its vias, which the solver notes for
+# each lane (PSM-9101) and then takes as joined.
+PNR_IR = laypnr --no-guess --allow PSM-9101 -exit
