@@ -284,3 +284,19 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_LANE_LEF) $(LANE_DIR)/final.gds
 	python3 scripts/gds_blocks.py --gds $(TOP_DIR)/final_stream.gds --block encoder_lane=$(LANE_DIR)/final.gds \
 		--out $@ >> $(TOP_DIR)/final_gds.log 2>&1 || { tail -20 $(TOP_DIR)/final_gds.log; exit 1; }
 
+
+# Static drop of the placed top at the product's bumps, each lane drawing the power of its sign-off
+# run. Sign-off extracts routed wires for its power, so this is the first look at a die's bump grid
+# before routing. It reads the placed top and the lane's report as they stand.
+TOP_IR_DIR = $(TOP_DIR)/ir_placed
+.PHONY: top-ir-placed
+top-ir-placed:
+	@mkdir -p $(TOP_IR_DIR)
+	@python3 -c 'import sys, tomllib; sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; \
+		print("\n".join(f"{net} {x} {y}" for net in ("VDD", "VSS") for layer, x, y in sources[net]))' \
+		$(TOP_BUMPS) > $(TOP_IR_DIR)/points.txt
+	@$(TOP_ENV) IR_DATABASE=$(TOP_DIR)/6_place_detail.odb IR_POINTS=$(TOP_IR_DIR)/points.txt IR_OUT=$(TOP_IR_DIR) \
+		IR_REPORT=$(TOP_IR_DIR)/ir.txt IR_LANE_MW=$$(python3 -c 'import json, sys; \
+		print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' build/signoff/$(LANE_NAME)/report.json) \
+		$(PNR_IR) flow/ir_placed.tcl > $(TOP_IR_DIR)/ir.log 2>&1 || { tail -20 $(TOP_IR_DIR)/ir.log; exit 1; }
+	@cat $(TOP_IR_DIR)/ir.txt
