@@ -28,10 +28,11 @@ spare-picture:
 		--settings flow/entropy_encoder.tcl --spares $(SPARE_PREFIX) --width 900 --out runs/$(TOP_NAME)_spares.png
 
 # the integration notes' list of spare clusters, from the spare stage's lists of both levels in both
-# grades, which must agree, and in the derivative
+# grades, which must agree, in the derivative and in the compact product
 .PHONY: spare-list
 spare-list:
 	python3 scripts/spare_list.py --lane build/lane/5_spares.tsv build/lane_1ghz/5_spares.tsv \
 		--top build/top/5_spares.tsv build/top_1ghz/5_spares.tsv \
 		--derivative-lane build/lane_128x64/5_spares.tsv --derivative-top build/top_128x64/5_spares.tsv \
+		--compact-lane build/lane_compact/5_spares.tsv --compact-top build/top_compact/5_spares.tsv \
 		--widths $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --prefix $(SPARE_PREFIX) --out doc/spare_clusters.rst
