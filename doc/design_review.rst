@@ -272,3 +272,43 @@ The plan of release 3.0 (ECO 2 in the RTL, and a derivative on 128x64 reorder ba
      - medium
      - the existing dies keep release 2.2, whose commit (2328db9, records on 20624a0) builds without the present lock beside it, and a later metal fix of them starts there; the 3.0 layouts of the two grades are the next base-mask version of those products
      - the README's build instructions for 2.2 and its table of products and dies
+
+Release 3.1 review
+------------------
+
+The plan of release 3.1 (the 800 MHz product on a compact outline) was reviewed by one reviewer, by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - CO-1
+     - the 800 MHz block of 3.0 routes at 163,422 cells, 1,578 under the project's 165,000; the derivative, which changed only the lanes' pin places and memories, grew by 2,502 cells in layout alone, and the same growth here gives 165,924, while the plan kept the 40 ps lane repair margin and named no split of the bound and no lever
+     - high
+     - the 1,578 cells are shared out before the first route (about 100 a lane, 900 for the top) and checked at the compact lane's global route; the levers in order are the compact lane's repair margin, lowered to the least that keeps +50 ps, then the top's repair settings, and a block still over stands as a listed miss with its figure and cause
+     - ``make cell-counts`` of the compact product and ``runs/compact_closure.rst``: the lane stood at 23,568 cells at global route (526 under the 800 MHz lane there), which projected about 160,900 for the block; the block routes at 160,964 cells, 2,458 under the 800 MHz block (lanes -549 each, top +836, by cause), so no lever was used
+   * - CO-2
+     - 62% gives 10,522 um2 against the lane goal of 10,530 um2, and one width step costs about 46 um2 and one row about 27 um2; the floorplan script rounds both up and gives 99.792 x 105.840 um (10,562 um2) and a die of 75,766 um2, so both goals fail, and the floorplan check holds every lane within one point of 54%
+     - high
+     - the outline is a setting of the compact product on the grid, 98.928 x 106.380 um (229 width steps, 394 rows), and the floorplan check takes the compact lane's own target of 62% and the product's area goals
+     - the floorplan check and early sign-off of the compact lane's placement in CI (``check-floorplan-lane`` and ``early-lane`` with ``GRADE=compact``): 10,524 um2 and 62.3% of the rows; the die is 333.072 x 226.800 um (75,541 um2, ratio 1.469), checked at the top's floorplan check and sign-off's goals
+   * - CO-3
+     - the bump list has 27 bumps a rail on the 356.4 um die; a die about 330 um wide holds 8 columns, 24 a rail, which scales the top's 1.27% to about 1.43% of its 1.5% share, and at the present origin a die of 226.8 um keeps only 20 a rail, about 1.71%
+     - high
+     - the bumps of each die are written by ``scripts/bump_grid.py`` at the chip's pitch, centred over the die (8 x 6 on the compact die), from the top's own M9 straps, and checked against the routed top by ``make check-bumps``; the compact product shares the 2.5% as 0.5% in the lane and 2.0% in the top in its locked limits
+     - the project's drop run on the first placed compact top (``make top-ir-placed``, 0.71%, against 0.97% on the 800 MHz die, which sign-off reads at 1.27%), then sign-off's ir of both compact levels: lane 0.25%, top 1.29% (``runs/compact_closure.rst``)
+   * - CO-4
+     - the plan's table understated the crowding: 328 pins on 74.21 um, the free rows about 67% full at placement against a density setting of 0.62, the area in front of the pins, where the 3.0 lane's worst gcell lies, a third smaller, and a first sketch with the CDF memory centred, the arrangement that the derivative's trials rejected
+     - medium
+     - the first trial moves the CDF memory 4 um east with a placement density of 0.70, the centred memory is tried beside it, and each next try follows from the congestion map
+     - ``runs/lane_compact_floorplan.rst``: 1,920 overflow tracks and no router violation with the memory 4 um east, 2,422 and none centred; through the whole flow the first closed at +94.0 ps and the second left 30 router violations at its ECO, so the first was chosen and no further try was needed
+   * - CO-5
+     - the east strip's placement region is 230 um high and centred on the spine, which in a die of 226.8 um runs from -3.6 to 226.4 um, below the die and into the north strip's region, which starts at 222.75 um
+     - medium
+     - the strip regions' heights are settings per product, 216 um for the compact top's east strip and 230 um in the products of 3.0, and the top's floorplan stops on any region box outside the die or overlapping another
+     - the compact top's floorplan (three regions inside the die and apart) and its placement and sign-off; ``make check-regions-fault`` in CI, which sees the check fail on the 230 um east strip on the compact die

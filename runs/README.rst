@@ -754,3 +754,47 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 163,422, 167,857 and 167,784 routed cells
      - :doc:`clean_build`, :doc:`cell_census`
+   * - compact lane, routing trial, CDF memory 4 um east (chosen)
+     - ``encoder_lane_compact``
+     - e9016fa
+     - global and detailed route of the placed lane, no clock tree
+     -
+     -
+     -
+     - 1,920 tracks, 3.5% of the die's gcells congested
+     - 0
+     - 10,524
+     - :doc:`lane_compact_floorplan`
+   * - compact lane, routing trial, CDF memory centred
+     - ``encoder_lane_compact``
+     - e9016fa (``cdf_shift`` of the compact product removed)
+     - global and detailed route of the placed lane, no clock tree
+     -
+     -
+     -
+     - 2,422 tracks, 4.0% of the die's gcells congested
+     - 0
+     - 10,524
+     - :doc:`lane_compact_floorplan`
+   * - compact lane through the flow, CDF memory centred
+     - ``encoder_lane_compact``
+     - e9016fa (``cdf_shift`` of the compact product removed)
+     - ECO stage failed: 30 router violations after the reroute
+     - -17.7 (flow, before the ECO)
+     -
+     -
+     - 4,791 tracks at global route
+     - 30
+     - 10,524
+     - :doc:`lane_compact_floorplan`
+   * - release 3.1 working build, compact product, sign-off with ``--record``
+     - ``encoder_lane_compact``, ``entropy_encoder_compact``
+     - e9016fa
+     - SIGNOFF PASS at both levels; checks 9 of 9
+     - +94.0 / +127.4
+     - 0
+     - +7.9 / +11.2
+     - 2,605 tracks at the lane's global route
+     - 0
+     - lane 10,524, die 75,541; 160,964 routed cells
+     - :doc:`lane_compact_floorplan`, :doc:`compact_closure`

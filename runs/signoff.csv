@@ -41,6 +41,20 @@ encoder_lane_1ghz,setup_slack_ns,0.068403
 encoder_lane_1ghz,synth_cells,20126
 encoder_lane_1ghz,timed_endpoints,34536
 encoder_lane_1ghz,wire_length_um,247101
+encoder_lane_compact,bench_cycles,17824
+encoder_lane_compact,bench_symbols_per_thousand_cycles,5521
+encoder_lane_compact,cell_area_um2,4725.28
+encoder_lane_compact,core_area_um2,10470.5
+encoder_lane_compact,die_area_um2,10524
+encoder_lane_compact,excepted_endpoints,0
+encoder_lane_compact,exceptions,2
+encoder_lane_compact,hold_slack_ns,0.007944
+encoder_lane_compact,period_ns,1.25
+encoder_lane_compact,power_mw,27.0036
+encoder_lane_compact,setup_slack_ns,0.094042
+encoder_lane_compact,synth_cells,20102
+encoder_lane_compact,timed_endpoints,34536
+encoder_lane_compact,wire_length_um,226529
 entropy_encoder,bench_cycles,17824
 entropy_encoder,bench_symbols_per_thousand_cycles,5521
 entropy_encoder,cell_area_um2,3521.22
@@ -86,3 +100,18 @@ entropy_encoder_1ghz,setup_slack_ns,0.074162
 entropy_encoder_1ghz,synth_cells,13283
 entropy_encoder_1ghz,timed_endpoints,27766
 entropy_encoder_1ghz,wire_length_um,654543
+entropy_encoder_compact,bench_cycles,17824
+entropy_encoder_compact,bench_symbols_per_thousand_cycles,5521
+entropy_encoder_compact,cell_area_um2,3543.58
+entropy_encoder_compact,core_area_um2,75360.9
+entropy_encoder_compact,die_area_um2,75540.7
+entropy_encoder_compact,excepted_endpoints,1320
+entropy_encoder_compact,exceptions,10
+entropy_encoder_compact,hold_slack_ns,0.011152
+entropy_encoder_compact,max_delays_ns,1.25
+entropy_encoder_compact,period_ns,1.25
+entropy_encoder_compact,power_mw,172.979
+entropy_encoder_compact,setup_slack_ns,0.127409
+entropy_encoder_compact,synth_cells,13286
+entropy_encoder_compact,timed_endpoints,27766
+entropy_encoder_compact,wire_length_um,592431
