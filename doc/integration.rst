@@ -3,7 +3,7 @@ Integration notes
 
 The encoder is delivered as one hard block, ``entropy_encoder``, on ASAP7. It holds six placements of the hardened lane ``encoder_lane`` in two rows of three, a spine between the rows, channels between the lane columns and strips on the west, east and north edges. The NPU feeds it from the west on ``core_clk``, the NoC takes its egress on the east on ``fabric_clk``, and a 512-bit bus from the NPU to the NoC passes through it from west to east. Clocks, resets and scan enter on the north edge. Supplies enter only through the M9 straps from bumps above the block.
 
-The block is built as three products from one RTL, with the same module and instance names. The 800 MHz and 1 GHz grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The 128x64 derivative runs at 800 MHz and differs from the 800 MHz grade only in the memories of its reorder banks (specification, Reorder bank organisation). The outline, pins, pin order, supplies, layers and the block's own port budgets are the same in every product. The derivative's lane was allowed to grow if it could not route otherwise (specification, Floorplan), and its 3.0 layout keeps the lane outline. Each product has its own sign-off configurations, layouts and hand-off views, and a chip takes one product's views only.
+The block is built as four products from one RTL, with the same module and instance names. The 800 MHz and 1 GHz grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it. The 128x64 derivative runs at 800 MHz and differs from the 800 MHz grade only in the memories of its reorder banks (specification, Reorder bank organisation). The compact product is the 800 MHz grade laid out on smaller lanes and the smaller die that they give (specification, Floorplan). The pins, pin order, layers and the block's own port budgets are the same in every product. The outline and supplies are the same in the three products of release 3.0, and the compact product has its own, with the same pins spread over its shorter edges. The derivative's lane was allowed to grow if it could not route otherwise (specification, Floorplan), and its 3.0 layout keeps the lane outline. Each product has its own sign-off configurations, layouts and hand-off views, and a chip takes one product's views only.
 
 .. list-table:: Products
    :header-rows: 1
@@ -32,6 +32,12 @@ The block is built as three products from one RTL, with the same module and inst
      - ``encoder_lane_128x64``, ``entropy_encoder_128x64``
      - ``build/lane_128x64``, ``build/top_128x64``
      - ``build/handoff_128x64/``
+   * - compact (``GRADE=compact``)
+     - 1.25 ns
+     - 24 ``fakeram7_256x32``, 6 ``fakeram_256x128``
+     - ``encoder_lane_compact``, ``entropy_encoder_compact``
+     - ``build/lane_compact``, ``build/top_compact``
+     - ``build/handoff_compact/``
 
 .. list-table:: Dies and the releases they take
    :header-rows: 1
@@ -56,58 +62,69 @@ The block is built as three products from one RTL, with the same module and inst
      - 128x64 derivative, in the slot of the 800 MHz block
      - 3.0
      - all masks from the 3.0 layout
+   * - the fourth die, a cost-down version of the 800 MHz chip
+     - compact product, on a smaller block of 333.072 x 226.800 um
+     - 3.1
+     - all masks from the 3.1 layout
 
-The two dies in production keep release 2.2 (see Release 2.2). Their views are built from the commit of that release, and a later metal fix of either die starts there, since only that commit rebuilds the databases whose base masks the dies carry. The 3.0 layouts of the two grades are the next base-mask version of those products, for a spin that takes new base masks, and do not replace 2.2 on the existing dies. The derivative is for a third die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It takes the slot of the 800 MHz block, with its clocks, budgets, pins and pin order.
+The two dies in production keep release 2.2 (see Release 2.2). Their views are built from the commit of that release, and a later metal fix of either die starts there, since only that commit rebuilds the databases whose base masks the dies carry. The 3.0 layouts of the two grades are the next base-mask version of those products, for a spin that takes new base masks, and do not replace 2.2 on the existing dies. The derivative is for a third die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It takes the slot of the 800 MHz block, with its clocks, budgets, pins and pin order. The compact product is for a fourth die, a cost-down version of the 800 MHz chip. It has the 800 MHz block's clocks, budgets, pins and pin order on a smaller block with bumps of its own, so it does not fit the slot of the 800 MHz block.
 
 In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
 
-Every figure below is of the release 3.0 layouts of the three products. The figures were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below is of the release 3.0 layouts of the three products, or of the compact product's layouts. The figures of the three products were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). The figures of the compact product were read from the working build of commit e9016fa, as described under Runs, and no release run of the compact product has been made yet. Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
 
 The block is signed off in orientation R0 only, with the NPU on its west edge and the NoC on its east edge. Mirroring about the y axis would reverse the pass-through bus, and no other orientation has a bump plan or a sign-off run. The south edge has no signal pins.
 
-The routed tops of the three products have the same die, rows, tracks, lane placements, pins and supply straps. Each of these sections is identical in the three top DEFs, so this section, Pins and Supplies hold for every product, and the derivative drops into the slot of the 800 MHz block. The routed lanes of the two grades have the same die, rows, pins and supply straps. The derivative's lane has the same die, tracks and extent of rows, but its rows are cut around its own memories, its M5 straps differ and its lane pins are moved inward along the spine edge, none of which the chip sees.
+The routed tops of the three products of release 3.0 have the same die, rows, tracks, lane placements, pins and supply straps. Each of these sections is identical in the three top DEFs, so the derivative drops into the slot of the 800 MHz block. The compact top has the same tracks and the same pins on the same edges and layers in the same order, on a smaller die with its own rows, lane placements, pin positions and supply straps. This section, Pins and Supplies give both. The routed lanes of the two grades have the same die, rows, pins and supply straps. The derivative's lane has the same die, tracks and extent of rows, but its rows are cut around its own memories, its M5 straps differ and its lane pins are moved inward along the spine edge, none of which the chip sees. The compact product's lane has its own outline, rows, pins and straps.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - quantity
-     - value
+     - 800 MHz, 1 GHz and derivative
+     - compact
      - source
    * - die (width x height)
      - 356.400 x 240.840 um, 85,835.4 um2
+     - 333.072 x 226.800 um, 75,540.7 um2
      - sign-off of every top, derived in the floorplan document (Top)
    * - rows
      - y = 0.27 um to 240.57 um, one row short of the south and north edges
+     - y = 0.27 um to 226.53 um, likewise
      - routed tops
    * - lanes, south row (R0)
      - ``u_lane0``, ``u_lane1``, ``u_lane2`` at x = 9.936, 124.848, 239.760 um, y = 0
+     - the same lanes at x = 9.936, 117.072, 224.208 um, y = 0
      - routed tops
    * - lanes, north row (MX)
      - ``u_lane3``, ``u_lane4``, ``u_lane5`` at the same x, y = 123.390 um
+     - the same lanes at the same x, y = 116.370 um
      - routed tops
    * - lane outline
      - 106.704 x 113.400 um
+     - 98.928 x 106.380 um
      - sign-off of every lane
    * - lane rows
      - y = 0.27 um to 113.13 um, one row short of the lane's south and north edges
+     - y = 0.27 um to 106.11 um, likewise
      - routed lanes
 
-The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of the routed tops.
+The pins of the block sit on the kit's routing tracks as ``make_tracks.tcl`` of the platform lays them from the block's origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at 0.016 um plus multiples of 0.064 um). Where the chip lays its tracks the same way from its own origin, the block's origin must lie on a multiple of 0.192 um in x and y for every pin to land on a chip track. A grid of 1.728 um in x and 8.64 um in y also keeps the block on the chip's placement sites (0.054 um) and rows (0.27 um). These grids are computed from the TRACKS and ROW statements of the routed tops, whose track offsets and pitches are the same on both dies.
 
 Keep-outs
 ^^^^^^^^^
 
 The chip places no cell and routes no wire inside the die on M1 to M9, because the block uses every one of those layers (see Routing over the block). The block's M1 and M2 rails run to the west and east edges, its M5 to M9 straps and its signal pins to the die edge, and the supply shapes at the edge are part of the VDD and VSS pins. A chip shape closer to the edge than the layer's spacing must therefore be on the same net as the block's shape it meets. Beside the 2 um straps this spacing is 1.0 um (M8 at the west and east edges, M9 at the south and north edges, from the kit's spacing table). Because the rails alternate between VDD and VSS from row to row, a chip row must not abut the west or east edge unless its rails match the block's.
 
-The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. All six layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds``, ``build/top_1ghz/final.gds`` and ``build/top_128x64/final.gds`` span (0, 0) to (356.400, 240.840) um, and those of ``build/lane/final.gds``, ``build/lane_1ghz/final.gds`` and ``build/lane_128x64/final.gds`` (0, 0) to (106.704, 113.400) um. Each top was placed and signed off with its own product's lane abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
+The rows of the block and of the lanes stop one row short of the south and north edges, so no row of cells reaches those edges. All eight layouts stay inside their dies. Read with KLayout's Python module, the shapes of ``build/top/final.gds``, ``build/top_1ghz/final.gds`` and ``build/top_128x64/final.gds`` span (0, 0) to (356.400, 240.840) um, and those of ``build/lane/final.gds``, ``build/lane_1ghz/final.gds`` and ``build/lane_128x64/final.gds`` (0, 0) to (106.704, 113.400) um. Those of ``build/top_compact/final.gds`` span (0, 0) to (333.072, 226.800) um and those of ``build/lane_compact/final.gds`` (0, 0) to (98.928, 106.380) um. Each top was placed and signed off with its own product's lane abstract, whose outline is the lane's die. The chip therefore needs no keep-out beyond the die.
 
 Pins
 ----
 
-Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in the routed tops.
+Signal pins alternate between two layers pin by pin along each edge, starting at the south end (west and east) or the west end (north) with the lower layer. Each bus is in bit order from south to north or from west to east. Every pin shape touches the die edge and measures 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The layout follows the pin plan of ``flow/entropy_encoder.tcl``. The positions are the pin centres along the edge in the routed tops. The compact top spreads the same pins, in the same order and on the same layers, over its shorter edges.
 
 .. list-table:: West edge (643 pins, M4 and M6, position is y)
    :header-rows: 1
@@ -115,18 +132,28 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
    * - pins
      - from (um)
      - to (um)
+     - from, compact (um)
+     - to, compact (um)
    * - ``bus_in[255:0]``
      - 1.020
      - 95.888
+     - 1.020
+     - 90.320
    * - ``npu_data[127:0]``
      - 96.252
      - 143.504
+     - 90.636
+     - 135.120
    * - ``npu_last`` (M4), ``npu_ready`` (M6), ``npu_valid`` (M4)
      - 143.868
      - 144.636
+     - 135.468
+     - 136.188
    * - ``bus_in[511:256]``
      - 144.976
      - 239.868
+     - 136.528
+     - 225.804
 
 .. list-table:: East edge (671 pins, M4 and M6, position is y)
    :header-rows: 1
@@ -134,30 +161,48 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
    * - pins
      - from (um)
      - to (um)
+     - from, compact (um)
+     - to, compact (um)
    * - ``bus_out[255:0]``
      - 1.020
      - 91.920
+     - 1.020
+     - 86.544
    * - ``egress_tdata[127:0]``
      - 92.268
      - 137.552
+     - 86.892
+     - 129.552
    * - ``egress_tid[3:0]``
      - 137.916
      - 138.960
+     - 129.852
+     - 130.832
    * - ``egress_tkeep[15:0]``
      - 139.308
      - 144.656
+     - 131.196
+     - 136.208
    * - ``egress_tlast`` (M4), ``egress_tready`` (M6)
      - 145.020
      - 145.360
+     - 136.572
+     - 136.912
    * - ``egress_tuser[7:0]``
      - 145.740
      - 148.240
+     - 137.244
+     - 139.600
    * - ``egress_tvalid`` (M4)
      - 148.572
      - 148.572
+     - 139.932
+     - 139.932
    * - ``bus_out[511:256]``
      - 148.944
      - 239.868
+     - 140.240
+     - 225.804
 
 .. list-table:: North edge (277 pins, M5 and M7, position is x)
    :header-rows: 1
@@ -166,71 +211,108 @@ Signal pins alternate between two layers pin by pin along each edge, starting at
      - chains of
      - from (um)
      - to (um)
+     - from, compact (um)
+     - to, compact (um)
    * - ``scan_in[19:0]``, then ``scan_out[19:0]``
      - ``u_lane0``
      - 1.020
      - 51.088
+     - 1.020
+     - 47.824
    * - ``scan_in[79:60]``, then ``scan_out[79:60]``
      - ``u_lane3``
      - 52.380
      - 102.480
+     - 48.972
+     - 95.760
    * - ``core_clk`` (M5), ``core_rst_n`` (M7), ``scan_en`` (M5)
      -
      - 103.740
      - 106.284
+     - 96.972
+     - 99.372
    * - ``scan_in[127:120]``, then ``scan_out[127:120]``
      - top, ``core_clk``
      - 107.600
      - 126.828
+     - 100.560
+     - 118.572
    * - ``scan_in[39:20]``, then ``scan_out[39:20]``
      - ``u_lane1``
      - 128.144
      - 178.188
+     - 119.760
+     - 166.572
    * - ``scan_in[99:80]``, then ``scan_out[99:80]``
      - ``u_lane4``
      - 179.472
      - 229.596
+     - 167.760
+     - 214.524
    * - ``fabric_clk`` (M7), ``fabric_rst_n`` (M5)
      -
      - 230.864
      - 232.140
+     - 215.760
+     - 216.924
    * - ``scan_in[135:128]``, then ``scan_out[135:128]``
      - top, ``core_clk`` and ``fabric_clk``
      - 233.424
      - 252.684
+     - 218.128
+     - 236.124
    * - ``scan_in[59:40]``, then ``scan_out[59:40]``
      - ``u_lane2``
      - 253.968
      - 304.044
+     - 237.328
+     - 284.124
    * - ``scan_in[119:100]``, then ``scan_out[119:100]``
      - ``u_lane5``
      - 305.360
      - 355.404
+     - 285.328
+     - 332.076
 
 Supplies
 --------
 
-The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, and every IR figure below rests on that bump plan. The straps and pins are those of the routed tops.
+The supply pins are the M9 straps, which run the full height of the die. M8 carries straps of the same width and pitch from west to east below them. Sign-off fed the grid at bumps above the block, laid over each die as its own grid at the chip's pitch, and every IR figure below rests on the bump plan of its die. The straps and pins are those of the routed tops.
 
 .. list-table:: M9 supply pins
    :header-rows: 1
 
    * - net
+     - die
      - straps
      - x of the strap centres (um)
      - width (um)
    * - VDD
+     - 800 MHz, 1 GHz and derivative
      - 59
      - 4 + 6k, k = 0 to 58
      - 2.0
    * - VSS
+     - 800 MHz, 1 GHz and derivative
      - 60
      - 1 + 6k, k = 0 to 59
      - 2.0
+   * - VDD
+     - compact
+     - 55
+     - 4 + 6k, k = 0 to 54
+     - 2.0
+   * - VSS
+     - compact
+     - 56
+     - 1 + 6k, k = 0 to 55
+     - 2.0
 
-The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in the ``[power]`` sources that the sign-off configurations of the three tops share). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
+The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 43.2 um apart and six rows 40 um apart. Each bump has a 16 um pad and feeds every strap of its rail under the pad at three points, at its row's y and 6 um either side of it (180 points on VDD and 198 on VSS in ``signoff/entropy_encoder.bumps.toml``, which the sign-off configurations of the three tops of release 3.0 share). In even columns the VDD bumps are in rows 0, 2 and 4 and the VSS bumps in rows 1, 3 and 5, and odd columns are the other way round. The rows are at y = 20.42 + 40j um (j = 0 to 5).
 
-.. list-table:: Bump columns and the straps they feed (x, um)
+The compact die has 24 VDD and 24 VSS bumps in eight columns and six rows at the same pitch, centred on the die, with VDD at the south-west bump as above (180 points on VDD and 153 on VSS in ``signoff/entropy_encoder_compact.bumps.toml``). Its rows are at y = 13.4 + 40j um (j = 0 to 5). Both lists are written by ``scripts/bump_grid.py`` from the straps of the top's floorplan, and the project's checks compare each with the straps of the routed top (floorplan document, Power grid).
+
+.. list-table:: Bump columns and the straps they feed, die of release 3.0 (x, um)
    :header-rows: 1
 
    * - column
@@ -263,6 +345,37 @@ The bumps form a checkerboard of 27 VDD and 27 VSS bumps in nine columns about 4
    * - 8
      - 346, 352
      - 349, 355
+
+.. list-table:: Bump columns and the straps they feed, compact die (x, um)
+   :header-rows: 1
+
+   * - column
+     - VDD straps
+     - VSS straps
+   * - 0
+     - 10, 16, 22
+     - 13, 19
+   * - 1
+     - 52, 58, 64
+     - 55, 61
+   * - 2
+     - 100, 106
+     - 97, 103
+   * - 3
+     - 142, 148
+     - 139, 145, 151
+   * - 4
+     - 184, 190
+     - 187, 193
+   * - 5
+     - 226, 232, 238
+     - 229, 235
+   * - 6
+     - 268, 274, 280
+     - 271, 277
+   * - 7
+     - 316, 322
+     - 313, 319
 
 A chip that feeds the block differently must run the block's static drop again on its own plan. The supply pin shapes at the die edge on M1, M2 and M5 to M8 come from straps and rails extended to the boundary. They are not meant as supply connections, and the drop was computed with supplies on M9 only.
 
@@ -352,8 +465,32 @@ The specification's limit is 2.5% per rail. Drops add through the hierarchy, so 
      - 0.97% (6.80 mV)
      - 1.02% (7.11 mV)
      - computed, 2.5% less the sum
+   * - compact
+     - lane, M5 pins to cells
+     - 0.5%
+     - 0.25% (1.77 mV)
+     - 0.24% (1.67 mV)
+     - sign-off of ``encoder_lane_compact``
+   * - compact
+     - top, bumps to cells and lane pins
+     - 2.0%
+     - 1.29% (9.04 mV)
+     - 1.07% (7.50 mV)
+     - sign-off of ``entropy_encoder_compact``
+   * - compact
+     - sum of the two
+     - 2.5%
+     - 1.54% (10.81 mV)
+     - 1.31% (9.18 mV)
+     - computed
+   * - compact
+     - left for the chip in front of the bumps
+     -
+     - 0.96% (6.69 mV)
+     - 1.19% (8.32 mV)
+     - computed, 2.5% less the sum
 
-The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves the least of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each product's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views. The derivative's lane configuration counts 2 mW for each ``fakeram7_128x64`` and has the shares of the 800 MHz grade. The sums and margins are computed from the unrounded percentages of the reports.
+The shares take the whole 2.5%, so the chip's drop up to the bumps has room only in the margin that the two runs leave, and the 1 GHz grade leaves the least of it. A rebuild that raises either level's drop takes that room from the chip. All drops are estimates, because the memories draw the power that each product's lane configuration gives them (specification, Power, scan and cells) and not a power from their own views. The derivative's lane configuration counts 2 mW for each ``fakeram7_128x64`` and has the shares of the 800 MHz grade. The compact product's configurations count the memory power of the 800 MHz grade and have the shares of the 1 GHz grade, since its die has 24 bumps a rail rather than 27. The sums and margins are computed from the unrounded percentages of the reports.
 
 .. list-table:: Power on the sustained workload at TT (estimates)
    :header-rows: 1
@@ -362,21 +499,25 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
      - 800 MHz
      - 1 GHz
      - derivative
+     - compact
      - run
    * - block, lanes included
      - 173.1 mW
      - 214.6 mW
      - 173.9 mW
+     - 173.0 mW
      - sign-off of each product's top
    * - each lane
      - 27.0 mW, of which 23.5 mW in the memories
      - 33.7 mW, of which 29.2 mW in the memories
      - 27.1 mW, of which 23.5 mW in the memories
+     - 27.0 mW, of which 23.5 mW in the memories
      - sign-off of each product's lane
    * - supply current at 0.7 V
      - 247 mA, about 9.2 mA for each of the 27 bumps of a rail
      - 307 mA, about 11.4 mA for each of the 27 bumps of a rail
      - 248 mA, about 9.2 mA for each of the 27 bumps of a rail
+     - 247 mA, about 10.3 mA for each of the 24 bumps of a rail
      - computed from the block's power
 
 Clocks
@@ -384,7 +525,7 @@ Clocks
 
 ``core_clk`` (1 GHz in the 1 GHz grade, 800 MHz in the other products) and ``fabric_clk`` (600 MHz in every product) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
-Each bound below is one core period of the product, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The derivative's constraints give the bounds of the 800 MHz grade.
+Each bound below is one core period of the product, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The constraints of the derivative and of the compact product give the bounds of the 800 MHz grade.
 
 .. list-table:: Bounds in the effective constraints of each top's sign-off, mode ``func`` (ns)
    :header-rows: 1
@@ -393,19 +534,24 @@ Each bound below is one core period of the product, except that from ``fabric_rs
      - 800 MHz
      - 1 GHz
      - derivative
+     - compact
    * - ``core_clk`` to ``fabric_clk`` and ``fabric_clk`` to ``core_clk``
      - 1.25
      - 1.0
+     - 1.25
      - 1.25
    * - each reset pin to its synchronizer
      - 1.25
      - 1.0
      - 1.25
+     - 1.25
    * - ``core_rst_n`` to ``npu_ready``, with the outside 500 ps
      - 1.25
      - 1.0
      - 1.25
+     - 1.25
    * - ``fabric_rst_n`` to ``egress_tvalid``, with the outside 900 ps
+     - 1.25
      - 1.25
      - 1.25
      - 1.25
@@ -443,6 +589,13 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - 250.8
      - 16.2 (154 registers, sign-off allows 62.5)
      - sign-off of ``entropy_encoder_128x64``
+   * - ``core_clk``
+     - compact
+     - 400.0
+     - 299.0
+     - 242.1
+     - 20.0 (155 registers, sign-off allows 62.5)
+     - sign-off of ``entropy_encoder_compact``
    * - ``fabric_clk``
      - 800 MHz
      - 207.8
@@ -464,8 +617,15 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - 146.6
      - 8.0 (1,341 registers, sign-off allows 83.3)
      - sign-off of ``entropy_encoder_128x64``
+   * - ``fabric_clk``
+     - compact
+     - 196.8
+     - 147.7
+     - 120.4
+     - 9.2 (1,341 registers, sign-off allows 83.3)
+     - sign-off of ``entropy_encoder_compact``
 
-The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The three tops chose different buffers (table below). The chip sees none of this at the ports.
+The lanes' registers are reached through the top's tree and a buffer beside each lane's clock pin. The top's tree stage chooses this buffer for each lane from BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12f, or none, as the one that brings the mean arrival at the lane's registers nearest the mean at the top's ``core_clk`` registers. The four tops chose different buffers (table below). The chip sees none of this at the ports.
 
 Flat timing links both routed levels of a product and reads the late arrival at every register, with the 5% derate, so its figures lie above the sign-off means. The lanes' port budgets allow 30 ps between the lanes' registers and the top's (constraints document, Lane port budgets), and every lane stays within it in every product.
 
@@ -482,6 +642,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - 300
      - 450
    * - derivative
+     - 350
+     - 550
+   * - compact
      - 350
      - 550
 
@@ -558,6 +721,27 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - 254.2
      - 151.7 to 164.5
      - 156.4
+   * - ``core_clk``
+     - compact
+     - top registers (4,690)
+     - 403.9 to 443.5
+     - 429.4
+     - 244.6 to 266.5
+     - 258.8
+   * - ``core_clk``
+     - compact
+     - each lane, registers and memories (8,350)
+     - 418.0 to 482.4
+     - 430.3 to 443.6
+     - 249.2 to 286.6
+     - 257.0 to 265.1
+   * - ``fabric_clk``
+     - compact
+     - top registers (1,374)
+     - 201.0 to 221.7
+     - 211.3
+     - 121.6 to 135.4
+     - 129.0
 
 .. list-table:: Buffer at each lane's clock pin, and the mean arrival at the lane's registers less that at the top's in flat timing (ps)
    :header-rows: 1
@@ -572,6 +756,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - derivative, buffer
      - SS
      - FF
+     - compact, buffer
+     - SS
+     - FF
    * - ``u_lane0``
      - BUFx3_ASAP7_75t_R
      - +7.5
@@ -582,6 +769,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx2_ASAP7_75t_R
      - +8.1
      - +1.7
+     - BUFx4_ASAP7_75t_R
+     - +7.8
+     - +0.3
    * - ``u_lane1``
      - BUFx4_ASAP7_75t_R
      - +13.6
@@ -592,6 +782,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx8_ASAP7_75t_R
      - -0.4
      - +1.6
+     - BUFx8_ASAP7_75t_R
+     - +0.9
+     - -1.8
    * - ``u_lane2``
      - BUFx3_ASAP7_75t_R
      - +4.9
@@ -602,6 +795,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx6f_ASAP7_75t_R
      - -2.8
      - +5.4
+     - BUFx8_ASAP7_75t_R
+     - +2.0
+     - +3.0
    * - ``u_lane3``
      - BUFx2_ASAP7_75t_R
      - +17.3
@@ -612,6 +808,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx2_ASAP7_75t_R
      - +7.8
      - +1.5
+     - BUFx4_ASAP7_75t_R
+     - +8.0
+     - +0.4
    * - ``u_lane4``
      - BUFx2_ASAP7_75t_R
      - +16.7
@@ -622,6 +821,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx4_ASAP7_75t_R
      - +9.4
      - +5.4
+     - BUFx4_ASAP7_75t_R
+     - +10.6
+     - +2.0
    * - ``u_lane5``
      - BUFx2_ASAP7_75t_R
      - +15.0
@@ -632,6 +834,9 @@ Flat timing links both routed levels of a product and reads the late arrival at 
      - BUFx8_ASAP7_75t_R
      - +5.2
      - +10.4
+     - BUFx2_ASAP7_75t_R
+     - +14.2
+     - +6.3
 
 The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, and the differences are computed from the means of flat timing.
 
@@ -658,6 +863,11 @@ The buffers are the drivers of the lanes' ``core_clk`` pins in the routed tops, 
      - 27.0
      - 201.6
      - 7.7
+   * - compact
+     - 93.3
+     - 29.7
+     - 203.0
+     - 8.0
 
 Resets
 ------
@@ -672,15 +882,18 @@ Resets
      - at the functional clocks, 800 MHz grade
      - at the functional clocks, 1 GHz grade
      - at the functional clocks, derivative
+     - at the functional clocks, compact
      - at the 100 MHz shift clock
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - 10 ns
      - 8 ns
      - 10 ns
+     - 10 ns
      - 80 ns
    * - ``fabric_rst_n``
      - 6 ``fabric_clk`` cycles
+     - 10 ns
      - 10 ns
      - 10 ns
      - 10 ns
@@ -706,7 +919,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
 Scan
 ----
 
-Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each product traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in the two grades, and the derivative's lane chains of ``scan_in[20N+19]`` hold two flops more. The chains of ``scan_in[20N+6]`` and ``scan_in[131]`` differ in inversion between the products, so test patterns must be generated for each product's own netlists. Patterns of releases 1.1 and 1.2 fit no product, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
+Every flop of the block is an SDFH scan flop on one of 136 chains, and every chain stays in one clock domain. The SDFH has only a QN output, so each flop inverts, as does any inverter on a scan link, and a chain's output is inverted where their count is odd. The scan shift check of each product traced every chain from its scan input through the SI pins of the signed netlists, with the buffers and inverters between them, and then moved a pattern through it. The lengths are the same in the two grades and the compact product, and the derivative's lane chains of ``scan_in[20N+19]`` hold two flops more. The chains of ``scan_in[20N+6]`` and ``scan_in[131]`` differ in inversion between the products, and the compact product inverts only the chains of ``scan_in[20N+1]``, so test patterns must be generated for each product's own netlists. Patterns of releases 1.1 and 1.2 fit no product, because their top chains have other lengths. The routed DEFs hold no SCANCHAINS section, so the order of a chain is read from the netlist, from its scan input through the SI pins.
 
 .. list-table:: Scan chains (N = 0 to 5)
    :header-rows: 1
@@ -718,6 +931,7 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - output inverted, 800 MHz
      - output inverted, 1 GHz
      - output inverted, derivative
+     - output inverted, compact
    * - ``scan_in[20N+5:20N]`` and ``scan_in[20N+18:20N+7]`` to the ``scan_out`` of the same index
      - ``u_laneN``
      - ``core_clk``
@@ -725,6 +939,7 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - no
      - no
      - no
+     - ``scan_in[20N+1]`` only
    * - ``scan_in[20N+6]`` to ``scan_out[20N+6]``
      - ``u_laneN``
      - ``core_clk``
@@ -732,13 +947,15 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - no
      - yes
      - no
+     - no
    * - ``scan_in[20N+19]`` to ``scan_out[20N+19]``
      - ``u_laneN``
      - ``core_clk``
-     - 403 in the grades, 405 in the derivative
+     - 403 in the grades and the compact product, 405 in the derivative
      - yes
      - yes
      - yes
+     - no
    * - ``scan_in[130:120]`` to ``scan_out[130:120]``
      - top
      - ``core_clk``
@@ -746,6 +963,7 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - yes
      - yes
      - yes
+     - no
    * - ``scan_in[131]`` to ``scan_out[131]``
      - top
      - ``core_clk``
@@ -753,10 +971,12 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - yes
      - no
      - no
+     - no
    * - ``scan_in[134:132]`` to ``scan_out[134:132]``
      - top
      - ``fabric_clk``
      - 344
+     - no
      - no
      - no
      - no
@@ -767,8 +987,9 @@ Every flop of the block is an SDFH scan flop on one of 136 chains, and every cha
      - no
      - no
      - no
+     - no
 
-The chains hold 56,134 flops in all in the grades (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``) and 56,146 in the derivative, whose lanes hold 8,347 each. The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
+The chains hold 56,134 flops in all in the grades and the compact product (8,345 in each lane, 4,690 on the top's ``core_clk`` and 1,374 on its ``fabric_clk``) and 56,146 in the derivative, whose lanes hold 8,347 each. The longest chain sets a full load at 418 shift cycles, 4.18 us at 100 MHz. The 512 flops of each bus stage are on the ``fabric_clk`` chains, so ``bus_out`` changes on every shift cycle and the east neighbour must ignore it during test.
 
 ``scan_en`` is one port and drives the scan enable of every flop and the test enable of every clock gate through a buffer tree of fanout 32 at most. It must be 0 in functional mode. Each mode holds ``scan_en`` constant, so its paths to the flops are not timed and it must change only while both clocks are stopped.
 
@@ -786,38 +1007,46 @@ Pass-through bus
      - time, 800 MHz
      - time, 1 GHz
      - time, derivative
+     - time, compact
      - hold, 800 MHz
      - hold, 1 GHz
      - hold, derivative
+     - hold, compact
    * - ``bus_in`` pin to stage 1
      - 220 um
      - 867
      - 313
      - 387
      - 345
+     - 279
      - 13.8
      - 15.8
      - 12.3
+     - 13.6
    * - stage 1 to stage 2
      - 310 um
      - 1,617
      - 635
      - 995
      - 704
+     - 677
      - 109.9
      - 127.9
      - 126.7
+     - 117.1
    * - stage 2 to ``bus_out`` pin
      - 220 um
      - 867
      - 486
      - 567
      - 507
+     - 482
      - 64.8
      - 61.0
      - 63.1
+     - 61.6
 
-The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[503]``, ``u_bus_pipe.bus_out[87]`` and ``bus_out[43]`` in the 800 MHz top, ``u_bus_pipe.west_stage[490]``, ``u_bus_pipe.bus_out[29]`` and ``bus_out[304]`` in the 1 GHz top, and ``u_bus_pipe.west_stage[496]``, ``u_bus_pipe.bus_out[10]`` and ``bus_out[21]`` in the derivative's top. The wire lengths are those of the specification (Pass-through bus).
+The inside budget of the middle segment is the period less the 50 ps setup uncertainty, and that of the outer segments is less the 750 ps outside budget too. The time inside the block is the budget less the worst setup slack of the segment in mode ``func`` at SS. The slacks are the endpoint slacks of each top's sign-off timing in mode ``func``, at SS for setup and at FF for hold, with the minimum input and output delay of 0 at the pins. The worst endpoints at SS are ``u_bus_pipe.west_stage[503]``, ``u_bus_pipe.bus_out[87]`` and ``bus_out[43]`` in the 800 MHz top, ``u_bus_pipe.west_stage[490]``, ``u_bus_pipe.bus_out[29]`` and ``bus_out[304]`` in the 1 GHz top, ``u_bus_pipe.west_stage[496]``, ``u_bus_pipe.bus_out[10]`` and ``bus_out[21]`` in the derivative's top, and ``u_bus_pipe.west_stage[473]``, ``u_bus_pipe.bus_out[511]`` and ``bus_out[3]`` in the compact top. The wire lengths are those of the specification (Pass-through bus), for the die of release 3.0. They were not measured on the compact die, which is 23.3 um narrower.
 
 Port budgets
 ------------
@@ -943,6 +1172,16 @@ No chip wire may pass over the block. The top routes its signals on M2 to M7 and
      - 179.2
      - 0
      - sign-off of ``entropy_encoder_128x64``
+   * - compact
+     - 0
+     - 39.7
+     - 53.8
+     - 62.8
+     - 53.9
+     - 217.3
+     - 164.9
+     - 0
+     - sign-off of ``entropy_encoder_compact``
 
 What the views leave out
 ------------------------
@@ -968,7 +1207,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - the GDS holds each memory as its LEF pins, and DRC and LVS treat them as black boxes
      - none, but the GDS is not complete without the memories' own layout
    * - sign-off's DRC runs on a sample of windows
-     - each lane ran on 36 of its 132 windows, each top on 180 of its 900. Markers of the rules that stock blocks also break are not judged (in 9 rules, 15,172 in the 800 MHz lane, 15,006 in the 1 GHz lane and 15,656 in the derivative's lane, and in 14 rules, 214,253, 220,913 and 215,615 in the three tops)
+     - each lane ran on 36 of its 132 windows, each top on 180 of its 900, and on the compact die the lane on 36 of 110 and the top on 157 of 782. Markers of the rules that stock blocks also break are not judged (in 9 rules, 15,172 in the 800 MHz lane, 15,006 in the 1 GHz lane and 15,656 in the derivative's lane, and in 14 rules, 214,253, 220,913 and 215,615 in the three tops; in 10 rules, 16,824 in the compact lane, and in 14 rules, 199,557 in the compact top)
      - the clean DRC result holds for the sampled windows only
    * - ASAP7 has no LVS deck
      - LVS traced metal and vias to the cells' pins and extracted no device, and the top runs did not trace inside the lanes
@@ -977,7 +1216,7 @@ The views and the sign-off runs rest on models and checks that are not complete 
      - antennas were not checked
      -
    * - equivalence compared the netlists with ``scan_en`` at 0 only
-     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers at 800 MHz, 21 at 1 GHz and 20 of the derivative lane's 8,347 (as many of the lane's 25,498 compare points, 25,628 in the derivative) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
+     - the scan paths are covered by the scan shift check, not by equivalence. The next states of 20 of the lane's 8,345 registers at 800 MHz and in the compact product, 21 at 1 GHz and 20 of the derivative lane's 8,347 (as many of the lane's 25,498 compare points, 25,628 in the derivative) were compared against the RTL in 64 random runs of 20,000 cycles rather than proved
      -
    * - the tops were signed off on the lanes' Liberty views
      - flat timing of both routed levels is a separate check of the project
@@ -989,9 +1228,9 @@ The views and the sign-off runs rest on models and checks that are not complete 
 Spare cells
 -----------
 
-From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of every product. They stand at the same places in both grades, and the derivative's top places them as the grades' top does. The derivative's lane lays its grid again around its own memories, so its lane clusters stand elsewhere, and the list below gives them in a table of their own. The list is written from the spare stage's lists of every level and product, which must agree wherever they share a table. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
+From release 2.1 the top and every lane hold spare clusters for metal-only fixes (specification, Spare cells): 24 in the top and 20 in each lane, 144 in the block, each of 14 LVT cells (two ``INVx2``, two ``NAND2xp5``, two ``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO21x1``, ``BUFx4``, ``HB1xp67``, ``SDFHx1`` and ``TIELOx1``). They are in the hand-off netlists and layouts of every product. They stand at the same places in both grades, and the derivative's top places them as the grades' top does. The derivative's lane lays its grid again around its own memories, so its lane clusters stand elsewhere, and the list below gives them in a table of their own. The compact product lays the grids of both levels again over its smaller lane and die, so its lane and top clusters stand at other places, and the list below gives them in two tables of their own. The list is written from the spare stage's lists of every level and product, which must agree wherever they share a table. A spare is named ``spare_NN_PART``, with ``NN`` its cluster and ``PART`` its part in it (the table of cells below); the cluster's tie net is ``spare_NN_low``. Every input of a cluster is on its tie net and every output other than the tie cell's is open. The register ``spare_NN_flop`` has its clock, data, scan input and scan enable tied low, so it is on no scan chain and no sink of the clock tree until a fix connects it to a nearby leaf net of the tree.
 
-A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal (see Metal fixes). A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). The floorplan check requires every standard cell of a lane to lie within 25 um of a whole cluster and every cell of the top within 40 um. On the routed levels the farthest cell lies 20.2 um from one in the lanes of the two grades, 20.6 um in the derivative's lane and 37.8 um in each of the three tops (Runs).
+A fix takes the cells that it needs from the nearest whole cluster, takes their inputs off the tie net, clears ``dont_touch`` on them (the gates and the tie cell are ``dont_touch``, the register is not), and connects them in metal (see Metal fixes). A lane fix applies to the lane's layout and so to all six lanes. The places below are the south-west corners and centres of the clusters in each level's own frame; a lane cluster's place in the top follows from the lane's placement and orientation (Placement and orientation). The floorplan check requires every standard cell of a lane to lie within 25 um of a whole cluster and every cell of the top within 40 um. On the routed levels the farthest cell lies 20.2 um from one in the lanes of the two grades, 20.6 um in the derivative's lane and 37.8 um in each of the three tops of release 3.0, and 19.1 um in the compact lane and 35.6 um in the compact top (Runs).
 
 .. include:: spare_clusters.rst
 
@@ -1025,7 +1264,7 @@ This procedure has not been run in this project. No metal fix of a 3.0 product h
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views of each product from that product's signed lane and top, into ``build/handoff/`` (800 MHz), ``build/handoff_1ghz/`` (1 GHz) and ``build/handoff_128x64/`` (derivative). The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in every product, so a chip reads one of the folders only. ``make handoff-check`` reads each product's abstracts and Liberty views as chip integration would. None of the views is committed. The views of release 2.2 are built at its own commit.
+``make handoff`` collects the hand-off views of each product from that product's signed lane and top, into ``build/handoff/`` (800 MHz), ``build/handoff_1ghz/`` (1 GHz), ``build/handoff_128x64/`` (derivative) and ``build/handoff_compact/`` (compact). The views keep the design's names (``entropy_encoder``, ``encoder_lane``) in every product, so a chip reads one of the folders only. ``make handoff-check`` reads each product's abstracts and Liberty views as chip integration would. None of the views is committed. The views of release 2.2 are built at its own commit.
 
 .. list-table:: Views of each product
    :header-rows: 1
@@ -1056,6 +1295,8 @@ The figures of Release 2.2 come from the ECO's run record, in which ECO 2 ran on
 
 Five of the six recording runs gave SIGNOFF PASS there. The run of ``entropy_encoder`` gave SIGNOFF FAIL on its ``levels`` check alone, because it started before the recording run of ``encoder_lane`` and read the lane's earlier report, which had failed only on its ``record`` check; every other check of that run passed. The tops of the two grades were laid out again after the port fix of commit ce9425d, and their routed DEFs equal, byte for byte, those that their sign-off runs read. The clean build of commit 02bb6bd (the Runs folder's clean-build record) then ran every configuration's release sign-off in a fresh clone: all six gave SIGNOFF PASS with every recorded figure within the record, its six routed DEFs and census tables equal the working build's, and its project checks passed, eight of eight, for each product.
 
+The figures of the compact product come from the working build of commit e9016fa, in which the 800 MHz product's routed DEFs equal those of the clean build of commit 02bb6bd. Both of its levels ran their sign-off by their own configurations with ``--record`` and gave SIGNOFF PASS, ``encoder_lane_compact`` with 28 checks passed and ``entropy_encoder_compact`` with 29. The project's checks of the product (``make GRADE=compact checks``) then passed, nine of nine with the bump check added, in ``build/checks_compact/``, and their floorplan check measured the distances to the spare clusters on the routed levels. No clean build or release run of the compact product has been made.
+
 .. list-table::
    :header-rows: 1
 
@@ -1080,20 +1321,26 @@ Five of the six recording runs gave SIGNOFF PASS there. The run of ``entropy_enc
    * - sign-off of ``entropy_encoder_128x64``
      - ``signoff run signoff/entropy_encoder_128x64.toml --record``
      - ``build/signoff/entropy_encoder_128x64/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
+   * - sign-off of ``encoder_lane_compact``
+     - ``signoff run signoff/encoder_lane_compact.toml --record``
+     - ``build/signoff/encoder_lane_compact/report.json`` and its effective constraints
+   * - sign-off of ``entropy_encoder_compact``
+     - ``signoff run signoff/entropy_encoder_compact.toml --record``
+     - ``build/signoff/entropy_encoder_compact/report.json``, its effective constraints, and the endpoint slacks of its timing in mode ``func`` at SS and FF for the bus segments
    * - flat timing
-     - ``make flat-timing`` within ``make checks``, ``make GRADE=1ghz checks`` and ``make GRADE=128x64 checks``
-     - ``build/checks/flat/``, ``build/checks_1ghz/flat/`` and ``build/checks_128x64/flat/``, at the slow and fast corners, and the logs ``build/checks_800.log``, ``build/checks_1ghz.log`` and ``build/checks_128x64.log``
+     - ``make flat-timing`` within ``make checks``, ``make GRADE=1ghz checks``, ``make GRADE=128x64 checks`` and ``make GRADE=compact checks``
+     - ``build/checks/flat/``, ``build/checks_1ghz/flat/``, ``build/checks_128x64/flat/`` and ``build/checks_compact/flat/``, at the slow and fast corners, and the logs ``build/checks_800.log``, ``build/checks_1ghz.log``, ``build/checks_128x64.log`` and ``build/checks_compact.log``
    * - scan shift
      - ``make scan-shift`` within the same
-     - ``build/checks/scan_shift/``, ``build/checks_1ghz/scan_shift/`` and ``build/checks_128x64/scan_shift/``
+     - ``build/checks/scan_shift/``, ``build/checks_1ghz/scan_shift/``, ``build/checks_128x64/scan_shift/`` and ``build/checks_compact/scan_shift/``
    * - floorplan check
      - ``make check-floorplan-final`` within the same
      - the same logs
    * - routed tops and lanes
-     - ``final.def`` of ``build/top``, ``build/top_1ghz``, ``build/top_128x64``, ``build/lane``, ``build/lane_1ghz`` and ``build/lane_128x64``, the layouts that the sign-off runs read
+     - ``final.def`` of ``build/top``, ``build/top_1ghz``, ``build/top_128x64``, ``build/top_compact``, ``build/lane``, ``build/lane_1ghz``, ``build/lane_128x64`` and ``build/lane_compact``, the layouts that the sign-off runs read
      - rows, tracks, lane placements, pins, supply straps and lane clock buffers
    * - streamed layouts
-     - ``final.gds`` of the same six folders
+     - ``final.gds`` of the same eight folders
      - layout extents
 
-Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from the tops' sign-off configuration, the port budgets, drivers and loads from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.
+Figures marked as computed were derived from these outputs or from the committed configurations, as each table says. The bump plan comes from each die's bump list, which the tops' sign-off configurations include. The port budgets, drivers and loads come from the constraints, and the reset lengths and bus wire lengths from the specification. None of these was measured in the build.

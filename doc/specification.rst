@@ -3,7 +3,7 @@ Puffin-EC latent entropy encoder
 
 The encoder takes the context parameters that the NPU computes for a latent tile, reorders them into the order in which a parallel decoder consumes them, and range-codes them in six identical lanes of 32 channels each. Each lane runs two interleaved coder states, and each state fills one substream. The merger interleaves the 12 substreams into tagged packets and sends them through an asynchronous FIFO to a 128-bit AXI4-Stream egress on the fabric clock. A 512-bit NPU-to-NoC bus crosses the block west to east through two flop stages on the fabric clock.
 
-The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``. Three products are built from one RTL: two speed grades, and a derivative whose reorder banks use another memory (see Products). The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
+The block is built on ASAP7 as a top level, ``entropy_encoder``, holding six placements of one hardened partition, ``encoder_lane``. Four products are built from one RTL: two speed grades, a derivative whose reorder banks use another memory, and a compact product that lays the 800 MHz grade out on a smaller outline (see Products). The ports, packet formats and status codes are in the interface document. This document gives the function, the pipeline with its cycle counts, the clocks and resets, the floorplan and the budgets.
 
 Levels
 ------
@@ -80,7 +80,7 @@ Clock gates, synchronizers and SRAMs are instantiated only through the wrappers 
 Products
 --------
 
-Three products are built from the same RTL, with the same module and instance names. The two speed grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it: the bounds on crossings and reset pins, the lane port budgets, the use of SLVT cells, and the power and IR drop shares. The 128x64 derivative serves a die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It has the clocks, budgets, modes, layers, die outline, top pins and pin order of the 800 MHz grade and differs from it only in its reorder banks (see Reorder bank organisation), unless its lane has to grow to route (see Floorplan). Each product has its own sign-off configurations (``signoff/NAME.toml``) and build folders. The product is chosen with the variable ``GRADE``, which ``constraints/grade.tcl`` reads together with the product's core period and bank organisation (constraints document, section Modes and grades).
+Four products are built from the same RTL, with the same module and instance names. The two speed grades differ in the period of ``core_clk`` in mode ``func`` and in what follows from it: the bounds on crossings and reset pins, the lane port budgets, the use of SLVT cells, and the power and IR drop shares. The 128x64 derivative serves a die whose memory set offers the ``fakeram7_128x64`` and not the ``fakeram7_256x32``. It has the clocks, budgets, modes, layers, die outline, top pins and pin order of the 800 MHz grade and differs from it only in its reorder banks (see Reorder bank organisation), unless its lane has to grow to route (see Floorplan). The compact product serves a fourth die, a cost-down version of the 800 MHz chip. It has the RTL, defines, period, memories, clocks, budgets, modes, layers, pin edges and pin order of the 800 MHz grade, and its lanes are laid out at a partition utilization of 62% rather than 54%, on a smaller outline that gives a smaller die (see Floorplan). Its die has fewer bumps, so it shares the IR drop limit between the levels as the 1 GHz grade does (see Power, scan and cells). Each product has its own sign-off configurations (``signoff/NAME.toml``) and build folders. The product is chosen with the variable ``GRADE``, which ``constraints/grade.tcl`` reads together with the product's core period and bank organisation (constraints document, section Modes and grades).
 
 .. list-table:: Products
    :header-rows: 1
@@ -109,6 +109,12 @@ Three products are built from the same RTL, with the same module and instance na
      - 24 ``fakeram7_128x64`` in banks split by depth, 6 ``fakeram_256x128``
      - ``encoder_lane_128x64``, ``entropy_encoder_128x64``
      - ``build/lane_128x64``, ``build/top_128x64``
+   * - compact
+     - ``compact``
+     - 1.25 ns
+     - 24 ``fakeram7_256x32`` in banks split by width, 6 ``fakeram_256x128``
+     - ``encoder_lane_compact``, ``entropy_encoder_compact``
+     - ``build/lane_compact``, ``build/top_compact``
 
 Data flow
 ---------
@@ -243,7 +249,7 @@ Every product has the address map, the port schedule and the cycle counts above.
      - ``REORDER_BANK_BY_DEPTH``
      - memories of a bank
      - word at address a
-   * - 800 MHz, 1 GHz
+   * - 800 MHz, 1 GHz, compact
      - 0
      - two ``fakeram7_256x32``, ``u_low`` and ``u_high``, split by width
      - bits 31:0 in ``u_low`` and bits 63:32 in ``u_high``, both at address a
@@ -455,10 +461,12 @@ All lane signal pins are on the spine edge, on M5 and M3. A lane has no horizont
 
 In the derivative each bank is a stack of two ``fakeram7_128x64`` (16.72 x 43.2 um), twice as wide as a stack of two ``fakeram7_256x32`` and half as tall. Each memory has its 138 signal pins on M4 along one 21.6 um edge, so a bank has 276 pins and 203 nets on its pin edges, against 150 pins and 139 nets along 84 um in the other products. Pin access at the stacks therefore sets the arrangement of the derivative's lane, and route trials of the lane choose it (the run record of the derivative's floorplan). The derivative keeps the lane outline (106.704 x 113.400 um) and the order of the lane pins, which move inward with the wider stacks, so the top's outline, pins and pin order are those of the 800 MHz product and only the inside of its top is laid out again. If no arrangement routes within the outline after three well-founded tries, the lane grows by the least that routes, the die grows with it, and the derivative's area goals are listed as misses with their figures.
 
+The compact product keeps the arrangement of the 800 MHz grade (the memories on the same edges in the same orientations, the lane pins in the same order, the same spine, channels and strips) and raises the partition utilization to 62%. Its lane outline is set on the placement grid at 98.928 x 106.380 um (10,524 um2), and the die follows from the lanes, the spine, the channels and the strips at 333.072 x 226.800 um (75,541 um2). Its area goals are at most 10,530 um2 for the lane and at most 75,700 um2 for the die. The top pins keep their edges, layers and order and are spread over the shorter edges. The derivation of the outline, the place of the CDF memory and the placement density are in the floorplan document (Compact lane). In every product the die's width over its height lies between 1.4 and 1.6 (1.48 on the die of the other three products, 1.47 on the compact die).
+
 Power, scan and cells
 ---------------------
 
-Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total. The drops of the two levels add, so the limit is shared between them as in the table below. The lanes draw 93% of the block's power, so both drops grow together at 1 GHz, and the 1 GHz shares are in proportion to the worst drops of the 800 MHz grade (0.32% in the lane and 1.27% in the top). Memory power is scaled with the clock.
+Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also cross the macros, and the lane's supply pins are on M5. The top routes signals up to M7, has M6 and M7 straps joined to the lane pins, and uses M8 and M9 for power only, with supply pins on M9. Static IR drop is within 2.5% per rail in total. The drops of the two levels add, so the limit is shared between them as in the table below. The lanes draw 93% of the block's power, so both drops grow together at 1 GHz, and the 1 GHz shares are in proportion to the worst drops of the 800 MHz grade (0.32% in the lane and 1.27% in the top). Memory power is scaled with the clock. The compact die is fed by 24 bumps a rail rather than 27 (Floorplan document, Power grid) for nearly the same power, so the compact product takes the shares of the 1 GHz grade.
 
 .. list-table:: IR drop shares and memory power
    :header-rows: 1
@@ -482,6 +490,11 @@ Lanes use M1 to M5. The lane grid is M1 and M2 rails with M5 straps, which also 
      - 1.0%
      - 1.5%
      - 2 mW (``fakeram7_128x64``)
+     - 4 mW
+   * - compact
+     - 0.5%
+     - 2.0%
+     - 2 mW (``fakeram7_256x32``)
      - 4 mW
 
 Full scan uses ASAP7's SDFH flops in chains of at most 500 flops, stitched by location after the first global placement and ordered again once the clock tree stands. A lane has 20 chains of at most about 420 flops, which its scan ports carry to top ports on the north edge. The top has 12 chains on ``core_clk`` and 4 on ``fabric_clk``. ``scan_en`` drives every clock gate's test enable and has its own buffer tree. No chain ends on a synchronizer's first stage.
@@ -537,7 +550,7 @@ Every input of a spare is tied to its cluster's tie cell and every output is ope
      - 336, at least 1% of the top's own cells
      - every standard cell of the spine, channels and strips within 40 um of the centre of a whole cluster
 
-The clusters stand at the points of a grid over each level's standard-cell area (Floorplan document, Spare cells), inserted after global placement and, in the top, after the placement regions are removed, before repair and the clock tree. The top needs 24 clusters rather than about 18, because its north strip holds cells along its whole 356 um and needs a row of clusters of its own, and each channel and side strip needs four to keep every point of it within 40 um (Floorplan document, Spare cells). The spare cells are counted in the routed block's cells, and the cell census lists them apart by type, level and grade. The integration notes list every cluster with its place. The derivative's lane follows the same rules, with its grid laid again around its own memories.
+The clusters stand at the points of a grid over each level's standard-cell area (Floorplan document, Spare cells), inserted after global placement and, in the top, after the placement regions are removed, before repair and the clock tree. The top needs 24 clusters rather than about 18, because its north strip holds cells along its whole width (356 um, 333 um on the compact die) and needs a row of clusters of its own, and each channel and side strip needs four to keep every point of it within 40 um (Floorplan document, Spare cells). The spare cells are counted in the routed block's cells, and the cell census lists them apart by type, level and grade. The integration notes list every cluster with its place. The derivative's lane follows the same rules, with its grid laid again around its own memories, and the compact product lays the grids of both levels again over its smaller lane and die.
 
 Sizing
 ------
@@ -557,7 +570,7 @@ Sizing
 
 ``SUBSTREAM_DEPTH`` moves the lane's size most. The plan set it at 16 and accepts 8 to 24. Trial synthesis (recorded with the runs) gave 13,683 cells at depth 8, 16,881 at 16 and 20,107 at 24, so the depth is 24, the nearest to the estimate of 22,000. Each step of one word adds about 420 cells and 266 flops per lane. The lane then has about 8,350 flops, which is why it has 20 scan chains rather than 16. A deeper FIFO only adds room, so the throughput, which the workload measures with the FIFOs never full, holds at this depth.
 
-The 800 MHz block stays within 165,000 routed cells, not counting memories, taps and fill. The derivative's half selects add 64 two-input selects to each bank, 768 in the block, and their repair, so the derivative has no cell bound beyond the locked ceilings of 44,000 cells in a lane and 30,000 in the top. Its routed count is recorded with the added cells counted by cause.
+The 800 MHz block and the compact block each stay within 165,000 routed cells, not counting memories, taps and fill. The derivative's half selects add 64 two-input selects to each bank, 768 in the block, and their repair, so the derivative has no cell bound beyond the locked ceilings of 44,000 cells in a lane and 30,000 in the top. Its routed count is recorded with the added cells counted by cause.
 
 Throughput
 ----------
