@@ -83,6 +83,8 @@ Counts are those of ``make cell-counts`` (``build/census_compact``), by class. T
 
 The top grows by 836 cells. The setup repair after the top's detailed placement kept a buffering step that the 800 MHz top's took back: it inserted 1,352 buffers and removed 299 to lift the top's worst slack from +47 to +94 ps at that stage, where the 800 MHz top stopped at +70 ps after sizing. Those buffers sit on about 300 ports that the clock tree stage's port pass then leaves alone, so repair buffers gain 767 and port buffers lose 302. The hold cells grow by 421: 183 on paths from the lanes' outputs to top registers, since the compact lane's registers are clocked 19 ps earlier (236.9 ps of mean latency in its view, against 255.7 ps), 139 on scan links, 136 on the NPU and bus inputs, and 37 fewer between top registers.
 
+The top's clock tree balances the compact lane's shorter insertion delay: the project's flat check reads the lanes' registers +0.9 to +14.2 ps after the top's at SS (800 MHz: +4.9 to +17.3 ps). Its fabric clock tree, walked from the port to each register at the clock tree stage as in the timing findings of release 3.0, is 5 levels deep for all 1,374 registers, as the 800 MHz top's is.
+
 Cell bound
 ----------
 
