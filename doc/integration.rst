@@ -71,7 +71,7 @@ The two dies in production keep release 2.2 (see Release 2.2). Their views are b
 
 In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
 
-Every figure below is of the release 3.0 layouts of the three products, or of the compact product's layouts. The figures of the three products were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). The figures of the compact product were read from the working build of commit e9016fa, as described under Runs, and no release run of the compact product has been made yet. Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below is of the release 3.0 layouts of the three products, or of the compact product's layouts. The figures of the three products were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). The figures of the compact product were read from the working build of commit e9016fa, and the clean build of commit 9ae450c reproduced its two routed DEFs byte for byte and the six of the other products, and signed off all eight configurations in release runs, as described under Runs. Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
@@ -1244,7 +1244,7 @@ Release 2.2 builds from its own commit, 2328db9, with its records on 20624a0 (ta
 Metal fixes
 -----------
 
-A metal fix of a 3.0 product starts from the routed database of that product's release build, which make rebuilds from the release commit, and connects spare cells in metal. A fix of a die in production starts from the commit of release 2.2 instead (see Release 2.2). The tools kept for it are the spare stage (``flow/spares.tcl`` with ``flow/spare_cells.tcl``), which places and lists the clusters, the procedures of ``flow/eco_spares.tcl``, which read, write and check the fix's list of used spares, and the ECO mode of the floorplan check, which compares the fixed database with its start and reports the spares used and left by type and cluster. CI's step ``check-floorplan-eco-fault`` sees that mode fail on a used spare that the list does not name. The stage that makes a fix, and its sign-off configuration, are written for that fix.
+A metal fix of a product of release 3.0, or of the compact product of release 3.1, starts from the routed database of that product's release build, which make rebuilds from the release commit, and connects spare cells in metal. The layouts of the three products of 3.0 are the same in both releases. A fix of a die in production starts from the commit of release 2.2 instead (see Release 2.2). The tools kept for it are the spare stage (``flow/spares.tcl`` with ``flow/spare_cells.tcl``), which places and lists the clusters, the procedures of ``flow/eco_spares.tcl``, which read, write and check the fix's list of used spares, and the ECO mode of the floorplan check, which compares the fixed database with its start and reports the spares used and left by type and cluster. CI's step ``check-floorplan-eco-fault`` sees that mode fail on a used spare that the list does not name. The stage that makes a fix, and its sign-off configuration, are written for that fix.
 
 The fix must hold the wiring of every net that it does not change, clock nets above all, because a moved clock wire shifts clock arrival and hold on paths that the fix does not touch. ECO 2 did not hold it. At 800 MHz its router moved ten neighbouring nets, among them the clock leaf net ``clknet_leaf_68_core_clk``, and at 1 GHz 33, among them ``bus_out[83]``, so its changed masks reached M6 at 800 MHz and M7 at 1 GHz. The wiring is held as follows:
 
@@ -1295,7 +1295,7 @@ The figures of Release 2.2 come from the ECO's run record, in which ECO 2 ran on
 
 Five of the six recording runs gave SIGNOFF PASS there. The run of ``entropy_encoder`` gave SIGNOFF FAIL on its ``levels`` check alone, because it started before the recording run of ``encoder_lane`` and read the lane's earlier report, which had failed only on its ``record`` check; every other check of that run passed. The tops of the two grades were laid out again after the port fix of commit ce9425d, and their routed DEFs equal, byte for byte, those that their sign-off runs read. The clean build of commit 02bb6bd (the Runs folder's clean-build record) then ran every configuration's release sign-off in a fresh clone: all six gave SIGNOFF PASS with every recorded figure within the record, its six routed DEFs and census tables equal the working build's, and its project checks passed, eight of eight, for each product.
 
-The figures of the compact product come from the working build of commit e9016fa, in which the 800 MHz product's routed DEFs equal those of the clean build of commit 02bb6bd. Both of its levels ran their sign-off by their own configurations with ``--record`` and gave SIGNOFF PASS, ``encoder_lane_compact`` with 28 checks passed and ``entropy_encoder_compact`` with 29. The project's checks of the product (``make GRADE=compact checks``) then passed, nine of nine with the bump check added, in ``build/checks_compact/``, and their floorplan check measured the distances to the spare clusters on the routed levels. No clean build or release run of the compact product has been made.
+The figures of the compact product come from the working build of commit e9016fa, in which the 800 MHz product's routed DEFs equal those of the clean build of commit 02bb6bd. Both of its levels ran their sign-off by their own configurations with ``--record`` and gave SIGNOFF PASS, ``encoder_lane_compact`` with 28 checks passed and ``entropy_encoder_compact`` with 29. The project's checks of the product (``make GRADE=compact checks``) then passed, nine of nine with the bump check added, in ``build/checks_compact/``, and their floorplan check measured the distances to the spare clusters on the routed levels. The clean build of commit 9ae450c (release 3.1) laid out all four products from a fresh clone, reproduced the compact product's two routed DEFs and the six of release 3.0 byte for byte, gave SIGNOFF PASS in release runs of all eight configurations, passed the project's checks, nine of nine, for each product, and wrote and read back the four hand-offs (``runs/clean_build.rst``).
 
 .. list-table::
    :header-rows: 1

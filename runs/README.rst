@@ -798,3 +798,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - lane 10,524, die 75,541; 160,964 routed cells
      - :doc:`lane_compact_floorplan`, :doc:`compact_closure`
+   * - tenth clean build, release 3.1: eight release runs, checks of each product, census, four hand-offs
+     - four products, eight configurations
+     - 9ae450c
+     - SIGNOFF PASS at all eight; checks 9 of 9 four times; the six DEFs of release 3.0 equal to its clean build's
+     - +84.7 / +88.3, +68.4 / +74.2, +82.9 / +121.9 and +94.0 / +127.4
+     - 0
+     - +8.1 / +10.7, +8.1 / +11.1, +7.7 / +10.5 and +7.9 / +11.2
+     -
+     - 0
+     - 163,422, 167,857, 167,784 and 160,964 routed cells
+     - :doc:`clean_build`, :doc:`cell_census`

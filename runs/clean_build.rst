@@ -3,6 +3,116 @@ Clean build
 
 The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations. The ninth, of release 3.0, builds three products from the RTL that holds ECO 2, both grades and the 128x64 derivative, and signs off six configurations, and it too passed at the first attempt.
 
+Tenth clean build, release 3.1, commit 9ae450c
+----------------------------------------------
+
+A fresh clone of commit 9ae450c, with ``build/`` a link to an empty folder and the locked files beside it (now with the limits of the compact product's two configurations), ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 05:23:11 for 91 min 27 s and ended with exit 0. ``make signoff`` laid out the four products side by side. The lanes reached their routed DEF at 05:25:29 (800 MHz), 05:25:46 (1 GHz), 05:25:34 (derivative) and 05:26:02 (compact), and the tops at 05:27:50, 05:28:40, 05:27:57 and 05:28:29. The release runs ended at 05:37:57 (``encoder_lane``), 05:49:33 (``entropy_encoder``), 05:58:25 (``encoder_lane_1ghz``), 06:09:30 (``entropy_encoder_1ghz``), 06:19:29 (``encoder_lane_128x64``), 06:31:10 (``entropy_encoder_128x64``), 06:43:00 (``encoder_lane_compact``) and 06:53:28 (``entropy_encoder_compact``), each product's project checks after its top. ``make cell-counts`` (87 s), ``make handoff`` (141 s, four hand-offs) and ``make handoff-check`` (10 s) followed in the same clone, each with exit 0. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS entropy_encoder_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks: 9 passed, 0 failed                                                      (each product)
+   flat timing: slow corner meets setup (93.3 ps) and hold (29.7 ps)               (compact)
+   flat timing: fast corner meets setup (203.0 ps) and hold (8.0 ps)               (compact)
+   entropy_encoder: 136 of 136 chains shift their pattern, 342 to 418 flops, 56134 in all   (compact)
+   bump_grid: 8 x 6 bumps over 333.072 x 226.8 um, 24 VDD and 24 VSS, 180 and 153 points, equal to signoff/entropy_encoder_compact.bumps.toml
+   bump_grid: 9 x 6 bumps over 356.4 x 240.84 um, 27 VDD and 27 VSS, 180 and 198 points, equal to signoff/entropy_encoder.bumps.toml   (three products)
+   check_macros: the compact block holds its memory set
+   handoff: 76 files in build/handoff_compact/manifest.tsv, each from the database that its level's passing sign-off judged
+
+The project's checks are nine for each product from this release: ``check-bumps`` joins the eight of release 3.0. The record check passed at all eight configurations. The compact product's rows were written by ``--record`` runs in the working build of commit e9016fa, which differs from 9ae450c in no file that a sign-off run reads but ``runs/signoff.csv``, to which those runs added the rows, and ``signoff/pending``, to which the compact lane's open clock skew was added. The three products of release 3.0 kept their rows.
+
+.. list-table:: Routed DEFs of the tenth clean build (SHA-256)
+   :header-rows: 1
+
+   * - layout
+     - SHA-256
+     - against
+   * - ``build/lane/final.def``
+     - ``7c1103880aa10b2a6655b6200fb49e2a9701a42d6409f3451d4b1f4155d3edcd``
+     - release 3.0 clean build: equal
+   * - ``build/top/final.def``
+     - ``379962624ef2205cca4341459f044028940e51db6808dd00b3e8b5f2912b63dc``
+     - release 3.0 clean build: equal
+   * - ``build/lane_1ghz/final.def``
+     - ``6743c636f6a10e632d6f231a4a6fd2cfdcb4ee4beb2c6b55c1a43bd06efd1c53``
+     - release 3.0 clean build: equal
+   * - ``build/top_1ghz/final.def``
+     - ``db7b6771dba277c2de30f22f47f283c007964701cc51eec6f3e1b47bd5a2f20c``
+     - release 3.0 clean build: equal
+   * - ``build/lane_128x64/final.def``
+     - ``f7d998cfe7ff3671eb8986525e70e6ae5a228d93e0dfef9a83bff275b8785d10``
+     - release 3.0 clean build: equal
+   * - ``build/top_128x64/final.def``
+     - ``c1c38b11baf4eaf3b9a660a5e53c96d3a8d003f056954dfa9c82c0c8ac318482``
+     - release 3.0 clean build: equal
+   * - ``build/lane_compact/final.def``
+     - ``26cbc0be101b9fea8e8a34f05750ed0639700488a9c5d5b413c5e7bd99b23500``
+     - working build of commit e9016fa: equal
+   * - ``build/top_compact/final.def``
+     - ``6dd01cfcaedbf1efaab48f4d67a95d619c87c6277b23e1cf135e060817d006e1``
+     - working build of commit e9016fa: equal
+
+The six DEFs of the three products of release 3.0 equal those of the ninth clean build (commit 02bb6bd) byte for byte, and so do their three census tables. The compact product's two DEFs and its census table equal the working build's.
+
+.. list-table:: Release runs of the tenth clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - power at TT (mW)
+   * - ``encoder_lane``
+     - +84.7
+     - +8.1
+     - 0.26%
+     - 26.97
+   * - ``entropy_encoder``
+     - +88.3
+     - +10.7
+     - 1.27%
+     - 173.06
+   * - ``encoder_lane_1ghz``
+     - +68.4
+     - +8.1
+     - 0.33%
+     - 33.65
+   * - ``entropy_encoder_1ghz``
+     - +74.2
+     - +11.1
+     - 1.59%
+     - 214.61
+   * - ``encoder_lane_128x64``
+     - +82.9
+     - +7.7
+     - 0.26%
+     - 27.05
+   * - ``entropy_encoder_128x64``
+     - +121.9
+     - +10.5
+     - 1.27%
+     - 173.94
+   * - ``encoder_lane_compact``
+     - +94.0
+     - +7.9
+     - 0.25%
+     - 27.00
+   * - ``entropy_encoder_compact``
+     - +127.4
+     - +11.2
+     - 1.29%
+     - 172.98
+
+The flat checks of the three products of release 3.0 gave the figures of the ninth clean build, and the lanes' skew against the top's registers was +0.9 to +14.2 ps in the compact product. Not run in this build: the route trials and the centred arrangement of the compact lane (working build, :doc:`lane_compact_floorplan`), and the placed top's drop run (:doc:`compact_closure`).
+
 Ninth clean build, release 3.0, commit 02bb6bd
 ----------------------------------------------
 
