@@ -111,7 +111,7 @@ The six DEFs of the three products of release 3.0 equal those of the ninth clean
      - 1.29%
      - 172.98
 
-The flat checks of the three products of release 3.0 gave the figures of the ninth clean build, and the lanes' skew against the top's registers was +0.9 to +14.2 ps in the compact product. Not run in this build: the route trials and the centred arrangement of the compact lane (working build, :doc:`lane_compact_floorplan`), and the placed top's drop run (:doc:`compact_closure`).
+The flat checks of the three products of release 3.0 gave the figures of the ninth clean build, and the lanes' skew against the top's registers was +0.9 to +14.2 ps in the compact product. After the build, ``.ci/run`` with an empty HOME in a fresh clone of commit 4be6bf1, alone on the machine, passed 49 steps in 17 min 47 s (1,067 s), the compact lane's seven among them (design files, synthesis, placement, the floorplan check, the region check's fault run, equivalence of the placed lane and early sign-off). Not run in this build: the route trials and the centred arrangement of the compact lane (working build, :doc:`lane_compact_floorplan`), and the placed top's drop run (:doc:`compact_closure`).
 
 Ninth clean build, release 3.0, commit 02bb6bd
 ----------------------------------------------
