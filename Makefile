@@ -5,6 +5,14 @@ LEVELS := encoder_lane entropy_encoder
 DEPTHS := 8 12 16 20 24
 RTL_FILES := $(wildcard rtl/*/*.sv)
 
+# each level's own sources, so that a change to one level's RTL leaves the other's netlist alone
+level_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL_FILES := $(call level_sources,designs/encoder_lane.json)
+TOP_RTL_FILES := $(call level_sources,design.json)
+ifeq ($(and $(LANE_RTL_FILES),$(TOP_RTL_FILES)),)
+$(error the design files list no sources)
+endif
+
 STAGES := floorplan place cts route final views
 
 include grade.mk
