@@ -8,10 +8,10 @@ EQUIVALENCE_SCRIPT := tools/equivalence.py
 EQUIVALENCE_WALL_S := 1800
 TOOL_THREADS := 4
 
-# synthesis of one level of the grade, with the RTL's own parameters: $(1) level, $(2) folder. The
-# grade's stamp is a prerequisite, and the script reads GRADE from the environment.
+# synthesis of one level of the grade, with the RTL's own parameters: $(1) level, $(2) folder, $(3)
+# the level's sources. The grade's stamp is a prerequisite, and the script reads GRADE from the environment.
 define synthesis_rule
-$(2)/synth.v: $(2)/sources.f $(2)/grade.stamp $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/$(1).sdc constraints/grade.tcl \
+$(2)/synth.v: $(2)/sources.f $(2)/grade.stamp $(3) $(SYNTHESIS_SCRIPT) constraints/$(1).sdc constraints/grade.tcl \
 		build/macros/macros.json
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $$(@D) rtl $$< > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@if grep -n "SDC-002" $$(@D)/synth.log; then echo "synthesis: a constraint of $(1) was not applied"; exit 1; fi
@@ -20,8 +20,8 @@ $(2)/synth.v: $(2)/sources.f $(2)/grade.stamp $(RTL_FILES) $(SYNTHESIS_SCRIPT) c
 	@grep -h "FLOW-040" $$(@D)/synth.log
 	@cat $$(@D)/cell_count.txt
 endef
-$(eval $(call synthesis_rule,encoder_lane,$(LANE_SYNTH_DIR)))
-$(eval $(call synthesis_rule,entropy_encoder,$(TOP_SYNTH_DIR)))
+$(eval $(call synthesis_rule,encoder_lane,$(LANE_SYNTH_DIR),$(LANE_RTL_FILES)))
+$(eval $(call synthesis_rule,entropy_encoder,$(TOP_SYNTH_DIR),$(TOP_RTL_FILES)))
 
 # trial synthesis of the lane at one substream FIFO depth
 build/synth/depth_$(GRADE)/%/cell_count.txt: $(LANE_SYNTH_DIR)/sources.f $(RTL_FILES) $(SYNTHESIS_SCRIPT) constraints/encoder_lane.sdc build/macros/macros.json
