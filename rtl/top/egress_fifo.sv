@@ -21,6 +21,8 @@ module egress_fifo (
   output logic         read_valid,
   input  logic         read_ready,
   input  logic         read_drained,
+  output logic         read_finish,
+  input  logic         read_first_waiting,
   output logic [127:0] read_data,
   output logic [15:0]  read_keep,
   output logic         read_last,
@@ -229,6 +231,7 @@ module egress_fifo (
   assign packet_waiting = commit_seen != started_count;
   assign reading = (fabric_state == FABRIC_RUN) || (fabric_state == FABRIC_FINISH);
   assign start = (fabric_state == FABRIC_RUN) && !request_seen && !in_packet && packet_waiting && read_ready;
+  assign read_finish = (fabric_state == FABRIC_FINISH) || ((fabric_state == FABRIC_RUN) && request_seen);
   assign read = start || (reading && in_packet && read_ready);
   assign read_pointer_next = read_pointer + {4'd0, read};
 
@@ -237,8 +240,10 @@ module egress_fifo (
   assign entry_last = entry[144];
   assign entry_count = entry[131:128];
 
-  // the packet in flight is finished only when its last word has left the
-  // egress slice, so that no old word follows the end of the exchange. After a
+  // the packet on egress is finished only when its last word has left the
+  // egress slice, so that no old word follows the end of the exchange. A packet
+  // whose first word still waits in the slice is dropped there, and no more of
+  // it is read. After a
   // fabric reset the read pointers are kept until the request is seen, because
   // the core side may still be using them for its free space.
   always_comb begin
@@ -291,6 +296,8 @@ module egress_fifo (
       started_count <= started_count + {4'd0, start};
       if (read) begin
         in_packet <= !entry_last;
+      end else if (read_finish && read_first_waiting) begin
+        in_packet <= 1'b0;
       end
     end
   end
@@ -316,6 +323,7 @@ module egress_fifo (
   write_in_run : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) write_valid |-> (core_state == CORE_RUN) || (core_state == CORE_STOP));
   commit_gray_step : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) ($past(core_state) != CORE_REQUEST) |-> $countones(commit_gray ^ $past(commit_gray)) <= 1);
   read_gray_step : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1) !$past(fabric_clear) && ($past(fabric_state) != FABRIC_WAIT) |-> $countones(read_gray ^ $past(read_gray)) <= 1);
+  no_start_in_finish : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1) read_finish |-> !start);
   read_committed : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1) start |-> (commit_count - started_count) != 5'd0);
   read_after_write : assert property (@(posedge fabric_clk) disable iff (fabric_rst_n !== 1'b1) read |-> read_pointer != write_pointer);
 

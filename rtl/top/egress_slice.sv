@@ -6,6 +6,8 @@ module egress_slice (
   input  logic         in_valid,
   output logic         in_ready,
   output logic         drained,
+  input  logic         finish,
+  output logic         first_waiting,
   input  logic [127:0] in_data,
   input  logic [15:0]  in_keep,
   input  logic         in_last,
@@ -33,15 +35,25 @@ module egress_slice (
   logic [127:0]         spare_data;
   logic [SIDE_BITS-1:0] in_side;
   logic                 out_free;
+  logic                 drop;
 
   assign in_side = {in_tuser, in_tid, in_last, in_keep};
   assign out_free = !out_valid || egress_tready;
   assign in_ready = !spare_valid;
   assign drained = !out_valid && !spare_valid;
 
+  // the spare word begins a packet when the word on egress ends one. While the
+  // fabric side finishes a reset exchange that packet has not started, so its
+  // word is dropped rather than presented.
+  assign first_waiting = spare_valid && out_side[16];
+  assign drop = finish && first_waiting;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (drop) begin
+      out_valid <= out_valid && !egress_tready;
       spare_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= spare_valid || in_valid;
@@ -54,7 +66,7 @@ module egress_slice (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_side <= '0;
-    end else if (out_free) begin
+    end else if (out_free && !drop) begin
       if (spare_valid) begin
         out_side <= spare_side;
       end else if (in_valid) begin
@@ -64,7 +76,7 @@ module egress_slice (
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (out_free && !drop) begin
       if (spare_valid) begin
         out_data <= spare_data;
       end else if (in_valid) begin
@@ -84,6 +96,7 @@ module egress_slice (
 
   // assertions
   no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_ready);
+  no_word_with_drop : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drop |-> !in_valid);
   held_while_stalled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (out_valid && !egress_tready) |=> (out_valid && $stable(out_side) && $stable(out_data)));
 
 endmodule

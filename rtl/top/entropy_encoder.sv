@@ -332,6 +332,8 @@ module entropy_encoder (
   logic              read_valid;
   logic              read_ready;
   logic              read_drained;
+  logic              read_finish;
+  logic              read_first_waiting;
   logic [127:0]      read_data;
   logic [15:0]       read_keep;
   logic              read_last;
@@ -359,6 +361,8 @@ module entropy_encoder (
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_drained(read_drained),
+    .read_finish(read_finish),
+    .read_first_waiting(read_first_waiting),
     .read_data(read_data),
     .read_keep(read_keep),
     .read_last(read_last),
@@ -373,6 +377,8 @@ module entropy_encoder (
     .in_valid(read_valid),
     .in_ready(read_ready),
     .drained(read_drained),
+    .finish(read_finish),
+    .first_waiting(read_first_waiting),
     .in_data(read_data),
     .in_keep(read_keep),
     .in_last(read_last),
