@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# a target that a failing recipe has written is removed, so that the next run repeats its checks
+.DELETE_ON_ERROR:
+
 LEVELS := encoder_lane entropy_encoder
 DEPTHS := 8 12 16 20 24
 RTL_FILES := $(wildcard rtl/*/*.sv)

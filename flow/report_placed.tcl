@@ -4,20 +4,11 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-set report $::env(OUT)/reports/placed_timing.rpt
-file mkdir [file dirname $report]
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_design_area >> $report
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
 # every endpoint and port constrained, both supplies whole. The spare registers, whose clock pins are
 # tied low until a metal fix uses them, are the one exception: the report lists them, and any other
 # line, or another count of unclocked pins, fails the stage.
 set open_ends $::env(OUT)/reports/placed_unconstrained.rpt
+file mkdir [file dirname $open_ends]
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $open_ends
 set spare_clocks 0
 set others {}
@@ -43,3 +34,14 @@ check_power_grid -net VSS
 if {[info exists ::env(PNR_CHECKS)]} {
     source $::env(PNR_CHECKS)
 }
+
+# the timing report is the stage's target, so it is written only once every check has passed
+set report $::env(OUT)/reports/placed_timing.rpt
+report_worst_slack -max > $report.new
+report_worst_slack -min >> $report.new
+report_tns >> $report.new
+report_design_area >> $report.new
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 >> $report.new
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report.new
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.new
+file rename -force $report.new $report
