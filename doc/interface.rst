@@ -225,7 +225,7 @@ The encoder counts the raster position of parameter data it has accepted. At a t
 
 A CDF load in resynchronizing state is handled as in normal state, and the state does not change. The pad entry is ``16'h0000``. A completed tile is coded and sent like any other.
 
-A packet whose header passed and whose ``npu_last`` comes before its declared length is completed with pad beats (parameters, pad entries) or zero beats (CDF load, so the unfinished rows fail their check), and is acknowledged with status 6. A packet without ``npu_last`` on its declared last beat has its further beats discarded through ``npu_last`` and is acknowledged with status 7, which for a geometry or CDF load packet replaces status 0 (the packet is still applied). The raster count follows the declared length in both cases. A CDF load whose rows fail in any lane of the mask reports status 8 in place of 0, and a length fault takes precedence over it.
+A packet whose header passed and whose ``npu_last`` comes before its declared length is completed with pad beats (parameters, pad entries) or zero beats (CDF load, so the unfinished rows fail their check), and is acknowledged with status 6. A packet without ``npu_last`` on its declared last beat has its further beats discarded through ``npu_last`` and is acknowledged with status 7, which for a geometry or CDF load packet replaces status 0 (the packet is still applied). The raster count follows the declared length in both cases. A CDF load whose rows fail in any lane of the mask reports status 8 in place of 0, and status 6 or 7 takes precedence over it. A packet discarded with status 5, 9 or 10 keeps that status when it is also short or long.
 
 A CDF load or geometry packet stops ingress until every lane has finished the open tile, so the NPU must send them between tiles. Packets are processed in arrival order. Acknowledgements leave in the order of their packets.
 
@@ -360,7 +360,7 @@ A reset of one domain alone runs an exchange between the two halves of the egres
      - fabric side
    * - ``core_rst_n`` alone
      - all ingress, lane, CDF table state and unsent words are lost. ``npu_ready`` stays low until the exchange ends, a few cycles of each clock after the fabric side has finished its packet
-     - the egress packet in flight is sent to its end, then packets not yet started are dropped
+     - the packet on egress is sent to its end, then packets not yet started are dropped
    * - ``fabric_rst_n`` alone
      - the merger finishes the packet it is writing and stops, packets not yet started on egress are dropped, lanes keep coding
      - the word on egress and the rest of its packet are lost
@@ -368,7 +368,7 @@ A reset of one domain alone runs an exchange between the two halves of the egres
      - as for the core reset
      - as for the fabric reset
 
-Packets already committed may still start on egress for up to 16 ``fabric_clk`` cycles after ``core_rst_n`` falls, until the fabric side sees the core's request. After a core reset, each substream starts with the first word of tile 0. A fabric reset also resets the receiver, which drops every tile that was open. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
+Packets already committed may still start on egress for up to 16 ``fabric_clk`` cycles after ``core_rst_n`` falls, until the fabric side sees the core's request. A packet starts on egress when its first word is presented with ``egress_tvalid`` high. After a core reset, each substream starts with the first word of tile 0. A core reset also resets the receiver, once 16 ``fabric_clk`` cycles have passed since ``core_rst_n`` fell and the packet on egress at that point has ended, and the receiver drops every tile that it has not completed. A fabric reset alone loses at most 22 words, and in each tag the lost words are consecutive, at the point of the reset. A fabric reset also resets the receiver, which drops every tile that was open. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
 
 Pass-through bus
 ----------------

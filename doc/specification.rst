@@ -381,8 +381,9 @@ The Python reference model reproduces, cycle for cycle, every event from the ing
 - The lane writes the beat into its landing buffer at the end of cycle t+2. The buffer head can start a write in cycle t+3. Word 0 and word 1 of a beat are written in two different cycles, each in the first cycle that the rules allow. The entry is freed at the end of the cycle of the second write.
 - A freed entry raises the lane's credit output in the next cycle. The spine register holds it one cycle later, and the parser's count rises at the end of that cycle.
 - A CDF word or configuration header spends one cycle at the landing buffer head, from cycle t+3 at the earliest, and its entry is freed at the end of that cycle.
-- The drain is tested from the cycle in which the parser takes the configuration header. A CDF load issues its header to the lanes of the mask in the cycle its first drain ends, then its payload words one per cycle from the next cycle, each when every lane of the mask has a credit. A second drain follows the last word, and the acknowledgement enters the queue in the cycle that drain ends.
+- The drain is tested from the cycle in which the parser takes the configuration header. A CDF load issues its header to the lanes of the mask in the cycle its first drain ends, then its payload words one per cycle from the next cycle, each when every lane of the mask has a credit. A second drain is tested from the cycle after the last word issues, and the acknowledgement enters the queue in the cycle that drain ends.
 - The lane's ``busy`` output is a register. It is 1 in cycle t+1 when, at the start of cycle t, the landing buffer holds a beat, the reorder buffer holds a written word not yet read, or a pipeline stage holds a word or an entry. The top registers it once more. The drain ends in the first cycle in which every credit count is four and every registered ``busy`` is 0. A geometry packet then issues its header to the lanes and its acknowledgement in that cycle, and the parser takes the next FIFO head in the next cycle.
+- Beats discarded after a header fault, a status 5, 9 or 10 or a long packet's declared length are popped one per cycle through ``npu_last``. The acknowledgement of a header fault or a status 5, 9 or 10 enters the queue in the cycle the parser takes the header, and that of a long parameter packet in the cycle its ``npu_last`` is popped, each when the queue has room. Pad beats issue one per cycle from the cycle after ``npu_last``, each when its lane has a credit, and a geometry packet in resynchronizing state issues its pads before its drain.
 
 The workload's ``FIGURE cycles`` counts core cycles from the cycle in which the first payload beat of a coded parameter packet is accepted at ingress to the cycle in which the last beat of the stimulus is accepted, both included. The stimulus ends with eight geometry packets that keep the tile height. Each waits for the drain, and the ingress FIFO fills behind the first, so the last acceptance follows the last symbol's entry into a coder by a fixed number of cycles that the model reproduces. Every run whose cycles are compared fails if a substream FIFO or the egress FIFO becomes full, because a stall that crosses the asynchronous FIFO depends on the phase between the clocks.
 
@@ -427,14 +428,14 @@ Reset exchange
 The egress FIFO's pointers are cleared only by an exchange between its two sides, never by a domain reset directly, because a pointer cleared on one side alone would cross as a jump of several Gray bits. Each side has a state machine whose reset state is the state it takes in the exchange. The signals cross through ``sync_cell`` wrappers (two flops).
 
 1. A core reset puts the core side in its request state at once. A fabric reset puts the fabric side in its acknowledge state at once, which the core side takes as a request. Otherwise the core side, seeing the fabric's acknowledge, finishes the packet the merger is writing, grants nothing more and enters its request state.
-2. In its request state the core side raises its request. The fabric side, seeing it, finishes the egress packet in flight until the egress slice is empty, clears its read pointers and raises its acknowledge.
+2. In its request state the core side raises its request. The fabric side, seeing it, starts no new packet and sends only the rest of the packet that has started on egress. A first word of a later packet that waits in the egress slice behind the word on egress is dropped, and the FIFO reads no further word of that packet. Once the slice is empty, the fabric side clears its read pointers and raises its acknowledge.
 3. The core side, seeing the acknowledge and a zero read pointer, clears its write pointers, but not before its request has been high for four core cycles. When it is no longer in reset it drops its request.
 4. The fabric side, seeing the request low and a zero committed count, and no longer in reset, drops its acknowledge and resumes.
 5. The core side, seeing the acknowledge low, resumes. After a core reset, ``npu_ready`` rises only now.
 
-The storage is never cleared, so the packet in flight on egress is read and sent to its end during a core reset. Committed packets that have not started on egress are dropped by either reset. A reset of both domains runs the same exchange, which then completes when both are released.
+The storage is never cleared, so the packet that has started on egress is read and sent to its end during a core reset. Committed packets that have not started on egress are dropped by either reset. A reset of both domains runs the same exchange, which then completes when both are released.
 
-After a fabric reset the acknowledge is already high when the request rises, so neither it nor a read pointer that happens to be zero shows that the fabric side has seen the request. The four-cycle hold in step 3 lets the fabric side see it. The fabric side keeps its read pointers until it sees the request, because the core side may still be using them for its free space, and it drops its acknowledge only after it has seen the request, because a committed count can be zero by wrap-around. If the acknowledge has not fallen 32 core cycles after the request was dropped, a fabric reset has cut the exchange short, and the core side raises its request again.
+After a fabric reset the acknowledge is already high when the request rises, so neither it nor a read pointer that happens to be zero shows that the fabric side has seen the request. The four-cycle hold in step 3 lets the fabric side see it. The fabric side keeps its read pointers until it sees the request, because the core side may still be using them for its free space, and it drops its acknowledge only after it has seen the request, because a committed count can be zero by wrap-around. If the acknowledge has not fallen 32 core cycles after the request was dropped, the core side raises its request again, since a fabric reset can cut the exchange short.
 
 Floorplan
 ---------
