@@ -23,6 +23,10 @@ foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] $::env(OUT)/final.spef
 }
 
+# the port budgets follow the clock tree, so the constraints are read again on the extracted wires,
+# as sign-off reads them
+read_modes
+
 # reports at every corner in every mode
 set reports $::env(OUT)/reports
 file mkdir $reports

@@ -19,6 +19,10 @@ write_verilog -remove_cells $netlist_skip_cells $::env(OUT)/final.v
 
 extract_wires $::env(OUT)/final.spef
 
+# the port budgets follow the clock tree, so the constraints are read again on the extracted wires,
+# as sign-off reads them
+read_modes
+
 # reports of every scene
 set reports $::env(OUT)/reports
 file mkdir $reports
