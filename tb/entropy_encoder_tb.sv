@@ -314,8 +314,9 @@ module entropy_encoder_tb;
   int packet_tile = 0;
   bit fabric_reset_seen = 1'b0;
   bit switch_pending = 1'b0;
-  int core_reset_reach = 0;
+  longint core_reset_fall = 0;
   bit core_reset_window = 1'b0;
+  bit start_shown = 1'b0;
 
   // receiver: tiles assembled from the tile-start flag and tile number alone
   bit tile_open [TAGS];
@@ -408,8 +409,6 @@ module entropy_encoder_tb;
       packet_tag = tag;
       packet_length = 0;
       packet_tile = int'(user[7:2]);
-      if (core_reset_window && core_reset_reach > CORE_RESET_REACH)
-        fail($sformatf("tag %0d packet starts %0d ready fabric cycles after core_rst_n fell", tag, core_reset_reach));
     end else if (tag != packet_tag) begin
       fail($sformatf("egress_tid changes from %0d to %0d inside a packet", packet_tag, tag));
     end
@@ -476,18 +475,33 @@ module entropy_encoder_tb;
       receive(tag, found, expected[base + found]);
   endfunction
 
-  // cycles in which egress_tready let a packet out since core_rst_n fell
-  always @(posedge fabric_clk)
-    if (core_reset_window && egress_tready === 1'b1)
-      core_reset_reach <= core_reset_reach + 1;
+  // a packet starts in the cycle in which its first word is first shown, whatever egress_tready
+  // does, so a packet held back by egress_tready may still end long after a core reset
+  function automatic void packet_shown(logic [3:0] tid);
+    longint delay;
+    start_shown = 1'b1;
+    if (!core_reset_window)
+      return;
+    delay = fabric_cycle - core_reset_fall;
+    if (trace)
+      $display("%0.3f ns egress tid %0d packet shown %0d fabric cycles after core_rst_n fell", $realtime, tid, delay);
+    if (delay > CORE_RESET_REACH)
+      fail($sformatf("tag %0d packet of the old stretch first shown on egress %0d fabric cycles after core_rst_n fell, later than %0d",
+                     tid, delay, CORE_RESET_REACH));
+  endfunction
 
   always @(posedge fabric_clk)
-    if (egress_tvalid === 1'b1 && egress_tready === 1'b1) begin
-      last_progress = core_cycle;
-      if (trace)
-        $display("%0.3f ns egress tid %0d tlast %b tkeep %h tuser %h %h", $realtime, egress_tid, egress_tlast, egress_tkeep, egress_tuser, egress_tdata);
-      if (fabric_rst_n === 1'b1)
-        take_word(egress_tdata, egress_tkeep, egress_tuser, egress_tlast, egress_tid);
+    if (egress_tvalid === 1'b1) begin
+      if (fabric_rst_n === 1'b1 && !packet_open && !start_shown)
+        packet_shown(egress_tid);
+      if (egress_tready === 1'b1) begin
+        last_progress = core_cycle;
+        start_shown = 1'b0;
+        if (trace)
+          $display("%0.3f ns egress tid %0d tlast %b tkeep %h tuser %h %h", $realtime, egress_tid, egress_tlast, egress_tkeep, egress_tuser, egress_tdata);
+        if (fabric_rst_n === 1'b1)
+          take_word(egress_tdata, egress_tkeep, egress_tuser, egress_tlast, egress_tid);
+      end
     end
 
   // a stretch ends when npu_ready rises after a core reset
@@ -507,7 +521,7 @@ module entropy_encoder_tb;
     switch_pending = 1'b1;
     fabric_reset_seen = 1'b0;
     core_reset_window = 1'b1;
-    core_reset_reach = 0;
+    core_reset_fall = fabric_cycle;
   endfunction
 
   // a fabric reset loses the word on egress and the rest of its packet, so the next word of
@@ -517,6 +531,7 @@ module entropy_encoder_tb;
     int base;
     int index;
     fabric_reset_seen = 1'b1;
+    start_shown = 1'b0;
     if (packet_open)
       lost_until[packet_tag] = position[packet_tag] + 1;
     packet_open = 1'b0;

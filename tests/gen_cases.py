@@ -377,6 +377,13 @@ def last_row():
     return row
 
 
+def uniform_row():
+    """Every bin 1,024 wide but the last, which is one less, so every symbol costs five bits."""
+    row = packets.row_from_frequencies([1024] * 31 + [packets.TOTAL - 31 * 1024])
+    assert packets.row_ok(row)
+    return row
+
+
 class RunCounter(coder.WindowEncoder):
     """Window encoder that lists the length of every pending run it releases."""
 
@@ -772,13 +779,36 @@ def cut_tile(case, tile, cut):
     return beats[cut:]
 
 
+def held_core_reset(case, delay, beats):
+    """Hold egress_tready low from here and pull core_rst_n low delay core cycles later, while
+    the beats go on. egress_tready rises about 100 fabric cycles after the fall at the 1.25 ns
+    core period, long after the fabric side has seen the reset."""
+    case.egress(READY_LOW_THEN_HIGH, low=delay * 3 // 4 + 100)
+    case.reset(CORE, delay)
+    case.send(beats)
+    case.resume()
+
+
 def resets():
     case = Case("resets")
     rng = random.Random(16)
     table = packets.default_table()
     load = packets.cdf_load_packet(table, 0, 0x3F, 1)
 
+    # one-word packets, since five bits a symbol fill each word slowly. egress_tready falls after
+    # about 40 egress words, and the core reset comes once the egress FIFO and slice are full
+    slow_rng = random.Random(20)
+    case.send(packets.cdf_load_packet([uniform_row()] * 32, 0, 0x3F, case.seq()))
+    case.send(packets.geometry_packet(2, case.seq()))
+    beats = []
+    for row in wide_tile(slow_rng, 2):
+        beats += packets.param_packet(row, case.seq())
+    case.send(beats[:890])
+    held_core_reset(case, 300, beats[890:])
+    case.new_block()
+
     # core reset alone in mid-traffic, with egress_tready low across it
+    header_only(case, 0, 0x3F, 0)
     case.send(load)
     rest = cut_tile(case, wide_tile(rng, 2), 1000)
     case.egress(READY_LOW_THEN_HIGH, low=60)
@@ -872,8 +902,18 @@ def reset_sweep_core():
     case.egress(READY_HIGH)
     case.repeat(top, 14)
 
-    # a whole pass that must arrive complete
+    # the same with egress_tready held low until long after the fall, so that in some pass the
+    # slice holds the last word of a packet on egress and the first word of the next
+    top = case.label()
+    case.send(load, model=False)
+    case.egress(READY_LOW)
+    case.send(beats[:1300], model=False)
     case.egress(READY_HIGH)
+    case.idle(24, step=1)
+    held_core_reset(case, 3, [])
+    case.repeat(top, 6)
+
+    # a whole pass that must arrive complete
     case.send(load, model=False)
     case.send(beats, model=False)
     case.model_only(beats[cut:])
