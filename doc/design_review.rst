@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, its ECO 1, release 2.0 and release 2.1 once more each before that work was done, and release 3.0 once more. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean builds of the Runs folder's clean-build record, those of the release 3.0 review on its ninth clean build.
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and read only the requirements and the plan, its ECO 1, release 2.0 and release 2.1 once more each before that work was done, and releases 3.0, 3.1 and 3.2 once more each. Each row is a failing case that a reviewer worked through, with its fix and the test or run that covers it. Every cover has been run, the layout covers on the clean builds of the Runs folder's clean-build record, those of the release 3.0 review on its ninth clean build.
 
 First review
 ------------
@@ -312,3 +312,39 @@ The plan of release 3.1 (the 800 MHz product on a compact outline) was reviewed 
      - medium
      - the strip regions' heights are settings per product, 216 um for the compact top's east strip and 230 um in the products of 3.0, and the top's floorplan stops on any region box outside the die or overlapping another
      - the compact top's floorplan (three regions inside the die and apart) and its placement and sign-off; ``make check-regions-fault`` in CI, which sees the check fail on the 230 um east strip on the compact die
+
+Release 3.2 review
+------------------
+
+The change of release 3.2 (step 2 of the reset exchange, and the rules on resets, the receiver and stopped clocks written into the documents with it) was reviewed by one reviewer, by reading, after its RTL had been written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 32 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - RX-1
+     - the documents let either clock stop in functional mode, but the core side raises its request only through the synchronizer on ``core_clk``; with ``core_clk`` stopped at the fall of ``core_rst_n`` no request is raised, the fabric side keeps starting committed packets past the 16 cycles, and a receiver that has reset joins a stale tile with the new tile 0
+     - high
+     - a reset's minimum length counts cycles of its own clock, which must run from the reset's fall until that length has passed (interface document, Resets); the request then rises within five core cycles of the fall, inside the reset. No RTL change, since a fabric-side synchronizer of ``core_rst_n`` would be a new feature
+     - reading only: every bench case runs both clocks without a stop, so no run shows a reset with its clock stopped
+   * - RX-2
+     - on a die of release 2.2 the receiver, resetting once the packet on egress at the 16th fabric cycle has ended, meets the late packet that the repair removes and opens a stale tile with it; the documents said that releases 1.0 to 3.1 break the bound but gave such a receiver no rule, and named the wrong release for the dies in production
+     - medium
+     - the integration notes (Resets) say that at most one packet follows so, with its first word shown in the cycle after the packet on egress ends, and that a receiver on those dies also waits for its end; the dies keep release 2.2
+     - testbench runs ``resets`` and ``reset_sweep_core`` on the RTL before the repair, whose traces show the word on egress taken and the late packet shown in the next cycle (one-word and four-word packets)
+   * - RX-3
+     - the 22 words that a fabric reset alone may lose look 4 words loose: the FIFO holds 16 unread words and the slice 2, so 18
+     - low
+     - none: the 18 leaves out the words that leave the slice while ``fabric_rst_n`` is low, with ``egress_tvalid`` held low by the pin, before the synchronized reset clears the slice three cycles later, and one cycle of settling in the synchronizer, which give 21 and 22
+     - reading only; the bench allows 24 skipped words a tag after a fabric reset, and ``reset_sweep_fabric`` passes
+   * - RX-4
+     - a fabric reset after the 16th fabric cycle of a core reset loses the packet then on egress, and a receiver that waits for that packet's end never resets for the core reset
+     - low
+     - a fabric reset in the meantime resets the receiver at once (interface document, Resets, and the integration notes, Receiving egress after a reset)
+     - reading only
+

@@ -523,7 +523,7 @@ The shares take the whole 2.5%, so the chip's drop up to the bumps has room only
 Clocks
 ------
 
-``core_clk`` (1 GHz in the 1 GHz grade, 800 MHz in the other products) and ``fabric_clk`` (600 MHz in every product) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. Either clock may stop in functional mode, alone or with the other, and the block resumes when it runs again. In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
+``core_clk`` (1 GHz in the 1 GHz grade, 800 MHz in the other products) and ``fabric_clk`` (600 MHz in every product) are asynchronous. The block bounds every path between them inside itself, so the chip times no relation between the two clocks at this block. Either clock may stop in functional mode, alone or with the other, and the block resumes when it runs again. A reset needs its own clock to run from its fall until its minimum length has passed (interface document, Resets). In scan shift the tester drives both clocks at 100 MHz through the same ports, with ``scan_en`` at 1. No chain crosses between the clocks, so the two shift clocks need no phase relation. The clock ports were signed off driven by a BUFx8_ASAP7_75t_R.
 
 Each bound below is one core period of the product, except that from ``fabric_rst_n`` to ``egress_tvalid``, and each of these paths is cut for hold (constraints document, Crossings and reset pins). The constraints of the derivative and of the compact product give the bounds of the 800 MHz grade.
 
@@ -914,7 +914,7 @@ A reset of one domain alone runs the exchange between the two halves of the egre
      - the lanes keep coding. The merger finishes the packet it is writing and stops until the exchange ends
      - ``egress_tvalid`` is low while the pin is low. The word on egress and the rest of its packet are lost, and packets not yet started are dropped. A substream may resume inside a tile
 
-Releases 1.0 to 3.1, which the dies in production carry, can break this bound. When ``core_rst_n`` falls while ``egress_tready`` is low, a committed packet whose first word waits in the egress slice behind the packet on egress is sent after it, later than the 16 cycles. Release 3.2 drops that packet.
+Releases 1.0 to 3.1 can break this bound, release 2.2 of the dies in production among them. When ``core_rst_n`` falls while ``egress_tready`` is low, a committed packet whose first word waits in the egress slice behind the packet on egress is sent after it, later than the 16 cycles. At most one packet follows so, and its first word is shown in the cycle after the packet on egress ends, so a receiver on those dies must also wait for the end of such a packet before it resets. Release 3.2 drops that packet.
 
 ``npu_ready`` and ``egress_tvalid`` are ANDed with their reset pins after their port registers. The paths from ``core_rst_n`` to ``npu_ready`` and from ``fabric_rst_n`` to ``egress_tvalid`` are therefore combinational through the block. Each is bounded with the port's outside budget included, as the bounds under Clocks give for each product (constraints document, Crossings and reset pins). To avoid a change of these outputs at an arbitrary phase at the neighbour's register, the chip should assert each reset from a register on the port's clock, or hold the neighbour in reset at the same time. Both ports may rise in the first cycle after the exchange ends and accept a transfer in it.
 
@@ -1124,7 +1124,7 @@ The budgets are the same in both modes and in every product. The ``npu_*`` ports
 Receiving egress after a reset
 ------------------------------
 
-The chip's receiver of egress must follow the rule of the interface document (Decoding a substream). It collects each tag's words, cuts them into tiles at the tile-end flag and matches the 12 substreams of a tile by tile number. A tile of which a substream lacks its first word was cut by a reset and is dropped. A fabric reset must also reset the receiver, which then drops every tile that was open (interface document, Resets). A core reset also resets the receiver, once 16 ``fabric_clk`` cycles have passed since ``core_rst_n`` fell and the packet on egress at that point has ended, and the receiver drops every tile that it has not completed. After a core reset every substream starts again at tile 0, and after a fabric reset alone a substream can resume inside a tile.
+The chip's receiver of egress must follow the rule of the interface document (Decoding a substream). It collects each tag's words, cuts them into tiles at the tile-end flag and matches the 12 substreams of a tile by tile number. A tile of which a substream lacks its first word was cut by a reset and is dropped. A fabric reset must also reset the receiver, which then drops every tile that was open (interface document, Resets). A core reset also resets the receiver, once 16 ``fabric_clk`` cycles have passed since ``core_rst_n`` fell and the packet on egress at that point has ended, or at once on a fabric reset in the meantime, and the receiver drops every tile that it has not completed. After a core reset every substream starts again at tile 0, and after a fabric reset alone a substream can resume inside a tile.
 
 Routing over the block
 ----------------------

@@ -333,7 +333,7 @@ A receiver collects each tag's words, cuts them into tiles at the tile-end flag 
 Resets
 ------
 
-Each reset pin is asynchronous to both clocks and is synchronized inside. Both pins must be low together at power-up, each for at least its minimum length.
+Each reset pin is asynchronous to both clocks and is synchronized inside. Both pins must be low together at power-up, each for at least its minimum length. The length counts cycles of the reset's own clock, which must run from the reset's fall until that length has passed.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -368,7 +368,7 @@ A reset of one domain alone runs an exchange between the two halves of the egres
      - as for the core reset
      - as for the fabric reset
 
-Packets already committed may still start on egress for up to 16 ``fabric_clk`` cycles after ``core_rst_n`` falls, until the fabric side sees the core's request. A packet starts on egress when its first word is presented with ``egress_tvalid`` high. After a core reset, each substream starts with the first word of tile 0. A core reset also resets the receiver, once 16 ``fabric_clk`` cycles have passed since ``core_rst_n`` fell and the packet on egress at that point has ended, and the receiver drops every tile that it has not completed. A fabric reset alone loses at most 22 words, and in each tag the lost words are consecutive, at the point of the reset. A fabric reset also resets the receiver, which drops every tile that was open. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
+Packets already committed may still start on egress for up to 16 ``fabric_clk`` cycles after ``core_rst_n`` falls, until the fabric side sees the core's request. A packet starts on egress when its first word is presented with ``egress_tvalid`` high. After a core reset, each substream starts with the first word of tile 0. A core reset also resets the receiver, once 16 ``fabric_clk`` cycles have passed since ``core_rst_n`` fell and the packet on egress at that point has ended, or at once on a fabric reset in the meantime, and the receiver drops every tile that it has not completed. A fabric reset alone loses at most 22 words, and in each tag the lost words are consecutive, at the point of the reset. A fabric reset also resets the receiver, which drops every tile that was open. After a fabric reset alone, a substream may resume inside a tile, which the receiver drops because it lacks its first word. The ``egress_tvalid`` and ``npu_ready`` ports may rise in the first cycle after the exchange ends, and accept a transfer there.
 
 Pass-through bus
 ----------------
