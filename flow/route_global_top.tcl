@@ -21,12 +21,18 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 # Setup repair can put weak cells on a long net whose route it has not seen: the 1 GHz top's east bus
 # stage input came out at 328 ps against the limit of 320 once its new net was routed. The limits
-# are repaired once more on the new routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
-detailed_placement
-global_route -end_incremental
+# are repaired again on the new routes, and once more where that repair's own reroute around the
+# congestion leaves a miss (361 ps at a 1 GHz bus_out input after sizing-only placement repair).
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design_all_nets {*}$constant_net_options -slew_margin $slew_margin
+    detailed_placement
+    global_route -end_incremental
+}
 check_placement
 
 estimate_parasitics -global_routing
