@@ -14,6 +14,7 @@ set census_kinds [list \
     rebuffer      {^rebuffer[0-9]+$}         repair        [list pattern $kit_repeater] \
     load_slew     {^load_slew[0-9]+$}        repair        [list pattern $kit_repeater] \
     fanout        {^fanout[0-9]+$}           repair        [list pattern $kit_repeater] \
+    max_cap       {^max_cap[0-9]+$}          repair        [list pattern $kit_repeater] \
     wire          {^wire[0-9]+$}             repair        [list pattern $kit_repeater] \
     input_buffer  {^input[0-9]+$}            port_buffers  [list pattern $kit_buffer] \
     port_buffer   {^port_buffer[0-9]+$}      port_buffers  [list pattern $kit_buffer] \
