@@ -809,3 +809,58 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 163,422, 167,857, 167,784 and 160,964 routed cells
      - :doc:`clean_build`, :doc:`cell_census`
+   * - bench on the RTL before the egress repair, stalled core-reset cases
+     - ``entropy_encoder`` (RTL)
+     - 1804b04 with the bench of db4bf8f
+     - ``resets`` and ``reset_sweep_core`` fail: old packets start 102, 47, 22 and 23 fabric cycles after the fall
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`egress_core_reset`
+   * - placed check on a second make, lane constraints without the scan output delays
+     - ``encoder_lane``
+     - 4a04a8e, then 824e3ba
+     - before: first run fails, second passes with no stage run; after: both fail at the constraint check
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`placed_check_repeat`
+   * - 128x64 top, first layout of release 3.2
+     - ``entropy_encoder_128x64``
+     - 4a04a8e
+     - finish stage failed its hold check: -2.7 ps on port budgets read before extraction
+     - +94.5 (flow)
+     -
+     - -2.7 (flow, SS), +14.0 on the extracted tree
+     -
+     - 0
+     -
+     - :doc:`egress_core_reset`
+   * - tops with setup repair by sizing alone after placement (trial, not kept)
+     - four tops
+     - 6202d18 with the trial setting
+     - 1 GHz top stopped at global route with two slew misses (361 ps against 320); the others routed
+     -
+     -
+     -
+     -
+     -
+     - 800 MHz block 164,983 routed cells
+     - :doc:`egress_core_reset`
+   * - release 3.2 working build, every product, sign-off with ``--record``
+     - four products, eight configurations
+     - 7033413
+     - SIGNOFF PASS at all eight; checks 9 of 9 four times; lane DEFs equal to release 3.1's
+     - tops +158.6, +91.6, +107.6 and +90.2
+     - 0
+     - tops +11.1, +11.0, +11.6 and +11.0
+     -
+     - 0
+     - 800 MHz block 164,603 routed cells
+     - :doc:`egress_core_reset`

@@ -57,61 +57,61 @@ encoder_lane_compact,timed_endpoints,34536
 encoder_lane_compact,wire_length_um,226529
 entropy_encoder,bench_cycles,17824
 entropy_encoder,bench_symbols_per_thousand_cycles,5521
-entropy_encoder,cell_area_um2,3521.22
+entropy_encoder,cell_area_um2,3583.94
 entropy_encoder,core_area_um2,85642.9
 entropy_encoder,die_area_um2,85835.4
 entropy_encoder,excepted_endpoints,1320
 entropy_encoder,exceptions,10
-entropy_encoder,hold_slack_ns,0.010725
+entropy_encoder,hold_slack_ns,0.011129
 entropy_encoder,max_delays_ns,1.25
 entropy_encoder,period_ns,1.25
-entropy_encoder,power_mw,173.056
-entropy_encoder,setup_slack_ns,0.088265
-entropy_encoder,synth_cells,13286
+entropy_encoder,power_mw,173.439
+entropy_encoder,setup_slack_ns,0.158628
+entropy_encoder,synth_cells,13314
 entropy_encoder,timed_endpoints,27766
-entropy_encoder,wire_length_um,611934
+entropy_encoder,wire_length_um,641426
 entropy_encoder_128x64,bench_cycles,17824
 entropy_encoder_128x64,bench_symbols_per_thousand_cycles,5521
-entropy_encoder_128x64,cell_area_um2,3582.29
+entropy_encoder_128x64,cell_area_um2,3548.2
 entropy_encoder_128x64,core_area_um2,85642.9
 entropy_encoder_128x64,die_area_um2,85835.4
 entropy_encoder_128x64,excepted_endpoints,1320
 entropy_encoder_128x64,exceptions,10
-entropy_encoder_128x64,hold_slack_ns,0.010451
+entropy_encoder_128x64,hold_slack_ns,0.011558
 entropy_encoder_128x64,max_delays_ns,1.25
 entropy_encoder_128x64,period_ns,1.25
-entropy_encoder_128x64,power_mw,173.942
-entropy_encoder_128x64,setup_slack_ns,0.121896
-entropy_encoder_128x64,synth_cells,13286
+entropy_encoder_128x64,power_mw,173.798
+entropy_encoder_128x64,setup_slack_ns,0.107604
+entropy_encoder_128x64,synth_cells,13314
 entropy_encoder_128x64,timed_endpoints,27766
-entropy_encoder_128x64,wire_length_um,637199
+entropy_encoder_128x64,wire_length_um,641715
 entropy_encoder_1ghz,bench_cycles,17824
 entropy_encoder_1ghz,bench_symbols_per_thousand_cycles,5521
-entropy_encoder_1ghz,cell_area_um2,3568.09
+entropy_encoder_1ghz,cell_area_um2,3593.77
 entropy_encoder_1ghz,core_area_um2,85642.9
 entropy_encoder_1ghz,die_area_um2,85835.4
 entropy_encoder_1ghz,excepted_endpoints,1320
 entropy_encoder_1ghz,exceptions,10
-entropy_encoder_1ghz,hold_slack_ns,0.01109
+entropy_encoder_1ghz,hold_slack_ns,0.011028
 entropy_encoder_1ghz,max_delays_ns,2.25
 entropy_encoder_1ghz,period_ns,1
-entropy_encoder_1ghz,power_mw,214.609
-entropy_encoder_1ghz,setup_slack_ns,0.074162
-entropy_encoder_1ghz,synth_cells,13283
+entropy_encoder_1ghz,power_mw,214.837
+entropy_encoder_1ghz,setup_slack_ns,0.091648
+entropy_encoder_1ghz,synth_cells,13336
 entropy_encoder_1ghz,timed_endpoints,27766
-entropy_encoder_1ghz,wire_length_um,654543
+entropy_encoder_1ghz,wire_length_um,645512
 entropy_encoder_compact,bench_cycles,17824
 entropy_encoder_compact,bench_symbols_per_thousand_cycles,5521
-entropy_encoder_compact,cell_area_um2,3543.58
+entropy_encoder_compact,cell_area_um2,3496.84
 entropy_encoder_compact,core_area_um2,75360.9
 entropy_encoder_compact,die_area_um2,75540.7
 entropy_encoder_compact,excepted_endpoints,1320
 entropy_encoder_compact,exceptions,10
-entropy_encoder_compact,hold_slack_ns,0.011152
+entropy_encoder_compact,hold_slack_ns,0.011018
 entropy_encoder_compact,max_delays_ns,1.25
 entropy_encoder_compact,period_ns,1.25
-entropy_encoder_compact,power_mw,172.979
-entropy_encoder_compact,setup_slack_ns,0.127409
-entropy_encoder_compact,synth_cells,13286
+entropy_encoder_compact,power_mw,172.904
+entropy_encoder_compact,setup_slack_ns,0.090223
+entropy_encoder_compact,synth_cells,13314
 entropy_encoder_compact,timed_endpoints,27766
-entropy_encoder_compact,wire_length_um,592431
+entropy_encoder_compact,wire_length_um,580663

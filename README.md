@@ -15,6 +15,8 @@ Every product also holds 6 `fakeram_256x128` (the CDF memories). The two dies in
 
 *Floorplan of the routed top of the compact product (333.072 x 226.800 um), drawn from its DEF and the routed lane's DEF. Six lanes stand in two rows, the north row mirrored so that every lane's pins face the spine. Each lane holds two reorder banks, each a stack of two 256x32 at the west and east edges, and the CDF memory on the far edge, 4 um east of the middle; the dark edge of each memory marks its pins. The two stages of the pass-through bus lie in the west and east thirds of the spine, and the top's own cells are grey in the spine, the channels and the strips. The other products stand on a die of 356.400 x 240.840 um ([800 MHz](runs/entropy_encoder_floorplan.png), [1 GHz](runs/entropy_encoder_1ghz_floorplan.png), [derivative](runs/entropy_encoder_128x64_floorplan.png), whose banks are stacks of two 128x64).*
 
+Release 3.2 repairs the egress side of a core reset. Every earlier release, when `core_rst_n` fell while `egress_tready` was low, sent after the packet on egress a committed packet whose first word had waited in the egress slice, long after the 16 `fabric_clk` cycles that the interface allows (102 cycles in one case). Once the fabric side sees the core's request, the slice now drops such a word and the FIFO reads no more of its packet, while the packet on egress is still sent to its end (specification, Reset exchange). The testbench counts every fabric cycle from the fall and takes a packet's start as the cycle in which its first word is shown, and the `resets` and `reset_sweep_core` cases hold `egress_tready` low across a core reset with one-word and four-word packets; both fail on the RTL before the repair and pass after it ([record](runs/egress_core_reset.rst)). The lanes are unchanged, byte for byte, and every product's top is laid out again with the flow of 3.1. A placed check that fails now fails again on the next `make` ([record](runs/placed_check_repeat.rst)). The documents close eight rules that a reader had to guess (statuses of long and discarded packets, drain and discard timing, the receiver's reset after a core reset, when a packet starts, the loss of a fabric reset, stopped clocks), and a design review of the change added four findings (design review, Release 3.2 review). The dies in production carry release 2.2 and with it the late packet; the integration notes give their receiver's rule. Release 3.2 makes no ECO or metal change: the ECOs of earlier releases run at their own commits (ECO 1 at 9ca0caa, release 1.2; ECO 2 at 2328db9, release 2.2).
+
 Release 3.1 adds the compact product, the 800 MHz block on a smaller outline for a cost-down version of the 800 MHz chip. It has the RTL, netlists, memories, clocks, budgets, modes, layers, pin edges and pin order of the 800 MHz product, laid out at a partition utilization of 62% instead of 54%. The lane outline is set on the placement grid at 98.928 x 106.380 um (10,524 um2, against 12,100 um2), and the die follows from it with the same spine, channels and strips, 333.072 x 226.800 um (75,541 um2, 12% less). The lane's CDF memory stands 4 um east of the middle and its placement density is 0.70, chosen on routing trials against the centred memory, which did not close ([floorplan record](runs/lane_compact_floorplan.rst)). The top's east strip region is 216 um high to fit the die, and the top's floorplan now stops on any region outside the die or overlapping another. The chip's bumps keep their pitch and stand over the smaller die as a grid of 8 x 6 of their own, written by a generator that also writes the 3.0 die's list ([closure record](runs/compact_closure.rst)). Both compact levels passed sign-off at their first layout, with the lane at +94.0 ps and the block at 160,964 routed cells, 2,458 fewer than the 800 MHz block: the denser lane has shorter wires, a smaller clock tree and fewer hold cells. Every setting that the compact product changes is keyed by product, and the three products of 3.0 are built as they were.
 
 Release 3.0 put ECO 2 into the RTL, so every acknowledgement carries `egress_tuser` `8'h03` from the merger itself (interface document, Acknowledgements), with the testbench and cases of the lock. The ECO's patches, stage and configurations left the tree; the spare cells, the spare checks and the floorplan check's ECO mode stay for the next metal fix, whose procedure holds every other net's wiring (integration notes, Metal fixes). Both grades are laid out again from the folded RTL. The setup repairs of every lane's clock tree and global route stages now keep a margin of 40 ps, which lifts the 800 MHz lane from +30.7 to +84.7 ps at SS for 110 cells a lane ([timing findings](runs/timing_findings_3_0.rst)). The fabric clock tree's depth (6 cells in 2.1 against 4 in 2.0) was traced to the top's placement and is no fault, and the flat check's hold figures were found to apply sign-off's derates and uncertainty (same record).
