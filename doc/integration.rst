@@ -71,7 +71,7 @@ The two dies in production keep release 2.2 (see Release 2.2). Their views are b
 
 In every product bits [25:20] of every acknowledgement word carry the table-valid bit of each lane, which releases 1.0 and 1.1 leave at 0, and every acknowledgement carries ``egress_tuser`` = ``8'h03``, which release 2.1 leaves at 0 (interface document, Acknowledgements). Release 2.2 set that field by a metal fix, and release 3.0 sets it in the RTL. From release 2.1 the 800 MHz lane is no longer the routed lane of release 1.1, and both levels of every product carry spare cells (see Spare cells).
 
-Every figure below is of the release 3.0 layouts of the three products, or of the compact product's layouts. The figures of the three products were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). The figures of the compact product were read from the working build of commit e9016fa, and the clean build of commit 9ae450c reproduced its two routed DEFs byte for byte and the six of the other products, and signed off all eight configurations in release runs, as described under Runs. Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
+Every figure below is of the release 3.0 layouts of the three products, or of the compact product's layouts of release 3.1. Release 3.2 kept the lanes and laid every top out again, and the figures below that depend on a top's layout (its slacks, clock latencies, drop and cell counts) were not measured again for these notes. The release 3.2 tops' sign-off figures are in the README's table of targets and in the clean-build record under Runs. The figures of the three products were read from the working build of commit 02bb6bd, in which every level of every product ran its sign-off and the project's checks ran, and the clean build of the same commit reproduced its six routed DEFs byte for byte and signed off all six configurations in release runs, as described under Runs. The figures of the two dies in production, which carry release 2.2, are not repeated here. They stay in the integration notes of the 2.2 commit (2328db9). The figures of the compact product were read from the working build of commit e9016fa, and the clean build of commit 9ae450c reproduced its two routed DEFs byte for byte and the six of the other products, and signed off all eight configurations in release runs, as described under Runs. Where a figure differs between the products, its table gives each. Each table names the run that gave its figures, or the configuration that they were computed from.
 
 Placement and orientation
 -------------------------
