@@ -864,3 +864,14 @@ Each row is one run that decided something, with its record beside this file. Sl
      - 0
      - 800 MHz block 164,603 routed cells
      - :doc:`egress_core_reset`
+   * - eleventh clean build, release 3.2: eight release runs, checks of each product, census, four hand-offs
+     - four products, eight configurations
+     - f061de8
+     - SIGNOFF PASS at all eight; checks 9 of 9 four times; lanes equal to release 3.1's, tops equal to the working build's
+     - +84.7 / +158.6, +68.4 / +91.6, +82.9 / +107.6 and +94.0 / +90.2
+     - 0
+     - +8.1 / +11.1, +8.1 / +11.0, +7.7 / +11.6 and +7.9 / +11.0
+     -
+     - 0
+     - 164,603, 168,079, 167,531 and 160,395 routed cells
+     - :doc:`clean_build`, :doc:`cell_census`

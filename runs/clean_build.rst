@@ -1,7 +1,110 @@
 Clean build
 ===========
 
-The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations. The ninth, of release 3.0, builds three products from the RTL that holds ECO 2, both grades and the 128x64 derivative, and signs off six configurations, and it too passed at the first attempt.
+The design is signed off on one clean build: a fresh clone of the repository with ``build/`` a link to an empty folder, and one unattended ``make -k signoff SIGNOFF_OPTIONS=--release``, which synthesizes both levels, takes them to GDS, runs the whole sign-off of the lane and of the top as release runs, and then the project's checks. A release run is a whole run in which no item may be open. Three such builds were made for release 1.0. The first two failed, each fault was fixed at its cause, and the third passed at every level. The fourth, of release 1.1, passed at the first attempt, and so did the fifth, of release 1.2, whose ``make signoff`` also applies ECO 1 to the top and signs off the ECO's configuration as a third release run. The sixth, of release 2.0, builds both speed grades and signs off four configurations, and passed at the first attempt, and so did the seventh, of release 2.1, which adds the spare cells, and the eighth, of release 2.2, which applies ECO 2 to both tops and signs off six configurations. The ninth, of release 3.0, builds three products from the RTL that holds ECO 2, both grades and the 128x64 derivative, and signs off six configurations, and it too passed at the first attempt, as did the tenth, of release 3.1, with four products and eight configurations, and the eleventh, of release 3.2.
+
+Eleventh clean build, release 3.2, commit f061de8
+-------------------------------------------------
+
+A fresh clone of commit f061de8, with ``build/`` a link to an empty folder and the locked files beside it (the testbench and the ``resets`` and ``reset_sweep_core`` cases open to change), ran ``make -k signoff SIGNOFF_OPTIONS=--release`` from 15:55:44 for 139 min 16 s and ended with exit 0. ``make signoff`` laid out the four products side by side. The lanes reached their routed DEF at 15:58:34 (800 MHz), 15:59:04 (1 GHz), 15:58:38 (derivative) and 15:59:24 (compact), and the tops at 16:01:51, 16:02:57, 16:01:58 and 16:02:37. The release runs ended at 16:17:00 (``encoder_lane``), 16:34:22 (``entropy_encoder``), 16:50:08 (``encoder_lane_1ghz``), 17:12:02 (``entropy_encoder_1ghz``), 17:29:14 (``encoder_lane_128x64``), 17:44:55 (``entropy_encoder_128x64``), 18:00:52 (``encoder_lane_compact``) and 18:13:36 (``entropy_encoder_compact``), each product's project checks after its top. ``.ci/run`` ran in another clone beside the release runs from 16:48 to 17:21, so the 1 GHz top's and the derivative lane's release runs shared the machine with it, which is most of the build's 48 minutes over release 3.1's. ``make cell-counts`` (93 s), ``make handoff`` (171 s, four hand-offs) and ``make handoff-check`` (15 s) followed in the same clone, each with exit 0. Report lines:
+
+::
+
+   SIGNOFF PASS encoder_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS entropy_encoder_128x64: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS encoder_lane_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS entropy_encoder_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks: 9 passed, 0 failed                                                      (each product)
+
+The record check passed at all eight configurations. The rows of ``runs/signoff.csv`` were written by ``--record`` runs in the working build of commit 7033413, which differs from f061de8 in no file that a sign-off run reads but ``runs/signoff.csv``; the lanes' rows came out unchanged and the tops' rows are new.
+
+.. list-table:: Routed DEFs of the eleventh clean build (SHA-256)
+   :header-rows: 1
+
+   * - layout
+     - SHA-256
+     - against
+   * - ``build/lane/final.def``
+     - ``7c1103880aa10b2a6655b6200fb49e2a9701a42d6409f3451d4b1f4155d3edcd``
+     - release 3.1 clean build: equal
+   * - ``build/top/final.def``
+     - ``5c03fdc2b672b736ab4330bdad973c07fcc744f4cdb1579c55f7d9ac4ea7d2d9``
+     - working build of commit 7033413: equal
+   * - ``build/lane_1ghz/final.def``
+     - ``6743c636f6a10e632d6f231a4a6fd2cfdcb4ee4beb2c6b55c1a43bd06efd1c53``
+     - release 3.1 clean build: equal
+   * - ``build/top_1ghz/final.def``
+     - ``ebd44572a31f291ab90e9d0926958fbb44f8eaec4bb8465482430d9324e430be``
+     - working build of commit 7033413: equal
+   * - ``build/lane_128x64/final.def``
+     - ``f7d998cfe7ff3671eb8986525e70e6ae5a228d93e0dfef9a83bff275b8785d10``
+     - release 3.1 clean build: equal
+   * - ``build/top_128x64/final.def``
+     - ``5c2c80ef099fd56d478efb7576952f74c0ef4c62223200a4ea4619ef20d382e7``
+     - working build of commit 7033413: equal
+   * - ``build/lane_compact/final.def``
+     - ``26cbc0be101b9fea8e8a34f05750ed0639700488a9c5d5b413c5e7bd99b23500``
+     - release 3.1 clean build: equal
+   * - ``build/top_compact/final.def``
+     - ``7c292458946125fe03a9eae9ccc927be1db00c670f116cdb339d0c1f0a30561d``
+     - working build of commit 7033413: equal
+
+The four lanes equal those of release 3.1 byte for byte. The four tops are new in this release and equal the working build's.
+
+.. list-table:: Release runs of the eleventh clean build
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - IR drop
+     - power at TT (mW)
+   * - ``encoder_lane``
+     - +84.7
+     - +8.1
+     - 0.26%
+     - 26.97
+   * - ``entropy_encoder``
+     - +158.6
+     - +11.1
+     - 1.27%
+     - 173.44
+   * - ``encoder_lane_1ghz``
+     - +68.4
+     - +8.1
+     - 0.33%
+     - 33.65
+   * - ``entropy_encoder_1ghz``
+     - +91.6
+     - +11.0
+     - 1.59%
+     - 214.84
+   * - ``encoder_lane_128x64``
+     - +82.9
+     - +7.7
+     - 0.26%
+     - 27.05
+   * - ``entropy_encoder_128x64``
+     - +107.6
+     - +11.6
+     - 1.27%
+     - 173.80
+   * - ``encoder_lane_compact``
+     - +94.0
+     - +7.9
+     - 0.25%
+     - 27.00
+   * - ``entropy_encoder_compact``
+     - +90.2
+     - +11.0
+     - 1.29%
+     - 172.90
+
+The lanes' figures are those of release 3.1. The tops' flat checks gave +84.5, +67.8, +82.9 and +88.9 ps of setup at SS across both levels (800 MHz, 1 GHz, derivative, compact), and hold +8.0, +8.1, +7.7 and +8.0 ps at FF. ``.ci/run`` with an empty HOME in a fresh clone of commit f061de8 passed 49 steps in 33 min 3 s (1,983 s), beside this build's release runs; alone, release 3.1's CI took 17 min 47 s. Not run in this build: the sizing-only repair trial and the bench runs on the RTL before the repair (working build and scratch copies, :doc:`egress_core_reset`), and the placed check's second make (:doc:`placed_check_repeat`).
 
 Tenth clean build, release 3.1, commit 9ae450c
 ----------------------------------------------

@@ -23,7 +23,7 @@ Release 3.0 put ECO 2 into the RTL, so every acknowledgement carries `egress_tus
 
 The 128x64 derivative splits each reorder bank by depth into two `fakeram7_128x64` that share address bits 6:0, write data and write enable and have their own chip enables. The registered address bit 7 of each bank's last read selects the half, so every cycle count is that of the other products. The organisation is the parameter `BY_DEPTH` of `reorder_bank`, which each product's design file sets through the define `REORDER_BANK_BY_DEPTH`, and `tb/models/fakeram7_128x64.v` is the project's model of the memory, whose kit model is empty. The lane keeps its outline: the banks stand as stacks of two at the west and east corners of the spine edge, the lane's pins move inward between them, and the CDF memory stands 6 um east of the middle, chosen on routing trials ([floorplan record](runs/lane_128x64_floorplan.rst)). Its bank read to the CDF address keeps +127.0 ps ([timing record](runs/lane_128x64_timing.rst)).
 
-Release 3.1 is signed off on one clean build. In a fresh clone of commit 9ae450c with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out the four products side by side in 91 min 27 s and gave SIGNOFF PASS in release runs of all eight configurations, with every recorded figure; the project's checks passed, nine of nine, for each product, and `make cell-counts`, `make handoff` and `make handoff-check` passed after them ([record](runs/clean_build.rst)). The six routed DEFs of the three products of release 3.0 equal those of its clean build byte for byte (SHA-256 beginning `7c1103880aa10b2a`, `379962624ef2205c`, `6743c636f6a10e63`, `db7b6771dba277c2`, `f7d998cfe7ff3671` and `c1c38b11baf4eaf3`), and the compact product's two (`26cbc0be101b9fea`, `6dd01cfcaedbf1ef`) those of the working build.
+Release 3.2 is signed off on one clean build. In a fresh clone of commit f061de8 with an empty build folder, one `make -k signoff SIGNOFF_OPTIONS=--release` laid out the four products side by side in 139 min 16 s (part of it beside a CI run) and gave SIGNOFF PASS in release runs of all eight configurations, with every recorded figure; the project's checks passed, nine of nine, for each product, and `make cell-counts`, `make handoff` and `make handoff-check` passed after them ([record](runs/clean_build.rst)). Its four routed lanes equal those of release 3.1 byte for byte (SHA-256 beginning `7c1103880aa10b2a`, `6743c636f6a10e63`, `f7d998cfe7ff3671` and `26cbc0be101b9fea`), and its four tops (`5c03fdc2b672b736`, `ebd44572a31f291a`, `5c2c80ef099fd56d`, `7c292458946125fe`) those of the working build that recorded the figures.
 
 The product is the make variable `GRADE`, read with each product's core period and bank organisation in `constraints/grade.tcl`; the layout settings that a product changes stand under its name in the level's settings (`product_settings` in `flow/encoder_lane.tcl` and `flow/entropy_encoder.tcl`). Targets of one product take it on the command line (`make GRADE=compact lane-place`), and `make signoff`, `make cell-counts`, `make handoff` and `make handoff-check` run all four.
 
@@ -39,11 +39,13 @@ Weaknesses that stay:
 - The memories have typical timing views only, so every path through them, the power and the IR drop are estimates. The derivative's 128x64 model is the project's own, written from the macro's Liberty and LEF pins. Sign-off's DRC samples windows of each die, and ASAP7's LVS traces metal and vias to the cells' pins without extracting devices ([clean build](runs/clean_build.rst)).
 - The mutants that survive at either level change no port, for the reasons that the testbench notes give ([testbench](tb/README.rst)). A half select that is also loaded on writes passes the bench, and is harmless, since a bank's output is used only in the cycle after its read. The cycle model leaves out coder waits behind runs of more than 28 pending 0xFF bytes, which the specification keeps out of cycle-compared stimuli.
 - The locked `cells` limits (44,000 for the lane and 30,000 for the top) are twice the specification's estimates of about 22,000 and 15,000 cells. Nothing fails against them.
-- The 800 MHz top routed 1,093 cells smaller than in 2.1 from the same synthesized top but five cells, with fewer repair buffers and hold cells; the cause was not traced. At 1 GHz the margin costs 498 cells a lane and gains 6.6 ps.
+- The top's routed cell count moves by about a thousand cells between layouts of nearly the same netlist, through the buffering steps of its setup repairs: the 800 MHz top routed 1,093 cells fewer in 3.0 than in 2.1, and 1,181 more in 3.2 than in 3.1 for 28 more synthesized cells, so the 800 MHz block now stands 397 cells under the 165,000 bound. After placement the 800 MHz and derivative tops keep about 1,100 buffers net from a step that follows the one that met timing, the compact top 117, and the 1 GHz top none. A setup repair by sizing alone after placement moved the buffering to the clock tree stage's repair and was not kept ([record](runs/egress_core_reset.rst)). At 1 GHz the lane's setup margin costs 498 cells a lane and gains 6.6 ps.
 - Which placed cells steer the fabric clock tree's root and trunk was not found; the 3.0 tops' trees are 5, 5 and 7 levels deep.
-- The compact top's setup repair after detailed placement keeps a buffering step that the 800 MHz top's takes back, about 470 cells net for setup that the top does not need; it was left, since the block is 4,036 cells under its bound ([closure record](runs/compact_closure.rst)).
 - The project's drop run on a placed top, the only early look at a die's bumps since sign-off needs routed wires, read 0.71% on the compact die and 0.97% on the 800 MHz die, where sign-off reads 1.29% and 1.27% on the routed tops; it ranks the two dies the other way round and was calibrated on no other die.
 - The compact lane's global route overflows 2,605 tracks against 386 in the 800 MHz lane, crowded in front of its pins; its detailed route closes in nine rounds, but a change of the lane's logic or pins there has less room.
+- The integration notes' figures that depend on a top's layout (slacks, latencies, drop, cell counts) are those of the release 3.0 and 3.1 tops and were not measured again on the 3.2 tops; the tops' pins, outline and grid are unchanged.
+- No bench case stops a clock. The bound of 16 `fabric_clk` cycles on old packets after a core reset holds only while `core_clk` runs from the fall through the reset's minimum length, which the interface document requires (design review, RX-1).
+- The bench does not check at the ports that a shown egress word stays until it is taken; the egress slice's assertion checks it in RTL runs only. The 22 words that a fabric reset alone may lose are not checked as a bound, since the bench allows 24 skipped words a tag.
 - The scan order's price table was measured on one lane's tree, and every top uses the lane's table ([record](runs/hold_recovery.rst)).
 - In the 1 GHz lane, hold repair may not touch the nets that the read from the reorder banks reaches on its way to the CDF address. Hold misses on those nets alone would stay unrepaired in the stage and would show only at sign-off; none did.
 - The target check evaluates the constraints with stand-ins for the timer's commands and knows the reset pins by name. An SDC command it does not know fails the check rather than passing it.
@@ -52,7 +54,7 @@ Weaknesses that stay:
 
 ## Targets and results
 
-Each figure of the four products comes from the clean build of commit 9ae450c (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), unless the row names another run. Its layouts of the three products of release 3.0 equal those of the 3.0 clean build (02bb6bd), and so do their figures, and the compact product's layouts equal those of the working build that recorded its figures. The 2.2 column is the clean build of commit 2328db9, and figures of earlier releases stay in the clean-build record. The targets are the specification's and those that the project set for releases 2.0 to 3.1.
+Each figure of the four products comes from the clean build of commit f061de8 (`make -k signoff SIGNOFF_OPTIONS=--release`, then `make cell-counts`, in a fresh clone with an empty build folder; [record](runs/clean_build.rst)), unless the row names another run. Its four lanes equal those of release 3.1 byte for byte, and its eight layouts equal those of the working build that recorded the figures. The 2.2 column is the clean build of commit 2328db9, and figures of earlier releases stay in the clean-build record. The targets are the specification's and those that the project set for releases 2.0 to 3.1.
 
 | target | required | 800 MHz | 1 GHz | derivative | compact | 2.2 (2328db9), 800 MHz / 1 GHz | run |
 |---|---|---|---|---|---|---|---|
@@ -60,36 +62,36 @@ Each figure of the four products comes from the clean build of commit 9ae450c (`
 | acknowledgement `egress_tuser` | `8'h03`, substream words unchanged | `8'h03` from the RTL, locked bench | the same | the same | the same | `8'h03` on the ECO tops | sign-off's bench and gatesim |
 | project checks | all pass | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 8 of 8 on each top | `make checks` |
 | setup at SS, lane | 800 MHz and compact at least +50 ps; otherwise no negative slack | +84.7 ps | +68.4 ps | +82.9 ps; bank read to the CDF address +127.0 ps | +94.0 ps | +30.7 / +61.8 ps | sign-off's slack, `make lane-cdf-report` |
-| setup at SS / hold at FF, top | no negative slack; hold at least 10 ps | +88.3 / +10.7 ps | +74.2 / +11.1 ps | +121.9 / +10.5 ps | +127.4 / +11.2 ps | +126.1 / +11.4, +90.4 / +11.3 ps | sign-off's slack |
+| setup at SS / hold at FF, top | no negative slack; hold at least 10 ps | +158.6 / +11.1 ps | +91.6 / +11.0 ps | +107.6 / +11.6 ps | +90.2 / +11.0 ps | +126.1 / +11.4, +90.4 / +11.3 ps | sign-off's slack |
 | hold at FF, lane | at least 6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps | +7.5 / +7.5 ps | sign-off's slack |
-| flat timing across the levels, setup and hold at SS, hold at FF | no negative slack | +84.5, +29.5, +8.0 ps | +67.8, +24.7, +8.1 ps | +82.9, +27.0, +7.7 ps | +93.3, +29.7, +8.0 ps | +30.2, +30.2, +7.5 / +57.9, +25.5, +7.6 ps | `make flat-timing` |
-| skew of the lanes against the top | within 30 ps | +4.9 to +17.3 ps | -0.5 to +14.9 ps | -2.8 to +9.4 ps | +0.9 to +14.2 ps | +11.7 to +21.8 / +1.5 to +20.2 ps | `make check-targets` |
+| flat timing across the levels, setup and hold at SS, hold at FF | no negative slack | +84.5, +25.5, +8.0 ps | +67.8, +24.7, +8.1 ps | +82.9, +11.4, +7.7 ps | +88.9, +29.7, +8.0 ps | +30.2, +30.2, +7.5 / +57.9, +25.5, +7.6 ps | `make flat-timing` |
+| skew of the lanes against the top | within 30 ps | +1.5 to +15.8 ps | +3.8 to +20.3 ps | -1.0 to +8.4 ps | +2.9 to +23.0 ps | +11.7 to +21.8 / +1.5 to +20.2 ps | `make check-targets` |
 | crossing and reset-to-register bounds | at most the core period | 1.25 ns | 1.0 ns; `fabric_rst_n` to `egress_tvalid` 1.25 ns | 1.25 ns | 1.25 ns | the same | `make check-bounds`, sign-off's constrained |
-| testbench runs | all pass on RTL, synthesized and final netlists | 12 of 12 | 12 of 12 at 1.0 ns | 12 of 12, with the 128x64 model | 12 of 12 | 12 of 12 | sign-off's bench and gatesim |
+| testbench runs | all pass on RTL, synthesized and final netlists; old packets start within 16 `fabric_clk` cycles of a core reset | 12 of 12, old packets at most 5 cycles after the fall in the RTL runs | 12 of 12 at 1.0 ns | 12 of 12, with the 128x64 model | 12 of 12 | 12 of 12 | sign-off's bench and gatesim |
 | workload | equal to the model, at least 5,500 per 1,000 cycles | 17,824 cycles, 5,521 | the same | the same | the same | the same | bench run `+test=workload` |
 | coverage | 90% of lines and branches | top 99.3% and 96.3%, lane 100% and 100% | the same | top 99.3% and 96.3%, lane 100% and 100%, the half select covered | top 99.3% and 96.3%, lane 100% and 100% | top 99.3% and 96.3% | sign-off's coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 90% | the same | top 90% and 90%; every select mutant of two draws caught | top 90% and 90% | top 90% and 90% | sign-off's mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 95% | the same | top 90% and 95%; every select mutant of two draws caught | top 90% and 95% | top 90% and 90% | sign-off's mutants |
 | half select faults | the bench fails | | | unregistered and swapped selects fail the bench | | | sign-off's faults |
 | static IR drop per rail | 1.0% lane, 1.5% top at 800 MHz; 0.5% and 2.0% at 1 GHz and in the compact product | lane 0.26%, top 1.27% | lane 0.33%, top 1.59% | lane 0.26%, top 1.27% | lane 0.25%, top 1.29% | lane 0.26% / 0.33%, top 1.27% / 1.58% | sign-off's ir |
 | SLVT share | at most 25% of a level's cells | 0% | lane 7.0%, top 2.1% | 0% | 0% | 0% / lane 6.4%, top 1.2% | `make check-targets` |
 | scan chains | at most 500 flops, every chain shifted, no spare on a chain | 136 chains of 342 to 418 flops | the same | 136 chains of 342 to 418 flops | 136 chains of 342 to 418 flops | 136 of 342 to 418 | `make scan-shift` |
-| spare clusters | 20 a lane, 24 in the top; 25 um lane and 40 um top rule | 20 a lane, 24; 20.2 um in the lane, 37.8 um in the top | the same | 20 a lane, 24; 20.6 um in the lane, 37.8 um in the top | 20 a lane, 24; 19.1 um in the lane, 35.6 um in the top | the same | `make check-floorplan-final` |
-| routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz and compact); recorded otherwise | 163,422 | 167,857 | 167,784, 4,362 over 800 MHz: synthesis 1,860 (half selects, 12 registers), layout 2,502 (repair buffers +2,228, clock tree +507, hold +444, port buffers -321, logic -356) | 160,964, 2,458 under 800 MHz: lanes -549 each (clock tree -382, hold -181, logic -104, repair buffers +122, ports -4), top +836 (repair buffers +767, hold +421, port buffers -302, clock tree -31, logic -19) | 163,855 / 164,762 | `make cell-counts` ([census](runs/cell_census.rst)) |
-| hold cells, block | at most 8,000 | 4,890 (572 a lane, 1,458 in the top) | 5,254 (613 a lane, 1,576 in the top) | 5,334 (605 a lane, 1,704 in the top) | 4,225 (391 a lane, 1,879 in the top) | 5,155 / 4,839 | `make cell-counts` |
+| spare clusters | 20 a lane, 24 in the top; 25 um lane and 40 um top rule | 20 a lane, 24; 20.2 um in the lane, 37.8 um in the top | the same | 20 a lane, 24; 20.6 um in the lane, 37.8 um in the top | 20 a lane, 24; 19.1 um in the lane, 35.7 um in the top | the same | `make check-floorplan-final` |
+| routed cells, block, without memories, taps and fill | at most 165,000 (800 MHz and compact); recorded otherwise | 164,603; top +1,181 over 3.1 (repair buffers +1,292, hold +207, port buffers -320, logic +11, clock tree -9) | 168,079; top +222 over 3.1 | 167,531; top -253 over 3.1 | 160,395; top -569 over 3.1 (repair buffers -696, hold -272, port buffers +348, logic +45, clock tree +6) | 163,855 / 164,762 | `make cell-counts` ([census](runs/cell_census.rst)) |
+| hold cells, block | at most 8,000 | 5,097 (572 a lane, 1,665 in the top) | 5,298 (613 a lane, 1,620 in the top) | 5,020 (605 a lane, 1,390 in the top) | 3,953 (391 a lane, 1,607 in the top) | 5,155 / 4,839 | `make cell-counts` |
 | outline, pins, layers | lane 106.704 x 113.400 um, die 356.400 x 240.840 um; derivative goals 12,101 and 85,836 um2; compact goals 10,530 and 75,700 um2, ratio 1.4 to 1.6, channels and strips at most 10 um; top pins and order as 800 MHz | unchanged | unchanged | lane 12,100 um2, die 85,835 um2, top pins and order as 800 MHz | lane 98.928 x 106.380 um (10,524 um2), die 333.072 x 226.800 um (75,541 um2, ratio 1.47), top pins and order as 800 MHz | unchanged | sign-off's goals, `make check-floorplan-final` |
 | memories | 24 bank memories of the product's organisation, 6 CDF memories, no `fakeram_256x64` | 24 `fakeram7_256x32`, 6 `fakeram_256x128` | the same | 24 `fakeram7_128x64`, 6 `fakeram_256x128` | 24 `fakeram7_256x32`, 6 `fakeram_256x128` | 24 and 6 | `make check-macros` |
-| `make ci` in a fresh clone | about 20 minutes | 17 min 47 s, 49 steps passed (all four products), at commit 4be6bf1, alone on the machine | | | | 17 min 46 s | `.ci/run` with an empty HOME |
+| `make ci` in a fresh clone | about 20 minutes | 33 min 3 s, 49 steps passed (all four products), at commit f061de8, beside the clean build's sign-off runs; 17 min 47 s alone at 4be6bf1 (release 3.1) | | | | 17 min 46 s | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds):
 
 | figure | 800 MHz | 1 GHz | derivative | compact | run |
 |---|---|---|---|---|---|
-| power at TT, block | 173.06 mW | 214.61 mW | 173.94 mW | 172.98 mW | sign-off's power |
+| power at TT, block | 173.44 mW | 214.84 mW | 173.80 mW | 172.90 mW | sign-off's power |
 | lane cells, synthesized and routed | 20,102 and 24,133 | 20,126 and 24,590 | 20,412 and 24,661 | 20,102 and 23,584 | `make cell-counts` |
-| top cells, lanes apart, synthesized and routed | 13,286 and 18,624 | 13,283 and 20,317 | 13,286 and 19,818 | 13,286 and 19,460 | `make cell-counts` |
-| mean clock latency at SS, top `core_clk` registers | 425.1 ps | 423.1 ps | 425.2 ps | 400.0 ps | sign-off's clocks |
+| top cells, lanes apart, synthesized and routed | 13,314 and 19,805 | 13,336 and 20,539 | 13,314 and 19,565 | 13,314 and 18,891 | `make cell-counts` |
+| mean clock latency at SS, top `core_clk` registers | 410.9 ps | 418.9 ps | 437.9 ps | 394.6 ps | sign-off's clocks |
 | lane clock tree skew at SS | 25.5 ps | 25.9 ps | 23.7 ps | 21.1 ps | sign-off's `clock_skew_ns` |
-| fabric clock tree levels at the tree stage | 5 | 5 | 7 | 5 | [timing findings](runs/timing_findings_3_0.rst) |
+| fabric clock tree levels at the tree stage, release 3.1 tops (not walked on the 3.2 tops) | 5 | 5 | 7 | 5 | [timing findings](runs/timing_findings_3_0.rst) |
 
 ## Releases
 
@@ -102,11 +104,13 @@ Also recorded, without a target (same builds):
 | 2.1 | 2b7887c | `v2.1` (on fa10cf1) | spare cells in both levels of both grades |
 | 2.2 | 2328db9 | `v2.2` (on 20624a0) | ECO 2, message flags on acknowledgements, in metal on the routed 2.1 tops; the release of the two dies in production |
 | 3.0 | 02bb6bd | `v3.0` (on c5ccc2d, the commit of its README and records) | ECO 2 in the RTL, both grades laid out again as the next base-mask version, and the 128x64 derivative |
-| 3.1 | 9ae450c | `v3.1` (on the commit of this README and the records) | the compact product, the 800 MHz block on a smaller outline; the three products of 3.0 unchanged |
+| 3.1 | 9ae450c | `v3.1` (on f8d60b3, the commit of its README and records) | the compact product, the 800 MHz block on a smaller outline; the three products of 3.0 unchanged |
+| 3.2 | f061de8 | `v3.2` (on the commit of this README and the records) | a committed packet no longer starts on egress late after a core reset; every product's top laid out again, the lanes of 3.1 unchanged |
 
 Each earlier release builds from its own commit, which holds its own limits, testbench and cases; the tag names the same commit where the clone has its tags, which a plain checkout does not always bring. Its clone must not have the locked files of a later release beside it, where the sign-off command's lock check looks for them. The lock of release 3.1 holds the compact product's limits and the 128x64 memory model, which the trees of 3.0 and earlier lack, and the lock of release 3.0 holds the testbench and cases that ECO 2's patches write, so the 2.1 and earlier testbenches and nine `words.hex` of their cases differ from it. Without a lock beside it the lock check has nothing to compare.
 
-- 3.0: `git checkout 02bb6bd` (records on c5ccc2d, tag `v3.0`), then `make signoff`, with no lock beside it. Its six routed DEFs equal those of release 3.1's three products of 3.0 byte for byte.
+- 3.1: `git checkout 9ae450c` (records on f8d60b3, tag `v3.1`), then `make signoff`, with no lock beside it. Its lanes equal those of release 3.2 byte for byte; its tops can send the late packet.
+- 3.0: `git checkout 02bb6bd` (records on c5ccc2d, tag `v3.0`), then `make signoff`, with no lock beside it. Its six routed DEFs equal those of release 3.1's three products of 3.0 byte for byte, and its three lanes those of release 3.2.
 
 - 2.2, the release of the two dies in production and the start of any later metal fix of them: clone the repository into a folder with no locked files beside it, `git checkout 2328db9` (records on 20624a0, tag `v2.2`), then `make signoff`. It builds both grades' 2.1 lanes and tops, applies ECO 2 to each routed top and signs off all six configurations; `make handoff` writes the hand-offs of the ECO tops. It does not build beside the present lock, whose testbench and cases differ from those of its own tree.
 - 2.1: `git checkout fa10cf1` (tag `v2.1`), then `make signoff`, with no lock beside it.
