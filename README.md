@@ -80,7 +80,7 @@ Each figure of the four products comes from the clean build of commit f061de8 (`
 | hold cells, block | at most 8,000 | 5,097 (572 a lane, 1,665 in the top) | 5,298 (613 a lane, 1,620 in the top) | 5,020 (605 a lane, 1,390 in the top) | 3,953 (391 a lane, 1,607 in the top) | 5,155 / 4,839 | `make cell-counts` |
 | outline, pins, layers | lane 106.704 x 113.400 um, die 356.400 x 240.840 um; derivative goals 12,101 and 85,836 um2; compact goals 10,530 and 75,700 um2, ratio 1.4 to 1.6, channels and strips at most 10 um; top pins and order as 800 MHz | unchanged | unchanged | lane 12,100 um2, die 85,835 um2, top pins and order as 800 MHz | lane 98.928 x 106.380 um (10,524 um2), die 333.072 x 226.800 um (75,541 um2, ratio 1.47), top pins and order as 800 MHz | unchanged | sign-off's goals, `make check-floorplan-final` |
 | memories | 24 bank memories of the product's organisation, 6 CDF memories, no `fakeram_256x64` | 24 `fakeram7_256x32`, 6 `fakeram_256x128` | the same | 24 `fakeram7_128x64`, 6 `fakeram_256x128` | 24 `fakeram7_256x32`, 6 `fakeram_256x128` | 24 and 6 | `make check-macros` |
-| `make ci` in a fresh clone | about 20 minutes | 33 min 3 s, 49 steps passed (all four products), at commit f061de8, beside the clean build's sign-off runs; 17 min 47 s alone at 4be6bf1 (release 3.1) | | | | 17 min 46 s | `.ci/run` with an empty HOME |
+| `make ci` in a fresh clone | about 20 minutes | 20 min 19 s, 49 steps passed (all four products), at commit b1ee0f6, alone on the machine; 33 min 3 s at f061de8 beside the clean build's sign-off runs | | | | 17 min 46 s | `.ci/run` with an empty HOME |
 
 Also recorded, without a target (same builds):
 
