@@ -104,7 +104,7 @@ The four lanes equal those of release 3.1 byte for byte. The four tops are new i
      - 1.29%
      - 172.90
 
-The lanes' figures are those of release 3.1. The tops' flat checks gave +84.5, +67.8, +82.9 and +88.9 ps of setup at SS across both levels (800 MHz, 1 GHz, derivative, compact), and hold +8.0, +8.1, +7.7 and +8.0 ps at FF. ``.ci/run`` with an empty HOME in a fresh clone of commit f061de8 passed 49 steps in 33 min 3 s (1,983 s), beside this build's release runs. After the build, ``.ci/run`` in a fresh clone of commit b1ee0f6 (the records of this build, the same code), alone on the machine, passed 49 steps in 20 min 19 s (1,219 s), against 17 min 47 s for release 3.1; the two stalled reset cases lengthen the bench and mutant runs. Not run in this build: the sizing-only repair trial and the bench runs on the RTL before the repair (working build and scratch copies, :doc:`egress_core_reset`), and the placed check's second make (:doc:`placed_check_repeat`).
+The lanes' figures are those of release 3.1. The tops' flat checks gave +84.5, +67.8, +82.9 and +88.9 ps of setup at SS across both levels (800 MHz, 1 GHz, derivative, compact), and hold +8.0, +8.1, +7.7 and +8.0 ps at FF. ``.ci/run`` with an empty HOME in a fresh clone of commit f061de8 passed 49 steps in 33 min 3 s (1,983 s), beside this build's release runs. After the build, ``.ci/run`` in a fresh clone of commit b1ee0f6 (the records of this build, the same code), alone on the machine, passed 49 steps in 20 min 19 s (1,219 s), against 17 min 47 s for release 3.1. Which steps took the extra time was not measured. Not run in this build: the sizing-only repair trial and the bench runs on the RTL before the repair (working build and scratch copies, :doc:`egress_core_reset`), and the placed check's second make (:doc:`placed_check_repeat`).
 
 Tenth clean build, release 3.1, commit 9ae450c
 ----------------------------------------------
